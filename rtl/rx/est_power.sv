@@ -6,7 +6,7 @@
 // square is below 2^30, so their sum fits 32 bits unsigned). The
 // last turn of the frame streams the 32 final powers, in beam order, into an
 // eight-cell insertion array that keeps the strongest, lower beam first on
-// equal power. The selection is ready about 50 cycles after the last word.
+// equal power. The selection is ready about 60 cycles after the last word.
 module est_power #(
   parameter int NUM_SUBBANDS = 24
 ) (
@@ -93,18 +93,21 @@ module est_power #(
   end
 
   // The final powers wait in a queue and enter the insertion array every
-  // third cycle, so each cell has a cycle to compare, one to decide and one
-  // to update, and the update is driven from a register. About a third of
-  // the 32 powers leave while they arrive, so 32 entries are plenty.
+  // second cycle, so each cell has a cycle to compare and decide and one to
+  // update, and the update is driven from a register. Half of the 32 powers
+  // leave while they arrive, so 32 entries are plenty. The cells get no third
+  // cycle because the selection must reach the coef side soon after the CRC
+  // word. A descriptor still on the rx side when the estimate clock stops is
+  // lost with its frame.
   localparam int QUEUE_DEPTH = 32;
 
   logic [KEY_W+1:0] queue [QUEUE_DEPTH];
   logic [4:0]       queue_write, queue_read;
   logic [5:0]       queue_count;
-  logic [1:0]       issue_wait;
+  logic             issue_wait;
   logic             issue;
 
-  assign issue = queue_count != '0 && issue_wait == '0;
+  assign issue = queue_count != '0 && !issue_wait;
 
   always_ff @(posedge clk)
     if (power_valid)
@@ -115,12 +118,12 @@ module est_power #(
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
-      issue_wait  <= '0;
+      issue_wait  <= 1'b0;
     end else begin
       if (power_valid) queue_write <= queue_write + 1'b1;
       if (issue)       queue_read  <= queue_read + 1'b1;
       queue_count <= queue_count + 6'(power_valid) - 6'(issue);
-      issue_wait  <= issue ? 2'd2 : issue_wait - 2'(issue_wait != '0);
+      issue_wait  <= issue;
     end
 
   // insertion array: each cell keeps the larger key and passes the other on.
@@ -139,16 +142,14 @@ module est_power #(
     {head_first, head_last, head_key} <= queue[queue_read];
   end
 
-  localparam int SPLIT = KEY_W / 2;
-
   for (genvar k = 0; k < NUM_SEL; k++) begin : insert
     logic             in_valid, held_valid, take, empty_cell;
-    logic             upper_larger, upper_equal, lower_larger;
-    logic [KEY_W-1:0] in_key, held_key, decided_key;
+    logic [KEY_W:0]   difference;
+    logic [KEY_W-1:0] in_key, held_key;
 
-    // The last cell passes nothing on, so these go unused there.
+    // The last cell passes nothing on, so this goes unused there.
     /* verilator lint_off UNUSEDSIGNAL */
-    logic             decided, first_item;
+    logic             first_item;
     /* verilator lint_on UNUSEDSIGNAL */
 
     if (k == 0) begin : head
@@ -159,13 +160,18 @@ module est_power #(
       assign in_key   = pass_key[k-1];
     end
 
-    // compare, in two halves to keep the carry chains short
+    // Compare and decide at once, the comparison as the borrow of one
+    // subtraction, so it is a single carry chain with no equality tree after
+    // it. A cell's keys come two cycles apart, so the kept key compared
+    // against is always the one the previous key left.
+    logic in_first;
+
+    assign difference = {1'b0, kept_key[k]} - {1'b0, in_key};
+
     always_ff @(posedge clk) begin
-      held_valid   <= !rst && in_valid;
-      held_key     <= in_key;
-      upper_larger <= in_key[KEY_W-1:SPLIT] > kept_key[k][KEY_W-1:SPLIT];
-      upper_equal  <= in_key[KEY_W-1:SPLIT] == kept_key[k][KEY_W-1:SPLIT];
-      lower_larger <= in_key[SPLIT-1:0] > kept_key[k][SPLIT-1:0];
+      held_valid <= !rst && in_valid;
+      held_key   <= in_key;
+      take       <= !rst && in_valid && (in_first || !kept_valid[k] || difference[KEY_W]);
     end
 
     // Only the first cell takes the restart at once. The others hold nothing
@@ -174,6 +180,8 @@ module est_power #(
     logic held_first;
 
     if (k == 0) begin : first
+      assign in_first = head_first;
+
       always_ff @(posedge clk)
         held_first <= head_first;
 
@@ -183,25 +191,19 @@ module est_power #(
       always_ff @(posedge clk)
         empty_cell <= !rst && restart;
 
+      assign in_first   = 1'b0;
       assign held_first = 1'b0;
     end
 
-    // decide
-    always_ff @(posedge clk) begin
-      decided     <= !rst && held_valid;
-      decided_key <= held_key;
-      first_item  <= !rst && held_valid && held_first;
-      take        <= !rst && held_valid &&
-                     (held_first || !kept_valid[k] || upper_larger || (upper_equal && lower_larger));
-    end
-
     // update
+    assign first_item = held_valid && held_first;
+
     always_ff @(posedge clk)
       if (rst)
         kept_valid[k] <= 1'b0;
       else if (take) begin
         kept_valid[k] <= 1'b1;
-        kept_key[k]   <= decided_key;
+        kept_key[k]   <= held_key;
       end else if (empty_cell)
         kept_valid[k] <= 1'b0;
 
@@ -210,16 +212,16 @@ module est_power #(
         if (rst)
           pass_valid[k] <= 1'b0;
         else begin
-          pass_valid[k] <= decided && !first_item && (take ? kept_valid[k] : 1'b1);
-          pass_key[k]   <= take ? kept_key[k] : decided_key;
+          pass_valid[k] <= held_valid && !first_item && (take ? kept_valid[k] : 1'b1);
+          pass_key[k]   <= take ? kept_key[k] : held_key;
         end
     end
 
     assign beams[5*k +: 5] = ~kept_key[k][4:0];
   end
 
-  // ready once the last power has passed every cell, three cycles a cell
-  localparam int SELECT_LATENCY = 3 * NUM_SEL + 3;
+  // ready once the last power has passed every cell, two cycles a cell
+  localparam int SELECT_LATENCY = 2 * NUM_SEL + 3;
 
   logic [$clog2(SELECT_LATENCY+1)-1:0] drain;
 

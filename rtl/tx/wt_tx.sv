@@ -58,10 +58,12 @@ module wt_tx
     .rst_a_joint(ws_joint_rst), .rst_b_joint(tx_joint_rst)
   );
 
-  assign tx_frame_rst = tx_rst || (tx_joint_rst && !tx_sending);
-
-  always_ff @(posedge tx_clk)
+  // The sequencer's reset is registered, so the frame-state decode does not
+  // sit in front of its wide reset fan-out.
+  always_ff @(posedge tx_clk) begin
+    tx_frame_rst <= tx_rst || (tx_joint_rst && !tx_sending);
     tx_finishing <= !tx_rst && tx_joint_rst && tx_sending;
+  end
 
   // frame buffer and headers
   logic [HEADER_W-1:0] headers [SLOTS];

@@ -440,7 +440,9 @@ task automatic upload_abort(input string domain);
     check({"upload aborted by a ", domain, " reset"}, 1'b0, "the case has no complete upload to copy");
     return;
   end
-  set        = (eth_rx_bytes[request_offset[0] + 24] + 1) & 7;
+  // Each domain gets a set of its own, since a set keeps its newest
+  // generation through the reset.
+  set        = (eth_rx_bytes[request_offset[0] + 24] + (domain == "ws" ? 3 : 1)) & 7;
   bank       = 0;
   generation = domain == "ws" ? 40 : 80;
   failures   = 0;
@@ -561,6 +563,7 @@ task automatic run_action(input int index);
     est_link.lane_stuck = 9'h000;
   end else if (kind == "tx_pll_unlock") begin
     tx_disruption(start, action_value[index] * 1000.0 + 20_000.0);
+    tx_counts_unknown = 1'b1;
 `ifndef TB_LOOPBACK
     card.clocks.tx_pll.pll.force_unlock = 1'b1;
     #(action_value[index] * 1000.0);
@@ -628,14 +631,23 @@ task automatic counter_expected(input string name, input longint value, input lo
                                output bit ok, output string expectation);
   longint low, high;
   int from, count;
+  bit overridden;
 
   low  = expected_value;
   high = expected_value;
+  overridden = 1'b0;
   for (int i = 0; i < counter_overrides; i++)
     if (override_name[i] == name) begin
-      low  = override_low[i];
-      high = override_high[i];
+      low        = override_low[i];
+      high       = override_high[i];
+      overridden = 1'b1;
     end
+
+  // The specification counts an rx reset as a link loss.
+  if (name == "LINK_LOSS" && !overridden) begin
+    low  += rx_resets;
+    high += rx_resets;
+  end
 
   // The rx counters restart at an rx reset, so only frames that start after
   // the last one count.

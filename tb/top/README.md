@@ -110,7 +110,7 @@ optional and its counters unchecked, since they count as done. Where a
 directed event leaves a user's job to timing (`either`, `stale`), that user's
 status byte in the period's report is not compared. An rx
 reset restarts the rx counters, so only frames that start after it are
-counted. Ethernet and tx counters are not checked after a reset of their
+counted, and it counts as a link loss. Ethernet and tx counters are not checked after a reset of their
 domain.
 
 | Case | Covers |
