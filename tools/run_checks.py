@@ -48,7 +48,9 @@ def main():
     for target in args.known_miss:
         code = next((c for t, c, _, _ in results if t == target), None)
         if code is None:
+            # A listed miss that never ran is a failure and appears among the results.
             print(f"known miss {target}: not run")
+            results.append((target, None, 0.0, "not run"))
             failed.append(target)
         elif code == 0:
             print(f"known miss {target}: now passes, take it off the known-issues list")
@@ -60,8 +62,10 @@ def main():
         log = log_dir / f"{target}.log"
         lines = log.read_text(errors="replace").splitlines() if log.exists() else ["(no log)"]
         print("\n".join(lines[-25:]))
-    misses = len([t for t in args.known_miss if t not in failed])
-    print(f"{len(results) - len(failed) - misses} passed, {len(failed)} failed")
+    misses = [t for t in args.known_miss if t not in failed]
+    passed = len(results) - len(failed) - len(misses)
+    suffix = f", {len(misses)} known misses" if misses else ""
+    print(f"{passed} passed, {len(failed)} failed{suffix}")
     return 1 if failed else 0
 
 
