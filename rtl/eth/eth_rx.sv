@@ -266,26 +266,31 @@ module eth_rx
     end
 
   // forwarder
-  typedef enum logic [1:0] {HOLD, FETCH, OFFER} forward_state_t;
+  typedef enum logic [1:0] {HOLD, LOAD, FETCH, OFFER} forward_state_t;
 
   forward_state_t forward;
   logic           forward_write;
 
-  assign forward_write      = slot_op[read_slot] == OP_WRITE[1:0];
   assign entry_read         = forward == FETCH;
   assign entry_read_address = {read_slot, up_elem};
   assign up_valid           = forward == OFFER;
   assign up_last            = !forward_write || up_elem == 6'(NUM_ELEM - 1);
   assign pop                = up_valid && up_ready && up_last;
 
-  assign up_op      = slot_op[read_slot];
-  assign up_seq     = slot_seq[read_slot];
-  assign up_set     = slot_set[read_slot];
-  assign up_bank    = slot_bank[read_slot];
-  assign up_gen     = slot_gen[read_slot];
-  assign up_beam    = slot_beam[read_slot];
-  assign up_crc     = slot_crc[read_slot];
-  assign up_src_mac = slot_mac[read_slot];
+  // The slot fields are copied into the port registers in LOAD, a cycle ahead of the first
+  // offer, so the slot select never reaches the ws side's FIFO or the slot writes in one cycle.
+  always_ff @(posedge clk)
+    if (forward == LOAD) begin
+      forward_write <= slot_op[read_slot] == OP_WRITE[1:0];
+      up_op         <= slot_op[read_slot];
+      up_seq        <= slot_seq[read_slot];
+      up_set        <= slot_set[read_slot];
+      up_bank       <= slot_bank[read_slot];
+      up_gen        <= slot_gen[read_slot];
+      up_beam       <= slot_beam[read_slot];
+      up_crc        <= slot_crc[read_slot];
+      up_src_mac    <= slot_mac[read_slot];
+    end
 
   // A ws reset empties the ws side's FIFO, so every waiting request, also one half passed
   // on, is dropped with it.
@@ -300,9 +305,12 @@ module eth_rx
         HOLD:
           if (waiting != '0) begin
             up_elem <= '0;
-            if (forward_write) forward <= FETCH;
-            else               forward <= OFFER;
+            forward <= LOAD;
           end
+
+        LOAD:
+          if (slot_op[read_slot] == OP_WRITE[1:0]) forward <= FETCH;
+          else                                     forward <= OFFER;
 
         FETCH:
           forward <= OFFER;
