@@ -5,6 +5,7 @@ YOSYS_ECP5 := $(shell yosys-config --datdir)/ecp5
 ECP5_CELLS := $(FLOW_BUILD)/ecp5_cells.v
 SEED ?= $(shell cat flow/seed)
 PNR_FLAGS ?=
+PLACER ?= static
 DEVICE_FLAGS := --85k --package CABGA554 --speed 8
 
 # The design is what git tracks, so work in progress beside it is not read.
@@ -67,7 +68,7 @@ synth: $(FLOW_BUILD)/bfw_top.json
 
 pnr: synth
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(FLOW_BUILD)/bfw_top.json --lpf constraints/bfw.lpf \
-	  --seed $(SEED) --placer static --report $(FLOW_BUILD)/pnr_report.json \
+	  --seed $(SEED) --placer $(PLACER) --report $(FLOW_BUILD)/pnr_report.json \
 	  --write $(FLOW_BUILD)/bfw_top_routed.json --textcfg $(FLOW_BUILD)/bfw_top.config \
 	  -l $(FLOW_BUILD)/pnr.log $(PNR_FLAGS)
 	ecppack --compress --input $(FLOW_BUILD)/bfw_top.config --bit $(FLOW_BUILD)/bfw_top.bit
