@@ -48,6 +48,10 @@ lint-yosys: $(ECP5_CELLS)
 
 # ---------------------------------------------------------------- synthesis
 
+# Registers named *_replica are copies that spread a large fan-out, so opt_merge must not
+# fold them back into one.
+KEEP_REPLICAS := setattr -set keep 1 w:*_replica %ci1:+\$$dff[Q] t:\$$dff %i
+
 # The stamp names the subband count, so a change of it synthesizes again.
 $(FLOW_BUILD)/subbands_$(NUM_SUBBANDS):
 	mkdir -p $(FLOW_BUILD)
@@ -58,6 +62,7 @@ $(FLOW_BUILD)/bfw_top.json: $(RTL_SOURCES) $(wildcard rtl/gen/*.mem) $(FLOW_BUIL
   $(ECP5_CELLS)
 	yosys -q -l $(FLOW_BUILD)/synth.log \
 	  -p "read_slang -v $(ECP5_CELLS) --empty-blackboxes -G NUM_SUBBANDS=$(NUM_SUBBANDS) $(RTL_SOURCES) --top bfw_top" \
+	  -p "proc; $(KEEP_REPLICAS)" \
 	  -p "synth_ecp5 -nowidelut -top bfw_top -json $@" \
 	  -p "tee -q -o $(FLOW_BUILD)/synth_stat.txt stat"
 
@@ -66,14 +71,32 @@ synth: $(FLOW_BUILD)/bfw_top.json
 
 # ---------------------------------------------------------------- place and route
 
-pnr: synth
+# One run into folder $(1) on seed $(2). The floorplan script fixes every multiplier and
+# block RAM first. The picture and the summary are made from the routed netlist even when
+# a clock fails, and only a run that meets every clock packs a bitstream.
+FLOORPLAN ?= flow/floorplan.py
+
+define pnr_run
+	mkdir -p $(1)
+	status=0; \
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(FLOW_BUILD)/bfw_top.json --lpf constraints/bfw.lpf \
-	  --seed $(SEED) --placer $(PLACER) --report $(FLOW_BUILD)/pnr_report.json \
-	  --write $(FLOW_BUILD)/bfw_top_routed.json --textcfg $(FLOW_BUILD)/bfw_top.config \
-	  -l $(FLOW_BUILD)/pnr.log $(PNR_FLAGS)
-	ecppack --compress --input $(FLOW_BUILD)/bfw_top.config --bit $(FLOW_BUILD)/bfw_top.bit
-	$(PYTHON) flow/placement.py $(FLOW_BUILD)/bfw_top_routed.json $(FLOW_BUILD)/placement.png
-	$(PYTHON) flow/report.py pnr $(FLOW_BUILD)/pnr_report.json constraints/bfw.lpf $(FLOW_BUILD)/pnr_summary.txt
+	  --pre-place $(FLOORPLAN) --seed $(2) --placer $(PLACER) --report $(1)/pnr_report.json \
+	  --write $(1)/bfw_top_routed.json --textcfg $(1)/bfw_top.config \
+	  -l $(1)/pnr.log $(PNR_FLAGS) > $(1)/pnr.out 2>&1 || status=$$?; \
+	if [ -f $(1)/bfw_top_routed.json ]; then \
+	  $(PYTHON) flow/placement.py $(1)/bfw_top_routed.json $(1)/placement.png; \
+	  $(PYTHON) flow/report.py pnr $(1)/pnr_report.json constraints/bfw.lpf $(1)/pnr_summary.txt || status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(1)/pnr.out; exit 1; fi
+	ecppack --compress --input $(1)/bfw_top.config --bit $(1)/bfw_top.bit
+endef
+
+pnr: synth
+	$(call pnr_run,$(FLOW_BUILD),$(SEED))
+
+# Further seeds side by side on the same netlist, each in a folder of its own.
+pnr-seed-%: synth
+	$(call pnr_run,$(FLOW_BUILD)/seed-$*,$*)
 
 pack-only: $(FLOW_BUILD)/bfw_top.json
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(FLOW_BUILD)/bfw_top.json --lpf constraints/bfw.lpf \

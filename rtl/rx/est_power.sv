@@ -25,13 +25,21 @@ module est_power #(
   localparam int POWER_W = 38;
   localparam int KEY_W   = POWER_W + BEAM_W;
 
+  // A reset register of our own, beside the array that it clears. The flow keeps
+  // registers named *_replica apart, so synthesis does not merge it back into the rx
+  // reset.
+  logic rst_replica;
+
+  always_ff @(posedge clk)
+    rst_replica <= rst;
+
   // input register, which also keeps the multipliers away from the ports
   logic        valid_word;
   logic [10:0] index_word;
   logic [31:0] word_in;
 
   always_ff @(posedge clk) begin
-    valid_word <= !rst && word_valid;
+    valid_word <= !rst_replica && word_valid;
     index_word <= word_index;
     word_in    <= word;
   end
@@ -50,7 +58,7 @@ module est_power #(
     sum <= re_square + im_square;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_replica) begin
       {valid_in, valid_square, valid_sum} <= '0;
     end else begin
       valid_in     <= valid_word;
@@ -79,15 +87,27 @@ module est_power #(
 
   assign total = (first_sum ? '0 : ring[0]) + POWER_W'(sum);
 
-  always_ff @(posedge clk)
-    if (valid_sum) begin
-      for (int b = 0; b < 31; b++)
-        ring[b] <= ring[b+1];
-      ring[31] <= total;
-    end
+  // The ring's 1,216 enables come from eight copies of the sum's valid bit, each
+  // beside its four entries.
+  logic [7:0] shift;
+
+  for (genvar k = 0; k < 8; k++) begin : shift_copy
+    logic valid_replica;
+
+    always_ff @(posedge clk)
+      valid_replica <= !rst_replica && valid_square;
+
+    assign shift[k] = valid_replica;
+  end
 
   always_ff @(posedge clk) begin
-    power_valid <= !rst && valid_sum && last_sum;
+    for (int b = 0; b < 31; b++)
+      if (shift[b / 4]) ring[b] <= ring[b+1];
+    if (shift[7]) ring[31] <= total;
+  end
+
+  always_ff @(posedge clk) begin
+    power_valid <= !rst_replica && valid_sum && last_sum;
     power_beam  <= beam_sum;
     power       <= total;
   end
@@ -114,7 +134,7 @@ module est_power #(
       queue[queue_write] <= {power_beam == 5'd0, power_beam == 5'd31, power, ~power_beam};
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_replica) begin
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
@@ -138,7 +158,7 @@ module est_power #(
   logic               restart;
 
   always_ff @(posedge clk) begin
-    head_valid <= !rst && issue;
+    head_valid <= !rst_replica && issue;
     {head_first, head_last, head_key} <= queue[queue_read];
   end
 
@@ -169,9 +189,9 @@ module est_power #(
     assign difference = {1'b0, kept_key[k]} - {1'b0, in_key};
 
     always_ff @(posedge clk) begin
-      held_valid <= !rst && in_valid;
+      held_valid <= !rst_replica && in_valid;
       held_key   <= in_key;
-      take       <= !rst && in_valid && (in_first || !kept_valid[k] || difference[KEY_W]);
+      take       <= !rst_replica && in_valid && (in_first || !kept_valid[k] || difference[KEY_W]);
     end
 
     // Only the first cell takes the restart at once. The others hold nothing
@@ -189,7 +209,7 @@ module est_power #(
       assign restart    = first_item;
     end else begin : follow
       always_ff @(posedge clk)
-        empty_cell <= !rst && restart;
+        empty_cell <= !rst_replica && restart;
 
       assign in_first   = 1'b0;
       assign held_first = 1'b0;
@@ -199,7 +219,7 @@ module est_power #(
     assign first_item = held_valid && held_first;
 
     always_ff @(posedge clk)
-      if (rst)
+      if (rst_replica)
         kept_valid[k] <= 1'b0;
       else if (take) begin
         kept_valid[k] <= 1'b1;
@@ -209,7 +229,7 @@ module est_power #(
 
     if (k < NUM_SEL - 1) begin : forward
       always_ff @(posedge clk)
-        if (rst)
+        if (rst_replica)
           pass_valid[k] <= 1'b0;
         else begin
           pass_valid[k] <= held_valid && !first_item && (take ? kept_valid[k] : 1'b1);
@@ -226,7 +246,7 @@ module est_power #(
   logic [$clog2(SELECT_LATENCY+1)-1:0] drain;
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst_replica) begin
       drain        <= '0;
       select_ready <= 1'b0;
     end else begin

@@ -73,6 +73,20 @@ module bfw_top
   assign {reg_rst, eth_tx_rst, eth_rx_rst, tx_rst, ws_rst, coef_rst, rx_rst} = domain_rst;
   assign {reg_por, eth_tx_por, eth_rx_por, tx_por, ws_por, coef_por, rx_por} = domain_por;
 
+  // The ws reset reaches about a thousand flip-flops, so each ws unit takes it from a copy
+  // of its own, one cycle late in every unit (the scheduler makes its copies inside). The
+  // flow keeps registers named *_replica apart, so synthesis does not merge them back.
+  logic [4:0] ws_rst_copy;
+
+  for (genvar c = 0; c < 5; c++) begin : ws_reset_copy
+    logic rst_replica;
+
+    always_ff @(posedge ws_clk)
+      rst_replica <= ws_rst;
+
+    assign ws_rst_copy[c] = rst_replica;
+  end
+
   bfw_resets #(
     .POR_CYCLES      (POR_CYCLES),
     .PHY_RESET_CYCLES(PHY_RESET_CYCLES),
@@ -140,7 +154,7 @@ module bfw_top
     .desc_valid, .desc_ready, .desc_slot, .desc_user, .desc_period, .desc_set, .desc_gen,
     .desc_beams, .buf_rd_en, .buf_rd_slot, .buf_rd_index, .buf_rd_data,
     .slot_free, .slot_free_id,
-    .ws_clk, .ws_rst,
+    .ws_clk, .ws_rst(ws_rst_copy[0]),
     .evt_valid, .evt_ready, .evt_kind, .evt_user, .evt_period,
     .rx_counter_clear, .rx_good_count, .rx_crc_err_count,
     .rx_dropped_clear(ws_counter_clear[3]), .rx_dropped_count
@@ -168,7 +182,8 @@ module bfw_top
   logic [7:0]                coef_rank_threshold;
 
   coef_top #(.NUM_SUBBANDS(NUM_SUBBANDS)) coefficients (
-    .clk_coef(coef_clk), .rst_coef(coef_rst), .por(coef_por), .clk_ws(ws_clk), .rst_ws(ws_rst),
+    .clk_coef(coef_clk), .rst_coef(coef_rst), .por(coef_por),
+    .clk_ws(ws_clk), .rst_ws(ws_rst_copy[1]),
     .rank_threshold(coef_rank_threshold),
     .desc_valid, .desc_ready, .desc_slot, .desc_user, .desc_period, .desc_set, .desc_gen,
     .desc_beams, .buf_rd_en, .buf_rd_slot, .buf_rd_index, .buf_rd_data,
@@ -254,7 +269,7 @@ module bfw_top
   logic [16*24-1:0]    wt_weights;
 
   ws_datapath #(.NUM_SUBBANDS(NUM_SUBBANDS)) lanes (
-    .clk(ws_clk), .rst(ws_rst),
+    .clk(ws_clk), .rst(ws_rst_copy[2]),
     .job_valid, .job_ready, .job_period, .job_user, .job_half, .job_rank, .job_stale,
     .job_set, .job_gen, .job_bank, .job_beams, .job_started, .job_done,
     .cs_rd_en, .cs_rd_user, .cs_rd_half, .cs_rd_layer, .cs_rd_subband, .cs_rd_k, .cs_rd_code,
@@ -273,7 +288,7 @@ module bfw_top
   logic        tx_frames_clear;
 
   wt_tx #(.NUM_SUBBANDS(NUM_SUBBANDS)) transmitter (
-    .ws_clk, .ws_rst,
+    .ws_clk, .ws_rst(ws_rst_copy[3]),
     .wt_start, .wt_period, .wt_user, .wt_layer, .wt_rank, .wt_stale, .wt_set, .wt_gen,
     .wt_valid, .wt_data(wt_weights), .wt_end, .wt_open,
     .tx_clk, .tx_rst, .tx_word, .tx_enable, .tx_frames_clear, .tx_frames
@@ -326,7 +341,7 @@ module bfw_top
     .rx_clk, .rx_rst, .rx_link_up(link_up), .rx_good(rx_good_count), .rx_crc_err(rx_crc_err_count),
     .rx_counter_clear,
     .coef_clk, .coef_rst, .coef_por, .coef_rank_threshold,
-    .ws_clk, .ws_rst, .ws_por, .ws_out_shift, .ws_period(period),
+    .ws_clk, .ws_rst(ws_rst_copy[4]), .ws_por, .ws_out_shift, .ws_period(period),
     .ws_period_in_step(ws_period_in_step), .ws_wt_open(wt_open), .ws_bank_open(ws_bank_open),
     .ws_stale_job(ws_stale_job),
     .ws_fresh_jobs(fresh_jobs), .ws_stale_jobs(stale_jobs), .ws_stale_dropped(stale_dropped),

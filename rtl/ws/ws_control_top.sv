@@ -119,10 +119,33 @@ module ws_control_top
   localparam int ACK_W = 2 + 8 + SET_W + 1 + GEN_W + 8 + 48;
   localparam int RPT_W = PERIOD_W + 8 * NUM_USERS;
 
+  // Every unit here clears from a reset copy of its own beside it, one cycle behind the
+  // port, as the other ws units do. The flow keeps registers named *_replica apart.
+  logic [3:0] rst_copy;
+  logic [1:0] por_copy;
+
+  for (genvar c = 0; c < 4; c++) begin : reset_copy
+    logic rst_replica;
+
+    always_ff @(posedge clk)
+      rst_replica <= rst;
+
+    assign rst_copy[c] = rst_replica;
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : por_copy_of
+    logic por_replica;
+
+    always_ff @(posedge clk)
+      por_replica <= por;
+
+    assign por_copy[c] = por_replica;
+  end
+
   // link and reset state into ws
   logic link_up_ws, rx_down, coef_down, eth_rx_down, eth_tx_down;
 
-  cdc_sync link_sync (.clk, .rst, .d(link_up), .q(link_up_ws));
+  cdc_sync link_sync (.clk, .rst(rst_copy[3]), .d(link_up), .q(link_up_ws));
   cdc_reset rx_bridge (.clk, .rst_in(rx_rst), .rst_out(rx_down));
   cdc_reset coef_bridge (.clk, .rst_in(coef_rst), .rst_out(coef_down));
   cdc_reset eth_rx_bridge (.clk, .rst_in(eth_rx_rst), .rst_out(eth_rx_down));
@@ -148,7 +171,7 @@ module ws_control_top
     .wr_data  ({up_op, up_seq, up_set, up_bank, up_gen, up_beam, up_elem,
                 (up_op == 2'd3) ? {{(BT_W-32){1'b0}}, up_crc} : up_data, up_last, up_src_mac}),
     .clk_b    (clk),
-    .rst_b    (rst),
+    .rst_b    (rst_copy[3]),
     .rd_valid (request_valid),
     .rd_ready (request_ready),
     .rd_data  ({request_op, request_seq, request_set, request_bank, request_gen, request_beam,
@@ -165,7 +188,7 @@ module ws_control_top
 
   cdc_fifo #(.WIDTH(ACK_W), .ADDR_WIDTH(2)) reply_fifo (
     .clk_a    (clk),
-    .rst_a    (rst),
+    .rst_a    (rst_copy[3]),
     .wr_valid (reply_valid),
     .wr_ready (reply_ready),
     .wr_data  ({reply_op, reply_seq, reply_set, reply_bank, reply_gen, reply_status, reply_mac}),
@@ -183,7 +206,7 @@ module ws_control_top
 
   cdc_fifo #(.WIDTH(RPT_W), .ADDR_WIDTH(2)) report_fifo (
     .clk_a    (clk),
-    .rst_a    (rst),
+    .rst_a    (rst_copy[3]),
     .wr_valid (report_valid),
     .wr_ready (report_ready),
     .wr_data  ({report_period, report_status}),
@@ -210,7 +233,7 @@ module ws_control_top
     .PERIOD_CYCLES     (PERIOD_CYCLES),
     .STALE_LEAD_CYCLES (STALE_LEAD_CYCLES)
   ) scheduler (
-    .clk, .rst, .por,
+    .clk, .rst(rst_copy[0]), .por(por_copy[0]),
     .link_down (rx_down | ~link_up_ws),
     .coef_down,
     .evt_valid, .evt_ready, .evt_kind, .evt_user, .evt_period,
@@ -230,7 +253,7 @@ module ws_control_top
   );
 
   ws_bank_control #(.BT_RD_LATENCY(BT_RD_LATENCY)) bank_control (
-    .clk, .rst, .por,
+    .clk, .rst(rst_copy[1]), .por(por_copy[1]),
     .upload_abort (eth_rx_down | eth_tx_down),
     .up_valid     (request_valid),
     .up_ready     (request_ready),
@@ -262,7 +285,7 @@ module ws_control_top
   );
 
   ws_report report (
-    .clk, .rst,
+    .clk, .rst(rst_copy[2]),
     .period_wrap, .timebase_jump, .period_slot(period[0]), .user_good,
     .made_valid, .made_user, .made_slot, .made_stale, .made_rank, .unmade_valid, .unmade_slot,
     .report_fire, .report_period(fire_period),
