@@ -50,20 +50,23 @@ lint-yosys: $(ECP5_CELLS)
 
 # Registers named *_replica are copies that spread a large fan-out, so opt_merge must not
 # fold them back into one.
-KEEP_REPLICAS := setattr -set keep 1 w:*_replica %ci1:+\$$dff[Q] t:\$$dff %i
+KEEP_REPLICAS := setattr -set keep 1 w:*_replica %ci1 t:\$$*dff %i
 
-# The stamp names the subband count, so a change of it synthesizes again.
-$(FLOW_BUILD)/subbands_$(NUM_SUBBANDS):
+SYNTH_PASSES := proc; $(KEEP_REPLICAS); synth_ecp5 -nowidelut -top bfw_top
+
+# The stamp holds the subband count and the synthesis passes, and is rewritten only when
+# they change, so a change of either synthesizes again.
+$(FLOW_BUILD)/synth_settings: FORCE
 	mkdir -p $(FLOW_BUILD)
-	rm -f $(FLOW_BUILD)/subbands_*
-	touch $@
+	printf '%s\n' 'NUM_SUBBANDS=$(NUM_SUBBANDS)' '$(SYNTH_PASSES)' > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_BUILD)/bfw_top.json: $(RTL_SOURCES) $(wildcard rtl/gen/*.mem) $(FLOW_BUILD)/subbands_$(NUM_SUBBANDS) \
-  $(ECP5_CELLS)
+FORCE:
+
+$(FLOW_BUILD)/bfw_top.json: $(RTL_SOURCES) $(wildcard rtl/gen/*.mem) $(FLOW_BUILD)/synth_settings $(ECP5_CELLS)
 	yosys -q -l $(FLOW_BUILD)/synth.log \
 	  -p "read_slang -v $(ECP5_CELLS) --empty-blackboxes -G NUM_SUBBANDS=$(NUM_SUBBANDS) $(RTL_SOURCES) --top bfw_top" \
-	  -p "proc; $(KEEP_REPLICAS)" \
-	  -p "synth_ecp5 -nowidelut -top bfw_top -json $@" \
+	  -p "$(SYNTH_PASSES) -json $@" \
 	  -p "tee -q -o $(FLOW_BUILD)/synth_stat.txt stat"
 
 synth: $(FLOW_BUILD)/bfw_top.json

@@ -1,7 +1,7 @@
 # Scheduler, bank control and reports: lint, unit test and out-of-context timing
 
 WS_SCHED_BUILD := $(BUILD)/ws_sched
-WS_SCHED_RTL := rtl/bfw_pkg.sv rtl/cdc/cdc_sync.sv rtl/cdc/cdc_reset.sv \
+WS_SCHED_RTL := rtl/bfw_pkg.sv rtl/cdc/cdc_sync.sv rtl/cdc/cdc_reset.sv rtl/cdc/reset_copy.sv \
 	rtl/cdc/cdc_pair_reset.sv rtl/cdc/cdc_fifo.sv rtl/ws/ws_sched_counter.sv \
 	rtl/ws/ws_scheduler.sv rtl/ws/ws_bank_control.sv rtl/ws/ws_report.sv \
 	rtl/ws/ws_control_top.sv

@@ -25,13 +25,10 @@ module est_power #(
   localparam int POWER_W = 38;
   localparam int KEY_W   = POWER_W + BEAM_W;
 
-  // A reset register of our own, beside the array that it clears. The flow keeps
-  // registers named *_replica apart, so synthesis does not merge it back into the rx
-  // reset.
+  // a reset register of our own, beside the array that it clears
   logic rst_replica;
 
-  always_ff @(posedge clk)
-    rst_replica <= rst;
+  reset_copy #(.COPIES(1)) reset_copies (.clk, .rst, .rst_copy(rst_replica));
 
   // input register, which also keeps the multipliers away from the ports
   logic        valid_word;

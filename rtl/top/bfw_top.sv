@@ -73,19 +73,18 @@ module bfw_top
   assign {reg_rst, eth_tx_rst, eth_rx_rst, tx_rst, ws_rst, coef_rst, rx_rst} = domain_rst;
   assign {reg_por, eth_tx_por, eth_rx_por, tx_por, ws_por, coef_por, rx_por} = domain_por;
 
-  // The ws reset reaches about a thousand flip-flops, so each ws unit takes it from a copy
-  // of its own, one cycle late in every unit (the scheduler makes its copies inside). The
-  // flow keeps registers named *_replica apart, so synthesis does not merge them back.
+  // Each unit of the ws and Ethernet domains takes its reset from a copy of its own, one
+  // cycle late in every unit of the domain (the scheduler makes its ws copies inside).
   logic [4:0] ws_rst_copy;
+  logic [2:0] eth_rx_rst_copy, eth_tx_rst_copy;
 
-  for (genvar c = 0; c < 5; c++) begin : ws_reset_copy
-    logic rst_replica;
-
-    always_ff @(posedge ws_clk)
-      rst_replica <= ws_rst;
-
-    assign ws_rst_copy[c] = rst_replica;
-  end
+  reset_copy #(.COPIES(5)) ws_reset_copies (.clk(ws_clk), .rst(ws_rst), .rst_copy(ws_rst_copy));
+  reset_copy #(.COPIES(3)) eth_rx_reset_copies (
+    .clk(eth_rx_clk), .rst(eth_rx_rst), .rst_copy(eth_rx_rst_copy)
+  );
+  reset_copy #(.COPIES(3)) eth_tx_reset_copies (
+    .clk(eth_tx_clk), .rst(eth_tx_rst), .rst_copy(eth_tx_rst_copy)
+  );
 
   bfw_resets #(
     .POR_CYCLES      (POR_CYCLES),
@@ -248,10 +247,10 @@ module bfw_top
     .job_set, .job_gen, .job_bank, .job_beams, .job_started, .job_done,
     .bt_wr_en, .bt_wr_lane, .bt_wr_addr, .bt_wr_data,
     .bt_rd_en, .bt_rd_lane, .bt_rd_addr, .bt_rd_data,
-    .eth_rx_clk, .eth_rx_rst,
+    .eth_rx_clk, .eth_rx_rst(eth_rx_rst_copy[0]),
     .up_valid, .up_ready, .up_op, .up_seq, .up_set, .up_bank, .up_gen, .up_beam, .up_elem,
     .up_data, .up_last, .up_crc, .up_src_mac,
-    .eth_tx_clk, .eth_tx_rst,
+    .eth_tx_clk, .eth_tx_rst(eth_tx_rst_copy[0]),
     .ack_valid, .ack_ready, .ack_op, .ack_seq, .ack_set, .ack_bank, .ack_gen, .ack_status,
     .ack_dst_mac,
     .rpt_valid, .rpt_ready, .rpt_period, .rpt_status,
@@ -307,13 +306,13 @@ module bfw_top
   logic [31:0] eth_rx_frames, eth_rx_errors;
 
   eth_top ethernet (
-    .eth_rx_clk, .eth_rx_rst, .rgmii_rx_ctl, .rgmii_rxd, .rx_mac_addr(eth_rx_mac_addr),
+    .eth_rx_clk, .eth_rx_rst(eth_rx_rst_copy[1]), .rgmii_rx_ctl, .rgmii_rxd, .rx_mac_addr(eth_rx_mac_addr),
     .up_valid, .up_ready, .up_op, .up_seq, .up_set, .up_bank, .up_gen, .up_beam, .up_elem,
     .up_data, .up_last, .up_crc, .up_src_mac,
     .rx_counter_clear(eth_rx_counter_clear), .eth_rx_frames, .eth_rx_errors,
     .bad_arg_sent(eth_bad_arg),
     .ws_rst,
-    .eth_tx_clk, .eth_tx_clk90, .eth_tx_rst, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .eth_tx_clk, .eth_tx_clk90, .eth_tx_rst(eth_tx_rst_copy[1]), .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .tx_mac_addr(eth_tx_mac_addr), .report_dst(eth_tx_report_dst), .report_en(eth_tx_report_en),
     .ack_valid, .ack_ready, .ack_op, .ack_seq, .ack_set, .ack_bank, .ack_gen, .ack_status,
     .ack_dst_mac,
@@ -347,9 +346,9 @@ module bfw_top
     .ws_fresh_jobs(fresh_jobs), .ws_stale_jobs(stale_jobs), .ws_stale_dropped(stale_dropped),
     .ws_rx_dropped(rx_dropped), .ws_upload_refused(upload_refused), .ws_counter_clear,
     .tx_clk, .tx_rst, .tx_frames, .tx_counter_clear(tx_frames_clear),
-    .eth_rx_clk, .eth_rx_rst, .eth_rx_por, .eth_rx_mac_addr, .eth_rx_frames, .eth_rx_errors,
+    .eth_rx_clk, .eth_rx_rst(eth_rx_rst_copy[2]), .eth_rx_por, .eth_rx_mac_addr, .eth_rx_frames, .eth_rx_errors,
     .eth_rx_counter_clear, .eth_rx_bad_arg(eth_bad_arg),
-    .eth_tx_clk, .eth_tx_rst, .eth_tx_por, .eth_tx_mac_addr, .eth_tx_report_dst,
+    .eth_tx_clk, .eth_tx_rst(eth_tx_rst_copy[2]), .eth_tx_por, .eth_tx_mac_addr, .eth_tx_report_dst,
     .eth_tx_report_en, .eth_tx_commit_ok(eth_commit_ok),
     .ref_clk, .ref_rst,
     .ref_rxc_present(clock_status[0]), .ref_core_lock(clock_status[1]),

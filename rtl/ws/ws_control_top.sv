@@ -120,27 +120,12 @@ module ws_control_top
   localparam int RPT_W = PERIOD_W + 8 * NUM_USERS;
 
   // Every unit here clears from a reset copy of its own beside it, one cycle behind the
-  // port, as the other ws units do. The flow keeps registers named *_replica apart.
+  // port, as the other ws units do.
   logic [3:0] rst_copy;
   logic [1:0] por_copy;
 
-  for (genvar c = 0; c < 4; c++) begin : reset_copy
-    logic rst_replica;
-
-    always_ff @(posedge clk)
-      rst_replica <= rst;
-
-    assign rst_copy[c] = rst_replica;
-  end
-
-  for (genvar c = 0; c < 2; c++) begin : por_copy_of
-    logic por_replica;
-
-    always_ff @(posedge clk)
-      por_replica <= por;
-
-    assign por_copy[c] = por_replica;
-  end
+  reset_copy #(.COPIES(4)) reset_copies (.clk, .rst, .rst_copy);
+  reset_copy #(.COPIES(2)) por_copies (.clk, .rst(por), .rst_copy(por_copy));
 
   // link and reset state into ws
   logic link_up_ws, rx_down, coef_down, eth_rx_down, eth_tx_down;
