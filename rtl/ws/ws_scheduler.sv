@@ -21,7 +21,8 @@ module ws_scheduler
   parameter int SILENCE_CYCLES       = PERIOD_CYCLES - (NUM_USERS - 1) * FRAME_SPACING_CYCLES
                                        + PERIOD_CYCLES / 100,
   parameter int JOB_CYCLES           = NUM_SUBBANDS * 64,
-  parameter int STALE_LEAD_CYCLES    = 32
+  parameter int STALE_LEAD_CYCLES    = 32,
+  parameter int AGE_LIMIT_PERIODS    = 64
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -163,6 +164,7 @@ module ws_scheduler
   logic [NUM_USERS-1:0][SET_W-1:0] good_set;
   logic [NUM_USERS-1:0][1:0]       good_rank;
   logic [TAG_W-1:0]                good_tag [NUM_USERS];
+  logic [NUM_USERS-1:0]            good_expired;
 
   // last good frame
   logic                position_valid;
@@ -191,7 +193,7 @@ module ws_scheduler
   logic       wrote, quiet;
   logic [3:0] wrote_history;
 
-  assign user_good      = good_valid;
+  assign user_good      = good_valid & ~good_expired;
   assign period         = period_q;
   assign half_gnt_valid = half_gnt_valid_q;
   assign half_gnt_half  = half_gnt_half_q;
@@ -341,7 +343,7 @@ module ws_scheduler
     r.queued        = queued[user];
     r.queued_stale  = queued_stale[user];
     r.in_stale_fifo = in_stale_fifo[user];
-    r.good_valid    = good_valid[user];
+    r.good_valid    = good_valid[user] & ~good_expired[user];
     r.good_rank     = good_rank[user];
     r.queued_slot   = queued_period[user][1:0];
     return r;
@@ -930,6 +932,35 @@ module ws_scheduler
       good_rank[done_user_q]  <= done_rank_q;
     end
 
+  // Coefficient age, in periods that took at least one good frame event, so an outage of
+  // any length ages nobody. Coefficients past AGE_LIMIT_PERIODS are expired until the next
+  // accepted completion: they name no bank and make no stale job, while a job already
+  // waiting keeps its bank named until it issues. Ages move only at a period end or in an
+  // action, both writes to the quiet rule, so no candidate is worked out from an old age.
+  localparam int AGE_W = $clog2(AGE_LIMIT_PERIODS + 2);
+
+  logic                            heard, period_closed;
+  logic [NUM_USERS-1:0][AGE_W-1:0] age;
+
+  assign period_closed = wrap_now || (action_q == ACT_EVENT && event_forward);
+
+  always_ff @(posedge clk)
+    if (rst)                                      heard <= 1'b0;
+    else if (period_closed)                       heard <= action_q == ACT_EVENT && event_good;
+    else if (action_q == ACT_EVENT && event_good) heard <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (por)
+      age <= '0;
+    else
+      for (int u = 0; u < NUM_USERS; u++)
+        if (accept && done_user_q == USER_W'(u))             age[u] <= '0;
+        else if (period_closed && heard && !good_expired[u]) age[u] <= age[u] + 1'b1;
+
+  for (genvar u = 0; u < NUM_USERS; u++) begin : expiry
+    assign good_expired[u] = age[u] == AGE_W'(AGE_LIMIT_PERIODS + 1);
+  end
+
   // -------------------------------------------------------------------------------------
   // jobs
   logic handshake, load;
@@ -1004,7 +1035,7 @@ module ws_scheduler
   always_ff @(posedge clk) begin
     scan_first <= scan_user == '0;
     scan_last  <= scan_user == USER_W'(NUM_USERS - 1);
-    scan_valid <= good_valid[scan_user];
+    scan_valid <= good_valid[scan_user] & (~good_expired[scan_user] | queued[scan_user]);
     scan_bank  <= {good_set[scan_user], good_bank[scan_user]};
   end
 
