@@ -24,9 +24,10 @@ module tb_ws_sched;
   localparam int FE         = ((NSB * 64 + 3) * 4 + 2) / 5 + 8;
   localparam int JOB        = NSB * 64;
   localparam int LATENCY    = `TB_LATENCY;
+  localparam int AGE_LIMIT  = 64;
   localparam int COEF_DELAY = `TB_COEF_DELAY;
   localparam int EVQ        = 8192;
-  localparam int JLOG       = 8192;
+  localparam int JLOG       = 16384;
   localparam int UPQ        = 32768;
 
   localparam int OK = 0, BUSY = 1, BAD_GEN = 2, BAD_CRC = 3, NOT_OPEN = 4, BAD_ARG = 5;
@@ -751,7 +752,7 @@ module tb_ws_sched;
   // ---------------------------------------------------------------------------------------
   initial begin
     int status, index, fresh_before, stale_before, rx_before, dropped_before, p, late;
-    int first_fresh, busy_seen, ok_seen, gen_committed, gen_next;
+    int first_fresh, busy_seen, ok_seen, gen_committed, gen_next, age_base;
     bit ok, in_step_117;
     logic first_half;
 
@@ -1238,6 +1239,115 @@ module tb_ws_sched;
     check(busy_seen > 0 && ok_seen > 0, "the race sweep saw both outcomes");
     check_monitors("open and completion race");
     manual = 0;
+
+    // -------------------------------------------------------------------------------------
+    // Coefficient age. The link has been down since period 125, and an outage ages nobody,
+    // so more than AGE_LIMIT periods later every user still gets its stale job.
+    wait_dut_period(p);
+    while ($signed(16'(p) - 16'(128 + AGE_LIMIT)) < 0) wait_dut_period(p);
+    wait_until(dut_period_start + 2 * DEADLINE + JOB);
+    ok = 1;
+    for (int u = 0; u < 32; u++)
+      if (jobs_of(p - 1, u, 1) != 1) begin
+        if (ok) $display("  age first miss: user %0d has %0d stale jobs in period %0d", u,
+                         jobs_of(p - 1, u, 1), p - 1);
+        ok = 0;
+      end
+    check(ok, $sformatf("age: every user stale in period %0d after %0d periods of outage",
+                        p - 1, p - 125));
+    ok = 0;
+    for (int i = 0; i < report_count && i < 256; i++)
+      if (reports_period[i] == 16'(p - 1)) begin
+        ok = 1;
+        for (int u = 0; u < 32; u++)
+          if (reports_status[i][8*u+7] || !reports_status[i][8*u+6] || !reports_status[i][8*u+3])
+            ok = 0;
+      end
+    check(ok, "age: the report after the long outage shows every user stale and holding");
+    check_monitors("age in an outage");
+
+    // User 29 departs after period age_base + 1, on set 0 bank 1, while every other user
+    // moves to set 2. It stays stale for AGE_LIMIT periods, then gets no job and its bank
+    // opens. It comes back on the new generation of that bank and goes stale again.
+    link_up = 1;
+    upload(2, 0, 4, 4, "age: set 2 bank 0 gen 4");
+    wait_dut_period(p);
+    age_base    = p + 2;
+    base_period = age_base;
+    base_cycle  = dut_period_start + 2 * PERIOD;
+    traffic(age_base, 0, 2, all_good);
+    traffic(age_base + 1, 0, 2, all_good);
+    kinds = all_good;
+    kinds[29] = 3;
+    for (p = age_base + 2; p < age_base + AGE_LIMIT + 8; p++) traffic(p, 2, 4, kinds);
+    p = age_base + AGE_LIMIT + 8;
+    for (int u = 0; u < 32; u++) begin
+      int at;
+      at = period_start(p) + u * SLOT + FE;
+      add_event(at, 0, u, p);
+      add_completion(at + COEF_DELAY, u, p, u == 29 ? 0 : 2, u == 29 ? gen_next : 4);
+    end
+    traffic(age_base + AGE_LIMIT + 9, 2, 4, kinds);
+    traffic(age_base + AGE_LIMIT + 10, 2, 4, all_good);
+
+    wait_until(period_start(age_base + 3));
+    dropped_before = stale_dropped;
+
+    wait_until(period_start(age_base + AGE_LIMIT + 1) + 2 * DEADLINE + JOB);
+    simple(1, 0, 1, gen_next, 0, BUSY, "age: open of the departed user's bank in its last stale period");
+    ok = 0;
+    for (int i = 0; i < report_count && i < 256; i++)
+      if (reports_period[i] == 16'(age_base + AGE_LIMIT))
+        ok = reports_status[i][8*29 +: 8] == {2'b01, 2'(1 + ((29 + age_base + 1) & 1)), 1'b1, 3'b000};
+    check(ok, "age: the report of a stale period within the limit shows the user holding coefficients");
+
+    // The lanes are held from before the user's last stale job until after its expiry, so
+    // the job still waits when the user's coefficients stop naming the bank.
+    wait_until(period_start(age_base + AGE_LIMIT + 1) + 29 * SLOT);
+    dp_hold = 1;
+    wait_until(period_start(age_base + AGE_LIMIT + 2) + 200);
+    check(job_index(age_base + AGE_LIMIT + 1, 29) < 0, "age: the last stale job still waits after the expiry");
+    simple(1, 0, 1, gen_next, 0, BUSY, "age: a waiting job of an expired user keeps its bank named");
+    dp_hold = 0;
+    while (job_index(age_base + AGE_LIMIT + 1, 29) < 0 && cyc < period_start(age_base + AGE_LIMIT + 3))
+      @(posedge clk);
+    repeat (JOB + 100) @(posedge clk);
+    upload(0, 1, gen_next, 6, "age: upload into the released bank");
+    check(cyc < period_start(age_base + AGE_LIMIT + 7), "age: upload done before the user returns");
+
+    wait_until(period_start(age_base + AGE_LIMIT + 11) + 2 * DEADLINE + JOB);
+    ok = 1;
+    for (p = age_base + 2; p < age_base + AGE_LIMIT + 2; p++)
+      if (jobs_of(p, 29, 1) != 1 || jobs_of(p, 29, -1) != 1) ok = 0;
+    check(ok, $sformatf("age: user 29 stale once a period for the %0d periods of the limit", AGE_LIMIT));
+    ok = 1;
+    for (p = age_base + AGE_LIMIT + 2; p < age_base + AGE_LIMIT + 8; p++)
+      if (jobs_of(p, 29, -1) != 0) ok = 0;
+    check(ok, "age: no job for user 29 once its coefficients have expired");
+    check(stale_dropped == dropped_before,
+          $sformatf("age: an expired user counts no dropped stale job (%0d counted)",
+                    stale_dropped - dropped_before));
+    ok = 0;
+    for (int i = 0; i < report_count && i < 256; i++)
+      if (reports_period[i] == 16'(age_base + AGE_LIMIT + 4)) ok = reports_status[i][8*29 +: 8] == 8'h00;
+    check(ok, "age: the report shows an expired user with no job and no coefficients");
+    ok = 0;
+    for (int i = 0; i < report_count && i < 256; i++)
+      if (reports_period[i] == 16'(age_base + AGE_LIMIT + 1))
+        ok = reports_status[i][8*29 +: 8] == {2'b01, 2'(1 + ((29 + age_base + 1) & 1)), 1'b0, 3'b000};
+    check(ok, "age: the report of the last stale period, built after the expiry, shows no coefficients");
+    index = job_index(age_base + AGE_LIMIT + 8, 29);
+    check(index >= 0 && !log_stale[index] && log_set[index] == 0 && log_bank[index] == 1
+          && log_gen[index] == 8'(gen_next), "age: the user returns fresh on the new bank");
+    index = job_index(age_base + AGE_LIMIT + 9, 29);
+    check(index >= 0 && log_stale[index] && log_gen[index] == 8'(gen_next),
+          "age: a returned user goes stale again on its new coefficients");
+    ok = 1;
+    for (int u = 0; u < 32; u++)
+      if (u != 29 && (jobs_of(age_base + AGE_LIMIT + 4, u, 0) != 1
+                     || jobs_of(age_base + AGE_LIMIT + 10, u, 0) != 1)) ok = 0;
+    check(ok, "age: the other users stay fresh throughout");
+    check_monitors("age of a departed user");
 
     $display("  slowest reply %0d ws cycles", slowest_reply);
     check(slowest_reply < 12000,
