@@ -125,7 +125,8 @@ coefficients used, and the rank is theirs too. A rank-1 user's layer-1 frame
 carries zero weights.
 
 At most one pair of frames leaves per (period, user). A user that never had
-good coefficients since power-on sends none. Every other user sends one pair
+good coefficients since power-on sends none, and neither does a user whose
+coefficients have expired (Beam-set upload). Every other user sends one pair
 per period, except where a stale job was dropped unstarted (counted in
 ``STALE_DROPPED``), where a waiting fresh job was replaced by a newer one
 (beyond the arrival contract, not counted), for the periods a ws reset counts
@@ -176,7 +177,7 @@ status:
 Code    Status        Meaning
 ======  ============  =====================================================
 0       ``OK``        done, or a harmless repeat
-1       ``BUSY``      the bank is referenced by stored coefficients or jobs
+1       ``BUSY``      the bank is referenced by unexpired coefficients or jobs
 2       ``BAD_GEN``   the bank is open for another generation, or an open
                       names a generation not newer than the set's newest
 3       ``BAD_CRC``   the commit CRC disagrees with the bank contents
@@ -200,10 +201,10 @@ Each of the 16 banks (8 sets, 2 banks) is *empty*, *open* for a generation, or
 ever opened in it. A generation ``g`` is newer than ``n`` when ``g - n``
 modulo 256 lies in 1 to 127. A set that was never opened since power-on
 accepts any generation. A bank is *referenced* while any user's last good
-coefficients, or any waiting or running job, refer to it. A job refers to its
-bank until its last beam-table read has left the lanes. Well-formed
-requests are served one at a time, in the order the card receives them, and
-each gets one reply:
+coefficients that have not expired, or any waiting or running job, refer to
+it. A job refers to its bank until its last beam-table read has left the
+lanes. Well-formed requests are served one at a time, in the order the card
+receives them, and each gets one reply:
 
 ==========  ==========================================  ============  ===============================
 Request     Bank state and condition, in this order     Status        Effect
@@ -253,22 +254,35 @@ A frame header whose beam set and generation name no committed bank when its
 coefficients complete is dropped, and its user goes stale. The host commits a
 new generation before it switches the receiver card over to it.
 
+A user's last good coefficients expire when 65 counted periods have ended
+since their completion was accepted. A period counts only when the card
+received at least one good estimate frame in it. The *Specification*
+(Coefficient age) gives the exact rule and an example. An open of a bank that
+only users who stopped sending name is answered ``BUSY`` until their
+coefficients expire and ``OK`` afterwards, once any stale job of theirs still
+waiting has run, so the host's retries succeed without a reset. A period with
+no good frame, as in an outage of any length, ages nobody, and stale
+precoders are sent throughout it. If no user sends a good frame while the
+link stays up, the bank stays referenced until one does or the card is reset
+at power-on. The next accepted completion of an expired user makes a fresh
+job and renews its coefficients.
+
 Report
 ~~~~~~
 
 The card sends one report frame per period when ``CONTROL.REPORT_EN`` is set,
 to ``REPORT_DST``, EtherType ``88B5``, opcode ``16``. Byte 1 is zero, bytes 2
 and 3 the period number, and bytes 4 to 35 one status byte per user: bit 7 a
-fresh job was made, bit 6 a stale job was made, bits 5:4 the rank of that
-job, bit 3 the user holds good coefficients. Bits 2:0 are zero, and so are
-bits 7:4 for a user with no job in that period. The report is assembled once
-every user of the period is decided, at its backstop 25 µs after the start of
-the next period or a few hundred ws cycles later. A job replaced before
-then is not shown, and a stale job dropped unstarted after then still is. No
-report is sent for a period cut short by a ws reset or a resync. A report
-that cannot leave before the next one is assembled, for example while eth is
-in reset, is replaced by it. Changes of ``REPORT_EN`` and ``REPORT_DST`` apply
-from the next report.
+fresh job was made, bit 6 a stale job was made, bits 5:4 the rank of that job,
+bit 3 the user holds good coefficients that have not expired. Bits 2:0 are
+zero, and so are bits 7:4 for a user with no job in that period. The report is
+assembled once every user of the period is decided, at its backstop 25 µs
+after the start of the next period or a few hundred ws cycles later. A job
+replaced before then is not shown, and a stale job dropped unstarted after
+then still is. No report is sent for a period cut short by a ws reset or a
+resync. A report that cannot leave before the next one is assembled, for
+example while eth is in reset, is replaced by it. Changes of ``REPORT_EN`` and
+``REPORT_DST`` apply from the next report.
 
 SPI register bus
 ----------------
@@ -407,6 +421,20 @@ Requests                                       Outcome
 Upload open against a job or last good         The open answers ``BUSY``. An upload write
 coefficients that refer to the bank            needs an open bank, and an open bank is never
                                                referenced, so a write never meets a job.
+Upload open and the expiry of the last         Order free near the period end that expires
+coefficients that refer to the bank            them. An open decided first answers ``BUSY``,
+                                               one decided later ``OK``.
+Expiry and a waiting stale job of the same     The job runs, and its bank stays referenced
+user                                           until its last beam-table read.
+Expiry and an outage                           A period without a good frame does not count,
+                                               so an outage of any length ages nobody. The
+                                               period in which it starts counts if a good
+                                               frame arrived in it, so a user whose 65th
+                                               counted period ends there expires then.
+Expiry and a completion of the same user       A completion accepted before the period end
+                                               renews the coefficients, which do not expire.
+                                               One accepted after it makes a fresh job and
+                                               renews the expired coefficients.
 Upload open and a completion that names the    Order free. A completion taken first is
 same bank                                      applied, and the open answers ``BUSY``. An
                                                open taken first holds completions back until

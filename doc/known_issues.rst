@@ -75,9 +75,11 @@ Design weaknesses
 =====  ==============================================================  =============================================================
 No.    Issue                                                           Reason and state
 =====  ==============================================================  =============================================================
-W1     A user that stops sending frames keeps its beam bank            Stated in the specification. An age limit or a register to drop
-       referenced, so an open of that bank answers BUSY until          one user's coefficients would fix it.
-       power-on reset
+W1     While no user sends a good frame and the link stays up, the     Coefficients expire 65 counted periods after their completion,
+       last good coefficients keep their banks referenced, and an      and a period without a good frame counts for nobody, so that an
+       open of such a bank answers BUSY until a frame arrives or       outage expires no user. No register drops one user's
+       power-on reset                                                  coefficients, and the limit is a build parameter. Both would
+                                                                       need new ports from the register file to the scheduler.
 W2     Two hosts uploading at once abort each other and can            Only one bank is open on the card at a time. The interface asks
        livelock                                                        hosts to upload one bank at a time. The message model has one set.
 W3     Data-lane training counts only words where all eight lanes      With several lanes on an eye edge at one tap such words become

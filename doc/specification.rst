@@ -511,11 +511,11 @@ generation. At most one can match, because a new generation must be newer than
 any opened before in its set. The bank is stored with the coefficients, so
 fresh and stale jobs alike read the beams the estimates were made with.
 
-A bank is referenced while any user's last good coefficients, or any waiting,
-presented or running job, refer to it. A job's reference lasts until
-``job_done``, when its last beam-table read has left the lanes. An open is
-refused with ``BUSY`` while its bank is referenced, so opening never destroys
-last good precoders. The open holds completions back for 80 ws cycles before
+A bank is referenced while any user's last good coefficients that have not
+expired (*Coefficient age*), or any waiting, presented or running job, refer
+to it. A job's reference lasts until ``job_done``, when its last beam-table
+read has left the lanes. An open is refused with ``BUSY`` while its bank is
+referenced, so opening never destroys last good precoders. The open holds completions back for 80 ws cycles before
 it decides, which is long enough for the bank of every completion accepted
 before it to show in the references, and applies its decision one cycle later
 while completions are still held. So no completion is accepted between the
@@ -545,11 +545,64 @@ small, one set and two beams in the message model, two users and two periods
 in the pipeline model, which has no period counter, outages or ws reset.
 *Upload protocol models*, What the models leave out, lists the rest.
 
-A user that stops sending frames keeps its bank referenced for as long as the
-card keeps sending its stale precoders. A host that wants to reuse that bank
-gets ``BUSY`` until the user sends a frame of a newer generation or the card
-is reset at power-on. This is a known limitation. The last good precoders
-must be kept, and the host can only retry.
+Coefficient age
+~~~~~~~~~~~~~~~
+
+A user that leaves the cell stops sending frames, and without a limit its
+last good coefficients would reference their bank for as long as the card
+sends its stale precoders, until power-on. Every upload of that bank would
+be refused with ``BUSY``. So a user's last good coefficients expire once
+they are older than ``AGE_LIMIT``, 64 counted periods.
+
+A period counts when the scheduler took at least one good frame event in it
+(a good frame dropped for want of a buffer slot included). A period ends at
+the wrap of the counter or at a good event of the next period. A resync ends
+no counted period, and a ws reset forgets whether the current period had a
+good event. A user's age is the number of counted periods that have ended
+since its last accepted completion. Every accepted completion sets it to
+zero, and the coefficients expire when it reaches 65. Ages are retained
+state.
+
+Expired coefficients count as none for jobs, reports and bank references.
+No stale job is made for the user, nothing of it counts in
+``STALE_DROPPED``, and the report shows it without good coefficients. A
+stale job already waiting when the coefficients expire still runs, and its
+bank stays referenced until its ``job_done``. The stored codes and their
+half are kept, so the grant for the user's next completion still spares that
+half. The next accepted completion makes a fresh job and restarts the age at
+zero. A completion that names no committed bank is dropped as before and
+renews nothing.
+
+For example, user 29 sends its last good frame in period 1,000 and the other
+users go on sending. Its completion is accepted in period 1,000, and the
+periods 1,000 to 1,064 end with good frames, so its age reaches 65 at the
+end of 1,064. It gets stale jobs for periods 1,001 to 1,064 and none from
+1,065. The report of 1,064, built in 1,065, shows that stale job and bit 3
+clear. An open of the bank is answered ``BUSY`` up to the end of 1,064 and
+``OK`` from then on, once no waiting or running job reads the bank, which is
+32 to 32.5 ms after the last good frame. A user whose completion is accepted
+only after its period ended, such as user 31 at the nominal cadence, gets
+one stale period more.
+
+No period counts while no good frame arrives, so an outage of any length,
+with the link lost or silent, expires nobody, and the card sends stale
+precoders through it for as long as it lasts. Only the periods in which the
+link was lost and in which it came back can count, and only when a good
+frame arrived in them. A user whose own frames are lost while others arrive
+does age, whatever the cause (bad CRCs, no free slot, an unknown generation).
+If every user stops sending while the link stays up, nothing ages, and the
+bank stays referenced until a good frame arrives or the card is reset at
+power-on.
+
+Ages change only at the wrap of the counter, when no action executes, or
+within an action (a forward event or an accepted completion), and the quiet
+rule counts both as writes. Every decision is therefore worked out from the
+ages in force when it executes. A waiting job of an expired user keeps its
+bank in the references until it issues, when the in-flight list takes it over,
+so the references never show the bank free while a job will still read it.
+``AGE_LIMIT`` is the scheduler's build parameter ``AGE_LIMIT_PERIODS`` and not
+a register. The pipeline model has no ages, and the unit testbench covers the
+expiry, with a stale job still waiting, instead.
 
 Report
 ~~~~~~
@@ -708,7 +761,7 @@ Power-on reset alone clears the retained state:
 * the state and generation of every beam bank and the newest generation of
   every set,
 * the good-coefficient flag of every user, with its last good half, beam set,
-  bank, generation, rank and selected beams,
+  bank, generation, rank, selected beams and age,
 * the period number,
 * the trained delay of every estimate lane, which is trained again at the first
   link-up,
