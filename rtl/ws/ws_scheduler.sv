@@ -933,16 +933,21 @@ module ws_scheduler
     end
 
   // Coefficient age, in periods that took at least one good frame event, so an outage of
-  // any length ages nobody. Coefficients past AGE_LIMIT_PERIODS are expired until the next
-  // accepted completion: they name no bank and make no stale job, while a job already
-  // waiting keeps its bank named until it issues. Ages move only at a period end or in an
-  // action, both writes to the quiet rule, so no candidate is worked out from an old age.
+  // any length ages nobody. Each user keeps the count of such periods at its last accepted
+  // completion, and expires at the period end that takes the count AGE_LIMIT_PERIODS + 1
+  // past it. Expired coefficients name no bank and make no stale job until the next accepted
+  // completion, while a job already waiting keeps its bank named until it issues. Expiry
+  // moves only at a period end or in an action, both writes to the quiet rule, so no
+  // candidate is worked out from an old value.
   localparam int AGE_W = $clog2(AGE_LIMIT_PERIODS + 2);
 
-  logic                            heard, period_closed;
-  logic [NUM_USERS-1:0][AGE_W-1:0] age;
+  logic                            heard, period_closed, period_counted;
+  logic [AGE_W-1:0]                periods_counted, expiry_stamp;
+  logic [NUM_USERS-1:0][AGE_W-1:0] good_stamp;
 
-  assign period_closed = wrap_now || (action_q == ACT_EVENT && event_forward);
+  assign period_closed  = wrap_now || (action_q == ACT_EVENT && event_forward);
+  assign period_counted = period_closed && heard;
+  assign expiry_stamp   = periods_counted - AGE_W'(AGE_LIMIT_PERIODS);
 
   always_ff @(posedge clk)
     if (rst)                                      heard <= 1'b0;
@@ -950,16 +955,20 @@ module ws_scheduler
     else if (action_q == ACT_EVENT && event_good) heard <= 1'b1;
 
   always_ff @(posedge clk)
-    if (por)
-      age <= '0;
-    else
+    if (por) begin
+      periods_counted <= '0;
+      good_stamp      <= '0;
+      good_expired    <= '0;
+    end else begin
+      if (period_counted) periods_counted <= periods_counted + 1'b1;
       for (int u = 0; u < NUM_USERS; u++)
-        if (accept && done_user_q == USER_W'(u))             age[u] <= '0;
-        else if (period_closed && heard && !good_expired[u]) age[u] <= age[u] + 1'b1;
-
-  for (genvar u = 0; u < NUM_USERS; u++) begin : expiry
-    assign good_expired[u] = age[u] == AGE_W'(AGE_LIMIT_PERIODS + 1);
-  end
+        if (accept && done_user_q == USER_W'(u)) begin
+          good_stamp[u]   <= periods_counted;
+          good_expired[u] <= 1'b0;
+        end else if (period_counted && good_stamp[u] == expiry_stamp) begin
+          good_expired[u] <= 1'b1;
+        end
+    end
 
   // -------------------------------------------------------------------------------------
   // jobs
