@@ -2,7 +2,7 @@
 
 COEF_BUILD := $(BUILD)/coef
 COEF_RTL := rtl/bfw_pkg.sv rtl/gen/bfw_tables_pkg.sv rtl/coef/coef_pkg.sv \
-	rtl/cdc/cdc_sync.sv rtl/cdc/cdc_reset.sv rtl/cdc/cdc_pair_reset.sv rtl/cdc/cdc_bus.sv \
+	rtl/cdc/cdc_sync.sv rtl/cdc/cdc_reset.sv rtl/cdc/cdc_pair_reset.sv rtl/cdc/reset_copy.sv rtl/cdc/cdc_bus.sv \
 	rtl/cdc/cdc_fifo.sv rtl/coef/coef_mul.sv rtl/coef/coef_isqrt.sv rtl/coef/coef_eigen.sv \
 	rtl/coef/coef_unit.sv rtl/coef/coef_quant.sv rtl/coef/coef_store.sv rtl/coef/coef_top.sv
 COEF_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v

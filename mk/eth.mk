@@ -3,7 +3,7 @@
 ETH_BUILD := $(BUILD)/eth
 ETH_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 ETH_SOURCES := rtl/bfw_pkg.sv rtl/eth/eth_pkg.sv \
-  rtl/cdc/cdc_sync.sv rtl/cdc/cdc_reset.sv rtl/cdc/cdc_pair_reset.sv rtl/cdc/cdc_fifo.sv \
+  rtl/cdc/cdc_sync.sv rtl/cdc/cdc_reset.sv rtl/cdc/cdc_pair_reset.sv rtl/cdc/reset_copy.sv rtl/cdc/cdc_fifo.sv \
   rtl/reg/event_counter.sv \
   rtl/eth/eth_rx.sv rtl/eth/eth_tx.sv rtl/eth/eth_mac.sv \
   rtl/eth/eth_rgmii_rx.sv rtl/eth/eth_rgmii_tx.sv rtl/eth/eth_top.sv

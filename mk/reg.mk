@@ -2,7 +2,7 @@
 
 REG_BUILD := $(BUILD)/reg
 REG_SOURCES := rtl/bfw_pkg.sv rtl/reg/reg_pkg.sv \
-  rtl/cdc/cdc_sync.sv rtl/cdc/cdc_reset.sv rtl/cdc/cdc_pair_reset.sv rtl/cdc/cdc_pulse.sv \
+  rtl/cdc/cdc_sync.sv rtl/cdc/cdc_reset.sv rtl/cdc/cdc_pair_reset.sv rtl/cdc/reset_copy.sv rtl/cdc/cdc_pulse.sv \
   rtl/cdc/cdc_bus.sv \
   rtl/reg/event_counter.sv rtl/reg/spi_slave.sv rtl/reg/reg_domain_port.sv \
   rtl/reg/reg_config_port.sv rtl/reg/reg_top.sv

@@ -1,7 +1,7 @@
 # Top level, clocks and resets, and the weight transmitter: lint, unit test, out-of-context runs
 
 TOP_BUILD := $(BUILD)/top
-TX_SOURCES := rtl/bfw_pkg.sv rtl/cdc/cdc_sync.sv rtl/cdc/cdc_reset.sv rtl/cdc/cdc_pair_reset.sv \
+TX_SOURCES := rtl/bfw_pkg.sv rtl/cdc/cdc_sync.sv rtl/cdc/cdc_reset.sv rtl/cdc/cdc_pair_reset.sv rtl/cdc/reset_copy.sv \
   rtl/tx/wt_tx_buffer.sv rtl/tx/wt_tx.sv
 TX_UNIT_SUBBANDS ?= 4
 TX_UNIT_FRAMES := 32

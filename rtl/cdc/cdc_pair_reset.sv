@@ -19,7 +19,9 @@ module cdc_pair_reset (
   cdc_reset bridge_to_a (.clk(clk_a), .rst_in(rst_b | rst_a), .rst_out(rst_b_at_a));
   cdc_reset bridge_to_b (.clk(clk_b), .rst_in(rst_a | rst_b), .rst_out(rst_a_at_b));
 
-  assign rst_a_joint = rst_a | rst_b_at_a;
-  assign rst_b_joint = rst_b | rst_a_at_b;
+  // Each joint reset leaves a register of its own, so the OR of the two is not in front
+  // of the logic that it clears. It asserts at once and releases one edge later.
+  reset_copy #(.COPIES(1)) joint_a (.clk(clk_a), .rst(rst_a | rst_b_at_a), .rst_copy(rst_a_joint));
+  reset_copy #(.COPIES(1)) joint_b (.clk(clk_b), .rst(rst_b | rst_a_at_b), .rst_copy(rst_b_joint));
 
 endmodule

@@ -49,6 +49,37 @@ Every crossing of the static run is within its bound (rx to coef 7.07 ns of
 the 11.11 ns coef period). The rgmii_rxc path of the third run is gone, and
 the ws and coef worst paths no longer run to far multipliers.
 
+## Seeds
+
+The static placer with the floorplan on seeds 2 to 4, side by side with
+`make pnr-seed-N` on the same netlist.
+
+| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 150 | **144.01** | 150.17 | 157.98 | **143.88** |
+| tx_clk | 150 | 186.36 | 186.99 | 159.13 | 166.17 |
+| ws_clk | 120 | 127.08 | 125.06 | 121.49 | 122.41 |
+| coef_clk | 90 | 121.54 | 114.42 | 109.54 | 105.85 |
+| rgmii_rxc | 125 | 143.14 | 142.94 | 137.17 | **143.88**C |
+| eth_tx_clk | 125 | 130.09 | 132.68 | 138.66 | 139.59 |
+| routing, min | | 14 | 20 | 12 | 27 |
+| whole run, min | | 27 | 40 | 31 | 45 |
+
+Seeds 2 and 3 meet every clock, so this netlist closes on two of four seeds,
+and seeds 2 and 3 packed the first full-size bitstreams with `ecppack`. The
+runs took longer side by side than alone (the machine carried other jobs),
+and seed 4 routed for 27 minutes. The margins are thin on the rx and ws
+clocks. The ws clock is headed on every seed by the scheduler's period-wrap
+flag (8.00 to 8.23 ns, from `action_q` through the event decode and the
+next-phase count to `wrap_now`). The rx clock fails on seed 1 in the word
+aligner (below) and on seed 4 in the estimate buffer, where the joint reset of
+the descriptor crossing, an OR of the rx reset and the bridged coef reset,
+runs through the slot logic to the descriptor register's reset (6.95 ns, 5.55
+ns of it routing). Each of the three paths gets a register in the next
+commit. The coef clock's worst
+path on seeds 2 and 3 is the estimate buffer's read-block select into the
+coefficient units' read word (8.74 to 9.13 ns), 18% inside its period.
+
 ## Worst paths of the static run
 
     6.94 ns  rx_clk, 8 logic levels, from receiver.core.align.position[0]
@@ -76,5 +107,6 @@ Logic grey, EBRs blue, multipliers red, I/O green, clocking orange.
 
 ## What was not checked
 
-No bitstream was packed, because nextpnr stops on the failed rx clock. Hold
-is not reported by this flow (see the crossing document).
+Seeds 1 and 4 packed no bitstream, because nextpnr stops on the failed rx
+clock; seeds 2 and 3 did (1.25 MB each, not committed). Hold was not reported
+separately in these runs.
