@@ -235,8 +235,14 @@ reply, and the host repeats it. A commit takes the longest, because it reads
 the whole bank back, one word every two ws cycles, about 34 µs, to check the
 CRC. Later requests wait for it. While both domains are out of reset and at
 most two requests are outstanding at the card, every request is answered
-within 100 µs. ``UPLOAD_REFUSED`` counts replies other than ``OK``, those of
-the Ethernet receiver included.
+within 100 µs. ``UPLOAD_REFUSED`` counts the requests answered other than
+``OK``, those of the Ethernet receiver included, whether or not the reply
+leaves the card. A ``BAD_ARG`` reply is lost when the Ethernet receiver's queue
+of four such replies is full, for example while ws replies keep the
+transmitter busy, or when eth tx is in reset. A ws reply is lost in an eth
+reset. A lost reply is never sent later, so the host repeats its request, and
+a host that has seen fewer refusals than ``UPLOAD_REFUSED`` shows has lost
+replies.
 
 The card does not check the host's side of the protocol. The upload models
 (*Specification*, Beam banks) were checked with hosts that keep these rules:
@@ -350,15 +356,17 @@ Address  Name                  Acc.  Reset           Domain  Content
 0x18     ``ETH_RX``            RC                    eth rx  Ethernet frames accepted, malformed and
                                                              dropped requests included
 0x19     ``ETH_RX_ERR``        RC                    eth rx  Ethernet frames with a bad FCS or RX_ER
-0x1A     ``UPLOAD_REFUSED``    RC                    ws      upload requests answered other than OK
+0x1A     ``UPLOAD_REFUSED``    RC                    ws      upload requests answered other than OK,
+                                                             lost replies included
 =======  ====================  ====  ==============  ======  ========================================
 
 RC counters are cleared by a write of any value. A counter incremented in the
 cycle it is cleared reads 1 afterwards, so no event is lost.
-``UPLOAD_REFUSED`` is the sum of two counts, the ``BAD_ARG`` replies of the
+``UPLOAD_REFUSED`` is the sum of two counts, the ``BAD_ARG`` refusals of the
 Ethernet receiver, kept in the register domain, and the refusals of the ws
 domain. A write clears both, and a ws reset clears both, but an eth reset
-clears neither.
+clears neither. A ``BAD_ARG`` refusal made while reg is in reset (Ethernet PLL
+out of lock) is not counted.
 
 A register written while the domain that uses it is in reset keeps the new
 value in the register domain and reaches that domain when it leaves reset.
@@ -459,6 +467,8 @@ Commit on a period boundary                    Order free. A commit changes no b
 Upload request during a commit's read-back     Waits, requests are served one at a time.
 Malformed request behind earlier requests      Order free, its ``BAD_ARG`` reply may leave
                                                before their replies.
+Malformed request and a full ``BAD_ARG``       The reply is lost and the refusal counted in
+queue, or eth tx in reset                      ``UPLOAD_REFUSED``.
 ws or eth reset during an upload               The upload is aborted, its bank left empty,
                                                and the request being served gets no reply.
 SPI write to a register whose domain is in     Stored in the register domain, applied when

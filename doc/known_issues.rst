@@ -88,8 +88,6 @@ W3     Data-lane training counts only words where all eight lanes      With seve
 W4     A frame descriptor is lost if rx resets within about 0.1 µs     The frame event is sent before the descriptor crosses; the
        of a frame end; an aborted frame produces no event; an          scheduler's backstop makes the user stale.
        event is lost when its queue holds 16 or ws is in reset
-W5     A BAD_ARG reply is lost without a count when its queue is       Not documented in the interface yet.
-       full or eth tx is in reset
 W6     The 100 µs reply bound holds only with at most two upload       Each commit read-back takes 34 µs.
        requests outstanding
 W7     The scheduler's stale-job lead is 8 cycles in the design        The specification and the design must agree; with 8 a stale job

@@ -62,7 +62,7 @@ module eth_mac
 
   // receive
   logic        ws_down;
-  logic        bad_valid, bad_ready;
+  logic        bad_valid, unused_bad_ready;
   logic [79:0] bad_reply;
   logic        frame_accepted, frame_error;
 
@@ -73,7 +73,7 @@ module eth_mac
     .rx_dv, .rx_er, .rx_byte, .mac_addr(rx_mac_addr), .ws_down,
     .up_valid, .up_ready, .up_op, .up_seq, .up_set, .up_bank, .up_gen, .up_beam, .up_elem,
     .up_data, .up_last, .up_crc, .up_src_mac,
-    .bad_valid, .bad_ready, .bad_reply,
+    .bad_valid, .bad_reply,
     .frame_accepted, .frame_error, .bad_arg_sent
   );
 
@@ -87,13 +87,14 @@ module eth_mac
     .count(eth_rx_errors)
   );
 
-  // BAD_ARG replies into the transmit domain
+  // BAD_ARG replies into the transmit domain. A reply that finds the queue full or closed
+  // is lost, and the host repeats its request.
   logic        tx_bad_valid, tx_bad_ready;
   logic [79:0] tx_bad_reply;
 
   cdc_fifo #(.WIDTH(80), .ADDR_WIDTH(2)) bad_fifo (
     .clk_a(eth_rx_clk), .rst_a(eth_rx_rst),
-    .wr_valid(bad_valid), .wr_ready(bad_ready), .wr_data(bad_reply),
+    .wr_valid(bad_valid), .wr_ready(unused_bad_ready), .wr_data(bad_reply),
     .clk_b(eth_tx_clk), .rst_b(eth_tx_rst),
     .rd_valid(tx_bad_valid), .rd_ready(tx_bad_ready), .rd_data(tx_bad_reply)
   );

@@ -39,7 +39,6 @@ module eth_rx
 
   // malformed requests, answered here: reply opcode, sequence, byte 2, generation, requester
   output logic               bad_valid,
-  input  logic               bad_ready,
   output logic [79:0]        bad_reply,
 
   // counter events
@@ -135,7 +134,9 @@ module eth_rx
   assign commit         = accepted && !ws_down && !ended_malformed && waiting != 2'(MAX_WAITING);
   assign bad_valid      = accepted && !ws_down && ended_malformed;
   assign bad_reply      = {1'b1, frame_op[6:0], frame_seq, frame_where, frame_gen, frame_src};
-  assign bad_arg_sent   = bad_valid && bad_ready;
+  // Every BAD_ARG decision counts, also when the reply finds the queue full or eth tx in
+  // reset and is lost, so UPLOAD_REFUSED still shows the refusal.
+  assign bad_arg_sent   = bad_valid;
   assign frame_accepted = accepted;
   assign frame_error    = ended && length_good && !fcs_good;
 

@@ -4,8 +4,8 @@
 // cleared by power-on only. Configuration words are delivered to their domains through
 // reg_config_port. Counters and status stay in their domains: an access to one of them goes
 // to every domain port at once, each answers for the registers it owns, and the answers are
-// ORed. The reg side also counts the BAD_ARG replies that the Ethernet receive side sends
-// itself and adds them to UPLOAD_REFUSED.
+// ORed. The reg side also counts the requests that the Ethernet receive side refuses itself
+// as BAD_ARG, lost replies included, and adds them to UPLOAD_REFUSED.
 module reg_top
   import bfw_pkg::PERIOD_W, bfw_pkg::CARD_ID, bfw_pkg::RANK_THRESHOLD_INIT,
          bfw_pkg::OUT_SHIFT_INIT, bfw_pkg::MAC_ADDR_INIT, bfw_pkg::REPORT_DST_INIT;
@@ -265,7 +265,7 @@ module reg_top
       irq_asserted <= |(irq_status & irq_enable);
     end
 
-  // BAD_ARG replies for UPLOAD_REFUSED, cleared with the ws counters
+  // BAD_ARG refusals for UPLOAD_REFUSED, cleared with the ws counters
   logic [31:0] refused_here;
   logic        refused_clear;
 

@@ -236,6 +236,32 @@ module tb_eth;
     check(ok, $sformatf("%s: frame of %0d bytes against %0d expected", name, count, length));
   endtask
 
+  // Waits until the transmitter has been quiet for a while, then sorts the frames sent into
+  // copies of one expected frame and others.
+  task automatic count_sent(input int frame, output int matching, output int others);
+    int offset, length, quiet;
+    offset   = int'(tx_index[frame][31:16]);
+    length   = int'(tx_index[frame][15:0]);
+    matching = 0;
+    others   = 0;
+    quiet    = 0;
+    while (quiet < 300) begin
+      @(posedge eth_tx_clk);
+      quiet = rgmii_tx_ctl ? 0 : quiet + 1;
+    end
+    while (got_frames.size() != 0) begin : one_frame
+      int start, count;
+      bit same;
+      start = got_frames.pop_front();
+      count = got_lengths.pop_front();
+      same  = count == length;
+      for (int i = 0; i < length && same; i++)
+        same = got_tx[start + i] === tx_bytes[offset + i];
+      if (same) matching++;
+      else      others++;
+    end
+  endtask
+
   task automatic expect_no_tx(input string name);
     repeat (300) @(posedge eth_tx_clk);
     check(got_frames.size() == 0, $sformatf("%s: unexpected frame sent", name));
@@ -368,6 +394,69 @@ module tb_eth;
     expected_frames += 8;
     check(bad_args == 8, $sformatf("BAD_ARG replies counted %0d", bad_args));
     check_counters("after malformed requests");
+
+    // BAD_ARG replies lost to a full queue: ws replies hold the transmitter, so the four
+    // queue places fill and the fifth and sixth replies are lost, but all six are counted.
+    begin : queue_full
+      int bad_before, acks_sent, sent, others;
+      bit acks_on;
+      bad_before = bad_args;
+      acks_sent  = 0;
+      acks_on    = 1'b1;
+      got_entries.delete();
+      fork
+        begin
+          @(posedge eth_tx_clk);
+          ack_valid   <= 1'b1;
+          ack_op      <= 2'd1;
+          ack_seq     <= 8'h5A;
+          ack_set     <= 3'd2;
+          ack_bank    <= 1'b1;
+          ack_gen     <= 8'd9;
+          ack_dst_mac <= HOST_MAC;
+          ack_status  <= 8'd1;
+          do begin
+            @(posedge eth_tx_clk);
+            if (ack_ready) acks_sent++;
+          end while (acks_on || !ack_ready);
+          ack_valid <= 1'b0;
+        end
+        begin
+          repeat (6) send_frame(RX_BAD_OPCODE);
+          repeat (200) @(posedge rgmii_rxc);
+          acks_on = 1'b0;
+        end
+      join
+      expected_frames += 6;
+      check(bad_args - bad_before == 6,
+            $sformatf("queue full: %0d of 6 BAD_ARG replies counted", bad_args - bad_before));
+      count_sent(TX_BAD_OPCODE, sent, others);
+      check(sent == 4 && others == acks_sent,
+            $sformatf("queue full: %0d BAD_ARG replies sent after %0d of %0d ws replies, 4 expected",
+                      sent, others, acks_sent));
+      check(got_entries.size() == 0, "queue full: malformed requests not passed on");
+      check_counters("after a full reply queue");
+    end
+
+    // BAD_ARG replies lost to an eth tx reset are counted, and none is sent after it.
+    begin : tx_reset_loss
+      int bad_before;
+      bad_before = bad_args;
+      @(posedge eth_tx_clk);
+      eth_tx_rst <= 1'b1;
+      repeat (2) send_frame(RX_BAD_WHERE);
+      repeat (20) @(posedge rgmii_rxc);
+      @(posedge eth_tx_clk);
+      eth_tx_rst <= 1'b0;
+      expected_frames += 2;
+      check(bad_args - bad_before == 2,
+            $sformatf("eth tx in reset: %0d of 2 BAD_ARG replies counted", bad_args - bad_before));
+      expect_no_tx("BAD_ARG replies lost in an eth tx reset");
+      check_counters("after an eth tx reset");
+      bad_request(RX_BAD_WHERE, TX_BAD_WHERE, "malformed request after an eth tx reset");
+      expected_frames++;
+      check(bad_args - bad_before == 3, "BAD_ARG reply after an eth tx reset counted once");
+    end
 
     // Two requests may wait for the ws side, and a third that completes meanwhile is dropped.
     got_entries.delete();
