@@ -100,8 +100,6 @@ W10    The ws reset and the estimate buffer's rx reset still come      Only the 
        from single flip-flops far from their logic
 W11    The crossing check bounds the rx to coef pair by the coef       The list of such pairs in ``flow/report.py`` is kept by hand,
        period                                                          so a future Gray count on that pair would be hidden.
-W12    The transmitter drops a frame if weight beats come closer       The datapath never sends them closer; not asserted.
-       than eight ws cycles
 =====  ==============================================================  =============================================================
 
 Tests missing or failing

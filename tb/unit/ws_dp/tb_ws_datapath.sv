@@ -313,6 +313,23 @@ module tb_ws_datapath;
     if (rst) frame_in_progress = 0;
   end
 
+  // The transmitter writes a beat over eight ws cycles and drops the frame of a beat that
+  // comes sooner, so beats must be at least eight cycles apart, across frames and jobs too.
+  int last_beat = -1000;
+  int beats = 0;
+  int close_beats = 0;
+
+  always @(posedge clk)
+    if (wt_valid === 1'b1) begin
+      beats++;
+      if (cycle - last_beat < 8) begin
+        close_beats++;
+        if (close_beats <= 4)
+          $display("beat at cycle %0d, %0d cycles after the one before", cycle, cycle - last_beat);
+      end
+      last_beat = cycle;
+    end
+
   // Beam table and store scrambling. A write presented in the job_done cycle must not
   // reach the finished job, so the garbage goes in from that cycle on, then the words are put
   // back before any later job reads the bank.
@@ -518,6 +535,8 @@ module tb_ws_datapath;
     end
     check(scrambled == expect_scrambled, $sformatf("%0d jobs scrambled", scrambled));
     check(rank_one_nonzero == 0, "rank-1 layer-1 weights all zero");
+    check(beats > 0 && close_beats == 0,
+          $sformatf("%0d weight beats, %0d closer than eight cycles", beats, close_beats));
     check((reset_cycle > 0) == expect_reset, "reset in mid-job applied");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) $fatal(1, "ws_datapath unit test failed");
