@@ -116,14 +116,13 @@ V2     Testbench cases for nine counterexamples of the upload          Listed in
        models are not written
 V3     The pipeline model is cut to two users and two periods,         Larger sizes ran past five minutes.
        with no ws reset, closed transmitter or period phases
-V4     The SPI checks accept MISO from 40 ns, looser than the          The testbench and the register unit test still use 40 ns.
-       47 ns the specification now gives
 V5     No bursts at the latency limit, period-number wrap, or          The model's cases do not cover them yet.
        26-subband system case
-V7     A domain watched by a clock monitor can leave reset 9.3 µs      ``make unit-resets``: the first of the eight good windows may
-       after its clock returns, not the 10.24 µs of eight windows      be partial, since half the nominal edges make a window good
-                                                                       (236.8 ref cycles after a return from 100 MHz, 268.5 after a
-                                                                       stop). The unit test checks the window rule, 7.25 to 9 windows.
+V7     A domain watched by a clock monitor can leave reset 9.3 µs      ``make unit-resets`` on ``6ca14b5``: the first of the eight
+       after its clock returns, not the 10.24 µs of eight windows      good windows may be partial, since half the nominal edges make
+                                                                       a window good (236.8 ref cycles after a return from 100 MHz,
+                                                                       268.5 after a stop). The unit test checks the window rule,
+                                                                       7.25 to 9 windows.
 V8     The EHXPLLL model stops its outputs while unlocked, and the     Both are the project's own behavioural models.
        DP16KD model does not handle mixed port widths
 =====  ==============================================================  =============================================================

@@ -240,7 +240,7 @@ module tb_reg;
       miso_changes++;
       if ($realtime - last_rise < miso_earliest) miso_earliest = $realtime - last_rise;
       if ($realtime - last_rise > miso_latest)   miso_latest = $realtime - last_rise;
-      if ($realtime - last_rise < 40.0 || $realtime - last_rise > 67.0)
+      if ($realtime - last_rise < 47.0 || $realtime - last_rise > 67.0)
         check(1'b0, $sformatf("MISO changed %0.1f ns after SCK", $realtime - last_rise));
     end
 

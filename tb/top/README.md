@@ -65,7 +65,7 @@ the steps after the stream run.
 | latency | more than 100 µs from the end of a user's last estimate word to the end of its layer-1 frame; the worst is printed |
 | upload replies, reports, foreign frames, Ethernet line | a reply differs or is out of order, a report of the case's periods sent after the stream has started differs, repeats or is missing, a short gap or an error flag |
 | counters after the last frame | a counter of `counters.txt` reads otherwise (`STALE_JOBS` and `TX_FRAMES` may be higher) |
-| SPI MISO launch window, read data | MISO changes outside 40 to 67 ns after a rising SCK edge, an unknown bit, a non-zero turnaround byte |
+| SPI MISO launch window, read data | MISO changes outside 47 to 67 ns after a rising SCK edge, seen at the pins through the assumed pad delays, an unknown bit, a non-zero turnaround byte |
 | control outputs known after reset release | Icarus only: `wt_*`, `rgmii_tx*`, `phy_reset_n`, `host_irq_n`, or `spi_miso` while selected, unknown after the reset |
 | `host_irq_n` released | asserted while no interrupt is enabled |
 | first fresh precoder after an outage | none within 1 ms of the estimate link's return |
