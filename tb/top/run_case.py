@@ -19,7 +19,7 @@ STAND_IN_PLANTS = {
     "bad_crc": "weight frame CRC and reserved fields",
     "late_frame": "latency from the last estimate bit to the last layer-1 weight bit within 100 us",
     "drop_report": "reports match the model by period",
-    "miso_late": "SPI MISO launch 40 to 67 ns after the rising SCK edge",
+    "miso_late": "SPI MISO launch 47 to 67 ns after the rising SCK edge at the pins",
 }
 
 # Faults planted in a copy of the expected files.
