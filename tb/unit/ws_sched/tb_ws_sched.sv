@@ -749,6 +749,8 @@ module tb_ws_sched;
     @(posedge clk);
   endtask
 
+  `include "tb/unit/ws_sched/upload_cases.svh"
+
   // ---------------------------------------------------------------------------------------
   initial begin
     int status, index, fresh_before, stale_before, rx_before, dropped_before, p, late;
@@ -762,6 +764,12 @@ module tb_ws_sched;
     for (int u = 0; u < 32; u++) all_good[u] = 0;
 
     power_on();
+
+`ifdef TB_UPLOAD_ONLY
+    upload_model_cases();
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+`endif
 
     // -------------------------------------------------------------------------------------
     // upload protocol
@@ -1357,6 +1365,10 @@ module tb_ws_sched;
     check(stale_made_count >= index && stale_made_count > 0,
           $sformatf("stale-job events %0d cover the %0d stale jobs logged since the last reset",
                     stale_made_count, index));
+
+    // -------------------------------------------------------------------------------------
+    // counterexamples of the upload protocol models
+    upload_model_cases();
 
     // -------------------------------------------------------------------------------------
     $display("%0d passed, %0d failed", passed, failed);
