@@ -765,6 +765,7 @@ module tb_ws_sched;
 
     power_on();
 
+    // The counterexamples of the upload models run alone, in unit-ws_upload.
 `ifdef TB_UPLOAD_ONLY
     upload_model_cases();
     $display("%0d passed, %0d failed", passed, failed);
@@ -1365,10 +1366,6 @@ module tb_ws_sched;
     check(stale_made_count >= index && stale_made_count > 0,
           $sformatf("stale-job events %0d cover the %0d stale jobs logged since the last reset",
                     stale_made_count, index));
-
-    // -------------------------------------------------------------------------------------
-    // counterexamples of the upload protocol models
-    upload_model_cases();
 
     // -------------------------------------------------------------------------------------
     $display("%0d passed, %0d failed", passed, failed);

@@ -511,7 +511,7 @@ task automatic upload_model_cases();
               $sformatf("start with completion %0d: stale job replaced and counted in STALE_DROPPED",
                         offsets[k]));
       end
-      $display("  start with completion %0d: stale job %s, completion taken %0d cycles after the release, stale job offered with %0d lane cycles left",
+      $display("  start with completion %0d: stale job %0s, completion taken %0d cycles after the release, stale job offered with %0d lane cycles left",
                offsets[k], stale_index >= 0 ? "ran first" : "replaced", manual_done_cycle - release_at,
                stale_offer_left);
     end
