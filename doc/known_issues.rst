@@ -112,19 +112,20 @@ V6     Directed top-level cases fail: ``link_dead`` (72 of 74          ``make si
        frames, 46 extra, 6 stale flags differ), ``clock_drops``        analysed yet; ``link_dead`` is the second review's first case
        (126 of 144 frames equal, 14 stale flags differ) and            (link dead with its clock running). ``bank_busy`` passes.
        ``domain_resets`` (a counter and two reports differ)
-V2     The scheduler offers a waiting stale job three cycles after     ``make unit-ws_sched-window`` fails (5 of 316 stale offers with
-       the lanes take a job from idle, not in the last 32 cycles       253 lane cycles left, in the start-with-completion case of the
-       of that job                                                     upload model cases). By reading the RTL, ``run_left`` is loaded
-                                                                       only from ``job_started``, so until then the window sees the new
-                                                                       job with none of its cycles left. A
-                                                                       completion arriving during the job then waits behind the stale
-                                                                       job too, which by reading is one job more than the latency
-                                                                       budget counts. Not simulated at the top level.
+V2     The scheduler offers a waiting stale job three cycles after     ``make unit-ws_sched-window`` on ``a8b7184`` fails: 5 of 316
+       the lanes take a job from idle, not in the last 32 cycles       stale offers came with 253 lane cycles left, in the
+       of that job                                                     start-with-completion case of the upload model cases. By
+                                                                       reading the RTL, ``run_left`` is loaded only from
+                                                                       ``job_started``, so until then the window sees the new job
+                                                                       with none of its cycles left. A completion arriving during
+                                                                       that job then waits behind the stale job too, which by reading
+                                                                       is one job more than the latency budget counts. Not simulated
+                                                                       at the top level.
 V3     The pipeline model is cut to two users and two periods,         Larger sizes ran past five minutes.
        with no ws reset, closed transmitter or period phases
 V5     No bursts at the latency limit, period-number wrap, or          The model's cases do not cover them yet.
        26-subband system case
-V7     A domain watched by a clock monitor can leave reset 9.3 µs      ``make unit-resets`` on ``6ca14b5``: the first of the eight
+V7     A domain watched by a clock monitor can leave reset 9.3 µs      ``make unit-resets`` on ``268a4bd``: the first of the eight
        after its clock returns, not the 10.24 µs of eight windows      good windows may be partial, since half the nominal edges make
                                                                        a window good (236.8 ref cycles after a return from 100 MHz,
                                                                        268.5 after a stop). The unit test checks the window rule,
