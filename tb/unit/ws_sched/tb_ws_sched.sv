@@ -749,6 +749,8 @@ module tb_ws_sched;
     @(posedge clk);
   endtask
 
+  `include "tb/unit/ws_sched/upload_cases.svh"
+
   // ---------------------------------------------------------------------------------------
   initial begin
     int status, index, fresh_before, stale_before, rx_before, dropped_before, p, late;
@@ -762,6 +764,13 @@ module tb_ws_sched;
     for (int u = 0; u < 32; u++) all_good[u] = 0;
 
     power_on();
+
+    // The counterexamples of the upload models run alone, in unit-ws_upload.
+`ifdef TB_UPLOAD_ONLY
+    upload_model_cases();
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+`endif
 
     // -------------------------------------------------------------------------------------
     // upload protocol
