@@ -544,7 +544,9 @@ module tb_top;
   task automatic check_latency();
     real worst, latency;
     int measured, over, frame, worst_user, worst_period;
+    bit listed;
 
+    listed   = $test$plusargs("latency_all");
     worst    = 0.0;
     measured = 0;
     over     = 0;
@@ -562,6 +564,8 @@ module tb_top;
         continue;
       latency = (wt_link.got_end[i] - est_link.frame_end_time[frame]) / 1000.0;
       measured++;
+      if (listed)
+        $display("  latency period %0d user %0d: %0.2f us", wt_link.exp_period[i], wt_link.exp_user[i], latency);
       if (latency > 100.0) begin
         over++;
         note($sformatf("period %0d user %0d: %0.2f us from the last estimate to the last weight",

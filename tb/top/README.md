@@ -39,6 +39,7 @@ prints one `PASS` or `FAIL` line per check and ends with
 and fails the run as well when a case file or the build is missing, when the
 simulation crashes or ends without its summary, or on a wall-clock time-out.
 The simulation itself stops at `+timeout_us` (20 ms by default).
+With `+latency_all` the latency of every measured user is listed as well.
 
 A run follows the case's driving order. The card is reset, the test reads the
 ID register from the first reg cycle after power-on reset and polls it until
