@@ -1,6 +1,8 @@
 """Frame-level scenario engine: link streams in, expected frames out."""
 
+import math
 from dataclasses import dataclass, field
+from fractions import Fraction
 
 import numpy as np
 
@@ -11,6 +13,7 @@ from .numerics import (NUM_BEAMS, OUT_SHIFT_RESET, RANK_THRESHOLD_RESET, coeffic
 HOST_MAC = 0x02AABBCCDDEE
 LEAD_WORDS = 64
 FRAME_KINDS = ("good", "bad_crc", "bad_header", "bad_sync", "lost", "unknown_gen", "link_down")
+SPACINGS = ("spread", "burst", "contract", "late")
 
 REGISTERS = {"CONTROL": 0x02, "RANK_THRESHOLD": 0x06, "OUT_SHIFT": 0x07,
              "MAC_ADDR_HI": 0x08, "MAC_ADDR_LO": 0x09, "REPORT_DST_HI": 0x0A, "REPORT_DST_LO": 0x0B}
@@ -38,7 +41,7 @@ class Scenario:
     first_period: int = 0
     seed: int = 1
     period_words: int = 75000
-    spacing: str = "spread"
+    spacing: str | list = "spread"
     idle_words: int = 4
     tail_words: int = 0
     rank_threshold: int = RANK_THRESHOLD_RESET
@@ -63,6 +66,16 @@ class Scenario:
     @property
     def period_ws_cycles(self):
         return self.period_words * 4 // 5
+
+    def period_spacing(self, period_index):
+        """Spacing of one period, given once for the case or once per period."""
+        if isinstance(self.spacing, str):
+            spacing = self.spacing
+        else:
+            assert len(self.spacing) == self.num_periods, "one spacing per period"
+            spacing = self.spacing[period_index]
+        assert spacing in SPACINGS, f"unknown spacing {spacing}"
+        return spacing
 
     def frame_set(self, user):
         """(beam set, generation) named by a user's frames; the first upload by default."""
@@ -141,11 +154,75 @@ def corrupt(words, kind, rng):
     return words
 
 
-def frame_start(scenario, period_index, user, frame_words):
-    base = LEAD_WORDS + period_index * scenario.period_words
-    if scenario.spacing == "burst":
-        return base + user * (frame_words + scenario.idle_words)
-    return base + (user * scenario.period_words) // scenario.num_users
+def burst_terms(num_subbands):
+    """Job time W and burst allowance B of the arrival contract, in estimate words.
+
+    B = 100 us - Tc - W - Ltx - d, with Tc = 16 * NSB + 160 coefficient
+    cycles, W = 64 * NSB ws cycles, Ltx the weight frame and d 64 ws cycles.
+    """
+    coef_budget = Fraction((16 * num_subbands + 160) * 150, 90)
+    job = Fraction(2 * num_subbands * 32 * 150, 120)
+    pipeline = Fraction(64 * 150, 120)
+    bound = 100 * 150 - coef_budget - job - frames.weight_frame_words(num_subbands) - pipeline
+    return job, bound
+
+
+def burst_margin(ends, num_subbands):
+    """Smallest e_i - e_j - (n * W - B) over every run of consecutive frame ends."""
+    job, bound = burst_terms(num_subbands)
+    return min(ends[i] - ends[j] - ((i - j + 1) * job - bound)
+               for i in range(len(ends)) for j in range(i + 1))
+
+
+def contract_end(ends, earliest, num_subbands):
+    """Earliest frame end, no sooner than earliest, that keeps the burst bound with every frame before it."""
+    job, bound = burst_terms(num_subbands)
+    end = earliest
+    for j, before in enumerate(ends):
+        end = max(end, math.ceil(before + (len(ends) - j + 1) * job - bound))
+    return end
+
+
+def frame_starts(scenario, frame_words):
+    """Start word of every frame, indexed [period][user].
+
+    User 0's frame starts every period. spread: one frame every num_users-th of the period. burst: back to back
+    from the period start. contract: as early as the receiver card contract
+    allows, back to back until the burst bound holds them back, the bound
+    counting the frames of earlier periods too. late: every frame ends at the
+    end of its own slot, the last one four idle words before the next period.
+    """
+    starts, ends = [], []
+    for period_index in range(scenario.num_periods):
+        base = LEAD_WORDS + period_index * scenario.period_words
+        next_base = base + scenario.period_words
+        spacing = scenario.period_spacing(period_index)
+        row = []
+        for user in range(scenario.num_users):
+            earliest = ends[-1] + scenario.idle_words if ends else base
+            if user == 0:
+                start = base
+            elif spacing == "burst":
+                start = base + user * (frame_words + scenario.idle_words)
+            elif spacing == "spread":
+                start = base + (user * scenario.period_words) // scenario.num_users
+            elif spacing == "contract":
+                start = contract_end(ends, earliest + frame_words, scenario.num_subbands) - frame_words
+            else:
+                slot_end = base + (user + 1) * scenario.period_words // 32
+                start = min(slot_end, next_base - scenario.idle_words) - frame_words
+                assert start >= earliest, "a late frame overlaps the one before"
+            if spacing in ("contract", "late"):
+                end = start + frame_words
+                assert end * 32 <= base * 32 + (user + 1) * scenario.period_words, \
+                    f"period {period_index} user {user} ends after its slot"
+                assert end + scenario.idle_words <= next_base, "a frame ends after the next period starts"
+                assert contract_end(ends, end, scenario.num_subbands) == end, \
+                    f"period {period_index} user {user} breaks the burst bound"
+            row.append(start)
+            ends.append(start + frame_words)
+        starts.append(row)
+    return starts
 
 
 def run(scenario):
@@ -184,12 +261,13 @@ def run(scenario):
     last_end = -frames.MIN_IDLE_WORDS
     windows = scenario.link_windows()
     counters["LINK_LOSS"] = len(windows)
+    starts = frame_starts(scenario, frame_words)
     for period_index in range(scenario.num_periods):
         period = (scenario.first_period + period_index) & 0xFFFF
         statuses = []
         for user in range(scenario.num_users):
             kind = scenario.frame_kind(period_index, user)
-            start = frame_start(scenario, period_index, user, frame_words)
+            start = starts[period_index][user]
             if any(start < end and start + frame_words > begin for begin, end in windows):
                 kind = "link_down"
             beam_set, generation = scenario.frame_set(user)

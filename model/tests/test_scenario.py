@@ -2,6 +2,7 @@ import json
 import pathlib
 
 import numpy as np
+import pytest
 
 from bfw import frames, scenario
 
@@ -132,3 +133,60 @@ def test_outage_must_not_leave_a_period_start_in_recovery():
         assert "recovers" in str(error)
     else:
         raise AssertionError("a period start inside the recovery window was accepted")
+
+
+def back_to_back(starts, frame_words):
+    """Length of the run of back-to-back frames at the start of a period."""
+    gaps = np.diff(starts)
+    return 1 + next((i for i, gap in enumerate(gaps) if gap != frame_words + 4), len(gaps))
+
+
+@pytest.mark.parametrize("nsb, first, after_late", [(24, 25, 24), (26, 22, 21)])
+def test_contract_spacing_gives_the_longest_bursts(nsb, first, after_late):
+    case = load(f"burst_{nsb}")
+    frame_words = frames.estimate_frame_words(nsb)
+    starts = scenario.frame_starts(case, frame_words)
+    assert back_to_back(starts[0], frame_words) == first
+    assert back_to_back(starts[2], frame_words) == after_late
+    job, bound = scenario.burst_terms(nsb)
+    assert np.diff(starts[0])[-1] == job
+    ends = [start + frame_words for row in starts for start in row]
+    assert 0 <= scenario.burst_margin(ends, nsb) < 1
+    late_ends = [start + frame_words - starts[1][0] for start in starts[1]]
+    assert late_ends[1:-1] == [(user + 1) * case.period_words // 32 for user in range(1, 31)]
+    assert starts[2][0] - ends[63] == 4
+
+
+def test_burst_terms_match_the_specification():
+    for nsb, job_us, bound_us in ((24, 12.8, 75.4), (26, 13.87, 73.6)):
+        job, bound = scenario.burst_terms(nsb)
+        assert abs(job / 150 - job_us) < 0.005 and 0 <= bound / 150 - bound_us < 0.1
+
+
+def test_back_to_back_period_breaks_the_burst_bound():
+    case = load("burst_24", spacing="burst")
+    frame_words = frames.estimate_frame_words(24)
+    ends = [start + frame_words for start in scenario.frame_starts(case, frame_words)[0]]
+    assert scenario.burst_margin(ends, 24) < 0
+    assert scenario.burst_margin(ends[:25], 24) >= 0
+
+
+def test_contract_spacing_refuses_a_period_it_cannot_fit():
+    with pytest.raises(AssertionError, match="ends after its slot"):
+        scenario.frame_starts(load("burst_24", period_words=50000), frames.estimate_frame_words(24))
+    with pytest.raises(AssertionError, match="one spacing per period"):
+        scenario.frame_starts(load("burst_24", num_periods=2), frames.estimate_frame_words(24))
+
+
+def test_period_number_wraps():
+    result = scenario.run(load("period_wrap", num_subbands=4))
+    frames_by_key = by_key(result)
+    periods = (65534, 65535, 0, 1)
+    assert set(frames_by_key) == {(p, u, layer) for p in periods for u in range(32) for layer in (0, 1)}
+    assert {h[:2] for h, _ in result.weight_frames if h[4]} == {(65535, 31), (0, 0)}
+    for layer in (0, 1):
+        assert frames_by_key[(65535, 31, layer)][1][2:-1] == frames_by_key[(65534, 31, layer)][1][2:-1]
+        assert frames_by_key[(0, 0, layer)][1][2:-1] == frames_by_key[(65535, 0, layer)][1][2:-1]
+    reports = [frames.parse_ethernet_frame(data).payload for kind, data in result.eth_tx if kind == "report"]
+    assert [int.from_bytes(r[2:4], "big") for r in reports] == list(periods)
+    assert reports[1][4 + 31] & 0xC8 == 0x48 and reports[2][4] & 0xC8 == 0x48
