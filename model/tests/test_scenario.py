@@ -183,10 +183,11 @@ def test_period_number_wraps():
     frames_by_key = by_key(result)
     periods = (65534, 65535, 0, 1)
     assert set(frames_by_key) == {(p, u, layer) for p in periods for u in range(32) for layer in (0, 1)}
-    assert {h[:2] for h, _ in result.weight_frames if h[4]} == {(65535, 31), (0, 0)}
+    assert {h[:2] for h, _ in result.weight_frames if h[4]} == {(0, 0)}
     for layer in (0, 1):
-        assert frames_by_key[(65535, 31, layer)][1][2:-1] == frames_by_key[(65534, 31, layer)][1][2:-1]
         assert frames_by_key[(0, 0, layer)][1][2:-1] == frames_by_key[(65535, 0, layer)][1][2:-1]
     reports = [frames.parse_ethernet_frame(data).payload for kind, data in result.eth_tx if kind == "report"]
     assert [int.from_bytes(r[2:4], "big") for r in reports] == list(periods)
-    assert reports[1][4 + 31] & 0xC8 == 0x48 and reports[2][4] & 0xC8 == 0x48
+    assert reports[1][4 + 31] & 0xC8 == 0x88 and reports[2][4] & 0xC8 == 0x48
+    start = next(s for s, p, u, *_ in result.est_frames if (p, u) == (0, 0))
+    assert start - next(s for s, p, u, *_ in result.est_frames if (p, u) == (65535, 31)) == 259 + 4
