@@ -22,7 +22,7 @@ fields separated by spaces, and `case.txt` holds `key = value` lines.
 | `link_outage` | 4 | 8 | 5 of 0.5 ms | estimate clock stopped mid-frame for 1.3 periods, stale precoders through the outage, fresh ones after it |
 | `burst_24` | 24 | 32 | 3 | frames at the fastest spacing the arrival contract allows (25 back to back, then one job time apart), a burst across a period start behind a stale job, latency against 100 us |
 | `burst_26` | 26 | 32 | 3 | the same at 26 subbands (22 back to back) |
-| `period_wrap` | 24 | 32 | 4 | the period number wrapping from 65535 to 0, a user going stale on each side of the wrap, reports across it |
+| `period_wrap` | 24 | 32 | 4 | the period number wrapping from 65535 to 0 without user 0's header, a completion taken for 65535 after the wrap, a loss found across it, reports across it |
 | `full_period_26` | 26 | 32 | 1 | `full_period` at 26 subbands |
 
 A definition's `spacing` places the frames of a period, once for the case or
