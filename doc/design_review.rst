@@ -33,7 +33,9 @@ with the reason. Whether a named test passes is in its own run record.
      - ``make unit-ws_sched`` scenario R1 (four periods at the nominal cadence,
        the last user's completion after the next header);
        ``make sim-periods`` (``three_periods``, one frame per (period, user,
-       layer), none stale); ``model/tests/test_scenario.py``
+       layer), none stale); ``make sim-period-wrap`` (``period_wrap``, user
+       31's completion taken for period 65535 after the counter has wrapped
+       to 0); ``model/tests/test_scenario.py``
        test_nominal_cadence_gives_one_fresh_frame_each (model only)
    * - R2
      - The link is down for one period and back for the next, at 26
@@ -46,9 +48,9 @@ with the reason. Whether a named test passes is in its own run record.
        period is decided is dropped.
      - ``make unit-ws_sched`` scenario R2; ``link_outage`` (a period without the
        estimate clock, period order per user); ``ws_pipeline.m`` order
-       assertion. planned: a burst of back-to-back frames at the burst bound
-       against 100 µs, because no case definition drives a burst yet (the
-       latency check of ``tb/top`` is in place)
+       assertion; ``make sim-burst-24`` and ``make sim-burst-26`` (frames at
+       the contract's fastest spacing across three periods, a stale job
+       ahead of a burst, latency against 100 µs)
    * - R3
      - Four complex MACs per lane per cycle need 256 multipliers against
        156 on the device, and contradict the 1,536-cycle job.

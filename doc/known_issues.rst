@@ -120,8 +120,17 @@ V3     The pipeline model is cut to two users and two periods,         Larger si
        with no ws reset, closed transmitter or period phases
 V4     The SPI checks accept MISO from 40 ns, looser than the          The testbench and the register unit test still use 40 ns.
        47 ns the specification now gives
-V5     No bursts at the latency limit, period-number wrap, or          The model's cases do not cover them yet.
-       26-subband system case
+V5     The burst cases at the contract's fastest spacing cannot        ``burst_24`` and ``burst_26`` pass with a worst latency of
+       reach the latency budget's worst case, a stale job starting     91.45 and 90.88 µs (run record *Top-level cases at the
+       just before a burst's first completion                          arrival limits*, RTL of ``25c7290``), and so do
+                                                                       ``period_wrap`` and ``full_period_26``. Every rule that makes
+                                                                       a stale job inside the contract fires at least about ``Tc``
+                                                                       before the next completion, so the latency stays 8.5 µs
+                                                                       (9.1 µs) under 100 µs and the budget's stale term is only
+                                                                       partly tested. The cases never make a coefficient unit wait
+                                                                       for a store half, so by the specification's count they use
+                                                                       two estimate buffer slots at most, and their period starts
+                                                                       are exactly 500 µs apart.
 V7     No committed unit test of the reset block and clock monitors    Checked only through the top-level cases.
 V8     The EHXPLLL model stops its outputs while unlocked, and the     Both are the project's own behavioural models.
        DP16KD model does not handle mixed port widths
