@@ -1,8 +1,8 @@
 # Top-level cases at the arrival limits
 
-RTL of `25c7290` (the `rtl/` tree of branch commits `e4a6f21` and `e805e28`
-is the same), Verilator 5.046, one simulation thread each. The bursts and
-`full_period_26` ran at `e4a6f21`, `period_wrap` at `e805e28`.
+RTL of `25c7290`, Verilator 5.046, one simulation thread each. The bursts and
+`full_period_26` ran at commit `e4a6f21` and `period_wrap` at `e805e28`, both
+with that `rtl/` tree.
 
     make sim-burst-24
     make sim-burst-26
@@ -58,13 +58,25 @@ completion of a burst. We could not place one there inside the contract.
 Without an outage a stale job is made when a good frame event shows a loss,
 when a completion names no committed bank, or at the backstop, and each of
 them comes at least about `Tc` before the next completion, so the stale job
-is partly done by then. In period
-1202 it starts 0.5 µs after user 0's frame ends and delays user 0 by 7.0 µs
-rather than a whole job. The paced users therefore end 8.5 µs (9.1 µs) below
+is partly done by then. In period 1202 it starts 0.5 µs after user 0's frame
+ends and delays user 0 by 7.0 µs rather than a whole job. The paced users therefore end 8.5 µs (9.1 µs) below
 100 µs. This is the margin of the rules, since the units themselves run
 within 0.25 µs of their budgets. The lanes stay busy from the stale job to
 user 31 of period 1202, 33 jobs, so a per-job overhead above about 30 ws
 cycles would take the last users of these cases over 100 µs.
+
+We checked that on a copy of the RTL whose lanes wait 40 idle cycles after
+each job before they take the next (`ws_datapath.sv`, `job_ready` held low
+until a counter of idle cycles reaches 40). The copy was built outside the
+repository and not committed. `burst_24` failed on it and `full_period`
+passed, so the nominal cadence cannot see this loss of throughput:
+
+    period 1202 user 31: 102.38 us from the last estimate to the last weight
+    FAIL latency from the last estimate bit to the last layer-1 weight bit within 100 us: 95 users measured, worst 102.38 us (period 1202 user 31), 7 over
+    29 passed, 1 failed
+
+    PASS latency from the last estimate bit to the last layer-1 weight bit within 100 us: 32 users measured, worst 24.25 us (period 512 user 0), 0 over
+    30 passed, 0 failed
 
 ## Period wrap
 
@@ -90,14 +102,14 @@ the repository and not committed. The run failed as expected:
     FAIL reports match the model by period: 4 of 4 reports, 1 differ or repeat
     26 passed, 4 failed
 
-The completion was dropped as late, and user 31 went stale at the backstop.
+`RX_DROPPED` shows the completion dropped as late, and user 31 then went
+stale at the backstop.
 
 ## Not covered
 
 These cases do not make a coefficient unit wait for a store half, which the
 contract never causes, so the estimate buffer needs only the two slots of a
 plain burst (by the count of the specification) and the other four are not
-exercised. A full retrain of the
-lanes during a burst is not run. The cases use the testbench's default skew
-and drift only, and the period starts are exactly 500 µs apart rather than
-at the ±1 µs the contract allows.
+exercised. A full retrain of the lanes during a burst is not run. The cases
+use the testbench's default skew and drift only, and the period starts are
+exactly 500 µs apart rather than at the ±1 µs the contract allows.
