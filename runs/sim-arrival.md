@@ -24,7 +24,9 @@ took 10 and 11 minutes with `TB_JOBS=2`.
 | `full_period_26` | 1 ms | 82 s | 64 of 64 equal | 26.10 µs (period 3000, user 28) | 30 passed, 0 failed |
 
 Every report of the case's periods arrived and matched (3, 3, 4 and 1), and
-so did every counter.
+so did every counter. `make sim-arrival` at commit `3b260ba`, on the same
+builds, ran the four cases again one after the other in 487 s with the same
+results and latencies.
 
 ## Bursts
 
