@@ -26,7 +26,10 @@ took 10 and 11 minutes with `TB_JOBS=2`.
 Every report of the case's periods arrived and matched (3, 3, 4 and 1), and
 so did every counter. `make sim-arrival` at commit `3b260ba`, on the same
 builds, ran the four cases again one after the other in 487 s with the same
-results and latencies.
+results and latencies. The four cases also pass on the RTL of `d0af200`
+(reset copies for timing closure), built the same way from an export of that
+commit's `rtl/` and `sim/`, with the same worst latencies (91.45, 90.88, 31.25
+and 26.10 µs).
 
 ## Bursts
 
