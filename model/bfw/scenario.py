@@ -14,6 +14,7 @@ HOST_MAC = 0x02AABBCCDDEE
 LEAD_WORDS = 64
 FRAME_KINDS = ("good", "bad_crc", "bad_header", "bad_sync", "lost", "unknown_gen", "link_down")
 SPACINGS = ("spread", "burst", "contract", "late")
+PERIOD_JITTER_WORDS = 150
 
 REGISTERS = {"CONTROL": 0x02, "RANK_THRESHOLD": 0x06, "OUT_SHIFT": 0x07,
              "MAC_ADDR_HI": 0x08, "MAC_ADDR_LO": 0x09, "REPORT_DST_HI": 0x0A, "REPORT_DST_LO": 0x0B}
@@ -42,6 +43,7 @@ class Scenario:
     seed: int = 1
     period_words: int = 75000
     spacing: str | list = "spread"
+    period_offsets: list = field(default_factory=list)
     idle_words: int = 4
     tail_words: int = 0
     rank_threshold: int = RANK_THRESHOLD_RESET
@@ -66,6 +68,19 @@ class Scenario:
     @property
     def period_ws_cycles(self):
         return self.period_words * 4 // 5
+
+    def period_base(self, period_index):
+        """Word of a period's start, moved by its offset from the nominal cadence.
+
+        Consecutive starts may differ from the period by 1 us (150 words) at
+        most, as the receiver card contract allows.
+        """
+        offsets = self.period_offsets or [0] * self.num_periods
+        assert len(offsets) == self.num_periods, "one offset per period"
+        assert all(abs(b - a) <= PERIOD_JITTER_WORDS for a, b in zip(offsets, offsets[1:])), \
+            "period starts further than 1 us from the period apart"
+        offset = offsets[period_index] if period_index < self.num_periods else 0
+        return LEAD_WORDS + period_index * self.period_words + offset
 
     def period_spacing(self, period_index):
         """Spacing of one period, given once for the case or once per period."""
@@ -99,7 +114,7 @@ class Scenario:
         for outage in self.outages:
             start, end = outage["start_word"], outage["end_word"] + self.recovery_words
             for index in range(self.num_periods + 1):
-                boundary = LEAD_WORDS + index * self.period_words
+                boundary = self.period_base(index)
                 assert not outage["end_word"] <= boundary < end, "a period starts while the link recovers"
             windows.append((start, end))
         return windows
@@ -194,8 +209,8 @@ def frame_starts(scenario, frame_words):
     """
     starts, ends = [], []
     for period_index in range(scenario.num_periods):
-        base = LEAD_WORDS + period_index * scenario.period_words
-        next_base = base + scenario.period_words
+        base = scenario.period_base(period_index)
+        next_base = scenario.period_base(period_index + 1)
         spacing = scenario.period_spacing(period_index)
         row = []
         for user in range(scenario.num_users):

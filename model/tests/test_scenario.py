@@ -175,7 +175,18 @@ def test_contract_spacing_refuses_a_period_it_cannot_fit():
     with pytest.raises(AssertionError, match="ends after its slot"):
         scenario.frame_starts(load("burst_24", period_words=50000), frames.estimate_frame_words(24))
     with pytest.raises(AssertionError, match="one spacing per period"):
-        scenario.frame_starts(load("burst_24", num_periods=2), frames.estimate_frame_words(24))
+        scenario.frame_starts(load("burst_24", num_periods=2, period_offsets=[]), frames.estimate_frame_words(24))
+    with pytest.raises(AssertionError, match="further than 1 us"):
+        scenario.frame_starts(load("burst_24", period_offsets=[0, 151, 0]), frames.estimate_frame_words(24))
+
+
+def test_period_offsets_move_the_period_starts():
+    case = load("burst_24")
+    frame_words = frames.estimate_frame_words(24)
+    starts = scenario.frame_starts(case, frame_words)
+    assert [row[0] for row in starts] == [scenario.LEAD_WORDS + index * 75000 + offset
+                                          for index, offset in enumerate((0, 150, 0))]
+    assert starts[2][0] - starts[1][-1] == frame_words + 4
 
 
 def test_period_number_wraps():

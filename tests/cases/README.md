@@ -20,7 +20,7 @@ fields separated by spaces, and `case.txt` holds `key = value` lines.
 | `full_period` | 24 | 32 | 1 | a full period with two beam sets in both banks |
 | `three_periods` | 24 | 32 | 3 | nominal cadence, one fresh precoder per (period, user, layer) and none stale |
 | `link_outage` | 4 | 8 | 5 of 0.5 ms | estimate clock stopped mid-frame for 1.3 periods, stale precoders through the outage, fresh ones after it |
-| `burst_24` | 24 | 32 | 3 | frames at the fastest spacing the arrival contract allows (25 back to back, then one job time apart), a burst across a period start behind a stale job, latency against 100 us |
+| `burst_24` | 24 | 32 | 3 | frames at the fastest spacing the arrival contract allows (25 back to back, then one job time apart), a burst across a period start behind a stale job, period starts 501 and 499 us apart, latency against 100 us |
 | `burst_26` | 26 | 32 | 3 | the same at 26 subbands (22 back to back) |
 | `period_wrap` | 24 | 32 | 4 | the period number wrapping from 65535 to 0 without user 0's header, a completion taken for 65535 after the wrap, a loss found across it, reports across it |
 | `full_period_26` | 26 | 32 | 1 | `full_period` at 26 subbands |
@@ -32,8 +32,10 @@ as a list with one entry per period. `spread` sends one frame every
 that is back to back until the burst bound of the specification holds it
 back, counting the frames of earlier periods. With `late` every frame ends at
 the end of its own slot, and the last one four idle words before the next
-period starts. The model refuses a `contract` or `late` period whose frames
-break the contract.
+period starts. `period_offsets` moves each period's start by a number of
+words, and consecutive starts may differ from the period by 150 words (1 us)
+at most. The model refuses a `contract` or `late` period whose frames break
+the contract.
 
 `description.txt` says what the case does and which timing-dependent rule it
 avoids. The RTL and testbench must be built with `NUM_SUBBANDS` equal to
