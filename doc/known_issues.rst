@@ -129,8 +129,7 @@ V5     The burst cases at the contract's fastest spacing cannot        ``burst_2
                                                                        (9.1 µs) under 100 µs and the budget's stale term is only
                                                                        partly tested. The cases never make a coefficient unit wait
                                                                        for a store half, so by the specification's count they use
-                                                                       two estimate buffer slots at most, and their period starts
-                                                                       are exactly 500 µs apart.
+                                                                       two estimate buffer slots at most.
 V7     No committed unit test of the reset block and clock monitors    Checked only through the top-level cases.
 V8     The EHXPLLL model stops its outputs while unlocked, and the     Both are the project's own behavioural models.
        DP16KD model does not handle mixed port widths

@@ -1,8 +1,8 @@
 # Top-level cases at the arrival limits
 
-RTL of `25c7290`, Verilator 5.046, one simulation thread each. The bursts and
-`full_period_26` ran at commit `e4a6f21` and `period_wrap` at `e805e28`, both
-with that `rtl/` tree.
+RTL of `25c7290`, Verilator 5.046, one simulation thread each. The bursts ran
+at commit `43f73f6`, `full_period_26` at `e4a6f21` and `period_wrap` at
+`e805e28`, all with that `rtl/` tree.
 
     make sim-burst-24
     make sim-burst-26
@@ -18,27 +18,29 @@ took 10 and 11 minutes with `TB_JOBS=2`.
 
 | Case | Simulated | Wall time | Weight frames | Worst latency | Result |
 |---|---|---|---|---|---|
-| `burst_24` | 2 ms | 136 s | 192 of 192 equal to the model | 91.45 µs (period 1202, user 29) | 30 passed, 0 failed |
-| `burst_26` | 2 ms | 109 s | 192 of 192 equal | 90.88 µs (period 2602, user 31) | 30 passed, 0 failed |
+| `burst_24` | 2 ms | 118 s | 192 of 192 equal to the model | 91.45 µs (period 1202, user 29) | 30 passed, 0 failed |
+| `burst_26` | 2 ms | 113 s | 192 of 192 equal | 90.88 µs (period 2602, user 31) | 30 passed, 0 failed |
 | `period_wrap` | 3 ms | 164 s | 256 of 256 equal, one stale as expected | 31.25 µs (period 0, user 1) | 30 passed, 0 failed |
 | `full_period_26` | 1 ms | 82 s | 64 of 64 equal | 26.10 µs (period 3000, user 28) | 30 passed, 0 failed |
 
 Every report of the case's periods arrived and matched (3, 3, 4 and 1), and
-so did every counter. `make sim-arrival` at commit `3b260ba`, on the same
-builds, ran the four cases again one after the other in 487 s with the same
-results and latencies. The four cases also pass on the RTL of `d0af200`
-(reset copies for timing closure), built the same way from an export of that
-commit's `rtl/` and `sim/`, with the same worst latencies (91.45, 90.88, 31.25
-and 26.10 µs).
+so did every counter. Before the period offsets were added to the bursts,
+`make sim-arrival` at commit `3b260ba` ran the four cases one after the other
+in 487 s on the same builds, with the same results and worst latencies. Those
+four definitions also pass on the RTL of `d0af200` (reset copies for timing
+closure), built the same way from an export of that commit's `rtl/` and
+`sim/`, with the same worst latencies (91.45, 90.88, 31.25 and 26.10 µs).
 
 ## Bursts
 
 The burst cases send their frames as early as the receiver card contract
 allows. That is back to back with four idle words until the burst bound
 holds them back, then one job time apart, with the bound counting the frames
-of the period before as well. The middle period sends every frame at the end
-of its own slot, and its last frame, which has a bad CRC, ends four idle words
-before the next period. The next good frame makes that user stale, and its
+of the period before as well. The middle period starts 1 µs late and the
+last one on time, so the periods start 501 and 499 µs apart, the limits of
+the contract. The middle period sends every frame at the end of its own slot,
+and its last frame, which has a bad CRC, ends four idle words before the next
+period. The next good frame makes that user stale, and its
 stale job runs ahead of the following burst. `+latency_all` lists every user's
 latency, from which this table is taken (µs).
 
@@ -73,8 +75,10 @@ cycles would take the last users of these cases over 100 µs.
 We checked that on a copy of the RTL whose lanes wait 40 idle cycles after
 each job before they take the next (`ws_datapath.sv`, `job_ready` held low
 until a counter of idle cycles reaches 40). The copy was built outside the
-repository and not committed. `burst_24` failed on it and `full_period`
-passed, so the nominal cadence cannot see this loss of throughput:
+repository and not committed, and it ran the `burst_24` definition of
+`e4a6f21`, before the period offsets. `burst_24` failed on it and
+`full_period` passed, so the nominal cadence cannot see this loss of
+throughput:
 
     period 1202 user 31: 102.38 us from the last estimate to the last weight
     FAIL latency from the last estimate bit to the last layer-1 weight bit within 100 us: 95 users measured, worst 102.38 us (period 1202 user 31), 7 over
@@ -116,5 +120,4 @@ These cases do not make a coefficient unit wait for a store half, which the
 contract never causes, so the estimate buffer needs only the two slots of a
 plain burst (by the count of the specification) and the other four are not
 exercised. A full retrain of the lanes during a burst is not run. The cases
-use the testbench's default skew and drift only, and the period starts are
-exactly 500 µs apart rather than at the ±1 µs the contract allows.
+use the testbench's default skew and drift only.
