@@ -24,12 +24,12 @@ took 10 and 11 minutes with `TB_JOBS=2`.
 | `full_period_26` | 1 ms | 82 s | 64 of 64 equal | 26.10 µs (period 3000, user 28) | 30 passed, 0 failed |
 
 Every report of the case's periods arrived and matched (3, 3, 4 and 1), and
-so did every counter. Before the period offsets were added to the bursts,
-`make sim-arrival` at commit `3b260ba` ran the four cases one after the other
-in 487 s on the same builds, with the same results and worst latencies. Those
-four definitions also pass on the RTL of `d0af200` (reset copies for timing
-closure), built the same way from an export of that commit's `rtl/` and
-`sim/`, with the same worst latencies (91.45, 90.88, 31.25 and 26.10 µs).
+so did every counter. `make sim-arrival` at commit `e13f7ee` ran the four
+cases again one after the other in 467 s on the same builds, with the same
+results and worst latencies. The definitions of `3b260ba`, whose bursts had
+no period offsets yet, also pass on the RTL of `d0af200` (reset copies for
+timing closure), built the same way from an export of that commit's `rtl/`
+and `sim/`, with the same worst latencies (91.45, 90.88, 31.25 and 26.10 µs).
 
 ## Bursts
 
