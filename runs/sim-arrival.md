@@ -40,9 +40,9 @@ of the period before as well. The middle period starts 1 µs late and the
 last one on time, so the periods start 501 and 499 µs apart, the limits of
 the contract. The middle period sends every frame at the end of its own slot,
 and its last frame, which has a bad CRC, ends four idle words before the next
-period. The next good frame makes that user stale, and its
-stale job runs ahead of the following burst. `+latency_all` lists every user's
-latency, from which this table is taken (µs).
+period. The next good frame makes that user stale, and its stale job runs
+ahead of the following burst. `+latency_all` lists every user's latency, from
+which this table is taken (µs).
 
 | Period | Arrival | First user | Last back-to-back user | Paced users |
 |---|---|---|---|---|
@@ -65,10 +65,10 @@ completion of a burst. We could not place one there inside the contract.
 Without an outage a stale job is made when a good frame event shows a loss,
 when a completion names no committed bank, or at the backstop, and each of
 them comes at least about `Tc` before the next completion, so the stale job
-is partly done by then. In period 1202 it starts 0.5 µs after user 0's frame
-ends and delays user 0 by 7.0 µs rather than a whole job. The paced users therefore end 8.5 µs (9.1 µs) below
-100 µs. This is the margin of the rules, since the units themselves run
-within 0.25 µs of their budgets. The lanes stay busy from the stale job to
+is partly done by then. In period 1202 it starts at user 0's frame event and
+delays user 0 by 7.0 µs rather than a whole job. The paced users therefore
+end 8.5 µs (9.1 µs) below 100 µs. This is the margin of the rules, since the
+units themselves run within 0.25 µs of their budgets. The lanes stay busy from the stale job to
 user 31 of period 1202, 33 jobs, so a per-job overhead above about 30 ws
 cycles would take the last users of these cases over 100 µs.
 
