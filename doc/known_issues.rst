@@ -123,8 +123,16 @@ V2     The scheduler offers a waiting stale job three cycles after     ``make un
                                                                        at the top level.
 V3     The pipeline model is cut to two users and two periods,         Larger sizes ran past five minutes.
        with no ws reset, closed transmitter or period phases
-V5     No bursts at the latency limit, period-number wrap, or          The model's cases do not cover them yet.
-       26-subband system case
+V5     The burst cases at the contract's fastest spacing cannot        ``burst_24`` and ``burst_26`` pass with a worst latency of
+       reach the latency budget's worst case, a stale job starting     91.45 and 90.88 µs (run record *Top-level cases at the
+       just before a burst's first completion                          arrival limits*, RTL of ``25c7290``), and so do
+                                                                       ``period_wrap`` and ``full_period_26``. Every rule that makes
+                                                                       a stale job inside the contract fires at least about ``Tc``
+                                                                       before the next completion, so the latency stays 8.5 µs
+                                                                       (9.1 µs) under 100 µs and the budget's stale term is only
+                                                                       partly tested. The cases never make a coefficient unit wait
+                                                                       for a store half, so by the specification's count they use
+                                                                       two estimate buffer slots at most.
 V7     A domain watched by a clock monitor can leave reset 9.3 µs      ``make unit-resets`` on ``268a4bd``: the first of the eight
        after its clock returns, not the 10.24 µs of eight windows      good windows may be partial, since half the nominal edges make
                                                                        a window good (236.8 ref cycles after a return from 100 MHz,
