@@ -11,7 +11,7 @@ MUTANT_JOBS ?= 4
 # groups run side by side.
 ci:
 	$(PYTHON) tools/run_checks.py --log-dir $(CI_BUILD) \
-	  --group tables-check,model-test,doc-check,check-constraints,mutants-check,lint \
+	  --group tables-check,model-test,doc-check,check-constraints,mutants-check,lint,lint-26 \
 	  --group unit-eth,unit-reg,unit-tx,unit-ws_sched,unit-ws_upload,unit-ws_sched-window,unit-coef,unit-ws_dp,unit-rx,unit-resets \
 	  --group synth,pack-only \
 	  --group sim-short \

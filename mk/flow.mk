@@ -14,7 +14,7 @@ RTL_TRACKED := $(sort $(shell git ls-files 'rtl/*.sv'))
 RTL_PACKAGES := $(filter rtl/bfw_pkg.sv,$(RTL_TRACKED)) $(filter-out rtl/bfw_pkg.sv,$(filter %_pkg.sv,$(RTL_TRACKED)))
 RTL_SOURCES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(RTL_TRACKED))
 
-.PHONY: lint lint-verilator lint-icarus lint-yosys synth pnr pack-only pin-probe
+.PHONY: lint lint-26 lint-verilator lint-icarus lint-yosys synth pnr pack-only pin-probe
 
 # The primitive declarations that lint and synthesis read, assembled from the
 # installed Yosys: its black-box library, and DP16KD, which only its
@@ -41,6 +41,15 @@ lint-verilator: $(ECP5_CELLS)
 lint-icarus: $(ECP5_CELLS)
 	mkdir -p $(FLOW_BUILD)
 	iverilog -g2012 -o $(FLOW_BUILD)/lint.vvp $(RTL_SOURCES) $(ECP5_CELLS)
+
+# The later build at 26 subbands, elaborated as synthesis and lint read it.
+lint-26: $(ECP5_CELLS)
+	verilator --lint-only -Wall -GNUM_SUBBANDS=26 --top-module bfw_top flow/lint.vlt $(RTL_SOURCES) \
+	  -v $(ECP5_CELLS)
+	mkdir -p $(FLOW_BUILD)
+	yosys -q -l $(FLOW_BUILD)/lint_26.log \
+	  -p "read_slang -v $(ECP5_CELLS) --empty-blackboxes -G NUM_SUBBANDS=26 $(RTL_SOURCES) --top bfw_top" \
+	  -p "hierarchy -check; proc; check -assert"
 
 lint-yosys: $(ECP5_CELLS)
 	mkdir -p $(FLOW_BUILD)
