@@ -1,31 +1,33 @@
 // Lane delay training, word alignment and link supervision, rx domain
 //
-// Training sweeps the DELAYF of the frame lane over all 128 taps, then the
-// eight data lanes together, and places each lane at the centre of its eye
-// (est_rx_eye). The frame lane is always patterned, so it trains at once. The
-// data lanes are judged only on idle-looking words, so their sweep pauses
-// while a frame passes and resumes in the next idle gap. The taps are kept
-// until power-on reset. Alignment then picks the frame lane's bit offset from
-// its 1100 nibble and each data lane's offset within two bits before and one
-// after it from the idle words, and the link is up. Loss of the frame-clock
-// pattern or a broken idle pattern drops the link back to alignment, and an
-// alignment that times out drops it back to training.
+// Training sweeps the DELAYF of all nine lanes together in steps of
+// SWEEP_STEP taps, observing each step on idle-looking words only, so the
+// sweep pauses while a frame passes and resumes in the next idle gap. Every
+// lane is placed at the centre of its eye nearest TARGET_TAP (est_rx_eye),
+// which keeps the delay in use below about a unit interval and a half. The
+// taps are kept until power-on reset. Alignment then picks the frame lane's
+// bit offset from its 1100 nibble and each data lane's offset within two bits
+// before and one after it from the idle words, and the link is up. Loss of
+// the frame-clock pattern or a broken idle pattern drops the link back to
+// alignment, and an alignment that times out drops it back to training.
 //
-// Assumed board figures (to be marked as such in the specification):
-// lane-to-lane skew at the pins within +-1.0 ns of the frame lane, and any
-// clock-to-data skew, since the sweep covers 128 DELAYF steps of a nominal
-// 25 ps, 3.2 ns or nearly two bits at 600 Mb/s. A data lane is placed in its
-// eye nearest the frame lane's tap, so its word offset is the skew rounded to
-// whole bits, -1 to +1 within the bound, and the window below allows -2 to +1.
+// Assumed board figures (marked as such in the specification): lane-to-lane
+// skew at the pins within +-1.0 ns of the frame lane, any clock-to-data skew,
+// and DELAYF steps of a nominal 25 ps, 3.2 ns or nearly two bits at 600 Mb/s
+// over the line. The eye nearest TARGET_TAP is centred within 0.83 ns of it,
+// so two lanes' delays differ by less than 1.7 ns, and with the skew bound
+// their word offsets differ by at most one bit.
 module est_rx_align #(
   parameter int SETTLE_WORDS    = 4,
   parameter int OBSERVE_WORDS   = 4,
+  parameter int SWEEP_STEP      = 4,
+  parameter int TARGET_TAP      = 32,
   // half an eye of 1.5 ns in nominal 25 ps steps, used only for eyes cut off
   // by either end of the delay line
   parameter int HALF_EYE_TAPS   = 30,
   parameter int MIN_EYE_TAPS    = 16,
   // longer than the longest frame and its gap at 26 subbands (1,671 words)
-  parameter int ALIGN_TIMEOUT   = 4096,
+  parameter int ALIGN_TIMEOUT   = 2048,
   parameter int SWEEP_TIMEOUT   = 65535
 ) (
   input  logic        clk,
@@ -175,9 +177,9 @@ module est_rx_align #(
     end
 
   // sweep observations
+  localparam logic [6:0] LAST_SWEEP_TAP = 7'(128 - SWEEP_STEP);
+
   state_t     state;
-  logic       data_phase;
-  logic [8:0] swept;
   logic [6:0] sweep_tap;
   logic [3:0] observed [9];
   logic [8:0] unstable;
@@ -196,8 +198,7 @@ module est_rx_align #(
     end
 
   assign idle_like = &sampled_rotation[7:0];
-  assign swept     = data_phase ? 9'h0FF : 9'h100;
-  assign observing = state == OBSERVE && (!data_phase || idle_like);
+  assign observing = state == OBSERVE && idle_like;
 
   always_ff @(posedge clk)
     for (int i = 0; i < 9; i++)
@@ -216,26 +217,21 @@ module est_rx_align #(
   wire  [62:0] eye_center;
 
   // The eye search takes its step while the observations of the tap are held.
-  // The frame lane aims at the middle of the line, the data lanes at the frame
-  // lane's tap, so that their offsets stay within a bit of it.
-  logic [6:0] frame_tap;
-
   assign eye_step   = state == NEXT_TAP;
   assign eye_finish = state == SWEEP_END;
-  assign frame_tap  = tap[FRAME_LANE];
 
   for (genvar l = 0; l < 9; l++) begin : eye
-    wire [6:0] target = l == FRAME_LANE ? 7'd64 : frame_tap;
-
-    est_rx_eye #(.HALF_EYE_TAPS(HALF_EYE_TAPS), .MIN_EYE_TAPS(MIN_EYE_TAPS)) search (
+    est_rx_eye #(
+      .HALF_EYE_TAPS(HALF_EYE_TAPS), .MIN_EYE_TAPS(MIN_EYE_TAPS), .LAST_TAP(int'(LAST_SWEEP_TAP))
+    ) search (
       .clk, .rst,
       .clear(eye_clear),
-      .step(eye_step && swept[l]),
+      .step(eye_step),
       .tap(sweep_tap),
       .stable(!unstable[l]),
       .rotation(rotation_of(observed[l])),
-      .finish(eye_finish && swept[l]),
-      .target(target),
+      .finish(eye_finish),
+      .target(7'(TARGET_TAP)),
       .found(eye_found[l]),
       .center(eye_center[7*l +: 7])
     );
@@ -336,7 +332,7 @@ module est_rx_align #(
     if (por)
       trained <= 1'b0;
     else if (!rst) begin
-      if (state == PLACE && move_done && data_phase)
+      if (state == PLACE && move_done)
         trained <= 1'b1;
       else if ((state == ALIGN_FRAME || state == ALIGN_DATA) && align_timeout)
         trained <= 1'b0;
@@ -345,7 +341,6 @@ module est_rx_align #(
   always_ff @(posedge clk)
     if (rst) begin
       state           <= START;
-      data_phase      <= 1'b0;
       sweep_tap       <= '0;
       count           <= '0;
       stall           <= '0;
@@ -373,14 +368,13 @@ module est_rx_align #(
             state <= LOAD;
         end
 
-        // all lanes back to tap 0, then sweep the frame lane
+        // all lanes back to tap 0, then sweep
         LOAD: begin
           delay_loadn <= 1'b0;
           load_taps   <= 1'b1;
           count       <= count + 1'b1;
           if (count == 3) begin
             delay_loadn <= 1'b1;
-            data_phase  <= 1'b0;
             sweep_tap   <= '0;
             eye_clear   <= 1'b1;
             count       <= '0;
@@ -397,8 +391,8 @@ module est_rx_align #(
           end
         end
 
-        // The data sweep waits for idle-looking words, so a long run without
-        // them means the link carries no idle gaps and we start over.
+        // The sweep waits for idle-looking words, so a long run without them
+        // means the link carries no idle gaps and we start over.
         OBSERVE: begin
           stall <= stall + 1'b1;
           if (stall_timeout) begin
@@ -416,8 +410,8 @@ module est_rx_align #(
 
         NEXT_TAP: begin
           for (int i = 0; i < 9; i++)
-            move_target[i] <= swept[i] ? tap[i] + 1'b1 : tap[i];
-          if (sweep_tap == 7'd127)
+            move_target[i] <= tap[i] + 7'(SWEEP_STEP);
+          if (sweep_tap == LAST_SWEEP_TAP)
             state <= SWEEP_END;
           else begin
             move_go <= 1'b1;
@@ -427,7 +421,7 @@ module est_rx_align #(
 
         MOVE_TAP:
           if (move_done) begin
-            sweep_tap <= sweep_tap + 1'b1;
+            sweep_tap <= sweep_tap + 7'(SWEEP_STEP);
             state     <= SETTLE;
           end
 
@@ -440,8 +434,8 @@ module est_rx_align #(
         SWEEP_CHECK: begin
           count <= count + 1'b1;
           for (int i = 0; i < 9; i++)
-            move_target[i] <= swept[i] ? eye_center[7*i +: 7] : tap[i];
-          sweep_found <= (eye_found & swept) == swept;
+            move_target[i] <= eye_center[7*i +: 7];
+          sweep_found <= &eye_found;
           if (count == 8) begin
             count <= '0;
             if (sweep_found) begin
@@ -454,15 +448,8 @@ module est_rx_align #(
 
         PLACE:
           if (move_done) begin
-            if (data_phase) begin
-              run         <= '0;
-              state       <= ALIGN_FRAME;
-            end else begin
-              data_phase <= 1'b1;
-              sweep_tap  <= '0;
-              eye_clear  <= 1'b1;
-              state      <= SETTLE;
-            end
+            run   <= '0;
+            state <= ALIGN_FRAME;
           end
 
         // frame lane offset: the same single hit four words running

@@ -1,16 +1,17 @@
 // Eye search for one lane during a delay sweep
 //
-// The sweep reports, tap by tap, whether the lane showed one steady rotation
-// of the idle nibble and which one. A run of taps with the same rotation is
-// an eye. We keep the eye nearest the target tap, ignoring runs shorter than
-// MIN_EYE_TAPS, and place the lane at its centre. An eye cut off by either end
-// of the delay line is centred HALF_EYE_TAPS from its inner edge instead. A
-// step is registered on the way in, a closed run is judged over the next three
-// cycles and the centre worked out over two more, so the result settles seven
-// cycles after the finish.
+// The sweep reports, step by step, whether the lane showed one steady
+// rotation of the idle nibble at the step's tap and which one. A run of steps
+// with the same rotation is an eye. We keep the eye nearest the target tap,
+// ignoring runs shorter than MIN_EYE_TAPS, and place the lane at its centre.
+// An eye cut off by tap 0 or by LAST_TAP, the last tap swept, is centred
+// HALF_EYE_TAPS from its inner edge instead. A step is registered on the way
+// in, a closed run is judged over the next three cycles and the centre worked
+// out over two more, so the result settles seven cycles after the finish.
 module est_rx_eye #(
   parameter int HALF_EYE_TAPS = 30,
-  parameter int MIN_EYE_TAPS  = 16
+  parameter int MIN_EYE_TAPS  = 16,
+  parameter int LAST_TAP      = 127
 ) (
   input  logic       clk,
   input  logic       rst,
@@ -24,8 +25,6 @@ module est_rx_eye #(
   output logic       found,
   output logic [6:0] center
 );
-
-  localparam logic [6:0] LAST_TAP = 7'd127;
 
   // inputs, registered
   logic       step_in, stable_in, finish_in;
@@ -127,17 +126,17 @@ module est_rx_eye #(
     inner_low  <= best_end - 7'(HALF_EYE_TAPS);
     inner_high <= best_start + 7'(HALF_EYE_TAPS);
     half_low   <= best_end >> 1;
-    half_high  <= 7'(({1'b0, best_start} + {1'b0, LAST_TAP}) >> 1);
-    whole      <= best_start == '0 && best_end == LAST_TAP;
+    half_high  <= 7'(({1'b0, best_start} + {1'b0, 7'(LAST_TAP)}) >> 1);
+    whole      <= best_start == '0 && best_end == 7'(LAST_TAP);
     cut_low    <= best_start == '0;
-    cut_high   <= best_end == LAST_TAP;
+    cut_high   <= best_end == 7'(LAST_TAP);
     room_low   <= best_end >= 7'(HALF_EYE_TAPS);
-    room_high  <= LAST_TAP - best_start >= 7'(HALF_EYE_TAPS);
+    room_high  <= 7'(LAST_TAP) - best_start >= 7'(HALF_EYE_TAPS);
   end
 
   always_ff @(posedge clk)
     if (whole)
-      center <= 7'd64;
+      center <= 7'(LAST_TAP / 2);
     else if (cut_low)
       center <= room_low ? inner_low : half_low;
     else if (cut_high)

@@ -27,6 +27,18 @@ module tb_rx;
   real data_skew [8] = '{0.00, 0.21, -0.37, 0.55, -0.83, 1.00, -1.00, 0.68};
   real clock_skew    = 0.40;
 
+  // A second set for the last retraining. Centring the frame lane nearest the
+  // middle of the line, and the data lanes nearest the frame lane's tap, would
+  // set the frame lane at 95 taps and every data lane at 118 or more.
+  real late_data_skew [8] = '{-0.725, -0.80, -0.65, 0.94, 0.90, -0.70, 0.98, -0.75};
+  real late_clock_skew    = -0.125;
+
+  // highest tap that the link budget allows, and the largest distance of a
+  // sampling point from its eye centre that the eye search may leave
+  localparam int  MAX_TAP        = 68;
+  localparam real PLACEMENT_NS   = 0.150;
+  localparam real STEP_NS        = 0.025;
+
   // ------------------------------------------------------------ results
 
   int passed = 0;
@@ -485,6 +497,28 @@ module tb_rx;
     if (frm_abort) aborts++;
   end
 
+  // Each lane samples at the clock edge, which the transmitter lines up with
+  // the data transitions, so the eye centre lies half a bit from the point
+  // where delay plus skew matches the clock's skew.
+  task automatic check_taps(input string when);
+    int  tap, highest;
+    real offset, error, worst;
+
+    highest = 0;
+    worst   = 0.0;
+    for (int i = 0; i < 9; i++) begin
+      tap    = rx.core.align.tap[i];
+      offset = clock_skew - (i == 8 ? 0.0 : data_skew[i]) - tap * STEP_NS;
+      offset = offset - BIT_NS * $floor(offset / BIT_NS);
+      error  = offset > BIT_NS / 2.0 ? offset - BIT_NS / 2.0 : BIT_NS / 2.0 - offset;
+      if (tap > highest) highest = tap;
+      if (error > worst) worst = error;
+      $display("%t %s: lane %0d tap %0d, %0.3f ns from its eye centre", $realtime, when, i, tap, error);
+    end
+    check(highest <= MAX_TAP, $sformatf("%s: highest tap %0d, at most %0d allowed", when, highest, MAX_TAP));
+    check(worst <= PLACEMENT_NS, $sformatf("%s: a lane %0.3f ns from its eye centre", when, worst));
+  endtask
+
   task automatic set_clock_ok(input bit ok);
     @(negedge ref_clk);
     rx_clock_ok = ok;
@@ -565,13 +599,13 @@ module tb_rx;
     set_clock_ok(1'b1);
     rx_hold = 1'b0;
 
-    // training, with a burst of frames partway through the data-lane sweep
-    wait (rx.core.align.data_phase);
-    #3000;
+    // training, with a burst of frames partway through the sweep
+    wait (rx.core.align.sweep_tap >= 7'd40);
     for (int f = 0; f < 4; f++)
       send_frame(f, 1'b0, 1'b1, 4, seq);
     wait_link("after training");
     check(rx_trained, "trained after first link-up");
+    check_taps("first training");
     wait_sent();
     #3000;
     wait_drained();
@@ -720,14 +754,20 @@ module tb_rx;
     check(link_loss_count == 0, "LINK_LOSS cleared with no loss since");
     check(count_good == 1 && count_crc == 1, "events after ws reset");
 
-    // alignment that keeps failing leads to retraining
+    // alignment that keeps failing leads to retraining, here with the skews
+    // of the second set
     base_trainings = trainings;
     data_stuck = 1'b1;
-    #35_000;
+    #2000;
+    clock_skew = late_clock_skew;
+    for (int i = 0; i < 8; i++)
+      data_skew[i] = late_data_skew[i];
+    #33_000;
     check(!link_up, "link down while the data lanes are stuck");
     data_stuck = 1'b0;
     wait_link("after retraining");
     check(trainings > base_trainings, "retrained after alignment failed");
+    check_taps("retraining");
     cf = 22;
     expect_frame(cf, 1'b0, 0, 20);
     wait_sent();
