@@ -1,11 +1,11 @@
 // Lane delay training, word alignment and link supervision, rx domain
 //
-// Training sweeps the DELAYF of all nine lanes together in steps of
-// SWEEP_STEP taps, observing each step on idle-looking words only, so the
-// sweep pauses while a frame passes and resumes in the next idle gap. Every
-// lane is placed at the centre of its eye nearest TARGET_TAP (est_rx_eye),
-// which keeps the delay in use below about a unit interval and a half. The
-// taps are kept until power-on reset. Alignment then picks the frame lane's
+// Training sweeps the DELAYF of all nine lanes together from tap 0 to
+// SWEEP_LAST_TAP in steps of SWEEP_STEP taps, observing each step on
+// idle-looking words only, so the sweep pauses while a frame passes and
+// resumes in the next idle gap. Every lane is placed at the centre of its eye
+// nearest TARGET_TAP (est_rx_eye), which keeps the delay in use near or below
+// one unit interval. The taps are kept until power-on reset. Alignment then picks the frame lane's
 // bit offset from its 1100 nibble and each data lane's offset within two bits
 // before and one after it from the idle words, and the link is up. Loss of
 // the frame-clock pattern or a broken idle pattern drops the link back to
@@ -14,13 +14,15 @@
 // Assumed board figures (marked as such in the specification): lane-to-lane
 // skew at the pins within +-1.0 ns of the frame lane, any clock-to-data skew,
 // and DELAYF steps of a nominal 25 ps, 3.2 ns or nearly two bits at 600 Mb/s
-// over the line. The eye nearest TARGET_TAP is centred within 0.83 ns of it,
-// so two lanes' delays differ by less than 1.7 ns, and with the skew bound
-// their word offsets differ by at most one bit.
+// over the line. The eye nearest TARGET_TAP is centred below tap 70, or tap
+// 80 for an eye as narrow as 0.9 ns, and ends below tap 100, so the sweep
+// stops at 104. Two lanes' delays then differ by less than 2 ns, and with the
+// skew bound their word offsets differ by at most one bit.
 module est_rx_align #(
   parameter int SETTLE_WORDS    = 4,
   parameter int OBSERVE_WORDS   = 4,
-  parameter int SWEEP_STEP      = 4,
+  parameter int SWEEP_STEP      = 8,
+  parameter int SWEEP_LAST_TAP  = 104,
   parameter int TARGET_TAP      = 32,
   // half an eye of 1.5 ns in nominal 25 ps steps, used only for eyes cut off
   // by either end of the delay line
@@ -177,7 +179,7 @@ module est_rx_align #(
     end
 
   // sweep observations
-  localparam logic [6:0] LAST_SWEEP_TAP = 7'(128 - SWEEP_STEP);
+  localparam logic [6:0] LAST_SWEEP_TAP = 7'(SWEEP_LAST_TAP);
 
   state_t     state;
   logic [6:0] sweep_tap;

@@ -5,9 +5,10 @@
 // with the same rotation is an eye. We keep the eye nearest the target tap,
 // ignoring runs shorter than MIN_EYE_TAPS, and place the lane at its centre.
 // An eye cut off by tap 0 or by LAST_TAP, the last tap swept, is centred
-// HALF_EYE_TAPS from its inner edge instead. A step is registered on the way
-// in, a closed run is judged over the next three cycles and the centre worked
-// out over two more, so the result settles seven cycles after the finish.
+// HALF_EYE_TAPS from its inner edge instead, and is not taken at all when
+// that centre would lie outside the line. A step is registered on the way in,
+// a closed run is judged over the next three cycles and the centre worked out
+// over two more, so the result settles seven cycles after the finish.
 module est_rx_eye #(
   parameter int HALF_EYE_TAPS = 30,
   parameter int MIN_EYE_TAPS  = 16,
@@ -90,7 +91,9 @@ module est_rx_eye #(
       distance        <= '0;
     end else begin
       target_in    <= target;
-      judged       <= closed && closed_end - closed_start >= 7'(MIN_EYE_TAPS - 1);
+      judged       <= closed && closed_end - closed_start >= 7'(MIN_EYE_TAPS - 1)
+                      && !(closed_start == '0 && closed_end < 7'(HALF_EYE_TAPS))
+                      && !(closed_end == 7'(LAST_TAP) && 7'(LAST_TAP) - closed_start < 7'(HALF_EYE_TAPS));
       judged_start <= closed_start;
       judged_end   <= closed_end;
       below        <= target_in < closed_start;
@@ -118,29 +121,25 @@ module est_rx_eye #(
     end
 
   // centre of the kept eye: the candidates, then the choice, both registered
-  logic [6:0] midpoint, inner_low, inner_high, half_low, half_high;
-  logic       whole, cut_low, cut_high, room_low, room_high;
+  logic [6:0] midpoint, inner_low, inner_high;
+  logic       whole, cut_low, cut_high;
 
   always_ff @(posedge clk) begin
     midpoint   <= 7'(({1'b0, best_start} + {1'b0, best_end}) >> 1);
     inner_low  <= best_end - 7'(HALF_EYE_TAPS);
     inner_high <= best_start + 7'(HALF_EYE_TAPS);
-    half_low   <= best_end >> 1;
-    half_high  <= 7'(({1'b0, best_start} + {1'b0, 7'(LAST_TAP)}) >> 1);
     whole      <= best_start == '0 && best_end == 7'(LAST_TAP);
     cut_low    <= best_start == '0;
     cut_high   <= best_end == 7'(LAST_TAP);
-    room_low   <= best_end >= 7'(HALF_EYE_TAPS);
-    room_high  <= 7'(LAST_TAP) - best_start >= 7'(HALF_EYE_TAPS);
   end
 
   always_ff @(posedge clk)
     if (whole)
       center <= 7'(LAST_TAP / 2);
     else if (cut_low)
-      center <= room_low ? inner_low : half_low;
+      center <= inner_low;
     else if (cut_high)
-      center <= room_high ? inner_high : half_high;
+      center <= inner_high;
     else
       center <= midpoint;
 

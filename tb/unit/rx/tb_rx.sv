@@ -33,11 +33,15 @@ module tb_rx;
   real late_data_skew [8] = '{-0.725, -0.80, -0.65, 0.94, 0.90, -0.70, 0.98, -0.75};
   real late_clock_skew    = -0.125;
 
-  // highest tap that the link budget allows, and the largest distance of a
-  // sampling point from its eye centre that the eye search may leave
-  localparam int  MAX_TAP        = 68;
-  localparam real PLACEMENT_NS   = 0.150;
-  localparam real STEP_NS        = 0.025;
+  // Highest tap that the eye search may choose on these eyes, and the link
+  // budget of each lane: the allowed transition window less the receiver
+  // card's jitter, the lane's distance from its eye centre and the drift of
+  // 15 % of the delay in use.
+  localparam int  MAX_TAP     = 70;
+  localparam real WINDOW_NS   = 0.489;
+  localparam real JITTER_NS_P = 0.050;
+  localparam real DRIFT       = 0.15;
+  localparam real STEP_NS     = 0.025;
 
   // ------------------------------------------------------------ results
 
@@ -502,21 +506,23 @@ module tb_rx;
   // where delay plus skew matches the clock's skew.
   task automatic check_taps(input string when);
     int  tap, highest;
-    real offset, error, worst;
+    real offset, error, margin, worst;
 
     highest = 0;
-    worst   = 0.0;
+    worst   = WINDOW_NS;
     for (int i = 0; i < 9; i++) begin
       tap    = rx.core.align.tap[i];
       offset = clock_skew - (i == 8 ? 0.0 : data_skew[i]) - tap * STEP_NS;
       offset = offset - BIT_NS * $floor(offset / BIT_NS);
       error  = offset > BIT_NS / 2.0 ? offset - BIT_NS / 2.0 : BIT_NS / 2.0 - offset;
+      margin = WINDOW_NS - JITTER_NS_P - error - DRIFT * tap * STEP_NS;
       if (tap > highest) highest = tap;
-      if (error > worst) worst = error;
-      $display("%t %s: lane %0d tap %0d, %0.3f ns from its eye centre", $realtime, when, i, tap, error);
+      if (margin < worst) worst = margin;
+      $display("%t %s: lane %0d tap %0d, %0.3f ns from its eye centre, margin %0.3f ns", $realtime, when,
+               i, tap, error, margin);
     end
     check(highest <= MAX_TAP, $sformatf("%s: highest tap %0d, at most %0d allowed", when, highest, MAX_TAP));
-    check(worst <= PLACEMENT_NS, $sformatf("%s: a lane %0.3f ns from its eye centre", when, worst));
+    check(worst >= 0.0, $sformatf("%s: link budget %0.3f ns on the worst lane", when, worst));
   endtask
 
   task automatic set_clock_ok(input bit ok);
