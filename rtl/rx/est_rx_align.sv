@@ -1,31 +1,33 @@
 // Lane delay training, word alignment and link supervision, rx domain
 //
 // Training sweeps the DELAYF of all nine lanes together from tap 0 to
-// SWEEP_LAST_TAP in steps of SWEEP_STEP taps, observing each step on
-// idle-looking words only, so the sweep pauses while a frame passes and
-// resumes in the next idle gap. Every lane is placed at the centre of its eye
-// nearest TARGET_TAP (est_rx_eye), which keeps the delay in use near or below
-// one unit interval. The taps are kept until power-on reset. Alignment then picks the frame lane's
-// bit offset from its 1100 nibble and each data lane's offset within two bits
-// before and one after it from the idle words, and the link is up. Loss of
-// the frame-clock pattern or a broken idle pattern drops the link back to
-// alignment, and an alignment that times out drops it back to training.
+// SWEEP_LAST_TAP in steps of SWEEP_STEP taps. A step is observed on the words
+// that look idle, so the sweep pauses while a frame passes and resumes in the
+// next idle gap. Every lane is placed at the centre of its eye nearest
+// TARGET_TAP (est_rx_eye), which keeps the delay in use near or below one
+// unit interval, and the taps are kept until power-on reset. Alignment then
+// picks the frame lane's bit offset from its 1100 nibble and each data lane's
+// offset within two bits before and one after it from the idle words, and the
+// link is up. Loss of the frame-clock pattern or a broken idle pattern drops
+// the link back to alignment, and an alignment that times out drops it back
+// to training.
 //
 // Assumed board figures (marked as such in the specification): lane-to-lane
 // skew at the pins within +-1.0 ns of the frame lane, any clock-to-data skew,
 // and DELAYF steps of a nominal 25 ps, 3.2 ns or nearly two bits at 600 Mb/s
-// over the line. The eye nearest TARGET_TAP is centred below tap 70, or tap
-// 80 for an eye as narrow as 0.9 ns, and ends below tap 100, so the sweep
-// stops at 104. Two lanes' delays then differ by less than 2 ns, and with the
-// skew bound their word offsets differ by at most one bit.
+// over the line. The eye nearest TARGET_TAP is set at most 40 taps above it
+// and ends below tap 94, which is why the sweep stops at 96. Two lanes'
+// delays then differ by less than 1.6 ns, and with the skew bound their word
+// offsets differ by at most one bit.
 module est_rx_align #(
   parameter int SETTLE_WORDS    = 4,
-  parameter int OBSERVE_WORDS   = 4,
+  parameter int OBSERVE_WORDS   = 3,
+  parameter int QUALIFY_LANES   = 6,
   parameter int SWEEP_STEP      = 8,
-  parameter int SWEEP_LAST_TAP  = 104,
-  parameter int TARGET_TAP      = 32,
+  parameter int SWEEP_LAST_TAP  = 96,
+  parameter int TARGET_TAP      = 24,
   // half an eye of 1.5 ns in nominal 25 ps steps, used only for eyes cut off
-  // by either end of the delay line
+  // by either end of the sweep
   parameter int HALF_EYE_TAPS   = 30,
   parameter int MIN_EYE_TAPS    = 16,
   // longer than the longest frame and its gap at 26 subbands (1,671 words)
@@ -184,8 +186,8 @@ module est_rx_align #(
   state_t     state;
   logic [6:0] sweep_tap;
   logic [3:0] observed [9];
-  logic [8:0] unstable;
-  logic       idle_like, observing, sweep_found;
+  logic [8:0] seen, mixed;
+  logic       observing, sweep_found;
   logic [$clog2(OBSERVE_WORDS+SETTLE_WORDS+4)-1:0] count;
   logic [15:0] stall;
 
@@ -199,18 +201,58 @@ module est_rx_align #(
       sampled_rotation[i] <= is_rotation(raw[i]);
     end
 
-  assign idle_like = &sampled_rotation[7:0];
-  assign observing = state == OBSERVE && idle_like;
+  // A lane is steady on a word when it shows a rotation of 1100 that repeats
+  // the word before. A word counts as idle when at least QUALIFY_LANES data
+  // lanes are steady on it, so up to 8 - QUALIFY_LANES lanes may sit on an
+  // eye edge. Random estimate words pass with a probability of about 4e-10.
+  // Five would not do: the sync word's nibbles on lanes 0 and 2 to 5 continue
+  // the idle pattern far enough to make the first raw word of a frame look
+  // steady there.
+  logic [3:0] earlier [9];
+  logic [3:0] judged [9];
+  logic [8:0] steady;
+  logic       qualified, joined, restart;
 
+  function automatic logic enough(input logic [7:0] lanes);
+    int sum = 0;
+    for (int i = 0; i < 8; i++)
+      sum += int'(lanes[i]);
+    return sum >= QUALIFY_LANES;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic [8:0] steady_now;
+
+    for (int i = 0; i < 9; i++)
+      steady_now[i] = sampled_rotation[i] && sampled[i] == earlier[i];
+    for (int i = 0; i < 9; i++) begin
+      earlier[i] <= sampled[i];
+      judged[i]  <= sampled[i];
+    end
+    steady    <= steady_now;
+    qualified <= enough(steady_now[7:0]);
+  end
+
+  assign observing = state == OBSERVE && qualified;
+
+  // Lanes with other bit offsets reach the idle nibble a word earlier or
+  // later at the edges of a gap, so a lane is stable at a step when it is
+  // steady on any of the step's idle words, always with one rotation. A lane
+  // on an eye edge can pass by chance, which the placement budget allows for.
+  // A step that joined a run of idle words late and saw it end within
+  // OBSERVE_WORDS may have missed the one word where every lane is steady, so
+  // it starts again on the next run.
   always_ff @(posedge clk)
     for (int i = 0; i < 9; i++)
-      if (state != OBSERVE) begin
-        observed[i] <= '0;
-        unstable[i] <= 1'b0;
-      end else if (observing) begin
-        observed[i] <= sampled[i];
-        if (!sampled_rotation[i] || (count != '0 && sampled[i] != observed[i]))
-          unstable[i] <= 1'b1;
+      if (state != OBSERVE || restart) begin
+        observed[i] <= judged[i];
+        seen[i]     <= observing && steady[i];
+        mixed[i]    <= 1'b0;
+      end else if (observing && steady[i]) begin
+        observed[i] <= judged[i];
+        seen[i]     <= 1'b1;
+        if (seen[i] && judged[i] != observed[i])
+          mixed[i] <= 1'b1;
       end
 
   // eye search per lane
@@ -224,13 +266,13 @@ module est_rx_align #(
 
   for (genvar l = 0; l < 9; l++) begin : eye
     est_rx_eye #(
-      .HALF_EYE_TAPS(HALF_EYE_TAPS), .MIN_EYE_TAPS(MIN_EYE_TAPS), .LAST_TAP(int'(LAST_SWEEP_TAP))
+      .HALF_EYE_TAPS(HALF_EYE_TAPS), .MIN_EYE_TAPS(MIN_EYE_TAPS), .LAST_TAP(SWEEP_LAST_TAP)
     ) search (
       .clk, .rst,
       .clear(eye_clear),
       .step(eye_step),
       .tap(sweep_tap),
-      .stable(!unstable[l]),
+      .stable(seen[l] && !mixed[l]),
       .rotation(rotation_of(observed[l])),
       .finish(eye_finish),
       .target(7'(TARGET_TAP)),
@@ -349,6 +391,8 @@ module est_rx_align #(
       run             <= '0;
       load_taps       <= 1'b0;
       delay_loadn     <= 1'b1;
+      joined          <= 1'b0;
+      restart         <= 1'b0;
       move_go         <= 1'b0;
       eye_clear       <= 1'b0;
       word_valid      <= 1'b0;
@@ -358,6 +402,7 @@ module est_rx_align #(
       move_go         <= 1'b0;
       eye_clear       <= 1'b0;
       load_taps       <= 1'b0;
+      restart         <= 1'b0;
       link_lost_pulse <= 1'b0;
 
       case (state)
@@ -385,28 +430,35 @@ module est_rx_align #(
         end
 
         SETTLE: begin
-          count <= count + 1'b1;
-          stall <= '0;
+          count  <= count + 1'b1;
+          stall  <= '0;
+          joined <= qualified;
           if (count == $bits(count)'(SETTLE_WORDS - 1)) begin
             count <= '0;
             state <= OBSERVE;
           end
         end
 
-        // The sweep waits for idle-looking words, so a long run without them
-        // means the link carries no idle gaps and we start over.
+        // A step takes the idle words of one gap, at most OBSERVE_WORDS of
+        // them. It waits for idle words, so a long run without them means the
+        // link carries no idle gaps and we start over.
         OBSERVE: begin
           stall <= stall + 1'b1;
           if (stall_timeout) begin
             count <= '0;
             state <= LOAD;
-          end
-          else if (observing) begin
+          end else if (observing) begin
             count <= count + 1'b1;
             if (count == $bits(count)'(OBSERVE_WORDS - 1)) begin
               count <= '0;
               state <= NEXT_TAP;
             end
+          end else if (count != '0) begin
+            count   <= '0;
+            joined  <= 1'b0;
+            restart <= joined;
+            if (!joined)
+              state <= NEXT_TAP;
           end
         end
 

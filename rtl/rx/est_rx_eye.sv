@@ -4,11 +4,11 @@
 // rotation of the idle nibble at the step's tap and which one. A run of steps
 // with the same rotation is an eye. We keep the eye nearest the target tap,
 // ignoring runs shorter than MIN_EYE_TAPS, and place the lane at its centre.
-// An eye cut off by tap 0 or by LAST_TAP, the last tap swept, is centred
-// HALF_EYE_TAPS from its inner edge instead, and is not taken at all when
-// that centre would lie outside the line. A step is registered on the way in,
-// a closed run is judged over the next three cycles and the centre worked out
-// over two more, so the result settles seven cycles after the finish.
+// An eye cut off by tap 0 or LAST_TAP, the ends of the sweep, is centred
+// HALF_EYE_TAPS from its inner edge instead, but no further out than that
+// end. A step is registered on the way in, a closed run is judged over the
+// next three cycles and the centre worked out over two more, so the result
+// settles seven cycles after the finish.
 module est_rx_eye #(
   parameter int HALF_EYE_TAPS = 30,
   parameter int MIN_EYE_TAPS  = 16,
@@ -91,9 +91,7 @@ module est_rx_eye #(
       distance        <= '0;
     end else begin
       target_in    <= target;
-      judged       <= closed && closed_end - closed_start >= 7'(MIN_EYE_TAPS - 1)
-                      && !(closed_start == '0 && closed_end < 7'(HALF_EYE_TAPS))
-                      && !(closed_end == 7'(LAST_TAP) && 7'(LAST_TAP) - closed_start < 7'(HALF_EYE_TAPS));
+      judged       <= closed && closed_end - closed_start >= 7'(MIN_EYE_TAPS - 1);
       judged_start <= closed_start;
       judged_end   <= closed_end;
       below        <= target_in < closed_start;
@@ -126,8 +124,9 @@ module est_rx_eye #(
 
   always_ff @(posedge clk) begin
     midpoint   <= 7'(({1'b0, best_start} + {1'b0, best_end}) >> 1);
-    inner_low  <= best_end - 7'(HALF_EYE_TAPS);
-    inner_high <= best_start + 7'(HALF_EYE_TAPS);
+    inner_low  <= best_end >= 7'(HALF_EYE_TAPS) ? best_end - 7'(HALF_EYE_TAPS) : '0;
+    inner_high <= 7'(LAST_TAP) - best_start >= 7'(HALF_EYE_TAPS) ? best_start + 7'(HALF_EYE_TAPS)
+                                                                 : 7'(LAST_TAP);
     whole      <= best_start == '0 && best_end == 7'(LAST_TAP);
     cut_low    <= best_start == '0;
     cut_high   <= best_end == 7'(LAST_TAP);

@@ -37,7 +37,7 @@ module tb_rx;
   // budget of each lane: the allowed transition window less the receiver
   // card's jitter, the lane's distance from its eye centre and the drift of
   // 15 % of the delay in use.
-  localparam int  MAX_TAP     = 70;
+  localparam int  MAX_TAP     = 64;
   localparam real WINDOW_NS   = 0.489;
   localparam real JITTER_NS_P = 0.050;
   localparam real DRIFT       = 0.15;
