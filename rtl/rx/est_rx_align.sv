@@ -20,9 +20,8 @@
 // delays then differ by less than 1.6 ns, and with the skew bound their word
 // offsets differ by at most one bit.
 module est_rx_align #(
-  parameter int SETTLE_WORDS    = 4,
+  parameter int SETTLE_WORDS    = 6,
   parameter int OBSERVE_WORDS   = 3,
-  parameter int QUALIFY_LANES   = 6,
   parameter int SWEEP_STEP      = 8,
   parameter int SWEEP_LAST_TAP  = 96,
   parameter int TARGET_TAP      = 24,
@@ -202,35 +201,39 @@ module est_rx_align #(
     end
 
   // A lane is steady on a word when it shows a rotation of 1100 that repeats
-  // the word before. A word counts as idle when at least QUALIFY_LANES data
-  // lanes are steady on it, so up to 8 - QUALIFY_LANES lanes may sit on an
-  // eye edge. Random estimate words pass with a probability of about 4e-10.
-  // Five would not do: the sync word's nibbles on lanes 0 and 2 to 5 continue
-  // the idle pattern far enough to make the first raw word of a frame look
-  // steady there.
+  // the word before. A word counts as idle when at least six of the eight
+  // data lanes are steady on it, so two lanes may sit on an eye edge. Random
+  // estimate words pass with a probability of about 4e-10. Five would not do:
+  // the sync word's nibbles on lanes 0 and 2 to 5 continue the idle pattern
+  // far enough to make the first raw word of a frame look steady there. The
+  // count runs over two registered stages, each half of the lanes first.
   logic [3:0] earlier [9];
-  logic [3:0] judged [9];
-  logic [8:0] steady;
+  logic [3:0] judged [9], judged_late [9], judged_in [9];
+  logic [8:0] steady, steady_late, steady_in;
+  logic [2:0] low_at_least, high_at_least;
   logic       qualified, joined, restart;
 
-  function automatic logic enough(input logic [7:0] lanes);
-    int sum = 0;
-    for (int i = 0; i < 8; i++)
-      sum += int'(lanes[i]);
-    return sum >= QUALIFY_LANES;
+  // at least two, three and four of four
+  function automatic logic [2:0] at_least(input logic [3:0] b);
+    return {&b,
+            (b[0] & b[1] & b[2]) | (b[0] & b[1] & b[3]) | (b[0] & b[2] & b[3]) | (b[1] & b[2] & b[3]),
+            (b[0] & b[1]) | (b[0] & b[2]) | (b[0] & b[3]) | (b[1] & b[2]) | (b[1] & b[3]) | (b[2] & b[3])};
   endfunction
 
   always_ff @(posedge clk) begin
-    logic [8:0] steady_now;
-
-    for (int i = 0; i < 9; i++)
-      steady_now[i] = sampled_rotation[i] && sampled[i] == earlier[i];
     for (int i = 0; i < 9; i++) begin
-      earlier[i] <= sampled[i];
-      judged[i]  <= sampled[i];
+      earlier[i]     <= sampled[i];
+      steady[i]      <= sampled_rotation[i] && sampled[i] == earlier[i];
+      judged[i]      <= sampled[i];
+      judged_late[i] <= judged[i];
+      judged_in[i]   <= judged_late[i];
     end
-    steady    <= steady_now;
-    qualified <= enough(steady_now[7:0]);
+    steady_late   <= steady;
+    steady_in     <= steady_late;
+    low_at_least  <= at_least(steady[3:0]);
+    high_at_least <= at_least(steady[7:4]);
+    qualified     <= (low_at_least[2] && high_at_least[0]) || (low_at_least[1] && high_at_least[1])
+                     || (low_at_least[0] && high_at_least[2]);
   end
 
   assign observing = state == OBSERVE && qualified;
@@ -245,13 +248,13 @@ module est_rx_align #(
   always_ff @(posedge clk)
     for (int i = 0; i < 9; i++)
       if (state != OBSERVE || restart) begin
-        observed[i] <= judged[i];
-        seen[i]     <= observing && steady[i];
+        observed[i] <= judged_in[i];
+        seen[i]     <= observing && steady_in[i];
         mixed[i]    <= 1'b0;
-      end else if (observing && steady[i]) begin
-        observed[i] <= judged[i];
+      end else if (observing && steady_in[i]) begin
+        observed[i] <= judged_in[i];
         seen[i]     <= 1'b1;
-        if (seen[i] && judged[i] != observed[i])
+        if (seen[i] && judged_in[i] != observed[i])
           mixed[i] <= 1'b1;
       end
 

@@ -120,25 +120,26 @@ module est_rx_eye #(
 
   // centre of the kept eye: the candidates, then the choice, both registered
   logic [6:0] midpoint, inner_low, inner_high;
-  logic       whole, cut_low, cut_high;
+  logic       whole, cut_low, cut_high, room_low, room_high;
 
   always_ff @(posedge clk) begin
     midpoint   <= 7'(({1'b0, best_start} + {1'b0, best_end}) >> 1);
-    inner_low  <= best_end >= 7'(HALF_EYE_TAPS) ? best_end - 7'(HALF_EYE_TAPS) : '0;
-    inner_high <= 7'(LAST_TAP) - best_start >= 7'(HALF_EYE_TAPS) ? best_start + 7'(HALF_EYE_TAPS)
-                                                                 : 7'(LAST_TAP);
+    inner_low  <= best_end - 7'(HALF_EYE_TAPS);
+    inner_high <= best_start + 7'(HALF_EYE_TAPS);
     whole      <= best_start == '0 && best_end == 7'(LAST_TAP);
     cut_low    <= best_start == '0;
     cut_high   <= best_end == 7'(LAST_TAP);
+    room_low   <= best_end >= 7'(HALF_EYE_TAPS);
+    room_high  <= 7'(LAST_TAP) - best_start >= 7'(HALF_EYE_TAPS);
   end
 
   always_ff @(posedge clk)
     if (whole)
       center <= 7'(LAST_TAP / 2);
     else if (cut_low)
-      center <= inner_low;
+      center <= room_low ? inner_low : '0;
     else if (cut_high)
-      center <= inner_high;
+      center <= room_high ? inner_high : 7'(LAST_TAP);
     else
       center <= midpoint;
 
