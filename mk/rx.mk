@@ -65,3 +65,46 @@ $(RX_BUILD)/%_report.json: $(RX_BUILD)/%_netlist.json tb/unit/rx/ooc_clocks.py
 	  --pre-pack tb/unit/rx/ooc_clocks.py --freq 200 --placer static --seed 1 \
 	  --report $@ -l $(RX_BUILD)/$*_pnr.log --timing-allow-fail
 	grep -E "Max frequency for clock|Total LUT4s|Total DFFs|DP16KD|MULT18X18D" $(RX_BUILD)/$*_pnr.log
+
+# Resynchronization after a link return, outside CI. The resync cases run in
+# a build of the top-level testbench with tb_resync_probe bound in, which
+# holds the frame lane low at the return until the kept delays have timed
+# out, so every lane trains again, and prints each user's first fresh
+# precoder. The lanes come back with the skews below (data lanes 0 to 7, then
+# the frame lane), which a centring nearest the middle of the line would also
+# set high. The target fails on a failed run, a missing figure or a worst
+# user above RESYNC_LIMIT_US.
+RESYNC_BUILD := $(RX_BUILD)/resync
+RESYNC_PROBE := tb/unit/rx/tb_resync_probe.sv
+RESYNC_SIZES ?= 24 26
+RESYNC_LIMIT_US := 900
+RESYNC_RETURN_SKEWS := 1.000,-0.550,1.100,-0.650,-0.600,1.050,-0.500,1.020,0.100
+
+.PHONY: sim-resync
+
+sim-resync: tb-cases
+	$(MAKE) --no-print-directory $(TB_SNAPSHOT)/.done
+	@failed=0; \
+	for size in $(RESYNC_SIZES); do \
+	  build=$(RESYNC_BUILD)/vl-$$size-60000-$(TB_REVISION); \
+	  log=$(RESYNC_BUILD)/resync_$$size.log; \
+	  echo "== resync_$$size"; \
+	  mkdir -p $(RESYNC_BUILD); \
+	  if [ ! -x $$build/tb_top ]; then \
+	    rm -rf $$build; \
+	    $(TB_VERILATOR) -GNUM_SUBBANDS=$$size -GPERIOD_CYCLES=60000 --Mdir $$build -o tb_top \
+	      $(TB_RTL) $(TB_ECP5) $(TB_SOURCES) $(RESYNC_PROBE) > $$build.build.log 2>&1 \
+	      || { tail -40 $$build.build.log; failed=1; continue; }; \
+	  fi; \
+	  $(TB_RUN) --command $$build/tb_top --case $(TB_DIRECTED)/resync_$$size \
+	    --actions tb/top/cases/resync_$$size.actions --log $$log --wall-seconds 10800 \
+	    return_skews=$(RESYNC_RETURN_SKEWS) || failed=1; \
+	  grep '^resync' $$log; \
+	  worst=$$(sed -n 's/^resync worst user [0-9]*: \([0-9.]*\) us$$/\1/p' $$log); \
+	  if [ -z "$$worst" ]; then \
+	    echo "resync_$$size: no worst-user figure"; failed=1; \
+	  elif ! awk "BEGIN { exit !($$worst <= $(RESYNC_LIMIT_US)) }"; then \
+	    echo "resync_$$size: worst user $$worst us, above $(RESYNC_LIMIT_US) us"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed = 0
