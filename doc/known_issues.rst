@@ -38,9 +38,10 @@ No.    Issue                                                           Reason an
 =====  ==============================================================  =============================================================
 P1     The estimate link has no DDRDLLA and DLLDELD 90° shift          nextpnr-0.11.1 rejects DLLDELD ("cell type 'DLLDELD' is
                                                                        unsupported", ``runs/pinout-proof.md``). Each lane, the frame
-                                                                       lane included, is centred by its own DELAYF sweep instead. This
-                                                                       departs from the architecture and has not had a design review
-                                                                       of its own.
+                                                                       lane included, is centred by its own DELAYF sweep instead, 13
+                                                                       steps of eight taps that set it on its eye nearest tap 24.
+                                                                       This departs from the architecture and has not had a design
+                                                                       review of its own.
 P2     One ECLKSYNCB drives the edge clocks of both weight-link        Two behind the bridge did not place (``runs/pinout-proof.md``).
        banks through ECLKBRIDGECS
 P3     The receiver takes 3,039 LUTs against the requirements'         Out-of-context figure of ``est_rx_core``. The estimate is not a
@@ -55,16 +56,26 @@ Unchecked figures and assumptions
 =====  ==============================================================  =============================================================
 No.    Issue                                                           Reason and state
 =====  ==============================================================  =============================================================
-A1     The estimate-link budget has -54 ps of margin at a 3.2 ns       Without the DLL the assumed 15% drift of the delay in use is not
-       lane delay                                                      compensated. The budget closes up to 2.8 ns. No data-sheet drift
-                                                                       figure was found.
+A1     The estimate-link budget leaves 39 ps at its worst lane and     Without the DLL the assumed 15% drift of the delay in use is
+       rests on assumed figures                                        not compensated. Training sets no lane above 1.58 ns, where
+                                                                       52 ps are left. The lowest margin is a lane on an eye that
+                                                                       tap 0 cuts off 16 taps in, placed by the assumed 1.5 ns eye
+                                                                       width; 75 ps more width leaves nothing. No data-sheet drift
+                                                                       figure was found, and the eye width is not measured.
 A2     Assumed board and device figures: lane skew within ±1.0 ns      Marked as assumed in the specification. None is checked against
        of the frame lane, DELAYF step 25 ps, IDDRX2F oldest bit on     hardware; the primitive models encode the same assumptions, so
        Q0, IDDRX1F rising-edge sample on Q0, RGMII capture window,     the testbench cannot catch a wrong one.
        SPI pad delays, bank 2 to 3 skew across the bridge
 A3     nextpnr reports no port timing                                  The I/O budgets stand on data-sheet figures only.
-A4     The worst case to the first fresh precoder after a link         Derived from reading the alignment logic (17 cycles a tap), not
-       return is 967 µs at 24 subbands, 33 µs under 1 ms               simulated. A full retrain inside a burst is not simulated.
+A4     Every user's first fresh precoder after a return with a full    The scenario model cannot write the contract's densest
+       retrain is derived at 852 µs (825 µs at 26 subbands) for the    traffic, 25 back-to-back frames and then the burst bound, so
+       densest traffic, but simulated only in evenly spaced frames     ``tb/unit/rx/recovery_scan.py`` steps the training through it
+       (645 µs and 638 µs)                                             by its cycle counts. The runs (run record *Resynchronization
+                                                                       after a link return*) force the retrain by holding the frame
+                                                                       lane low at the return. After outages of some tens of
+                                                                       milliseconds the counter drift could stale users of the first
+                                                                       period after the return; neither derived in full nor
+                                                                       simulated.
 A5     nextpnr treats the multipliers' internal registers as free      Not checked against the data sheet.
        of delay
 =====  ==============================================================  =============================================================
@@ -80,9 +91,11 @@ W1     A user that stops sending frames keeps its beam bank            Stated in
        power-on reset
 W2     Two hosts uploading at once abort each other and can            Only one bank is open on the card at a time. The interface asks
        livelock                                                        hosts to upload one bank at a time. The message model has one set.
-W3     Data-lane training counts only words where all eight lanes      With several lanes on an eye edge at one tap such words become
-       show the idle pattern                                           rare, and in dense bursts the time-out could restart training.
-                                                                       Not tested.
+W3     Training judges a step only on words where at least six of the  Two lanes may sit on an eye edge at one step. Lanes of nearly
+       eight data lanes repeat a rotation of the idle nibble           equal skew, as length-matched pairs give, reach their edges
+                                                                       at the same steps; idle words then pass only by chance, and
+                                                                       in dense traffic the 437 µs step time-out can restart
+                                                                       training. Not tested with matched lanes.
 W4     A frame descriptor is lost if rx resets within about 0.1 µs     The frame event is sent before the descriptor crosses; the
        of a frame end; an aborted frame produces no event; an          scheduler's backstop makes the user stale.
        event is lost when its queue holds 16 or ws is in reset

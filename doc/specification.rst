@@ -734,77 +734,146 @@ again, four ref cycles a step, 0.64 µs in all. There is no DLL to wait for.
 The receiver then aligns the words with the lane delays it kept, or trains
 the lanes first if it has not been trained since power-on.
 
-Training sweeps a lane's DELAYF over its 128 taps. At each tap the lane
-settles for four words and is observed on four more, and it is stable there
-when all four show one and the same rotation of ``1100``. A run of at least
-16 stable taps with one rotation is an eye, and the lane is set to the centre
-of the eye nearest its target tap. The frame lane carries ``1100`` in every
-word, so it is swept first, whatever the traffic, with tap 64 as its target.
-The eight data lanes are then swept together with the frame lane's tap as
-their target. They are observed only on words in which every data lane shows
-a rotation of ``1100``, so their sweep pauses while a frame passes and resumes
-in the next idle gap. A sweep that finds no eye on some lane starts training
-again, and so does a tap whose observations are not complete after 65,535 rx
+Lane training
+~~~~~~~~~~~~~
+
+Training sweeps the DELAYF of all nine lanes together from tap 0 to tap 96 in
+13 steps of eight taps. A lane is steady on a word when it shows a rotation of
+``1100`` that repeats its nibble of the word before, and a word counts as idle
+when at least six of the eight data lanes are steady on it. After each move
+the lanes settle for six words, and the step then takes the idle words of
+one gap, at most three. A lane is stable at the step when it is steady on any
+of them, with one and the same rotation. The sweep therefore pauses while a
+frame passes and resumes in the next gap. Up to two data lanes may sit on an
+eye edge at one step, and random estimate words pass the idle test with a
+probability of about 4·10\ :sup:`-10` each. Five lanes would not do, because
+the sync word's nibbles on lanes 0 and 2 to 5 carry the idle pattern on far
+enough to make the first raw word of a frame look steady on those five.
+
+A lane whose bit offset differs from the others' sees the idle nibble a raw
+word earlier or later at the edges of a gap, which is why a lane counts as
+stable when it is steady on any of the step's idle words. A step that joins a
+run of idle words after its start and sees it end within three words may have
+missed the one word on which every lane is steady, so it starts again on the
+next run.
+
+A run of stable steps with one rotation, spanning at least 16 taps, is an eye.
+Each lane is set to the centre of its eye nearest tap 24, halfway between the
+first and the last stable step. An eye cut off by either end of the sweep is
+centred 30 taps from its inner edge, half of an eye assumed 1.5 ns wide, but
+no further out than the end. A sweep that finds no eye on some lane starts
+training again, and so does a step that sees no idle word within 65,535 rx
 cycles (437 µs), which means the link carries no idle gaps. Lane delays are
 trained at the first link-up and then kept until power-on reset, because the
 board skew does not change.
 
+The delays aim low because their drift grows with the delay in use (*Estimate
+link in*). The lane is set at most 40 taps above tap 24 (half a unit interval,
+half a step and half the jitter window), and the eye ends below tap 94, which
+is why the sweep can stop at 96. For example, a lane whose eye centres lie at
+taps 57 and 124 is set to 57. Centring the frame lane nearest the middle of
+the line and the data lanes nearest the frame lane's tap would have set it to
+124. Two lanes' delays differ by less than 1.6 ns, so with the skew bound of
+*Estimate link in* their word offsets differ by at most one bit.
+
 Alignment finds the frame lane's bit offset from its ``1100`` nibble, the same
 in four words running, and each data lane's offset, from two bits before the
 frame lane's to one bit after it, the same in two idle words running. The link
-is then up. An alignment that has not finished after 4,096 words (27.3 µs,
+is then up. An alignment that has not finished after 2,048 words (13.7 µs,
 longer than any frame and its gap) drops the kept delays, and the lanes are
 trained again.
 
-Each training step takes 17 rx cycles: four to settle, four observed words
-and nine to move the tap. The frame-lane sweep and its placement take about
-2,570 cycles (17.1 µs) in any traffic. The data-lane sweep observes 512 idle
-words and needs at most 2,180 cycles (14.5 µs) of idle time, when every one
-of its steps falls in a gap. We assume the four words of a data-lane tap come
-from the first four idle words it sees. With several data lanes on an eye edge
-at the same tap, qualifying words become rare, and the sweep then needs more
-idle time than this. The data-lane placement takes at most 508 cycles
-(3.4 µs).
+A step takes 46 rx cycles when it meets no frame: one to start the move, 36
+to move the delays by eight taps, six to settle and three to observe. The
+sweep takes about 570 cycles (3.8 µs) in idle time, and the placement moves a
+lane back by at most 96 taps in 390 cycles (2.6 µs). Between back-to-back
+frames only the four idle words of the gap are seen. Lanes whose bit offsets
+straddle a nibble boundary see the idle nibble in different raw words, but at
+least two raw words of every gap are idle on every lane, so each gap takes
+the sweep one step on.
 
 Worst case to the first fresh precoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The requirement is that the card resynchronizes within 1 ms of the link
-returning. We take the worst case, an alignment with the kept delays that
-times out and a full retrain of every lane during the densest traffic the
-contract allows, and a counter whose phase drifted during a long outage so
-that only the next user-0 frame puts it right.
+returning. We read that as every user having a fresh precoder again within
+1 ms of the clock and data returning at the pins, and we design to 900 µs, so
+that 10 % of it is margin. The time has two parts. The receiver needs some
+time to be up again, and a user whose frame passes before that must wait for
+its next frame.
 
-Idle time is scarcest in bursts. Over ``n`` consecutive frames the burst bound
-leaves at least ``n * (W - L) + L - B`` of idle time between them (``L`` the
-frame time), so 14.5 µs of idle time has passed after 32 frames at most at 24
-subbands (28 at 26), that is within ``n * L + 14.5 µs``, 342.8 µs (325.7 µs).
+The receiver takes longest when the kept delays no longer fit, so that the
+alignment times out and every lane is trained again:
 
 =============================================================  ===========  ===========
 Step                                                           24           26
 =============================================================  ===========  ===========
-Clock present for 10.24 µs, within one more monitor window      11.3 µs      11.3 µs
-Edge-clock start                                                0.7 µs       0.7 µs
-Alignment with the kept delays times out                        27.3 µs      27.3 µs
-Frame-lane sweep and placement                                  17.1 µs      17.1 µs
-Data-lane sweep in the densest traffic                          342.8 µs     325.7 µs
-Data-lane placement                                             3.4 µs       3.4 µs
-Alignment in the next gap, one frame at most                    10.3 µs      11.1 µs
-Next user-0 frame ends, counter re-anchored                     501.0 µs     501.0 µs
-One more user slot, if user 0's own stale job already started   15.6 µs      15.6 µs
-``Tc``, one stale job, own job, ``d`` and ``Ltx``               37.3 µs      40.2 µs
-Total                                                           967 µs       953 µs
+Clock present for 10.24 µs, within one more monitor window     11.3 µs      11.3 µs
+Edge-clock start                                               0.7 µs       0.7 µs
+Alignment with the kept delays times out, 2,048 words          13.7 µs      13.7 µs
+Sweep of 13 steps, one gap each in back-to-back frames         133.8 µs     144.8 µs
+Placement                                                      2.6 µs       2.6 µs
+Alignment in the next gap, one frame spacing at most           10.3 µs      11.1 µs
+Link up again, back-to-back frames throughout                  172 µs       184 µs
 =============================================================  ===========  ===========
 
-This stays under 1 ms by 33 µs (47 µs). The steps are added one after the
-other, although frames keep passing during the first ones, so the total is
-pessimistic. After a short outage the counter phase is still right (the two
-clocks drift apart by at most 0.1 µs per period), so the first intact frame of
-any user counts. The wait for a user-0 frame and the extra slot then become a
-wait of at most 171 µs (144 µs) for the next frame, and the total drops to
-621 µs (581 µs). A return that keeps its delays, the usual case, skips the
-time-out and the retrain and is up within one frame and gap of the edge-clock
-start.
+Without frames the sweep takes 3.8 µs and the link is up 32 µs after the
+return. A return that keeps its delays, the usual case, skips the time-out
+and the retrain and is up within one frame and gap of the edge-clock start.
+
+A user ``u`` whose frame has started before the link is up gets its next frame
+in the next period, which starts at most 501 µs after the period it missed.
+That frame ends at most ``(u + 1) * 15.625 µs`` into the period, and its
+precoder leaves at most 37.3 µs (40.2 µs) after it. This is the latency behind
+one stale job of *Latency of one user*, because a frame that ends at its own
+slot end can only queue behind the jobs of frames that ended at their own,
+earlier slot ends, and these are spaced wider than a job. The worst user is
+therefore the last one that the link misses, and the most users are missed
+when the return falls early in a long run of back-to-back frames.
+
+The burst bound allows 25 back-to-back frames at 24 subbands. Suppose the
+link returns 108 µs into such a run at the start of a period. The time-out
+ends 133.7 µs in, and the 13 steps take the gaps after frames 13 to 25. Frame
+25 ends 10.4 µs after frame 24, as the burst bound requires, and frame 26
+ends 12.8 µs after that. The placement ends just after frame 26 has started,
+so the link is up in the gap after it, 280.4 µs into the period, and users 0
+to 26 of the period are missed. User 26's next frame ends at most
+``501 - 108 + 27 * 15.625 = 814.9 µs`` after the return, and its precoder
+37.3 µs later:
+
+=============================================================  ===========  ===========
+Worst case, densest traffic of the contract                    24           26
+=============================================================  ===========  ===========
+Back-to-back frames at the start of the period                 25           22
+Return into the period                                         108 µs       76 µs
+Link up again, into the period                                 280.4 µs     256.5 µs
+Last user missed                                               26           22
+Its next frame ends, from the return                           814.9 µs     784.4 µs
+Its precoder leaves, from the return                           852 µs       825 µs
+=============================================================  ===========  ===========
+
+These returns are the worst that ``tb/unit/rx/recovery_scan.py`` finds. It
+steps the training through the densest traffic word by word for a return
+every 2 µs of a period, and it lets only the last two words of each gap look
+idle. Both figures stay under 900 µs.
+
+The outage ends with the first good frame event after the return, so the
+scheduler's outage deadlines stale no user after that. The period counter
+free-runs during the outage, though, and drifts by up to 0.1 µs per period
+against the receiver card. After an outage of a few tens of milliseconds that
+drift exceeds the 5.2 µs (3.7 µs) that the 25 µs backstop leaves beyond
+``Tc``, a store-half wait and the period jitter. The last users of the first
+period after the return could then go stale although their frames arrive,
+until the next user-0 frame sets the phase again, and their next frames would
+come a period later, which can exceed 1 ms. This depends on the scheduler's
+counter and has neither been derived in full nor simulated.
+
+At the pins and at full size, with the frames of every period evenly spaced
+as closely as the burst bound allows and the return at its worst point, the
+last user had its fresh precoder 645.1 µs (637.5 µs) after the return
+(``make sim-resync`` on ``35594b8``, run record *Resynchronization after a
+link return*). The scenario model cannot write the densest traffic above, so
+that case rests on the calculation.
 
 The tx PLL and the Ethernet receive clock recover in the same way, without
 retraining. The tx domain is released 10 µs after the PLL locks again and
@@ -822,27 +891,27 @@ Estimate link in
 The link is edge aligned, 600 Mb/s per pair, so the unit interval is
 1,667 ps. Each lane reaches its IDDRX2F through its own DELAYF, which training
 sets to the centre of the eye that the lane shows against the edge clock
-(*Link loss and recovery*). Without training the edge clock would sample at
-the data transitions, so the link is never used untrained. The *ECP5 and
-ECP5-5G High-Speed I/O Interface* technical note (Receive Aligned Interface)
-quotes the data sheet's GDDRX2 aligned receive window as 0.344 ns either side
-of the sampling point, and we assume the same window for a lane sampled
-through its DELAYF (assumed). A data transition may then fall anywhere within
-489 ps of the nominal transition, half a unit interval from the sampling
-point.
+(*Lane training*). Without training the edge clock would sample at the data
+transitions, so the link is never used untrained. The *ECP5 and ECP5-5G
+High-Speed I/O Interface* technical note (Receive Aligned Interface) quotes
+the data sheet's GDDRX2 aligned receive window as 0.344 ns either side of the
+sampling point, and we assume the same window for a lane sampled through its
+DELAYF (assumed). A data transition may then fall anywhere within 489 ps of
+the nominal transition, half a unit interval from the sampling point.
 
-Training measures each eye where it is used, so it removes the static terms
-down to one DELAYF step: the receiver card's data-to-clock skew, the board's
-lane-to-lane skew and the insertion delay of the edge clock. The receiver
-needs these of the board and of the device, all assumed:
+Training measures each eye where it is used, so it removes the static terms:
+the receiver card's data-to-clock skew, the board's lane-to-lane skew and the
+insertion delay of the edge clock. The receiver needs these of the board and
+of the device, all assumed:
 
-* DELAYF steps of 25 ps, so that 128 taps span 3.2 ns, nearly two unit
-  intervals, and any clock-to-data skew finds an eye.
-* Every data lane within ±1.0 ns of the frame lane at the pins. Its word
-  offset then stays within one bit either way of the frame lane's, inside the
-  alignment window of two bits before to one after.
-* An eye cut off by either end of the delay line is 1.5 ns wide, so the lane
-  is set 30 taps from the eye's inner edge.
+* DELAYF steps of 25 ps, so that the sweep of 96 taps spans 2.4 ns, nearly a
+  unit interval and a half, and any clock-to-data skew finds an eye.
+* Every data lane within ±1.0 ns of the frame lane at the pins. With delays
+  that differ by less than 1.6 ns its word offset then stays within one bit
+  either way of the frame lane's, inside the alignment window of two bits
+  before to one after.
+* An eye cut off by either end of the sweep is 1.5 ns wide, so the lane is
+  set 30 taps from the eye's inner edge.
 
 What is left after training, each side of the sampling point:
 
@@ -851,18 +920,23 @@ Term, each side of the sampling point              Source              ps
 =================================================  ==================  ===========
 Allowed transition window                          data sheet, above   ±489
 Receiver card jitter, 100 ps peak to peak          assumed             ±50
-Placement, half a DELAYF step                      assumed             ±13
-Delay drift after training, 15 % of 0.83 ns        assumed             ±125
-Margin at 0.83 ns of delay                                             ±301
+Placement, half a step and half the jitter         assumed             ±150
+Delay drift after training, 15 % of 1.58 ns        assumed             ±237
+Margin at 1.58 ns of delay                                             ±52
 =================================================  ==================  ===========
 
-The drift grows with the delay in use, because the DELAYF runs without DLL
-compensation. The frame lane settles between 0.8 and 2.4 ns and a data lane
-within half a unit interval of it, so a lane can be set near the top of the
-line. At 3.2 ns the drift is ±480 ps and the margin -54 ps. The budget closes
-for delays up to 2.8 ns (113 taps). Above that the link relies on a smaller
-drift than assumed, and this stays open until the drift figure is taken from
-the data sheet.
+The placement term is half of an eight-tap step, 100 ps, plus half of the
+100 ps in which a step on an eye edge can pass as stable by chance. The drift
+grows with the delay in use, because the DELAYF runs without DLL compensation,
+and 1.58 ns is the most that training sets. The lane is set at most half a
+unit interval above tap 24, plus the placement term, which is tap 63. The
+lowest margin is elsewhere, on an eye that tap 0 cuts off 16 taps in, which
+the lane samples at tap 0. Its centre can then lie 16 taps below tap 0, and
+the margin is 489 - 50 - 400 = 39 ps at no delay. On an eye cut off further
+in, the lane is set at most 26 taps up and at most 10 taps, 250 ps, from the
+assumed centre, which leaves 91 ps. The cut-off eyes lean on the assumed
+width of 1.5 ns, and in the first case an eye more than 75 ps wider leaves no
+margin. This stays open until the width is measured on the board.
 
 Weight link out
 ~~~~~~~~~~~~~~~
