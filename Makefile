@@ -6,4 +6,5 @@ PYTHON ?= python3
 .PHONY: all
 all: test
 
-include $(sort $(wildcard mk/*.mk))
+# The release targets use the variables of every other part, so they come last.
+include $(sort $(filter-out mk/release.mk,$(wildcard mk/*.mk))) mk/release.mk

@@ -5,52 +5,141 @@ The combiner has ten clock domains (ref, rx, coef, ws, tx, eth rx, eth tx,
 reg, and the two edge clocks behind rx and tx), and all of them are
 asynchronous to each other, including coef and ws, which share the core PLL.
 Every signal that leaves its domain goes through one of the crossing cells of
-*Internal interfaces*, or through one of the two dual-clock memories whose
+*Internal interfaces*, or through one of the dual-clock memories whose
 pointers those cells carry. This document lists every crossing, the cell that
 carries it and the bound that the routed design must meet.
 
 Bounds
 ------
 
-Each kind of crossing has one rule for its routed delay:
+Each kind of crossing has one rule for its routed delay. The kind names are
+the ones the crossing list below uses.
 
-============================  ===============================================
-Crossing                      Routed delay must be at most
-============================  ===============================================
-level through ``cdc_sync``    one period of the receiving clock, so the first
-                              flip-flop gets most of a cycle to settle
-Gray-coded count              one period of the sending clock, so at most one
-                              bit is ever in flight when it is sampled
-word in ``cdc_bus``           one period of the receiving clock, the word being
-                              held from two edges before the request arrives
-``cdc_fifo`` storage          one period of the receiving clock after the write
-                              pointer's Gray count arrives
-reset bridge (``cdc_reset``)  none for assertion, which is asynchronous, and
-                              one receiving period for the release chain
-============================  ===============================================
+=============  ============================  ==========================================
+Kind           Crossing                      Routed delay must be at most
+=============  ============================  ==========================================
+level          level through ``cdc_sync``    one period of the receiving clock, so the
+                                             first flip-flop gets most of a cycle to
+                                             settle
+gray           Gray-coded count, also the    one period of the sending clock, so at most
+               pointers of ``cdc_fifo``      one bit is ever in flight when it is sampled
+word           word in ``cdc_bus``, with     one period of the receiving clock, the word
+               its request and acknowledge   being held from two edges before the
+                                             request arrives
+storage        ``cdc_fifo`` storage and      one period of the receiving clock after the
+               other distributed RAM read    write pointer's Gray count arrives
+               from another domain
+memory         dual-clock EBR                the same as storage
+reset          reset bridge (``cdc_reset``)  none for assertion, which is asynchronous,
+                                             and one receiving period for the release
+clock control  edge clock stop, divider and  none, because each changes only while its
+               DDR resets                    edge clock is stopped
+=============  ============================  ==========================================
 
-``flow/report.py`` checks the simpler common bound on every place-and-route
-run: the worst routed path between each pair of clocks must fit the shorter of
-the two periods. It prints the ``Crossings`` section of the summary, and a pair
-over its bound is reported as ``OVER``. The shorter period is never longer than
-the bound of any row above, so a pair that passes meets its row.
+Crossing list
+-------------
 
-Where the slower clock receives, the common bound can be stricter than every
-row that applies. The rx to coef pair is such a case. Each of its crossings is
-bounded by one coef period: the descriptor word and request of
-``desc_crossing``, the acknowledge of ``grant_crossing``, the release of the
-slot reset bridge and the estimate buffer's reads. The report therefore bounds
-this pair by the coef period (11.11 ns) and marks it ``receiving period``. The
-first full-size run measured 6.95 ns on it, over the 6.67 ns of rx. That path
+``make crossing-check`` derives the crossings from the synthesized netlist
+(``build/flow/bfw_top.json``) and fails unless every one of them matches a row
+of the table below and every row matches at least one crossing. It follows
+every path from a clocked cell through logic to a clocked cell of another
+clock, and adds every dual-clock EBR whose write port is used. A crossing is
+named by its two clocks, its cell and an instance:
+
+* a ``cdc_bus`` word, ``cdc_fifo`` storage or pointer and any distributed RAM
+  are named by the sending instance, because the receiving logic reads them
+  directly;
+* every other crossing is named by the instance of the receiving cell, and
+  its cell is the ``cdc_*`` module that the receiving flip-flop comes from, or
+  ``none``;
+* an EBR crossing is named by the instance holding the memory.
+
+Clocks carry their constraint names, the edge clocks the names of their nets
+and the PLL lock outputs ``pll lock``. In the table, ``*`` stands for any
+text and ``any`` for any clock. The cells ``cdc_bus``, ``cdc_fifo`` and
+``cdc_reset`` fix the kind, so one row covers each of them. Every other
+crossing is listed with its clocks and a pattern that names exactly its own
+instances, so that a new one, a Gray count on the rx to coef pair for example,
+fails the check until it has a row and a kind of its own.
+
+=============================================  ==========  =================  =========  =============
+Crossing                                       From        To                 Cell       Kind
+=============================================  ==========  =================  =========  =============
+``*``                                          any         any                cdc_bus    word
+``*``                                          any         any                cdc_fifo   gray
+``*``                                          any         any                cdc_reset  reset
+``resets.lock_sync``                           pll lock    ref_clk_25         cdc_sync   level
+``resets.est_monitor.gray_sync``               est_clk     ref_clk_25         cdc_sync   gray
+``resets.rxc_monitor.gray_sync``               rgmii_rxc   ref_clk_25         cdc_sync   gray
+``resets.request[*].crossing.toggle_sync``     reg_clk     ref_clk_25         cdc_sync   level
+``receiver.core.sequencer.link_sync``          rx_clk      ref_clk_25         cdc_sync   level
+``registers.ref_sync``                         ref_clk_25  reg_clk            cdc_sync   level
+``registers.link_sync``                        rx_clk      reg_clk            cdc_sync   level
+``registers.commit_crossing.toggle_sync``      eth_tx_clk  reg_clk            cdc_sync   level
+``registers.bad_arg_crossing.toggle_sync``     rgmii_rxc   reg_clk            cdc_sync   level
+``registers.stale_crossing.toggle_sync``       ws_clk      reg_clk            cdc_sync   level
+``scheduler.link_sync``                        rx_clk      ws_clk             cdc_sync   level
+``transmitter.freed_sync``                     tx_clk      ws_clk             cdc_sync   gray
+``transmitter.committed_sync``                 ws_clk      tx_clk             cdc_sync   gray
+``estimate_buffer.evt_crossing``               rx_clk      ws_clk             LUTRAM     storage
+``coefficients.done_crossing``                 coef_clk    ws_clk             LUTRAM     storage
+``scheduler.request_fifo``                     rgmii_rxc   ws_clk             LUTRAM     storage
+``scheduler.reply_fifo``                       ws_clk      eth_tx_clk         LUTRAM     storage
+``scheduler.report_fifo``                      ws_clk      eth_tx_clk         LUTRAM     storage
+``ethernet.mac.bad_fifo``                      rgmii_rxc   eth_tx_clk         LUTRAM     storage
+``transmitter``                                ws_clk      tx_clk             LUTRAM     storage
+``estimate_buffer.buffer.block[*].half[*]``    rx_clk      coef_clk           EBR        memory
+``coefficients.store.bank[*]``                 coef_clk    ws_clk             EBR        memory
+``transmitter.buffer.ram[*]``                  ws_clk      tx_clk             EBR        memory
+``clocks``                                     ref_clk_25  clocks.tx_bridged  none       clock control
+``clocks``                                     ref_clk_25  tx_eclk            none       clock control
+``transmitter_lanes``                          ref_clk_25  tx_clk             none       clock control
+``transmitter_lanes.data[*]``                  ref_clk_25  tx_clk             none       clock control
+``receiver``                                   ref_clk_25  est_clk            none       clock control
+``receiver``                                   ref_clk_25  receiver.eclk      none       clock control
+``receiver.lane[*]``                           ref_clk_25  rx_clk             none       clock control
+=============================================  ==========  =================  =========  =============
+
+The ``transmitter`` row is the frame header store, which Yosys maps to
+distributed RAM. The four clock control rows of the receiver and the
+transmitter are the ECLKSYNCB ``STOP``, CLKDIVF ``RST`` and DDR ``RST``
+inputs of the edge clock starts below. The paths of the input pins and of
+the monitors' own edge counters are not clocked on the sending side, so the
+check does not see them. They are the first rows of the next table.
+
+Pair bounds
+-----------
+
+``flow/report.py`` checks the worst routed path between each pair of clocks
+on every place-and-route run and prints it in the ``Crossings`` section of
+the summary. It bounds a pair by the tightest rule among the pair's listed
+crossings, so a pair whose crossings are all bounded by the receiving period
+is checked against that period and marked ``receiving period``, and a pair
+with a Gray count is checked against the sending period. A pair over its
+bound is reported as ``OVER``. A pair that nextpnr times but the crossing
+list does not have, or a crossing whose row is missing, stops the report.
+
+The rx to coef pair is such a receiving-period case. Its crossings are the
+descriptor word and request of ``desc_crossing``, the acknowledge of
+``grant_crossing``, the release of the slot reset bridge and the estimate
+buffer's EBRs, each bounded by one coef period (11.11 ns). The first
+full-size run measured 6.95 ns on it, over the 6.67 ns of rx. That path
 starts at the held descriptor (``desc_crossing.held``, rx side) and runs
 through seven LUTs of the coef-side slot bookkeeping to the enable of
 ``slot_state``. The word is held from two coef edges before its request
 arrives and is only used while ``b_valid`` is high, so it meets its row with
-4.16 ns to spare. A crossing added to this pair later must have a receiving
-period row too, or the pair leaves the list in ``flow/report.py``.
+4.16 ns to spare.
 
-Crossings
----------
+The worst path of a pair is the only figure nextpnr reports between two
+clocks. ``make crossing-delays`` gives the worst routed path of every crossing
+of the list against the bound of its kind. It reloads the routed design in
+nextpnr to write its SDF, and adds clock-to-output, logic, routing and setup
+along every path, as nextpnr does, without clock skew. Paths into memories
+are not timed by nextpnr, so the storage, memory and clock control rows have
+no figure there, and neither has the PLL lock, which no clock launches.
+
+Crossings by signal
+-------------------
 
 The table names the cell and the signals. Where the unit on one side has not
 landed, the crossing is the one *Internal interfaces* fixes.
@@ -67,6 +156,9 @@ register reset requests           reg, ref        ``cdc_pulse``       five, at m
 tx edge clock start               ref, tx edge    none                ECLKSYNCB ``STOP``, CLKDIVF and
                                                                       ODDRX2F ``RST``, changed only
                                                                       while the edge clock is stopped
+rx edge clock start               ref, rx edge    none                the same for ECLKSYNCB ``STOP``,
+                                                                      CLKDIVF and IDDRX2F ``RST`` of
+                                                                      the estimate receiver
 weight frame buffer               ws, tx          dual-clock EBR      written before its commit count
 frames committed                  ws, tx          ``cdc_sync``, Gray  3 bits
 frames freed                      tx, ws          ``cdc_sync``, Gray  3 bits
@@ -104,6 +196,29 @@ before the frame's commit count can change, and the tx side reads it
 only after the count has arrived through two flip-flops. It is never written
 while the tx side may read it, because a frame only starts in a slot that the
 freed count shows empty.
+
+Hold
+----
+
+nextpnr-ecp5 0.11.1 checks hold with its common timing analyser. That
+analyser propagates the least cell and routing delays alongside the greatest,
+takes the hold time of every clocked input from the Trellis timing database
+(0.23 ns on a slice flip-flop's data input), and compares them as if every
+clock arrived at every flip-flop at the same time. It adds the routing delay
+of neither the launching nor the capturing clock, so the skew of the global
+network and of the edge clocks is left out. The only clock-to-clock delay it
+adds is between two clocks driven through logic from one common net, which
+no clock of this design is. It finds violations inside one clock and between
+clocks alike, and prints the ten worst in its log under ``Hold/min time
+violations``. The JSON report has no hold section at all. Inputs and outputs
+are not timed, because the constraint file gives no input or output delay,
+and the paths through the DDR cells to the pins are not timed either.
+
+``flow/report.py`` therefore takes the hold result from the nextpnr log
+(``build/flow/pnr.log``): it prints the number of hold violations and the
+worst ten paths' end points, and a run with any violation is a miss. A log
+without its final timing report stops the report, so a run that stopped early
+is never read as free of hold violations.
 
 Routed figures
 --------------

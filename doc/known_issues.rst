@@ -98,8 +98,11 @@ W9     The transmitter's frame reset after a ws reset is six LUT       Added in 
        levels into a synchronous reset                                 against the 200 MHz aim. Registering it is the fix.
 W10    The ws reset and the estimate buffer's rx reset still come      Only the receiver got a local reset register.
        from single flip-flops far from their logic
-W11    The crossing check bounds the rx to coef pair by the coef       The list of such pairs in ``flow/report.py`` is kept by hand,
-       period                                                          so a future Gray count on that pair would be hidden.
+W11    The routed delays of memory and storage crossings and of the    nextpnr has no timing arc from a memory's write clock to its
+       PLL lock synchronizer are not checked                           read data, and no clock launches the lock. The pair bounds
+                                                                       now follow the crossing list of *Clock crossings*, which
+                                                                       ``make crossing-check`` derives from the netlist, and the check
+                                                                       is not in ``make ci`` yet.
 W12    The transmitter drops a frame if weight beats come closer       The datapath never sends them closer; not asserted.
        than eight ws cycles
 =====  ==============================================================  =============================================================

@@ -2,18 +2,23 @@
 
 synth: cell counts from the Yosys stat of the whole design.
 pnr:   utilization, each clock's achieved frequency against its target, the
-       worst paths, and the worst routed path of every pair of clocks against
-       the shorter of the two periods (the receiving one for the pairs listed
-       below), from the nextpnr JSON report.
+       worst paths, the worst routed path of every pair of clocks against the
+       bound that the crossing document's list gives its crossings, from the
+       nextpnr JSON report, and the hold violations of the nextpnr log.
 A missing or empty section, or a line that cannot be read, is an error (exit
-1). A clock below its target or a crossing over its bound is a miss (exit 2),
-reported after the summary is written.
+1). A clock below its target, a crossing over its bound or a hold violation
+is a miss (exit 2), reported after the summary is written.
 """
 
 import argparse
 import json
+import pathlib
 import re
 import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "tools"))
+import crossings as crossing_list  # noqa: E402
 
 CELLS = (
     ("LUTs", ("LUT4",), ("TRELLIS_COMB",)),
@@ -27,14 +32,7 @@ CELLS = (
 )
 
 WORST_PATHS = 8
-
-# Pairs whose every crossing has a bound of one receiving period (cdc_bus
-# words and their requests, dual-clock memory reads, reset bridge releases),
-# so the receiving period bounds them instead of the shorter one. A pair is
-# added here only with its crossings listed in the crossing document.
-RECEIVING_PERIOD_PAIRS = {
-    ("rx_clk", "coef_clk"),
-}
+HOLD_PATHS = 10
 
 
 class ReportError(Exception):
@@ -81,7 +79,48 @@ def clock_name(name):
     return name.replace("$TRELLIS_IO_IN", "")
 
 
-def pnr_summary(report, targets):
+def hold_summary(log_text):
+    """Hold violations of nextpnr's final timing report, which only its log gives."""
+    start = log_text.rfind("Routing complete.")
+    if start < 0:
+        raise ReportError("the nextpnr log has no finished routing")
+    final = log_text[start:]
+    if "Max frequency for clock" not in final:
+        raise ReportError("the nextpnr log has no timing report after routing")
+    match = re.search(r"^Info: (\d+) Hold/min time violations", final, re.M)
+    count = int(match.group(1)) if match else 0
+    paths = re.findall(r"Hold/min time violation for (?:path|clock) '([^']*)'(?: -> '([^']*)')?", final)
+    if len(paths) != min(count, HOLD_PATHS):
+        raise ReportError(f"the nextpnr log counts {count} hold violations but shows {len(paths)}")
+    lines = ["", "Hold, from the nextpnr log", "",
+             f"  {count} hold violations (without clock skew)"]
+    for source, sink in paths:
+        lines.append(f"  {clock_name(source)}{' -> ' + clock_name(sink) if sink else ''}")
+    return lines, count
+
+
+def pair_bound(source, sink, rules, periods):
+    """The pair's bound in ns and its note, from the rules of its listed crossings."""
+    timed = rules - {"none"}
+    if not timed:
+        return None, "clock control only"
+    bound = min(periods[sink] if rule == "receiving" else periods[source] for rule in timed)
+    if timed == {"receiving"} and periods[sink] > periods[source]:
+        return bound, "receiving period"
+    if timed == {"sending"} and periods[source] > periods[sink]:
+        return bound, "sending period"
+    return bound, ""
+
+
+def pnr_summary(report, targets, rules=None, log_text=None):
+    """The summary lines and the number of misses.
+
+    rules maps each pair of clocks to the rules of its listed crossings; without
+    it every pair is bounded by the shorter period. log_text is the nextpnr log.
+    """
+    unknown = [key for key in report if "hold" in key.lower() or "min_delay" in key.lower()]
+    if unknown:
+        raise ReportError(f"the nextpnr report has sections this script does not read: {', '.join(unknown)}")
     for section in ("utilization", "fmax", "critical_paths"):
         if section not in report:
             raise ReportError(f"nextpnr report has no '{section}' section")
@@ -138,21 +177,35 @@ def pnr_summary(report, targets):
     periods.update({name: 1000.0 / mhz for name, mhz in targets.items()})
     crossings = [entry for entry in ranked
                  if entry[1] != entry[2] and "<async>" not in (entry[1], entry[2])]
-    lines += ["", "Crossings, worst routed path against its bound", ""]
+    title = "Crossings, worst routed path against its bound"
+    lines += ["", title if rules is not None else title + " (crossing list not read: shorter period)", ""]
     over = 0
     for delay, source, sink, start, end, _ in sorted(crossings, key=lambda entry: entry[1:3]):
         source_clock = source.replace("posedge ", "").replace("negedge ", "")
         sink_clock = sink.replace("posedge ", "").replace("negedge ", "")
         if source_clock not in periods or sink_clock not in periods:
             raise ReportError(f"no period for the crossing {source} -> {sink}")
-        receiving = (source_clock, sink_clock) in RECEIVING_PERIOD_PAIRS
-        bound = periods[sink_clock] if receiving else min(periods[source_clock], periods[sink_clock])
+        if rules is None:
+            bound, note = min(periods[source_clock], periods[sink_clock]), ""
+        elif (source_clock, sink_clock) not in rules:
+            raise ReportError(f"nextpnr times {source_clock} -> {sink_clock}, which the crossing list does not have"
+                              f" (from {start} to {end})")
+        else:
+            bound, note = pair_bound(source_clock, sink_clock, rules[(source_clock, sink_clock)], periods)
+        if bound is None:
+            lines.append(f"  {source_clock:>16s} -> {sink_clock:16s} {delay:6.2f} ns, not bounded ({note})")
+            continue
         within = delay <= bound
         over += not within
         lines.append(f"  {source_clock:>16s} -> {sink_clock:16s} {delay:6.2f} ns of {bound:6.2f} ns"
-                     f"  {'within' if within else 'OVER'}{' (receiving period)' if receiving else ''}")
+                     f"  {'within' if within else 'OVER'}{f' ({note})' if note else ''}")
     if not crossings:
         lines.append("  none")
+
+    hold = 0
+    if log_text is not None:
+        hold_lines, hold = hold_summary(log_text)
+        lines += hold_lines
 
     lines += ["", "Worst paths", ""]
     for delay, source, sink, start, end, levels in ranked[:WORST_PATHS]:
@@ -160,8 +213,9 @@ def pnr_summary(report, targets):
         lines.append(f"             from {start}")
         lines.append(f"             to   {end}")
 
-    lines += ["", f"{failures} clocks below target, {over} crossings over their bound"]
-    return lines, failures + over
+    lines += ["", f"{failures} clocks below target, {over} crossings over their bound"
+              + (f", {hold} hold violations" if log_text is not None else ", hold not read")]
+    return lines, failures + over + hold
 
 
 def main():
@@ -174,6 +228,11 @@ def main():
     pnr.add_argument("report")
     pnr.add_argument("lpf")
     pnr.add_argument("out")
+    pnr.add_argument("--netlist", help="synthesized netlist (default: bfw_top.json beside the report)")
+    pnr.add_argument("--crossings", default=str(ROOT / "doc" / "crossings.rst"), help="the crossing document")
+    pnr.add_argument("--log", help="nextpnr log (default: pnr.log beside the report)")
+    pnr.add_argument("--no-crossing-list", action="store_true",
+                     help="bound every pair by the shorter period, for designs the crossing list does not cover")
     args = parser.parse_args()
 
     misses = 0
@@ -182,9 +241,19 @@ def main():
             with open(args.stat) as stat:
                 lines = synth_summary(stat.read())
         else:
+            folder = pathlib.Path(args.report).parent
+            rules = None
+            if not args.no_crossing_list:
+                netlist = args.netlist or str(folder / "bfw_top.json")
+                _, matched, _, problems = crossing_list.listed_crossings(netlist, args.lpf, args.crossings)
+                if problems:
+                    raise ReportError("the crossing list does not match the netlist:\n" + "\n".join(problems))
+                rules = crossing_list.pair_rules(matched)
+            with open(args.log or folder / "pnr.log") as log:
+                log_text = log.read()
             with open(args.report) as report, open(args.lpf) as lpf:
-                lines, misses = pnr_summary(json.load(report), lpf_targets(lpf.read()))
-    except (OSError, ValueError, KeyError, ReportError) as error:
+                lines, misses = pnr_summary(json.load(report), lpf_targets(lpf.read()), rules, log_text)
+    except (OSError, ValueError, KeyError, ReportError, crossing_list.CrossingError) as error:
         print(f"report.py: {error}", file=sys.stderr)
         return 1
 
