@@ -14,6 +14,19 @@ crossing-check: $(FLOW_BUILD)/bfw_top.json
 crossing-selftest:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tools/test_crossings.py
 
+# The routed delay of every listed crossing, from the SDF that nextpnr writes
+# when it reloads its own routed design. The netlist must be the one that was
+# routed, so a synthesis newer than the routing stops the target.
+$(FLOW_BUILD)/bfw_top_routed.sdf: $(FLOW_BUILD)/bfw_top_routed.json
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/bfw.lpf --no-pack --no-place --no-route \
+	  --sdf $@ -l $(FLOW_BUILD)/sdf.log
+
+crossing-delays: $(FLOW_BUILD)/bfw_top_routed.sdf
+	@test ! $(FLOW_BUILD)/bfw_top.json -nt $(FLOW_BUILD)/bfw_top_routed.json \
+	  || { echo "crossing-delays: $(FLOW_BUILD)/bfw_top.json is newer than the routed design"; exit 1; }
+	$(PYTHON) tools/crossings.py routed $(FLOW_BUILD)/bfw_top.json $(FLOW_BUILD)/bfw_top_routed.json $< \
+	  constraints/bfw.lpf doc/crossings.rst --out $(FLOW_BUILD)/crossing_delays.txt
+
 # ---------------------------------------------------------------- netlist smoke test
 
 # The CI case against the synthesized netlist of the whole design. The clock
@@ -23,17 +36,19 @@ crossing-selftest:
 NETLIST_BUILD := $(BUILD)/netlist
 NETLIST_SUBBANDS := 4
 NETLIST_PERIOD := 2400
-NETLIST_CELLS := $(YOSYS_ECP5)/common_sim.vh $(YOSYS_ECP5)/ccu2c_sim.vh
+NETLIST_CELLS := $(YOSYS_ECP5)/common_sim.vh $(YOSYS_ECP5)/ccu2c_sim.vh $(YOSYS_ECP5:/ecp5=/simcells.v)
 
-$(NETLIST_BUILD)/bfw_top.v: $(RTL_SOURCES) $(wildcard rtl/gen/*.mem) $(ECP5_CELLS) tools/netlist_top.py
+$(NETLIST_BUILD)/bfw_top_synth.v: $(RTL_SOURCES) $(wildcard rtl/gen/*.mem) $(ECP5_CELLS)
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log \
 	  -p "read_slang -v $(ECP5_CELLS) --empty-blackboxes --keep-hierarchy -G NUM_SUBBANDS=$(NETLIST_SUBBANDS) -G PERIOD_CYCLES=$(NETLIST_PERIOD) $(RTL_SOURCES) --top bfw_top" \
 	  -p "hierarchy -top bfw_top; setattr -mod -set keep_hierarchy 1 bfw_clocks* bfw_pll*" \
-	  -p "synth_ecp5 -nowidelut -top bfw_top" \
+	  -p "synth_ecp5 -nowidelut -nobram -top bfw_top" \
 	  -p "tee -q -o $(@D)/stat.txt stat" \
-	  -p "write_verilog -noattr $(@D)/bfw_top_synth.v"
-	$(PYTHON) tools/netlist_top.py $(@D)/bfw_top_synth.v $@ \
+	  -p "write_verilog -noattr $@"
+
+$(NETLIST_BUILD)/bfw_top.v: $(NETLIST_BUILD)/bfw_top_synth.v tools/netlist_top.py
+	$(PYTHON) tools/netlist_top.py $< $@ \
 	  --parameter NUM_SUBBANDS=$(NETLIST_SUBBANDS) --parameter PERIOD_CYCLES=$(NETLIST_PERIOD)
 
 $(NETLIST_BUILD)/vl/tb_top: $(NETLIST_BUILD)/bfw_top.v $(TB_SOURCES) $(TB_HEADERS) $(TB_SNAPSHOT)/.done
@@ -49,3 +64,49 @@ NETLIST_WALL_SECONDS ?= 21600
 sim-netlist: $(NETLIST_BUILD)/vl/tb_top $(TB_CASES)/ci_short/case.txt
 	$(TB_RUN) --command $< --case $(TB_CASES)/ci_short --actions tb/top/cases/ci_short.actions \
 	  --log $(TB_BUILD)/logs/ci_short_netlist.log --wall-seconds $(NETLIST_WALL_SECONDS)
+
+# ---------------------------------------------------------------- release
+
+# make release rebuilds every release result in $(RELEASE_BUILD) from a clone
+# of the committed HEAD, so files being edited beside it cannot reach it. The
+# groups run side by side, the targets of a group in order, and the summary
+# ends with one "N passed, M failed" line.
+RELEASE_SEEDS ?= $(SEED) 2 3 4
+RELEASE_SOURCE := $(RELEASE_BUILD)/source
+RELEASE_OUT := $(abspath $(RELEASE_BUILD))/build
+RELEASE_COMMIT = $(shell git rev-parse HEAD)
+
+release:
+	@test ! -e $(RELEASE_BUILD) || { echo "release: $(RELEASE_BUILD) exists, the release starts from an empty folder"; exit 1; }
+	mkdir -p $(RELEASE_BUILD)
+	git clone -q --no-hardlinks . $(RELEASE_SOURCE)
+	git -C $(RELEASE_SOURCE) checkout -q --detach $(RELEASE_COMMIT)
+	$(MAKE) -C $(RELEASE_SOURCE) release-run BUILD=$(RELEASE_OUT) PYTHON=$(PYTHON) SEED=$(SEED)
+
+# Each seed places and routes in a folder of its own. nextpnr writes the
+# routed design even when a clock fails, and stops make before the summary,
+# so the summary and the crossing delays are made after it in any case.
+release_seed = $(BUILD)/seed-$1
+
+pnr-seed-%:
+	@status=0; \
+	$(MAKE) --no-print-directory pnr BUILD=$(call release_seed,$*) SEED=$* PYTHON=$(PYTHON) || status=1; \
+	test -f $(call release_seed,$*)/flow/pnr_summary.txt \
+	  || $(PYTHON) flow/report.py pnr $(call release_seed,$*)/flow/pnr_report.json constraints/bfw.lpf \
+	       $(call release_seed,$*)/flow/pnr_summary.txt || status=1; \
+	$(MAKE) --no-print-directory crossing-delays BUILD=$(call release_seed,$*) PYTHON=$(PYTHON) || status=1; \
+	exit $$status
+
+release-run:
+	$(PYTHON) tools/run_checks.py --log-dir $(BUILD)/release-logs \
+	  --group model-test,ci \
+	  $(foreach seed,$(RELEASE_SEEDS),--group pnr-seed-$(seed)) \
+	  --group sim-full,sim-periods \
+	  --group coverage \
+	  --group sim-netlist,sim-short-4state \
+	  -- BUILD=$(BUILD) PYTHON=$(PYTHON) > $(BUILD)/release-logs.txt 2>&1; \
+	status=$$?; \
+	$(PYTHON) tools/release_summary.py --commit $$(git rev-parse HEAD) --checks $(BUILD)/release-logs.txt \
+	  --build $(BUILD) $(foreach seed,$(RELEASE_SEEDS),--seed $(seed)) --out $(BUILD)/release_summary.txt \
+	  || status=1; \
+	exit $$status

@@ -500,20 +500,24 @@ def routed_crossings(routed, sdf_path):
     if any(count > 0 for count in indegree.values()):
         raise CrossingError("the routed timing graph has a loop")
 
-    worst = {}
+    # nextpnr packs the DDR cells into the I/O logic, named by their pins, so
+    # those end points are kept by pair of clocks.
+    worst, ddr = {}, {}
     for cell, pin, clock_pin, setup in setups:
         capture_clock = clock_of(cell, clock_pin)
         for (source, sending), (time, launch_cell) in arrival.get((cell, pin), {}).items():
             if source == capture_clock:
                 continue
-            if sending:
-                instance, module = sending
+            if routed.cells[cell]["type"] in ("IOLOGIC", "SIOLOGIC"):
+                table, key = ddr, (source, capture_clock)
+            elif sending:
+                table, key = worst, (source, capture_clock) + sending
             else:
-                instance, module = instance_of(cell), source_module(routed.cells[cell]) or "none"
-            key = (source, capture_clock, instance, module)
-            if time + setup > worst.get(key, (-1.0,))[0]:
-                worst[key] = (time + setup, launch_cell, f"{cell}.{pin}")
-    return worst
+                table, key = worst, (source, capture_clock, instance_of(cell),
+                                     source_module(routed.cells[cell]) or "none")
+            if time + setup > table.get(key, (-1.0,))[0]:
+                table[key] = (time + setup, launch_cell, f"{cell}.{pin}")
+    return worst, ddr
 
 
 def bound(kind, source, sink, periods):
@@ -581,7 +585,7 @@ def routed_report(netlist_path, routed_path, sdf_path, lpf_path, document_path, 
     periods = lpf_periods(text)
     with open(routed_path) as handle:
         routed = Netlist(json.load(handle), lpf_clocks(text))
-    worst = routed_crossings(routed, sdf_path)
+    worst, ddr = routed_crossings(routed, sdf_path)
 
     lines = [f"Crossings of {netlist_path}, worst routed path of {routed_path} against its bound", "",
              f"  {'from':>12s}    {'to':12s} {'crossing':48s} {'kind':13s} {'routed':>8s} {'bound':>8s}  result"]
@@ -600,12 +604,19 @@ def routed_report(netlist_path, routed_path, sdf_path, lpf_path, document_path, 
                 result = "within" if delay <= limit else "OVER"
                 over += delay > limit
             figures = f"{delay:6.2f} ns " + (f"{limit:6.2f} ns" if limit else f"{'':9s}")
+        elif kind == "clock control" and (source, sink) in ddr:
+            figures, result = f"{ddr[(source, sink)][0]:6.2f} ns {'':9s}", "no bound, worst DDR cell reset of the pair"
         elif cell in ("EBR", "LUTRAM") or kind == "clock control" or source == "pll lock":
             figures, result = f"{'':19s}", "not timed by nextpnr"
         else:
             figures, result = f"{'':19s}", "NO ROUTED PATH"
             failures.append(f"FAIL no routed path for {source} -> {sink} at {instance} ({cell})")
         lines.append(f"  {source:>12s} -> {sink:12s} {instance:48s} {kind or '-':13s} {figures}  {result}")
+    control = {(source, sink) for (source, sink, _, _), row in matched.items() if row[4] == "clock control"}
+    for pair in sorted(set(ddr) - control):
+        delay, launch, capture = ddr[pair]
+        failures.append(f"FAIL routed DDR cell reset {pair[0]} -> {pair[1]} has no clock control row: "
+                        f"{delay:.2f} ns from {launch} to {capture}")
     for key in sorted(set(worst) - set(crossings)):
         delay, launch, capture = worst[key]
         failures.append(f"FAIL routed crossing {key[0]} -> {key[1]} at {key[2]} ({key[3]}) is not in the netlist: "

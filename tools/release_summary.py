@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Summary of a release run: every target's verdict and the figures each result file gives."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+
+def last_match(path, pattern):
+    """The last line of a file that matches, or None."""
+    if not path.is_file():
+        return None
+    found = None
+    for line in path.read_text(errors="replace").splitlines():
+        if re.search(pattern, line):
+            found = line.strip()
+    return found
+
+
+def section(path, start, stop=None):
+    """The lines of a text summary from a heading up to the next empty line after it."""
+    if not path.is_file():
+        return []
+    lines = path.read_text().splitlines()
+    if start not in lines:
+        return []
+    index = lines.index(start) + 2
+    out = []
+    while index < len(lines) and lines[index].strip() and lines[index] != stop:
+        out.append(lines[index])
+        index += 1
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--commit", required=True)
+    parser.add_argument("--checks", required=True, type=pathlib.Path, help="output of run_checks.py")
+    parser.add_argument("--build", required=True, type=pathlib.Path)
+    parser.add_argument("--seed", action="append", default=[])
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+
+    missing = []
+    lines = [f"Release of {args.commit}", "", "Targets", ""]
+    checks = args.checks.read_text().splitlines() if args.checks.is_file() else []
+    verdicts = [line for line in checks if re.match(r"^(PASS|FAIL) ", line) or line.startswith("known miss")]
+    total = next((line for line in reversed(checks) if re.match(r"^\d+ passed, \d+ failed", line)), None)
+    if total is None:
+        missing.append(f"{args.checks} has no closing summary")
+    lines += [f"  {line}" for line in verdicts] + [f"  {total or 'no summary'}"]
+
+    for seed in args.seed:
+        flow = args.build / f"seed-{seed}" / "flow"
+        summary = flow / "pnr_summary.txt"
+        lines += ["", f"Seed {seed} ({summary})", ""]
+        clocks = section(summary, "Clocks")
+        verdict = last_match(summary, r"clocks below target")
+        delays = last_match(flow / "crossing_delays.txt", r"routed crossings, .* over their bound")
+        if not clocks or verdict is None:
+            missing.append(f"seed {seed}: no place-and-route summary")
+        if delays is None:
+            missing.append(f"seed {seed}: no crossing delays")
+        lines += clocks + [f"  {verdict or 'no summary'}", f"  crossing delays: {delays or 'missing'}"]
+
+    logs = args.build / "release-logs"
+    figures = [
+        ("coverage", logs / "coverage.log", r"line coverage of rtl/"),
+        ("one period, 32 users by 24 subbands", logs / "sim-full.log", r"^\d+ passed, \d+ failed"),
+        ("three periods", logs / "sim-periods.log", r"^\d+ passed, \d+ failed"),
+        ("netlist smoke test", logs / "sim-netlist.log", r"^\d+ passed, \d+ failed"),
+        ("four-state run, unknown outputs", logs / "sim-short-4state.log", r"control outputs known after reset"),
+        ("four-state run", logs / "sim-short-4state.log", r"^\d+ passed, \d+ failed"),
+    ]
+    lines += ["", "Figures", ""]
+    for label, path, pattern in figures:
+        found = last_match(path, pattern)
+        if found is None:
+            missing.append(f"{label}: nothing in {path}")
+        lines.append(f"  {label}: {found or 'missing'}")
+
+    lines += [""] + [f"MISSING {item}" for item in missing]
+    args.out.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if missing else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
