@@ -200,25 +200,30 @@ freed count shows empty.
 Hold
 ----
 
-nextpnr-ecp5 0.11.1 checks hold with its common timing analyser. That
-analyser propagates the least cell and routing delays alongside the greatest,
-takes the hold time of every clocked input from the Trellis timing database
-(0.23 ns on a slice flip-flop's data input), and compares them as if every
-clock arrived at every flip-flop at the same time. It adds the routing delay
-of neither the launching nor the capturing clock, so the skew of the global
-network and of the edge clocks is left out. The only clock-to-clock delay it
-adds is between two clocks driven through logic from one common net, which
-no clock of this design is. It finds violations inside one clock and between
-clocks alike, and prints the ten worst in its log under ``Hold/min time
-violations``. The JSON report has no hold section at all. Inputs and outputs
-are not timed, because the constraint file gives no input or output delay,
-and the paths through the DDR cells to the pins are not timed either.
+nextpnr-ecp5 0.11.1 checks hold in its common timing analyser. The analyser
+carries the least cell and routing delays alongside the greatest, takes the
+hold time of each clocked input from the Trellis timing database (0.23 ns on
+a slice flip-flop's data input) and compares the two as if every clock
+reached every flip-flop at the same time. The routing delay of the launching
+and the capturing clock is left out, so the skew of the global network and of
+the edge clocks is not in the check. The analyser can add clock skew, but it
+is off in this version, and the second full-size run's reports have no
+clock skew or clock-to-clock segment in any path. Violations are printed only
+to the log, the ten worst under ``Hold/min time violations``, and only when
+there are any. The JSON report has no hold section at all. Ports are not
+timed, because the constraint file gives no input or output delay.
+
+This was read in the nextpnr sources of the timing analyser and its JSON
+report and checked against the strings of the installed 0.11.1 binary and the
+log and report of the second full-size run. No design was built to make
+nextpnr report a hold violation.
 
 ``flow/report.py`` therefore takes the hold result from the nextpnr log
-(``build/flow/pnr.log``): it prints the number of hold violations and the
-worst ten paths' end points, and a run with any violation is a miss. A log
-without its final timing report stops the report, so a run that stopped early
-is never read as free of hold violations.
+(``build/flow/pnr.log``). It prints the number of hold violations and the
+clocks of those shown, and a run with any violation is a miss. A log without
+a timing report after routing stops the report, so a run that stopped early is
+never read as free of hold violations, and so does a report JSON with a hold
+section that the script does not read.
 
 Routed figures
 --------------
