@@ -103,9 +103,8 @@ Crossing                                       From        To                 Ce
 The ``transmitter`` row is the frame header store, which Yosys maps to
 distributed RAM. The four clock control rows of the receiver and the
 transmitter are the ECLKSYNCB ``STOP``, CLKDIVF ``RST`` and DDR ``RST``
-inputs of the edge clock starts below. The paths of the input pins and of
-the monitors' own edge counters are not clocked on the sending side, so the
-check does not see them. They are the first rows of the next table.
+inputs of the edge clock starts below. No clock launches an input pin, so the
+check does not see ``card_reset_n``, the first row of the next table.
 
 Pair bounds
 -----------

@@ -33,6 +33,9 @@ crossing-delays: $(FLOW_BUILD)/bfw_top_routed.sdf
 # modules keep their hierarchy, because the testbench reaches the tx PLL
 # model by name. Yosys's own models of the cells it maps to come from the
 # installed library, and the primitives the design instantiates from sim/ecp5.
+# Memories wider than 18 bits go to flip-flops rather than to 36-bit
+# block RAM, because the project's DP16KD model has ports of up to 18 bits
+# and no initial contents.
 NETLIST_BUILD := $(BUILD)/netlist
 NETLIST_SUBBANDS := 4
 NETLIST_PERIOD := 2400
@@ -43,7 +46,10 @@ $(NETLIST_BUILD)/bfw_top_synth.v: $(RTL_SOURCES) $(wildcard rtl/gen/*.mem) $(ECP
 	yosys -q -l $(@D)/synth.log \
 	  -p "read_slang -v $(ECP5_CELLS) --empty-blackboxes --keep-hierarchy -G NUM_SUBBANDS=$(NETLIST_SUBBANDS) -G PERIOD_CYCLES=$(NETLIST_PERIOD) $(RTL_SOURCES) --top bfw_top" \
 	  -p "hierarchy -top bfw_top; setattr -mod -set keep_hierarchy 1 bfw_clocks* bfw_pll*" \
-	  -p "synth_ecp5 -nowidelut -nobram -top bfw_top" \
+	  -p "synth_ecp5 -nowidelut -top bfw_top -run begin:map_ram" \
+	  -p "setattr -set ram_style \"logic\" t:\$$mem_v2 r:WIDTH>18 %i" \
+	  -p "synth_ecp5 -nowidelut -top bfw_top -run map_ram:" \
+	  -p "delete t:\$$scopeinfo" \
 	  -p "tee -q -o $(@D)/stat.txt stat" \
 	  -p "write_verilog -noattr $@"
 

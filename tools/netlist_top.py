@@ -27,6 +27,40 @@ def drop_multiplier_c(text):
     return "".join(out), dropped
 
 
+# DP16KD parameters that the project's model does not declare, with the one
+# value each may have for the model to be right.
+NEUTRAL_RAM_PARAMETERS = {"CLKAMUX": '"CLKA"', "CLKBMUX": '"CLKB"'}
+
+
+def drop_ram_parameters(text):
+    """Drops the zero initial contents and plain clock muxes of the block RAMs.
+
+    The project's DP16KD model starts from zeros and has neither, so any other
+    value stops the script.
+    """
+    out, inside = [], False
+    for line in text.splitlines(keepends=True):
+        if re.match(r"^  DP16KD #\($", line):
+            inside = True
+        elif inside and line.startswith("  ) "):
+            inside = False
+            # the last parameter kept must not end in a comma
+            if out[-1].rstrip().endswith(","):
+                out[-1] = out[-1].rstrip()[:-1] + "\n"
+        elif inside:
+            match = re.match(r"^\s*\.(\w+)\((.*)\),?\s*$", line)
+            if match and match.group(1).startswith("INITVAL_"):
+                if set(match.group(2).split("'h")[-1]) - {"0"}:
+                    raise ValueError(f"a block RAM has initial contents: {line.strip()}")
+                continue
+            if match and match.group(1) in NEUTRAL_RAM_PARAMETERS:
+                if match.group(2) != NEUTRAL_RAM_PARAMETERS[match.group(1)]:
+                    raise ValueError(f"a block RAM has an inverted clock: {line.strip()}")
+                continue
+        out.append(line)
+    return "".join(out)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="write_verilog output of the synthesized design")
@@ -39,6 +73,7 @@ def main():
     text = open(args.netlist).read()
     try:
         text, _ = drop_multiplier_c(text)
+        text = drop_ram_parameters(text)
     except ValueError as error:
         print(f"netlist_top.py: {error}", file=sys.stderr)
         return 1
