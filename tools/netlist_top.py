@@ -28,8 +28,9 @@ def drop_multiplier_c(text):
 
 
 # DP16KD parameters that the project's model does not declare, with the one
-# value each may have for the model to be right.
-NEUTRAL_RAM_PARAMETERS = {"CLKAMUX": '"CLKA"', "CLKBMUX": '"CLKB"'}
+# value each may have for the model to be right. A pin's own MUX parameter
+# must name the pin itself, that is, not invert it.
+NEUTRAL_RAM_PARAMETERS = {"INIT_DATA": '"STATIC"', "WID": "32'd0"}
 
 
 def drop_ram_parameters(text):
@@ -53,9 +54,13 @@ def drop_ram_parameters(text):
                 if set(match.group(2).split("'h")[-1]) - {"0"}:
                     raise ValueError(f"a block RAM has initial contents: {line.strip()}")
                 continue
+            if match and match.group(1).endswith("MUX"):
+                if match.group(2) != f'"{match.group(1)[:-3]}"':
+                    raise ValueError(f"a block RAM inverts a pin: {line.strip()}")
+                continue
             if match and match.group(1) in NEUTRAL_RAM_PARAMETERS:
                 if match.group(2) != NEUTRAL_RAM_PARAMETERS[match.group(1)]:
-                    raise ValueError(f"a block RAM has an inverted clock: {line.strip()}")
+                    raise ValueError(f"a block RAM parameter the model does not have: {line.strip()}")
                 continue
         out.append(line)
     return "".join(out)
