@@ -128,5 +128,15 @@ V5     No bursts at the latency limit, period-number wrap, or          The model
 V7     No committed unit test of the reset block and clock monitors    Checked only through the top-level cases.
 V8     The EHXPLLL model stops its outputs while unlocked, and the     Both are the project's own behavioural models.
        DP16KD model does not handle mixed port widths
+V9     ``make release`` has not run in full                            Its place-and-route part was only dry-run (``make -n``), and
+                                                                       the full-length rate runs and coverage were not run at the
+                                                                       release branch's commits.
+V10    The netlist smoke test maps memories wider than 18 bits to      The DP16KD model has ports of at most 18 bits and no initial
+       flip-flops, not to block RAM as ``make synth`` does             contents. The rest of the netlist is Yosys's ``synth_ecp5``
+                                                                       result at 4 subbands.
+V11    The four-state run takes 40 minutes                             ``make sim-short-4state``: 36 passed, 0 failed in 39.6
+                                                                       minutes on the RTL of ``a68c7d5``. The uploads and the power-on
+                                                                       take 420 of its 900 µs, so a shorter run needs a case of its
+                                                                       own.
 =====  ==============================================================  =============================================================
 
