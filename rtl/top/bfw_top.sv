@@ -73,6 +73,19 @@ module bfw_top
   assign {reg_rst, eth_tx_rst, eth_rx_rst, tx_rst, ws_rst, coef_rst, rx_rst} = domain_rst;
   assign {reg_por, eth_tx_por, eth_rx_por, tx_por, ws_por, coef_por, rx_por} = domain_por;
 
+  // Each unit of the ws and Ethernet domains takes its reset from a copy of its own, one
+  // cycle late in every unit of the domain (the scheduler makes its ws copies inside).
+  logic [4:0] ws_rst_copy;
+  logic [2:0] eth_rx_rst_copy, eth_tx_rst_copy;
+
+  reset_copy #(.COPIES(5)) ws_reset_copies (.clk(ws_clk), .rst(ws_rst), .rst_copy(ws_rst_copy));
+  reset_copy #(.COPIES(3)) eth_rx_reset_copies (
+    .clk(eth_rx_clk), .rst(eth_rx_rst), .rst_copy(eth_rx_rst_copy)
+  );
+  reset_copy #(.COPIES(3)) eth_tx_reset_copies (
+    .clk(eth_tx_clk), .rst(eth_tx_rst), .rst_copy(eth_tx_rst_copy)
+  );
+
   bfw_resets #(
     .POR_CYCLES      (POR_CYCLES),
     .PHY_RESET_CYCLES(PHY_RESET_CYCLES),
@@ -140,7 +153,7 @@ module bfw_top
     .desc_valid, .desc_ready, .desc_slot, .desc_user, .desc_period, .desc_set, .desc_gen,
     .desc_beams, .buf_rd_en, .buf_rd_slot, .buf_rd_index, .buf_rd_data,
     .slot_free, .slot_free_id,
-    .ws_clk, .ws_rst,
+    .ws_clk, .ws_rst(ws_rst_copy[0]),
     .evt_valid, .evt_ready, .evt_kind, .evt_user, .evt_period,
     .rx_counter_clear, .rx_good_count, .rx_crc_err_count,
     .rx_dropped_clear(ws_counter_clear[3]), .rx_dropped_count
@@ -168,7 +181,8 @@ module bfw_top
   logic [7:0]                coef_rank_threshold;
 
   coef_top #(.NUM_SUBBANDS(NUM_SUBBANDS)) coefficients (
-    .clk_coef(coef_clk), .rst_coef(coef_rst), .por(coef_por), .clk_ws(ws_clk), .rst_ws(ws_rst),
+    .clk_coef(coef_clk), .rst_coef(coef_rst), .por(coef_por),
+    .clk_ws(ws_clk), .rst_ws(ws_rst_copy[1]),
     .rank_threshold(coef_rank_threshold),
     .desc_valid, .desc_ready, .desc_slot, .desc_user, .desc_period, .desc_set, .desc_gen,
     .desc_beams, .buf_rd_en, .buf_rd_slot, .buf_rd_index, .buf_rd_data,
@@ -233,10 +247,10 @@ module bfw_top
     .job_set, .job_gen, .job_bank, .job_beams, .job_started, .job_done,
     .bt_wr_en, .bt_wr_lane, .bt_wr_addr, .bt_wr_data,
     .bt_rd_en, .bt_rd_lane, .bt_rd_addr, .bt_rd_data,
-    .eth_rx_clk, .eth_rx_rst,
+    .eth_rx_clk, .eth_rx_rst(eth_rx_rst_copy[0]),
     .up_valid, .up_ready, .up_op, .up_seq, .up_set, .up_bank, .up_gen, .up_beam, .up_elem,
     .up_data, .up_last, .up_crc, .up_src_mac,
-    .eth_tx_clk, .eth_tx_rst,
+    .eth_tx_clk, .eth_tx_rst(eth_tx_rst_copy[0]),
     .ack_valid, .ack_ready, .ack_op, .ack_seq, .ack_set, .ack_bank, .ack_gen, .ack_status,
     .ack_dst_mac,
     .rpt_valid, .rpt_ready, .rpt_period, .rpt_status,
@@ -254,7 +268,7 @@ module bfw_top
   logic [16*24-1:0]    wt_weights;
 
   ws_datapath #(.NUM_SUBBANDS(NUM_SUBBANDS)) lanes (
-    .clk(ws_clk), .rst(ws_rst),
+    .clk(ws_clk), .rst(ws_rst_copy[2]),
     .job_valid, .job_ready, .job_period, .job_user, .job_half, .job_rank, .job_stale,
     .job_set, .job_gen, .job_bank, .job_beams, .job_started, .job_done,
     .cs_rd_en, .cs_rd_user, .cs_rd_half, .cs_rd_layer, .cs_rd_subband, .cs_rd_k, .cs_rd_code,
@@ -273,7 +287,7 @@ module bfw_top
   logic        tx_frames_clear;
 
   wt_tx #(.NUM_SUBBANDS(NUM_SUBBANDS)) transmitter (
-    .ws_clk, .ws_rst,
+    .ws_clk, .ws_rst(ws_rst_copy[3]),
     .wt_start, .wt_period, .wt_user, .wt_layer, .wt_rank, .wt_stale, .wt_set, .wt_gen,
     .wt_valid, .wt_data(wt_weights), .wt_end, .wt_open,
     .tx_clk, .tx_rst, .tx_word, .tx_enable, .tx_frames_clear, .tx_frames
@@ -292,13 +306,13 @@ module bfw_top
   logic [31:0] eth_rx_frames, eth_rx_errors;
 
   eth_top ethernet (
-    .eth_rx_clk, .eth_rx_rst, .rgmii_rx_ctl, .rgmii_rxd, .rx_mac_addr(eth_rx_mac_addr),
+    .eth_rx_clk, .eth_rx_rst(eth_rx_rst_copy[1]), .rgmii_rx_ctl, .rgmii_rxd, .rx_mac_addr(eth_rx_mac_addr),
     .up_valid, .up_ready, .up_op, .up_seq, .up_set, .up_bank, .up_gen, .up_beam, .up_elem,
     .up_data, .up_last, .up_crc, .up_src_mac,
     .rx_counter_clear(eth_rx_counter_clear), .eth_rx_frames, .eth_rx_errors,
     .bad_arg_sent(eth_bad_arg),
     .ws_rst,
-    .eth_tx_clk, .eth_tx_clk90, .eth_tx_rst, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
+    .eth_tx_clk, .eth_tx_clk90, .eth_tx_rst(eth_tx_rst_copy[1]), .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
     .tx_mac_addr(eth_tx_mac_addr), .report_dst(eth_tx_report_dst), .report_en(eth_tx_report_en),
     .ack_valid, .ack_ready, .ack_op, .ack_seq, .ack_set, .ack_bank, .ack_gen, .ack_status,
     .ack_dst_mac,
@@ -326,15 +340,15 @@ module bfw_top
     .rx_clk, .rx_rst, .rx_link_up(link_up), .rx_good(rx_good_count), .rx_crc_err(rx_crc_err_count),
     .rx_counter_clear,
     .coef_clk, .coef_rst, .coef_por, .coef_rank_threshold,
-    .ws_clk, .ws_rst, .ws_por, .ws_out_shift, .ws_period(period),
+    .ws_clk, .ws_rst(ws_rst_copy[4]), .ws_por, .ws_out_shift, .ws_period(period),
     .ws_period_in_step(ws_period_in_step), .ws_wt_open(wt_open), .ws_bank_open(ws_bank_open),
     .ws_stale_job(ws_stale_job),
     .ws_fresh_jobs(fresh_jobs), .ws_stale_jobs(stale_jobs), .ws_stale_dropped(stale_dropped),
     .ws_rx_dropped(rx_dropped), .ws_upload_refused(upload_refused), .ws_counter_clear,
     .tx_clk, .tx_rst, .tx_frames, .tx_counter_clear(tx_frames_clear),
-    .eth_rx_clk, .eth_rx_rst, .eth_rx_por, .eth_rx_mac_addr, .eth_rx_frames, .eth_rx_errors,
+    .eth_rx_clk, .eth_rx_rst(eth_rx_rst_copy[2]), .eth_rx_por, .eth_rx_mac_addr, .eth_rx_frames, .eth_rx_errors,
     .eth_rx_counter_clear, .eth_rx_bad_arg(eth_bad_arg),
-    .eth_tx_clk, .eth_tx_rst, .eth_tx_por, .eth_tx_mac_addr, .eth_tx_report_dst,
+    .eth_tx_clk, .eth_tx_rst(eth_tx_rst_copy[2]), .eth_tx_por, .eth_tx_mac_addr, .eth_tx_report_dst,
     .eth_tx_report_en, .eth_tx_commit_ok(eth_commit_ok),
     .ref_clk, .ref_rst,
     .ref_rxc_present(clock_status[0]), .ref_core_lock(clock_status[1]),
