@@ -228,7 +228,7 @@ def main():
     pnr.add_argument("report")
     pnr.add_argument("lpf")
     pnr.add_argument("out")
-    pnr.add_argument("--netlist", help="synthesized netlist (default: bfw_top.json beside the report)")
+    pnr.add_argument("--netlist", help="synthesized netlist (default: bfw_top.json beside the report or above it)")
     pnr.add_argument("--crossings", default=str(ROOT / "doc" / "crossings.rst"), help="the crossing document")
     pnr.add_argument("--log", help="nextpnr log (default: pnr.log beside the report)")
     pnr.add_argument("--no-crossing-list", action="store_true",
@@ -244,7 +244,10 @@ def main():
             folder = pathlib.Path(args.report).parent
             rules = None
             if not args.no_crossing_list:
-                netlist = args.netlist or str(folder / "bfw_top.json")
+                # a further seed's folder lies inside the folder of the synthesis
+                netlist = args.netlist or next((str(path) for path in (folder / "bfw_top.json",
+                                                                     folder.parent / "bfw_top.json")
+                                                if path.is_file()), str(folder / "bfw_top.json"))
                 _, matched, _, problems = crossing_list.listed_crossings(netlist, args.lpf, args.crossings)
                 if problems:
                     raise ReportError("the crossing list does not match the netlist:\n" + "\n".join(problems))

@@ -2,7 +2,7 @@
 
 RELEASE_BUILD := $(BUILD)/release
 
-.PHONY: crossing-check crossing-selftest crossing-delays sim-netlist sim-netlist-build release
+.PHONY: crossing-check crossing-selftest crossing-delays sim-netlist sim-netlist-build release release-run
 
 # ---------------------------------------------------------------- crossing list
 
@@ -14,18 +14,23 @@ crossing-check: $(FLOW_BUILD)/bfw_top.json
 crossing-selftest:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tools/test_crossings.py
 
-# The routed delay of every listed crossing, from the SDF that nextpnr writes
-# when it reloads its own routed design. The netlist must be the one that was
-# routed, so a synthesis newer than the routing stops the target.
-$(FLOW_BUILD)/bfw_top_routed.sdf: $(FLOW_BUILD)/bfw_top_routed.json
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/bfw.lpf --no-pack --no-place --no-route \
-	  --sdf $@ -l $(FLOW_BUILD)/sdf.log
+# The routed delay of every listed crossing of one run, from the SDF that
+# nextpnr writes when it reloads its own routed design. The netlist must be the
+# one that was routed, so a synthesis newer than the routing stops the target.
+crossing_delays = \
+	test ! $(FLOW_BUILD)/bfw_top.json -nt $(1)/bfw_top_routed.json \
+	  || { echo "crossing delays: $(FLOW_BUILD)/bfw_top.json is newer than $(1)/bfw_top_routed.json"; exit 1; }; \
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(1)/bfw_top_routed.json --lpf constraints/bfw.lpf \
+	  --no-pack --no-place --no-route --sdf $(1)/bfw_top_routed.sdf -l $(1)/sdf.log > $(1)/sdf.out 2>&1 \
+	  || { tail -n 20 $(1)/sdf.out; exit 1; }; \
+	$(PYTHON) tools/crossings.py routed $(FLOW_BUILD)/bfw_top.json $(1)/bfw_top_routed.json \
+	  $(1)/bfw_top_routed.sdf constraints/bfw.lpf doc/crossings.rst --out $(1)/crossing_delays.txt
 
-crossing-delays: $(FLOW_BUILD)/bfw_top_routed.sdf
-	@test ! $(FLOW_BUILD)/bfw_top.json -nt $(FLOW_BUILD)/bfw_top_routed.json \
-	  || { echo "crossing-delays: $(FLOW_BUILD)/bfw_top.json is newer than the routed design"; exit 1; }
-	$(PYTHON) tools/crossings.py routed $(FLOW_BUILD)/bfw_top.json $(FLOW_BUILD)/bfw_top_routed.json $< \
-	  constraints/bfw.lpf doc/crossings.rst --out $(FLOW_BUILD)/crossing_delays.txt
+crossing-delays:
+	$(call crossing_delays,$(FLOW_BUILD))
+
+crossing-delays-seed-%:
+	$(call crossing_delays,$(FLOW_BUILD)/seed-$*)
 
 # ---------------------------------------------------------------- netlist smoke test
 
@@ -77,7 +82,7 @@ sim-netlist: $(NETLIST_BUILD)/vl/tb_top $(TB_CASES)/ci_short/case.txt
 # of the committed HEAD, so files being edited beside it cannot reach it. The
 # groups run side by side, the targets of a group in order, and the summary
 # ends with one "N passed, M failed" line.
-RELEASE_SEEDS ?= $(SEED) 2 3 4
+RELEASE_OTHER_SEEDS ?= $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4 5 6 7 8))
 RELEASE_SOURCE := $(RELEASE_BUILD)/source
 RELEASE_OUT := $(abspath $(RELEASE_BUILD))/build
 RELEASE_COMMIT = $(shell git rev-parse HEAD)
@@ -89,30 +94,22 @@ release:
 	git -C $(RELEASE_SOURCE) checkout -q --detach $(RELEASE_COMMIT)
 	$(MAKE) -C $(RELEASE_SOURCE) release-run BUILD=$(RELEASE_OUT) PYTHON=$(PYTHON) SEED=$(SEED)
 
-# Each seed places and routes in a folder of its own. nextpnr writes the
-# routed design even when a clock fails, and stops make before the summary,
-# so the summary and the crossing delays are made after it in any case.
-release_seed = $(BUILD)/seed-$1
-
-pnr-seed-%:
-	@status=0; \
-	$(MAKE) --no-print-directory pnr BUILD=$(call release_seed,$*) SEED=$* PYTHON=$(PYTHON) || status=1; \
-	test -f $(call release_seed,$*)/flow/pnr_summary.txt \
-	  || $(PYTHON) flow/report.py pnr $(call release_seed,$*)/flow/pnr_report.json constraints/bfw.lpf \
-	       $(call release_seed,$*)/flow/pnr_summary.txt || status=1; \
-	$(MAKE) --no-print-directory crossing-delays BUILD=$(call release_seed,$*) PYTHON=$(PYTHON) || status=1; \
-	exit $$status
-
+# Synthesis runs first, so that the runs beside each other find it done.
 release-run:
+	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory synth > $(BUILD)/release-synth.log 2>&1 || { tail -n 20 $(BUILD)/release-synth.log; exit 1; }
 	$(PYTHON) tools/run_checks.py --log-dir $(BUILD)/release-logs \
 	  --group model-test,ci \
-	  $(foreach seed,$(RELEASE_SEEDS),--group pnr-seed-$(seed)) \
+	  --group pnr,crossing-delays \
+	  $(foreach seed,$(RELEASE_OTHER_SEEDS),--group pnr-seed-$(seed),crossing-delays-seed-$(seed)) \
 	  --group sim-full,sim-periods \
 	  --group coverage \
-	  --group sim-netlist,sim-short-4state \
+	  --group sim-netlist \
+	  --group sim-short-4state \
 	  -- BUILD=$(BUILD) PYTHON=$(PYTHON) > $(BUILD)/release-logs.txt 2>&1; \
 	status=$$?; \
 	$(PYTHON) tools/release_summary.py --commit $$(git rev-parse HEAD) --checks $(BUILD)/release-logs.txt \
-	  --build $(BUILD) $(foreach seed,$(RELEASE_SEEDS),--seed $(seed)) --out $(BUILD)/release_summary.txt \
-	  || status=1; \
+	  --logs $(BUILD)/release-logs \
+	  --seed $(SEED):$(FLOW_BUILD) $(foreach seed,$(RELEASE_OTHER_SEEDS),--seed $(seed):$(FLOW_BUILD)/seed-$(seed)) \
+	  --out $(BUILD)/release_summary.txt || status=1; \
 	exit $$status

@@ -37,8 +37,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--checks", required=True, type=pathlib.Path, help="output of run_checks.py")
-    parser.add_argument("--build", required=True, type=pathlib.Path)
-    parser.add_argument("--seed", action="append", default=[])
+    parser.add_argument("--logs", required=True, type=pathlib.Path, help="log folder of run_checks.py")
+    parser.add_argument("--seed", action="append", default=[], metavar="SEED:FOLDER",
+                        help="a place-and-route run and its folder")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
@@ -51,8 +52,9 @@ def main():
         missing.append(f"{args.checks} has no closing summary")
     lines += [f"  {line}" for line in verdicts] + [f"  {total or 'no summary'}"]
 
-    for seed in args.seed:
-        flow = args.build / f"seed-{seed}" / "flow"
+    for item in args.seed:
+        seed, folder = item.split(":", 1)
+        flow = pathlib.Path(folder)
         summary = flow / "pnr_summary.txt"
         lines += ["", f"Seed {seed} ({summary})", ""]
         clocks = section(summary, "Clocks")
@@ -64,7 +66,7 @@ def main():
             missing.append(f"seed {seed}: no crossing delays")
         lines += clocks + [f"  {verdict or 'no summary'}", f"  crossing delays: {delays or 'missing'}"]
 
-    logs = args.build / "release-logs"
+    logs = args.logs
     figures = [
         ("coverage", logs / "coverage.log", r"line coverage of rtl/"),
         ("one period, 32 users by 24 subbands", logs / "sim-full.log", r"^\d+ passed, \d+ failed"),
