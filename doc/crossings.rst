@@ -131,11 +131,24 @@ arrives and is only used while ``b_valid`` is high, so it meets its row with
 
 The worst path of a pair is the only figure nextpnr reports between two
 clocks. ``make crossing-delays`` gives the worst routed path of every crossing
-of the list against the bound of its kind. It reloads the routed design in
-nextpnr to write its SDF, and adds clock-to-output, logic, routing and setup
-along every path, as nextpnr does, without clock skew. Paths into memories
-are not timed by nextpnr, so the storage, memory and clock control rows have
-no figure there, and neither has the PLL lock, which no clock launches.
+of the list against the bound of its kind (``crossing_delays.txt`` beside the
+run's report, ``crossing-delays-seed-N`` for a further seed). It reloads the
+routed design in nextpnr to write its SDF, and adds clock-to-output, logic,
+routing and setup along every path, as nextpnr does, without clock skew.
+nextpnr has no timing arc through a memory from its write clock, so the
+storage and memory rows have no figure, and neither has the PLL lock, which
+no clock launches. nextpnr packs the DDR cells into the I/O logic under the
+names of their pins, so their clock control rows show the worst reset path of
+their pair of clocks, without a bound, and the edge clock stop and divider
+resets are not timed.
+
+On the routed design of the second full-size run (``bcd4d2e``,
+``runs/full-size-2.md``), with that commit's netlist synthesized again, the
+script as ``make crossing-delays`` runs it at ``036c086`` found the worst
+crossing of each pair equal to nextpnr's figure for the pair, to 0.01 ns, in
+all 38 pairs. On the rx to coef
+pair the descriptor word took 5.96 ns, the acknowledge 1.22 ns and the slot
+reset bridge 3.52 ns, each against 11.11 ns.
 
 Crossings by signal
 -------------------
