@@ -116,7 +116,9 @@ crossings, so a pair whose crossings are all bounded by the receiving period
 is checked against that period and marked ``receiving period``, and a pair
 with a Gray count is checked against the sending period. A pair over its
 bound is reported as ``OVER``. A pair that nextpnr times but the crossing
-list does not have, or a crossing whose row is missing, stops the report.
+list does not have stops the report. A crossing without its row, or a row
+without its crossing, leaves every pair at the shorter period and fails the
+report after the summary is written, so the clock figures of the run are kept.
 
 The rx to coef pair is such a receiving-period case. Its crossings are the
 descriptor word and request of ``desc_crossing``, the acknowledge of

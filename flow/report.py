@@ -178,7 +178,7 @@ def pnr_summary(report, targets, rules=None, log_text=None):
     crossings = [entry for entry in ranked
                  if entry[1] != entry[2] and "<async>" not in (entry[1], entry[2])]
     title = "Crossings, worst routed path against its bound"
-    lines += ["", title if rules is not None else title + " (crossing list not read: shorter period)", ""]
+    lines += ["", title if rules is not None else title + " (crossing list not used: shorter period)", ""]
     over = 0
     for delay, source, sink, start, end, _ in sorted(crossings, key=lambda entry: entry[1:3]):
         source_clock = source.replace("posedge ", "").replace("negedge ", "")
@@ -236,6 +236,7 @@ def main():
     args = parser.parse_args()
 
     misses = 0
+    problems = []
     try:
         if args.command == "synth":
             with open(args.stat) as stat:
@@ -249,9 +250,8 @@ def main():
                                                                      folder.parent / "bfw_top.json")
                                                 if path.is_file()), str(folder / "bfw_top.json"))
                 _, matched, _, problems = crossing_list.listed_crossings(netlist, args.lpf, args.crossings)
-                if problems:
-                    raise ReportError("the crossing list does not match the netlist:\n" + "\n".join(problems))
-                rules = crossing_list.pair_rules(matched)
+                if not problems:
+                    rules = crossing_list.pair_rules(matched)
             with open(args.log or folder / "pnr.log") as log:
                 log_text = log.read()
             with open(args.report) as report, open(args.lpf) as lpf:
@@ -260,10 +260,14 @@ def main():
         print(f"report.py: {error}", file=sys.stderr)
         return 1
 
+    # A crossing list that does not match the netlist leaves the pairs at the
+    # shorter period, and the summary is still written for its clock figures.
+    if problems:
+        lines += ["", "The crossing list does not match the netlist:"] + problems
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 2 if misses else 0
+    return 1 if problems else 2 if misses else 0
 
 
 if __name__ == "__main__":
