@@ -62,9 +62,12 @@ $(NETLIST_BUILD)/bfw_top.v: $(NETLIST_BUILD)/bfw_top_synth.v tools/netlist_top.p
 	$(PYTHON) tools/netlist_top.py $< $@ \
 	  --parameter NUM_SUBBANDS=$(NETLIST_SUBBANDS) --parameter PERIOD_CYCLES=$(NETLIST_PERIOD)
 
+# The model is compiled without optimization: at -Os the compiler ran over 40
+# minutes on its 216 MB of fast-path code, at -O0 it takes about 13.
 $(NETLIST_BUILD)/vl/tb_top: $(NETLIST_BUILD)/bfw_top.v $(TB_SOURCES) $(TB_HEADERS) $(TB_SNAPSHOT)/.done
 	rm -rf $(@D)
-	$(TB_VERILATOR) -I$(YOSYS_ECP5) $(call tb_parameters,$(NETLIST_SUBBANDS)-$(NETLIST_PERIOD)) --Mdir $(@D) -o tb_top \
+	$(TB_VERILATOR) -MAKEFLAGS OPT_FAST=-O0 -I$(YOSYS_ECP5) $(call tb_parameters,$(NETLIST_SUBBANDS)-$(NETLIST_PERIOD)) \
+	  --Mdir $(@D) -o tb_top \
 	  $(NETLIST_BUILD)/bfw_top.v $(TB_ECP5) $(NETLIST_CELLS) $(TB_SOURCES) \
 	  > $(@D).build.log 2>&1 || { tail -40 $(@D).build.log; exit 1; }
 
