@@ -88,8 +88,6 @@ W3     Data-lane training counts only words where all eight lanes      With seve
 W4     A frame descriptor is lost if rx resets within about 0.1 µs     The frame event is sent before the descriptor crosses; the
        of a frame end; an aborted frame produces no event; an          scheduler's backstop makes the user stale.
        event is lost when its queue holds 16 or ws is in reset
-W5     A BAD_ARG reply is lost without a count when its queue is       Not documented in the interface yet.
-       full or eth tx is in reset
 W6     The 100 µs reply bound holds only with at most two upload       Each commit read-back takes 34 µs.
        requests outstanding
 W7     The scheduler's stale-job lead is 8 cycles in the design        The specification and the design must agree; with 8 a stale job
@@ -105,8 +103,6 @@ W11    The routed delays of memory and storage crossings and of the    nextpnr h
                                                                        now follow the crossing list of *Clock crossings*, which
                                                                        ``make crossing-check`` derives from the netlist, and the check
                                                                        is not in ``make ci`` yet.
-W12    The transmitter drops a frame if weight beats come closer       The datapath never sends them closer; not asserted.
-       than eight ws cycles
 =====  ==============================================================  =============================================================
 
 Tests missing or failing
@@ -119,15 +115,32 @@ V6     Directed top-level cases fail: ``link_dead`` (72 of 74          ``make si
        frames, 46 extra, 6 stale flags differ), ``clock_drops``        analysed yet; ``link_dead`` is the second review's first case
        (126 of 144 frames equal, 14 stale flags differ) and            (link dead with its clock running). ``bank_busy`` passes.
        ``domain_resets`` (a counter and two reports differ)
-V2     Testbench cases for nine counterexamples of the upload          Listed in ``model/murphi/README.md``; not written.
-       models are not written
+V2     The scheduler offers a waiting stale job three cycles after     ``make unit-ws_sched-window`` on ``a8b7184`` fails: 5 of 316
+       the lanes take a job from idle, not in the last 32 cycles       stale offers came with 253 lane cycles left, in the
+       of that job                                                     start-with-completion case of the upload model cases. By
+                                                                       reading the RTL, ``run_left`` is loaded only from
+                                                                       ``job_started``, so until then the window sees the new job
+                                                                       with none of its cycles left. A completion arriving during
+                                                                       that job then waits behind the stale job too, which by reading
+                                                                       is one job more than the latency budget counts. Not simulated
+                                                                       at the top level.
 V3     The pipeline model is cut to two users and two periods,         Larger sizes ran past five minutes.
        with no ws reset, closed transmitter or period phases
-V4     The SPI checks accept MISO from 40 ns, looser than the          The testbench and the register unit test still use 40 ns.
-       47 ns the specification now gives
-V5     No bursts at the latency limit, period-number wrap, or          The model's cases do not cover them yet.
-       26-subband system case
-V7     No committed unit test of the reset block and clock monitors    Checked only through the top-level cases.
+V5     The burst cases at the contract's fastest spacing cannot        ``burst_24`` and ``burst_26`` pass with a worst latency of
+       reach the latency budget's worst case, a stale job starting     91.45 and 90.88 µs (run record *Top-level cases at the
+       just before a burst's first completion                          arrival limits*, RTL of ``25c7290``), and so do
+                                                                       ``period_wrap`` and ``full_period_26``. Every rule that makes
+                                                                       a stale job inside the contract fires at least about ``Tc``
+                                                                       before the next completion, so the latency stays 8.5 µs
+                                                                       (9.1 µs) under 100 µs and the budget's stale term is only
+                                                                       partly tested. The cases never make a coefficient unit wait
+                                                                       for a store half, so by the specification's count they use
+                                                                       two estimate buffer slots at most.
+V7     A domain watched by a clock monitor can leave reset 9.3 µs      ``make unit-resets`` on ``268a4bd``: the first of the eight
+       after its clock returns, not the 10.24 µs of eight windows      good windows may be partial, since half the nominal edges make
+                                                                       a window good (236.8 ref cycles after a return from 100 MHz,
+                                                                       268.5 after a stop). The unit test checks the window rule,
+                                                                       7.25 to 9 windows.
 V8     The EHXPLLL model stops its outputs while unlocked, and the     Both are the project's own behavioural models.
        DP16KD model does not handle mixed port widths
 V9     ``make release`` has not run in full                            Its place-and-route part was only dry-run (``make -n``), and
