@@ -111,8 +111,11 @@ W9     The transmitter's frame reset after a ws reset is six LUT       Added in 
        levels into a synchronous reset                                 against the 200 MHz aim. Registering it is the fix.
 W10    The ws reset and the estimate buffer's rx reset still come      Only the receiver got a local reset register.
        from single flip-flops far from their logic
-W11    The crossing check bounds the rx to coef pair by the coef       The list of such pairs in ``flow/report.py`` is kept by hand,
-       period                                                          so a future Gray count on that pair would be hidden.
+W11    The routed delays of memory and storage crossings and of the    nextpnr has no timing arc from a memory's write clock to its
+       PLL lock synchronizer are not checked                           read data, and no clock launches the lock. The pair bounds
+                                                                       now follow the crossing list of *Clock crossings*, which
+                                                                       ``make crossing-check`` derives from the netlist, and the check
+                                                                       is not in ``make ci`` yet.
 =====  ==============================================================  =============================================================
 
 Tests missing or failing
@@ -153,5 +156,15 @@ V7     A domain watched by a clock monitor can leave reset 9.3 µs      ``make u
                                                                        7.25 to 9 windows.
 V8     The EHXPLLL model stops its outputs while unlocked, and the     Both are the project's own behavioural models.
        DP16KD model does not handle mixed port widths
+V9     ``make release`` has not run in full                            Its place-and-route part was only dry-run (``make -n``), and
+                                                                       the full-length rate runs and coverage were not run at the
+                                                                       release branch's commits.
+V10    The netlist smoke test maps memories wider than 18 bits to      The DP16KD model has ports of at most 18 bits and no initial
+       flip-flops, not to block RAM as ``make synth`` does             contents. The rest of the netlist is Yosys's ``synth_ecp5``
+                                                                       result at 4 subbands.
+V11    The four-state run takes 40 minutes                             ``make sim-short-4state``: 36 passed, 0 failed in 39.6
+                                                                       minutes on the RTL of ``a68c7d5``. The uploads and the power-on
+                                                                       take 420 of its 900 µs, so a shorter run needs a case of its
+                                                                       own.
 =====  ==============================================================  =============================================================
 

@@ -1,0 +1,118 @@
+# Release checks: crossing list, netlist smoke test, four-state run, and the whole release
+
+RELEASE_BUILD := $(BUILD)/release
+
+.PHONY: crossing-check crossing-selftest crossing-delays sim-netlist sim-netlist-build release release-run
+
+# ---------------------------------------------------------------- crossing list
+
+# Every crossing of the synthesized netlist must be a row of the crossing document.
+crossing-check: $(FLOW_BUILD)/bfw_top.json
+	$(PYTHON) tools/crossings.py check $< constraints/bfw.lpf doc/crossings.rst --out $(FLOW_BUILD)/crossings.txt
+
+# The check on a small design with planted crossings, listed and unlisted.
+crossing-selftest:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tools/test_crossings.py
+
+# The routed delay of every listed crossing of one run, from the SDF that
+# nextpnr writes when it reloads its own routed design. The netlist must be the
+# one that was routed, so a synthesis newer than the routing stops the target.
+crossing_delays = \
+	test ! $(FLOW_BUILD)/bfw_top.json -nt $(1)/bfw_top_routed.json \
+	  || { echo "crossing delays: $(FLOW_BUILD)/bfw_top.json is newer than $(1)/bfw_top_routed.json"; exit 1; }; \
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(1)/bfw_top_routed.json --lpf constraints/bfw.lpf \
+	  --no-pack --no-place --no-route --sdf $(1)/bfw_top_routed.sdf -l $(1)/sdf.log > $(1)/sdf.out 2>&1 \
+	  || { tail -n 20 $(1)/sdf.out; exit 1; }; \
+	$(PYTHON) tools/crossings.py routed $(FLOW_BUILD)/bfw_top.json $(1)/bfw_top_routed.json \
+	  $(1)/bfw_top_routed.sdf constraints/bfw.lpf doc/crossings.rst --out $(1)/crossing_delays.txt
+
+crossing-delays:
+	$(call crossing_delays,$(FLOW_BUILD))
+
+crossing-delays-seed-%:
+	$(call crossing_delays,$(FLOW_BUILD)/seed-$*)
+
+# ---------------------------------------------------------------- netlist smoke test
+
+# The CI case against the synthesized netlist of the whole design. The clock
+# modules keep their hierarchy, because the testbench reaches the tx PLL
+# model by name. Yosys's own models of the cells it maps to come from the
+# installed library, and the primitives the design instantiates from sim/ecp5.
+# Memories wider than 18 bits go to flip-flops rather than to 36-bit
+# block RAM, because the project's DP16KD model has ports of up to 18 bits
+# and no initial contents.
+NETLIST_BUILD := $(BUILD)/netlist
+NETLIST_SUBBANDS := 4
+NETLIST_PERIOD := 2400
+NETLIST_CELLS := $(YOSYS_ECP5)/common_sim.vh $(YOSYS_ECP5)/ccu2c_sim.vh $(YOSYS_ECP5:/ecp5=/simcells.v)
+
+$(NETLIST_BUILD)/bfw_top_synth.v: $(RTL_SOURCES) $(wildcard rtl/gen/*.mem) $(ECP5_CELLS)
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log \
+	  -p "read_slang -v $(ECP5_CELLS) --empty-blackboxes --keep-hierarchy -G NUM_SUBBANDS=$(NETLIST_SUBBANDS) -G PERIOD_CYCLES=$(NETLIST_PERIOD) $(RTL_SOURCES) --top bfw_top" \
+	  -p "hierarchy -top bfw_top; setattr -mod -set keep_hierarchy 1 bfw_clocks* bfw_pll*" \
+	  -p "synth_ecp5 -nowidelut -top bfw_top -run begin:map_ram" \
+	  -p "setattr -set ram_style \"logic\" t:\$$mem_v2 r:WIDTH>18 %i" \
+	  -p "synth_ecp5 -nowidelut -top bfw_top -run map_ram:" \
+	  -p "delete t:\$$scopeinfo" \
+	  -p "tee -q -o $(@D)/stat.txt stat" \
+	  -p "write_verilog -noattr $@"
+
+$(NETLIST_BUILD)/bfw_top.v: $(NETLIST_BUILD)/bfw_top_synth.v tools/netlist_top.py
+	$(PYTHON) tools/netlist_top.py $< $@ \
+	  --parameter NUM_SUBBANDS=$(NETLIST_SUBBANDS) --parameter PERIOD_CYCLES=$(NETLIST_PERIOD)
+
+# The model is compiled without optimization: at -Os the compiler ran over 40
+# minutes on its 216 MB of fast-path code, at -O0 it takes about 13.
+$(NETLIST_BUILD)/vl/tb_top: $(NETLIST_BUILD)/bfw_top.v $(TB_SOURCES) $(TB_HEADERS) $(TB_SNAPSHOT)/.done
+	rm -rf $(@D)
+	$(TB_VERILATOR) -MAKEFLAGS OPT_FAST=-O0 -I$(YOSYS_ECP5) $(call tb_parameters,$(NETLIST_SUBBANDS)-$(NETLIST_PERIOD)) \
+	  --Mdir $(@D) -o tb_top \
+	  $(NETLIST_BUILD)/bfw_top.v $(TB_ECP5) $(NETLIST_CELLS) $(TB_SOURCES) \
+	  > $(@D).build.log 2>&1 || { tail -40 $(@D).build.log; exit 1; }
+
+sim-netlist-build: $(NETLIST_BUILD)/vl/tb_top
+
+NETLIST_WALL_SECONDS ?= 21600
+
+sim-netlist: $(NETLIST_BUILD)/vl/tb_top $(TB_CASES)/ci_short/case.txt
+	$(TB_RUN) --command $< --case $(TB_CASES)/ci_short --actions tb/top/cases/ci_short.actions \
+	  --log $(TB_BUILD)/logs/ci_short_netlist.log --wall-seconds $(NETLIST_WALL_SECONDS)
+
+# ---------------------------------------------------------------- release
+
+# make release rebuilds every release result in $(RELEASE_BUILD) from a clone
+# of the committed HEAD, so files being edited beside it cannot reach it. The
+# groups run side by side, the targets of a group in order, and the summary
+# ends with one "N passed, M failed" line.
+RELEASE_OTHER_SEEDS ?= $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4 5 6 7 8))
+RELEASE_SOURCE := $(RELEASE_BUILD)/source
+RELEASE_OUT := $(abspath $(RELEASE_BUILD))/build
+RELEASE_COMMIT = $(shell git rev-parse HEAD)
+
+release:
+	@test ! -e $(RELEASE_BUILD) || { echo "release: $(RELEASE_BUILD) exists, the release starts from an empty folder"; exit 1; }
+	mkdir -p $(RELEASE_BUILD)
+	git clone -q --no-hardlinks . $(RELEASE_SOURCE)
+	git -C $(RELEASE_SOURCE) checkout -q --detach $(RELEASE_COMMIT)
+	$(MAKE) -C $(RELEASE_SOURCE) release-run BUILD=$(RELEASE_OUT) PYTHON=$(PYTHON) SEED=$(SEED)
+
+# Synthesis runs first, so that the runs beside each other find it done.
+release-run:
+	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory synth > $(BUILD)/release-synth.log 2>&1 || { tail -n 20 $(BUILD)/release-synth.log; exit 1; }
+	$(PYTHON) tools/run_checks.py --log-dir $(BUILD)/release-logs \
+	  --group model-test,ci \
+	  --group pnr,crossing-delays \
+	  $(foreach seed,$(RELEASE_OTHER_SEEDS),--group pnr-seed-$(seed),crossing-delays-seed-$(seed)) \
+	  --group sim-full,sim-periods \
+	  --group coverage \
+	  --group sim-netlist \
+	  --group sim-short-4state \
+	  -- BUILD=$(BUILD) PYTHON=$(PYTHON) > $(BUILD)/release-logs.txt 2>&1; \
+	status=$$?; \
+	$(PYTHON) tools/release_summary.py --commit $$(git rev-parse HEAD) --checks $(BUILD)/release-logs.txt \
+	  --logs $(BUILD)/release-logs \
+	  --seed $(SEED):$(FLOW_BUILD) $(foreach seed,$(RELEASE_OTHER_SEEDS),--seed $(seed):$(FLOW_BUILD)/seed-$(seed)) \
+	  --out $(BUILD)/release_summary.txt || status=1; \
+	exit $$status
