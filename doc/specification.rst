@@ -440,6 +440,19 @@ of one job for a store half and the ±1 µs jitter of the period start,
 For the same reason an outage declared during a legal gap does no harm. The
 backstop gives the last user the same 25 µs after its slot.
 
+These limits follow ``PERIOD_CYCLES``. The silence limit is
+``PERIOD_CYCLES - 31 * F + PERIOD_CYCLES / 100``, and the backstop and the
+deadline delay are ``PERIOD_CYCLES / 20``. A period too short for 32 frames
+back to back occurs only in the simulation builds, such as the CI build with
+4 subbands and 2,400 cycles (32 * 210 = 6,720 cycles), where the formula
+would go negative. There the silence limit is half a period plus 1 %
+(1,224 cycles), above the 1,200-cycle gap that one lost frame leaves between
+the four evenly spread users of those cases. A frame in those builds is
+longer than a slot and always ends after its user's deadline. So when a
+silence outage was declared before that deadline, the frame that ends the
+outage finds its user already stale, and its completion is dropped and
+counted in ``RX_DROPPED``.
+
 Jobs
 ~~~~
 

@@ -18,7 +18,11 @@ module ws_scheduler
   parameter int FRAME_CYCLES         = ((NUM_SUBBANDS * 64 + 3) * 4 + 2) / 5,
   parameter int FRAME_SPACING_CYCLES = ((NUM_SUBBANDS * 64 + 3 + MIN_IDLE_WORDS) * 4 + 2) / 5,
   parameter int EVENT_LATENCY        = 8,
-  parameter int SILENCE_CYCLES       = PERIOD_CYCLES - (NUM_USERS - 1) * FRAME_SPACING_CYCLES
+  // A period too short for every user's frame back to back exists only in simulation
+  // builds, and there the limit is half a period, above the gap one lost frame leaves.
+  parameter int SILENCE_CYCLES       = (PERIOD_CYCLES >= NUM_USERS * FRAME_SPACING_CYCLES
+                                        ? PERIOD_CYCLES - (NUM_USERS - 1) * FRAME_SPACING_CYCLES
+                                        : PERIOD_CYCLES / 2)
                                        + PERIOD_CYCLES / 100,
   parameter int JOB_CYCLES           = NUM_SUBBANDS * 64,
   parameter int STALE_LEAD_CYCLES    = 32
