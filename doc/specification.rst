@@ -492,6 +492,21 @@ last issue cycle of the current one, so jobs run back to back. A stale job for
 an older period can therefore never follow the user's first fresh job, and a
 stale job still waiting when the user's next period is decided is dropped.
 
+The 32 cycles are the stale-job lead (``STALE_LEAD_CYCLES``). An issue chosen
+in the first cycle of the lead is presented three cycles later, and it must
+be presented by the last issue cycle of the running job, so a quiet engine
+needs 5 cycles and the lead leaves 28 cycles in which the issue can be
+chosen. Every other action chosen in that time holds the issue back by seven
+cycles, one chosen just before it by six, and a period wrap by nine. 32
+cycles therefore cover a wrap and one other action, or three other actions,
+after the tail of an earlier one (6 + 9 + 7 = 22 and 6 + 3 * 7 = 27, both
+within 28). A shorter lead such as 8 lets a single action in the window start
+the stale job late, which leaves the lanes idle for up to seven cycles. The
+price of the lead is that a completion arriving in those 32 cycles waits
+behind the stale job, which adds at most 32 cycles (0.27 µs) to that user's
+latency. The longest bursts of the latency table above, 97.6 µs and 97.5 µs,
+keep that margin.
+
 A completion and the start of the same user's waiting job are separate
 actions, so they never fall in one cycle. If the start comes first, the new
 fresh job waits behind the job that started. Otherwise it replaces the waiting

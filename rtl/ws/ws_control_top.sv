@@ -5,7 +5,7 @@ module ws_control_top
 #(
   parameter int NUM_SUBBANDS      = 24,
   parameter int PERIOD_CYCLES     = bfw_pkg::PERIOD_CYCLES,
-  parameter int STALE_LEAD_CYCLES = 8,
+  parameter int STALE_LEAD_CYCLES = 32,
   parameter int BT_RD_LATENCY     = 8
 ) (
   // ws domain

@@ -1021,7 +1021,7 @@ module tb_ws_sched;
       end
     check(ok, "rule 1: one stale job per user in each period without headers");
     check(!in_step_117, "STATUS: period counter not in step in a period without headers");
-    check(late == 0, $sformatf("rule 1: %0d stale jobs released reply_index their user's slot deadline", late));
+    check(late == 0, $sformatf("rule 1: %0d stale jobs released before their user's slot deadline", late));
     ok = 1;
     for (int u = 0; u < 32; u++) if (jobs_of(118, u, 0) != 1 || jobs_of(119, u, 0) != 1) ok = 0;
     check(ok, "rule 1: every user fresh again after the headers return");
@@ -1050,14 +1050,14 @@ module tb_ws_sched;
         end
     end
     check(ok, "R2: at most one job per user per period, none stale after the first fresh one");
-    check(late == 0, $sformatf("R2: %0d stale jobs released reply_index their user's slot deadline", late));
+    check(late == 0, $sformatf("R2: %0d stale jobs released before their user's slot deadline", late));
     check(count_stale(120, 120) + int'(stale_dropped - dropped_before) == 32,
           $sformatf("R2: every user stale in period 120, run or replaced (%0d run, %0d replaced)",
                     count_stale(120, 120), stale_dropped - dropped_before));
     check_monitors("R2");
 
     // -------------------------------------------------------------------------------------
-    // rule 3: the link drops after user 7 and returns reply_index user 20, intact frames are used
+    // rule 3: the link drops after user 7 and returns before user 20, intact frames are used
     wait_until(period_start(124) + 2 * DEADLINE + JOB);
     ok = 1;
     late = 0;
@@ -1070,7 +1070,7 @@ module tb_ws_sched;
           && log_cycle[index] < outage_deadline(123, u)) late++;
     end
     check(ok, "rule 3: users 8-19 stale, users after the return fresh");
-    check(late == 0, $sformatf("rule 3: %0d stale jobs released reply_index their user's slot deadline", late));
+    check(late == 0, $sformatf("rule 3: %0d stale jobs released before their user's slot deadline", late));
     check_monitors("rule 3");
 
     // -------------------------------------------------------------------------------------
