@@ -284,13 +284,16 @@ module ws_scheduler
     assign prev_passed[u] = exceeds(deadline_count, 7'(u));
   end
 
-  // An outage lasts from a link loss or an overdue header until the next good frame.
+  // An outage lasts from a link loss or an overdue header until the next good frame. The
+  // silence count is still at its limit while that frame's event executes, so the event
+  // must win over it, or the outage would run on to the frame after.
   logic event_good;
 
   always_ff @(posedge clk)
-    if (rst)                                        outage <= 1'b0;
-    else if (link_down || silence == SILENCE_LIMIT) outage <= 1'b1;
-    else if (action_q == ACT_EVENT && event_good)   outage <= 1'b0;
+    if (rst)                                      outage <= 1'b0;
+    else if (link_down)                           outage <= 1'b1;
+    else if (action_q == ACT_EVENT && event_good) outage <= 1'b0;
+    else if (silence == SILENCE_LIMIT)            outage <= 1'b1;
 
   always_ff @(posedge clk)
     if (rst) due <= '0;
