@@ -28,7 +28,15 @@ bit     skew_given    [9];
 real    drift_setting [3];
 bit     drift_given   = 1'b0;
 
+// frames that must have left by a stream word
+int     sent_by_count = 0;
+int     sent_by_period [16];
+int     sent_by_user   [16];
+int     sent_by_word   [16];
+
 // rx resets during the stream, for the rx counters
+localparam int RX_RESET_WORDS = 128;
+
 int     rx_reset_words [8];
 int     rx_resets = 0;
 
@@ -110,6 +118,18 @@ function automatic bit load_actions();
         return 1'b0;
       wt_link.expect_stand_in(period, user);
       phy_tx.relax_report(period, user, 1'b0);
+    end else if (keyword == "absent") begin
+      if ($sscanf(line, "absent %d %d", period, user) != 2)
+        return 1'b0;
+      wt_link.expect_absent(period, user);
+      phy_tx.relax_report(period, user, 1'b0);
+    end else if (keyword == "sent_by") begin
+      if ($sscanf(line, "sent_by %d %d %d", period, user, word) != 3 || sent_by_count == 16)
+        return 1'b0;
+      sent_by_period[sent_by_count] = period;
+      sent_by_user[sent_by_count]   = user;
+      sent_by_word[sent_by_count]   = word;
+      sent_by_count++;
     end else if (keyword == "counter") begin
       if (counter_overrides == 16)
         return 1'b0;
@@ -650,9 +670,10 @@ task automatic counter_expected(input string name, input longint value, input lo
   end
 
   // The rx counters restart at an rx reset, so only frames that start after
-  // the last one count.
+  // the last one count. A frame starting within the 640 ns of the reset
+  // (96 words) or while the lanes align again after it is never received.
   if (rx_resets > 0 && (name == "RX_GOOD" || name == "RX_CRC_ERR")) begin
-    from  = rx_reset_words[rx_resets - 1];
+    from  = rx_reset_words[rx_resets - 1] + RX_RESET_WORDS;
     count = 0;
     for (int f = 0; f < est_link.frames; f++)
       if (est_link.frame_start[f] > from)
@@ -692,6 +713,8 @@ task automatic report_actions();
   if (action_count > 0)
     check("directed actions applied", actions_done == action_count,
           $sformatf("%0d of %0d", actions_done, action_count));
+  if (sent_by_count > 0)
+    check_sent_by();
   if (tx_relock > 0.0) begin
     relocked = 0.0;
     for (int i = 0; i < wt_link.receiver.locks && i < 64; i++)
@@ -701,6 +724,35 @@ task automatic report_actions();
           $sformatf("aligned again %0.1f us after the lock returned (0: never)",
                     relocked > 0.0 ? (relocked - tx_relock) / 1000.0 : 0.0));
   end
+endtask
+
+// Both frames of each (period, user) named on a sent_by line must have ended
+// by the time the link reaches that word. The word's time is taken at the
+// nominal word rate, which the drift moves by well under 0.1 us in a case.
+task automatic check_sent_by();
+  int late, frame;
+  realtime limit, worst;
+
+  late  = 0;
+  worst = -1.0e12;
+  for (int i = 0; i < sent_by_count; i++) begin
+    limit = est_link.stream_start + real'(sent_by_word[i]) * 20.0 / 3.0;
+    for (int layer = 0; layer < 2; layer++) begin
+      frame = wt_link.expected_frame(sent_by_period[i], sent_by_user[i], layer);
+      if (frame < 0 || wt_link.got_count[frame] == 0 || wt_link.got_end[frame] > limit) begin
+        late++;
+        note($sformatf("period %0d user %0d layer %0d: %s, due by word %0d (%0.1f us)", sent_by_period[i],
+                       sent_by_user[i], layer,
+                       frame < 0 ? "not expected" : wt_link.got_count[frame] == 0 ? "not sent"
+                       : $sformatf("ended %0.1f us", wt_link.got_end[frame] / 1000.0),
+                       sent_by_word[i], limit / 1000.0));
+      end else if (wt_link.got_end[frame] - limit > worst)
+        worst = wt_link.got_end[frame] - limit;
+    end
+  end
+  check("frames sent by their stated stream words", late == 0,
+        $sformatf("%0d frames named, %0d late or missing, closest %0.1f us before its word", 2 * sent_by_count,
+                  late, late == 2 * sent_by_count ? 0.0 : -worst / 1000.0));
 endtask
 
 // ---------------------------------------------------------------- loopback plants

@@ -36,6 +36,7 @@ module tb_wt_link #(
   bit      exp_optional [WT_FRAMES_MAX];
   bit      exp_either   [WT_FRAMES_MAX];
   bit      exp_stand_in [WT_FRAMES_MAX];
+  bit      exp_absent   [WT_FRAMES_MAX];
   int      got_count [WT_FRAMES_MAX];
   bit      got_match [WT_FRAMES_MAX];
   realtime got_end   [WT_FRAMES_MAX];
@@ -74,6 +75,7 @@ module tb_wt_link #(
       exp_optional[exp_frames] = 1'b0;
       exp_either[exp_frames]   = 1'b0;
       exp_stand_in[exp_frames] = 1'b0;
+      exp_absent[exp_frames]   = 1'b0;
       got_match[exp_frames]  = 1'b0;
       got_end[exp_frames]    = 0.0;
       index = period_index(period, first, periods);
@@ -117,6 +119,16 @@ module tb_wt_link #(
     for (int i = 0; i < exp_frames; i++)
       if (exp_period[i] == period && exp_user[i] == user)
         exp_stand_in[i] = 1'b1;
+  endfunction
+
+  // A directed event that leaves a user without good coefficients for the
+  // period means no frame may arrive for it.
+  function automatic void expect_absent(input int period, input int user);
+    for (int i = 0; i < exp_frames; i++)
+      if (exp_period[i] == period && exp_user[i] == user) begin
+        exp_optional[i] = 1'b1;
+        exp_absent[i]   = 1'b1;
+      end
   endfunction
 
   function automatic void relax(input int period, input int user, input bit either);
@@ -306,6 +318,12 @@ module tb_wt_link #(
       end
     end
 
+    if (exp_absent[index]) begin
+      mismatched++;
+      note({now(), $sformatf("period %0d user %0d layer %0d: a frame where a directed event leaves none",
+                     period, user, layer)});
+      return;
+    end
     if (exp_stand_in[index] && !stale) begin
       mismatched++;
       note({now(), $sformatf("period %0d user %0d layer %0d: fresh, where a directed event lost its estimates",
