@@ -40,7 +40,7 @@ tb_subbands = $(word 1,$(subst -, ,$1))
 tb_period = $(word 2,$(subst -, ,$1))
 tb_parameters = -GNUM_SUBBANDS=$(call tb_subbands,$1) -GPERIOD_CYCLES=$(call tb_period,$1)
 
-.PHONY: sim-short sim-short-4state sim-full sim-periods sim-directed sim-loopback sim-selftest \
+.PHONY: sim-short sim-short-4state sim-full sim-periods sim-directed sim-outages sim-loopback sim-selftest \
         sim-selftest-4state coverage \
         tb-cases tb-clean
 
@@ -76,9 +76,18 @@ $(TB_DIRECTED)/%/case.txt: tb/top/cases/%.json $(wildcard model/bfw/*.py)
 
 # Directed cases are the actions files beside ci_short's. A case with its
 # own definition there is written by the model into $(TB_DIRECTED); the
-# others name a case of tests/cases on a "# case" line.
-TB_DIRECTED_NAMES := $(filter-out ci_short,$(sort $(basename $(notdir $(wildcard tb/top/cases/*.actions)))))
+# others name a case on a "# case" line, one defined there or in tests/cases.
+# The full_ cases are the full-size outages of sim-outages.
+TB_ACTIONS_NAMES := $(sort $(basename $(notdir $(wildcard tb/top/cases/*.actions))))
+TB_OUTAGE_NAMES := $(filter full_%,$(TB_ACTIONS_NAMES))
+TB_DIRECTED_NAMES := $(filter-out ci_short $(TB_OUTAGE_NAMES),$(TB_ACTIONS_NAMES))
 TB_DIRECTED_DEFINED := $(sort $(basename $(notdir $(wildcard tb/top/cases/*.json))))
+
+# the case folder of a directed case, from its name
+tb_case_dir = name=$(1); source=$$(sed -n 's/^\# case //p' tb/top/cases/$$name.actions); \
+  if [ -f tb/top/cases/$$name.json ]; then case_dir=$(TB_DIRECTED)/$$name; \
+  elif [ -f tb/top/cases/$$source.json ]; then case_dir=$(TB_DIRECTED)/$$source; \
+  else case_dir=$(TB_CASES)/$$source; fi
 
 tb-cases: $(TB_CASES)/ci_short/case.txt $(TB_CASES)/full_period/case.txt $(TB_CASES)/three_periods/case.txt \
           $(TB_CASES)/link_outage/case.txt $(foreach name,$(TB_DIRECTED_DEFINED),$(TB_DIRECTED)/$(name)/case.txt)
@@ -104,20 +113,28 @@ sim-periods: $(TB_BUILD)/vl-24-60000/tb_top $(TB_CASES)/three_periods/case.txt
 # Each directed case names its build on a "# build" line of its actions
 # file, for example "# build 4-60000". Every case runs, and the target fails
 # if any failed.
+define tb_run_directed
+failed=0; \
+for each in $(1); do \
+  $(call tb_case_dir,$$each); \
+  actions=tb/top/cases/$$name.actions; \
+  build=$$(sed -n 's/^# build //p' $$actions); \
+  echo "== $$name"; \
+  $(MAKE) --no-print-directory $(TB_BUILD)/vl-$$build/tb_top || { failed=1; continue; }; \
+  $(TB_RUN) --command $(TB_BUILD)/vl-$$build/tb_top --case $$case_dir --actions $$actions \
+    --log $(TB_BUILD)/logs/$$name.log --wall-seconds 10800 || failed=1; \
+done; \
+test $$failed = 0
+endef
+
 sim-directed: tb-cases
-	@failed=0; \
-	for name in $(TB_DIRECTED_NAMES); do \
-	  actions=tb/top/cases/$$name.actions; \
-	  build=$$(sed -n 's/^# build //p' $$actions); \
-	  source=$$(sed -n 's/^# case //p' $$actions); \
-	  if [ -f tb/top/cases/$$name.json ]; then case_dir=$(TB_DIRECTED)/$$name; \
-	  else case_dir=$(TB_CASES)/$$source; fi; \
-	  echo "== $$name"; \
-	  $(MAKE) --no-print-directory $(TB_BUILD)/vl-$$build/tb_top || { failed=1; continue; }; \
-	  $(TB_RUN) --command $(TB_BUILD)/vl-$$build/tb_top --case $$case_dir --actions $$actions \
-	    --log $(TB_BUILD)/logs/$$name.log --wall-seconds 10800 || failed=1; \
-	done; \
-	test $$failed = 0
+	@$(call tb_run_directed,$(TB_DIRECTED_NAMES))
+
+# The estimate clock stopping, the estimate lanes dying with the clock
+# running and the tx PLL losing its lock, each for more than a period, at
+# 24 subbands and the 60,000-cycle period.
+sim-outages: tb-cases
+	@$(call tb_run_directed,$(TB_OUTAGE_NAMES))
 
 # The drivers, monitors and checkers against the card stand-in.
 sim-loopback: $(TB_BUILD)/loop-4-2400/tb_top $(TB_CASES)/ci_short/case.txt
@@ -144,9 +161,8 @@ coverage: tb-cases
 	  name=$$(echo $$entry | cut -d: -f1); build=$$(echo $$entry | cut -d: -f2); \
 	  case_dir=$$(echo $$entry | cut -d: -f3); actions=$$(echo $$entry | cut -d: -f4); \
 	  if [ -z "$$build" ]; then \
+	    $(call tb_case_dir,$$name); \
 	    actions=tb/top/cases/$$name.actions; build=$$(sed -n 's/^# build //p' $$actions); \
-	    if [ -f tb/top/cases/$$name.json ]; then case_dir=$(TB_DIRECTED)/$$name; \
-	    else case_dir=$(TB_CASES)/$$(sed -n 's/^# case //p' $$actions); fi; \
 	  fi; \
 	  echo "== $$name"; \
 	  $(MAKE) --no-print-directory $(TB_BUILD)/cov-$$build/tb_top || continue; \

@@ -26,7 +26,8 @@ runs mode 0 at 10 MHz and samples MISO on the rising edge, as a host does.
 | `make sim-short-4state` | the same | Icarus | adds the check for unknown control outputs |
 | `make sim-full` | `full_period` | Verilator, 24 subbands, 60,000 | outside CI |
 | `make sim-periods` | `three_periods` | Verilator, 24 subbands, 60,000 | outside CI |
-| `make sim-directed` | every `cases/*.actions` but `ci_short` | as its `# build` line says | outside CI |
+| `make sim-directed` | every `cases/*.actions` but `ci_short` and the `full_` cases | as its `# build` line says | outside CI |
+| `make sim-outages` | the `full_` cases | Verilator, 24 subbands, 60,000 | outside CI, the three outage kinds at full size |
 | `make coverage` | all of the above | Verilator `--coverage-line` | line coverage of `rtl/`, 90 % required |
 | `make sim-loopback` | `ci_short` | Verilator, card stand-in | drivers and monitors against each other |
 | `make sim-selftest` | `ci_short` | Verilator, card stand-in | every check fails on its planted fault |
@@ -69,15 +70,16 @@ the steps after the stream run.
 | control outputs known after reset release | Icarus only: `wt_*`, `rgmii_tx*`, `phy_reset_n`, `host_irq_n`, or `spi_miso` while selected, unknown after the reset |
 | `host_irq_n` released | asserted while no interrupt is enabled |
 | first fresh precoder after an outage | none within 1 ms of the estimate link's return |
+| frames sent by their stated stream words | a frame of a `sent_by` line not ended when the link reaches its word |
 
 ## Directed actions
 
 A case's actions file adds link settings, timed events, steps and changed
 expectations. Its first lines name the build (`# build 4-2400`: subband count
-and ws cycles a period) and, where the case is one of `tests/cases`, the case
-(`# case link_outage`). Definitions of the testbench's own cases lie beside
-their actions files as JSON, and `make tb-cases` has the model write them into
-`build/tb/cases/`.
+and ws cycles a period) and, where the case is defined elsewhere, the case
+(`# case link_outage`), one of `tests/cases` or of the testbench's own.
+Definitions of the testbench's own cases lie beside their actions files as
+JSON, and `make tb-cases` has the model write them into `build/tb/cases/`.
 
 | Line | Meaning |
 |---|---|
@@ -92,7 +94,9 @@ their actions files as JSON, and `make tb-cases` has the model write them into
 | `before <step>`, `after <step>` | a step before or after the stream |
 | `either <period> <user>` | the fresh frames or stale stand-ins made from the period before are accepted |
 | `stale <period> <user>` | only the stale stand-ins are accepted |
+| `absent <period> <user>` | no frame may arrive |
 | `may_miss <period> <user>` | the frames may be absent |
+| `sent_by <period> <user> <word>` | both frames must have ended when the link reaches that word |
 | `counter <name> <value>`, `<low> <high>` or `skip` | a changed expectation of a counter |
 
 The steps are `spi_sweep` (every register address read at 10 MHz, and a
@@ -107,7 +111,7 @@ Some outcomes follow from the specification without the model. A tx reset or
 tx PLL loss allows a cut frame and makes the frames of users whose estimates
 end near it optional, a layer-1 frame without its layer 0 among them. A ws reset makes the frames and reports of its period and the one before
 optional and its counters unchecked, since they count as done. Where a
-directed event leaves a user's job to timing (`either`, `stale`), that user's
+directed event leaves a user's job to timing (`either`, `stale`, `absent`), that user's
 status byte in the period's report is not compared. An rx
 reset restarts the rx counters, so only frames that start after it are
 counted, and it counts as a link loss. Ethernet and tx counters are not checked after a reset of their
@@ -115,15 +119,24 @@ domain.
 
 | Case | Covers |
 |---|---|
-| `ci_short` | upload with a repeated write, bad CRCs, stale and absent users, reports, an rx reset mid-frame, tx and coef resets in traffic, host stalls, every register, requests at the end of an eth and a ws reset, a read from the first reg cycle after power-on |
+| `ci_short` | upload with a repeated write, bad CRCs, stale and absent users, reports, an rx reset mid-frame, tx and coef resets in traffic, host stalls, every register, requests at the end of an eth and a ws reset, a read from the first reg cycle after power-on, a silence of six frames with the link up that must start an outage in time for every user of the silent period to go stale within it |
 | `skew_bound` | data lanes up to two bits before and one after the frame lane, ±100 ppm drift |
-| `link_outage` | a whole period without the estimate clock: stale precoders, then fresh ones, within 1 ms |
-| `link_dead` | the same outage with the clock running and every lane low |
+| `outage_burst` | 1.3 periods without the estimate clock, frames back to back within the arrival contract: stale precoders once per (period, user, layer), then fresh ones, within 1 ms |
+| `link_dead` | the outage of `outage_burst` with the clock running and every lane low |
+| `link_outage` | a whole period without the estimate clock, with users 62.5 µs apart, outside the arrival contract: the users whose deadlines pass before the first frame after the return go stale although their frames arrive whole |
 | `clock_drops` | the estimate clock dropped mid-frame seven times, then every user fresh again; each period's frames come back to back, so every frame ends in its user's slot |
 | `bank_busy` | a header bit error, an open of the referenced bank refused, a commit during traffic with a user stale |
 | `tx_pll_loss` | the tx PLL lock lost for 20 µs in traffic, the weight link back within 1 ms, retained state intact |
 | `upload_resets` | an upload cut by an eth reset and one cut by a ws reset, each followed by a clean upload |
 | `domain_resets` | rx, coef, tx, ws and eth each reset alone in traffic, one period apart |
+| `full_clock_stop` | full size, 32 users: the estimate clock stopped for 1.26 periods |
+| `full_lanes_dead` | the same outage with the clock running and every lane low |
+| `full_tx_pll` | full size, 32 users: the tx PLL lock lost for 600 µs, more than a period |
+
+In the 2,400-cycle build a frame is longer than a slot, so it always ends
+after its user's outage deadline. The frame that ends an outage there can find
+its user already stale, which `ci_short` and `skew_bound` allow for user 0 of
+period 22 (`either`).
 
 ## Loopback and planted faults
 
