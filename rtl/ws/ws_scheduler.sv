@@ -18,7 +18,11 @@ module ws_scheduler
   parameter int FRAME_CYCLES         = ((NUM_SUBBANDS * 64 + 3) * 4 + 2) / 5,
   parameter int FRAME_SPACING_CYCLES = ((NUM_SUBBANDS * 64 + 3 + MIN_IDLE_WORDS) * 4 + 2) / 5,
   parameter int EVENT_LATENCY        = 8,
-  parameter int SILENCE_CYCLES       = PERIOD_CYCLES - (NUM_USERS - 1) * FRAME_SPACING_CYCLES
+  // A period too short for every user's frame back to back exists only in simulation
+  // builds, and there the limit is half a period, above the gap one lost frame leaves.
+  parameter int SILENCE_CYCLES       = (PERIOD_CYCLES >= NUM_USERS * FRAME_SPACING_CYCLES
+                                        ? PERIOD_CYCLES - (NUM_USERS - 1) * FRAME_SPACING_CYCLES
+                                        : PERIOD_CYCLES / 2)
                                        + PERIOD_CYCLES / 100,
   parameter int JOB_CYCLES           = NUM_SUBBANDS * 64,
   parameter int STALE_LEAD_CYCLES    = 32,
@@ -282,13 +286,16 @@ module ws_scheduler
     assign prev_passed[u] = exceeds(deadline_count, 7'(u));
   end
 
-  // An outage lasts from a link loss or an overdue header until the next good frame.
+  // An outage lasts from a link loss or an overdue header until the next good frame. The
+  // silence count is still at its limit while that frame's event executes, so the event
+  // must win over it, or the outage would run on to the frame after.
   logic event_good;
 
   always_ff @(posedge clk)
-    if (rst)                                        outage <= 1'b0;
-    else if (link_down || silence == SILENCE_LIMIT) outage <= 1'b1;
-    else if (action_q == ACT_EVENT && event_good)   outage <= 1'b0;
+    if (rst)                                      outage <= 1'b0;
+    else if (link_down)                           outage <= 1'b1;
+    else if (action_q == ACT_EVENT && event_good) outage <= 1'b0;
+    else if (silence == SILENCE_LIMIT)            outage <= 1'b1;
 
   always_ff @(posedge clk)
     if (rst) due <= '0;
