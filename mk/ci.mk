@@ -2,7 +2,7 @@
 
 CI_BUILD := $(BUILD)/ci
 # targets that fail as listed in doc/known_issues.rst
-CI_KNOWN_MISSES := unit-ws_sched-window
+CI_KNOWN_MISSES :=
 MUTANT_JOBS ?= 4
 
 .PHONY: ci check-constraints mutants mutants-check
@@ -12,7 +12,7 @@ MUTANT_JOBS ?= 4
 ci:
 	$(PYTHON) tools/run_checks.py --log-dir $(CI_BUILD) \
 	  --group tables-check,model-test,doc-check,check-constraints,mutants-check,lint,lint-26 \
-	  --group unit-eth,unit-reg,unit-tx,unit-ws_sched,unit-ws_upload,unit-ws_sched-window,unit-coef,unit-ws_dp,unit-rx,unit-resets \
+	  --group unit-eth,unit-reg,unit-tx,unit-ws_sched,unit-ws_upload,unit-coef,unit-ws_dp,unit-rx,unit-resets \
 	  --group synth,pack-only \
 	  --group sim-short \
 	  --group mutants \

@@ -336,18 +336,24 @@ module est_rx_align #(
 
   assign frame_window = 2'(position[FRAME_LANE] - 4'd2);
 
+  // The eight lanes are compared in each of the four windows, from registers
+  // only, and the frame lane's window picks one result last, so the offset
+  // select does not sit in front of the 8-lane comparison.
   always_ff @(posedge clk) begin
-    logic all_single, all_same;
+    logic [3:0] single_in, same_in;
 
-    all_single = frame_hit[position[FRAME_LANE]];
-    all_same   = 1'b1;
-    for (int i = 0; i < 8; i++) begin
-      lane_index[i] <= window_index[i][frame_window];
-      all_single     = all_single && window_single[i][frame_window];
-      all_same       = all_same && window_index[i][frame_window] == lane_index[i];
+    for (int w = 0; w < 4; w++) begin
+      single_in[w] = 1'b1;
+      same_in[w]   = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        single_in[w] = single_in[w] && window_single[i][w];
+        same_in[w]   = same_in[w] && window_index[i][w] == lane_index[i];
+      end
     end
-    idle_word    <= all_single;
-    offsets_same <= all_same;
+    for (int i = 0; i < 8; i++)
+      lane_index[i] <= window_index[i][frame_window];
+    idle_word    <= frame_hit[position[FRAME_LANE]] && single_in[frame_window];
+    offsets_same <= same_in[frame_window];
   end
 
   always_comb

@@ -438,6 +438,7 @@ module ws_scheduler
   logic [63:0] event_lost;
   logic [4:0]  event_time_slot;
   logic [SUB_W-1:0] event_time_sub;
+  logic        event_time_wraps;
 
   always_ff @(posedge clk) begin
     event_advance <= event_good
@@ -457,6 +458,7 @@ module ws_scheduler
     jump_same     <= class_same;
     jump_last     <= class_last;
     {event_time_slot, event_time_sub} <= event_time(event_user);
+    event_time_wraps <= event_time(event_user) == {5'd31, LAST_SUB};
   end
 
   // candidate: a half grant, in two register stages
@@ -493,9 +495,15 @@ module ws_scheduler
   logic [PERIOD_W-1:0] issue_period;
   logic [TAG_W-1:0]  issue_tag;
 
+  // start_pending covers the cycle between the lanes taking a job and its start, in which
+  // run_left still holds the previous job's count: without it a waiting stale job was
+  // offered while the lanes held a whole job.
+  logic start_pending;
+
   assign lane_jobs    = inflight_count - {2'b00, present_valid};
   assign stale_window = (lane_jobs == 3'd0)
-                      || (lane_jobs == 3'd1 && run_left <= RUN_W'(STALE_LEAD_CYCLES));
+                      || (lane_jobs == 3'd1 && !start_pending
+                          && run_left <= RUN_W'(STALE_LEAD_CYCLES));
 
   always_ff @(posedge clk) begin
     logic fresh_avail, stale_avail;
@@ -661,6 +669,11 @@ module ws_scheduler
 
   assign event_moves = action_q == ACT_EVENT && (event_jump || event_forward);
 
+  // a good header loads the phase from its user's event time
+  logic event_load;
+
+  assign event_load = event_moves || (action_q == ACT_EVENT && event_sync);
+
   always_ff @(posedge clk)
     if (por)              period_q <= '0;
     else if (event_moves) period_q <= event_period;
@@ -675,7 +688,7 @@ module ws_scheduler
     if (por || rst) begin
       slot_next = '0;
       sub_next  = '0;
-    end else if (event_moves || (action_q == ACT_EVENT && event_sync)) begin
+    end else if (event_load) begin
       slot_next = event_time_slot;
       sub_next  = event_time_sub;
     end else if (wrap_now) begin
@@ -691,10 +704,18 @@ module ws_scheduler
 
   // Actions pause for the last cycles of a period. The flag is taken from the current
   // phase, a cycle late, which the wider window covers.
+  // wrap_now is set when the next phase is the period's last cycle. It is written from the
+  // current phase and the event load rather than from slot_next and sub_next, so the event
+  // decode does not sit in front of the phase compare: a loaded phase is the last cycle
+  // only if event_time_wraps says so (never, since event_time stops 8 cycles before it),
+  // a wrap or the last cycle of a slot never leads to it, and counting within a slot
+  // reaches it from the cycle before.
   always_ff @(posedge clk) begin
     slot      <= slot_next;
     sub       <= sub_next;
-    wrap_now  <= slot_next == 5'd31 && sub_next == LAST_SUB;
+    wrap_now  <= !(por || rst)
+                 && (event_load ? event_time_wraps
+                                : !wrap_now && slot == 5'd31 && sub == LAST_SUB - 1'b1);
     wrap_soon <= slot == 5'd31 && sub >= SOON_SUB;
   end
 
@@ -1009,6 +1030,11 @@ module ws_scheduler
       job_bank      <= issue_bank;
       {job_gen, job_beams} <= issue_tag;
     end
+
+  always_ff @(posedge clk)
+    if (rst)              start_pending <= 1'b0;
+    else if (handshake)   start_pending <= 1'b1;
+    else if (job_started) start_pending <= 1'b0;
 
   always_ff @(posedge clk)
     if (rst)                 run_left <= '0;

@@ -450,9 +450,9 @@ task automatic upload_model_cases();
   // ---------------------------------------------------------------------------------------
   // sched_start_with_completion_same_cycle: user 0's stale job waits behind a fresh job of
   // user 1 that the lanes hold over the period boundary, and user 0's next completion is
-  // swept across the cycle in which the lanes take user 1's job and the stale job is offered.
-  // The fresh job is never lost, and the stale one either runs first or is replaced and
-  // counted in STALE_DROPPED.
+  // swept across the cycle in which the stale job is offered, when user 1's job has
+  // STALE_LEAD cycles left in the lanes. The fresh job is never lost, and the stale one
+  // either runs first or is replaced and counted in STALE_DROPPED.
   begin : start_same_cycle
     int offsets [13] = '{-40, -24, -16, -12, -8, -6, -4, -2, 0, 2, 4, 8, 16};
     int ran_seen, dropped_seen, fresh_index, stale_index, release_at, offered_left;
@@ -489,7 +489,7 @@ task automatic upload_model_cases();
           dp_hold = 0;
         end
         begin
-          wait_until(release_at + offsets[k]);
+          wait_until(release_at + JOB - STALE_LEAD + offsets[k]);
           manual_done(0, p, 0, 1, half);
         end
       join
@@ -521,14 +521,7 @@ task automatic upload_model_cases();
     finish_case("start with a completion in the same cycle");
   end
 
-  // The scheduler offers a waiting stale job a few cycles after the lanes take a job from
-  // idle, so this check fails and runs in unit-ws_sched-window alone.
-`ifdef TB_STALE_WINDOW
   check(early_stale_offers == 0,
         $sformatf("%0d of %0d stale jobs offered with more than %0d lane cycles left",
                   early_stale_offers, stale_offers, STALE_LEAD));
-`else
-  $display("  %0d of %0d stale jobs offered with more than %0d lane cycles left", early_stale_offers,
-           stale_offers, STALE_LEAD);
-`endif
 endtask
