@@ -145,8 +145,11 @@ with the reason. Whether a named test passes is in its own run record.
      - serious
      - The period counter free-runs when a header is overdue. Loss of the
        idle pattern or of the frame clock is a link loss.
-     - ``make unit-ws_sched`` scenario rule 1; ``link_dead`` (clock running,
-       every lane low)
+     - ``make unit-ws_sched`` scenario rule 1; ``link_dead`` (the outage of
+       ``outage_burst`` with the clock running and every lane low);
+       ``full_lanes_dead`` (``make sim-outages``, the same at full size for
+       1.26 periods); ``ci_short`` (a silence with the link up, whose users
+       must go stale within their own period)
    * - S2
      - Opening a beam bank deletes the last good precoders that refer to it,
        and buffered frames later read the overwritten bank.
@@ -164,7 +167,9 @@ with the reason. Whether a named test passes is in its own run record.
      - serious
      - A stale job is released only after its user's slot in the
        free-running period has passed, plus 25 µs.
-     - ``make unit-ws_sched`` scenario rule 3
+     - ``make unit-ws_sched`` scenario rule 3; ``clock_drops`` (the intact
+       frames after each drop are fresh); ``full_clock_stop`` (``make
+       sim-outages``, users 15 to 31 fresh in the period the link returns)
    * - S4
      - A bad-CRC frame's header is trusted. One bit error in the user field
        makes other users stale.

@@ -90,8 +90,6 @@ W5     A BAD_ARG reply is lost without a count when its queue is       Not docum
        full or eth tx is in reset
 W6     The 100 µs reply bound holds only with at most two upload       Each commit read-back takes 34 µs.
        requests outstanding
-W7     The scheduler's stale-job lead is 8 cycles in the design        The specification and the design must agree; with 8 a stale job
-       and 32 in the specification                                     can start a few cycles late.
 W8     At OUT_SHIFT 25, 15% of frames have at least one saturated      Model statistics (``runs/model-stats.md``); 0.05% of parts, no
        weight part                                                     measurable gain loss. At 26 none saturate.
 W9     The transmitter's frame reset after a ws reset is six LUT       Added in ``0ff3c72``; out of context tx reaches 177.6 MHz
@@ -110,10 +108,6 @@ Tests missing or failing
 =====  ==============================================================  =============================================================
 No.    Issue                                                           Reason and state
 =====  ==============================================================  =============================================================
-V6     Directed top-level cases fail: ``link_dead`` (72 of 74          ``make sim-directed`` on the RTL of about ``b480088``. Not
-       frames, 46 extra, 6 stale flags differ), ``clock_drops``        analysed yet; ``link_dead`` is the second review's first case
-       (126 of 144 frames equal, 14 stale flags differ) and            (link dead with its clock running). ``bank_busy`` passes.
-       ``domain_resets`` (a counter and two reports differ)
 V2     Testbench cases for nine counterexamples of the upload          Listed in ``model/murphi/README.md``; not written.
        models are not written
 V3     The pipeline model is cut to two users and two periods,         Larger sizes ran past five minutes.
@@ -125,5 +119,11 @@ V5     No bursts at the latency limit, period-number wrap, or          The model
 V7     No committed unit test of the reset block and clock monitors    Checked only through the top-level cases.
 V8     The EHXPLLL model stops its outputs while unlocked, and the     Both are the project's own behavioural models.
        DP16KD model does not handle mixed port widths
+V9     The 2,400-cycle CI build cannot run the outage rules as the     Its frames are longer than a slot and end after their users'
+       full-size card does                                             outage deadlines, and a job lasts more than three slots, so
+                                                                       the frame that ends an outage can find its user stale and a
+                                                                       second stale job in a row can be replaced before it starts.
+                                                                       ``ci_short`` checks the silence outage only after its stream.
+                                                                       The full-size cases of ``make sim-outages`` are not affected.
 =====  ==============================================================  =============================================================
 

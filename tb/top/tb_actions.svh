@@ -729,25 +729,34 @@ endtask
 // Both frames of each (period, user) named on a sent_by line must have ended
 // by the time the link reaches that word. The word's time is taken at the
 // nominal word rate, which the drift moves by well under 0.1 us in a case.
+// The frames are looked up among all received, so a line may name a period
+// after the case's own, which the free-running counter makes.
+function automatic realtime first_frame_end(input int period, input int user, input int layer);
+  for (int f = 0; f < wt_link.log_frames; f++)
+    if (wt_link.log_good[f] && wt_link.log_period[f] == period && wt_link.log_user[f] == user
+        && wt_link.log_layer[f] == layer)
+      return wt_link.log_end[f];
+  return 0.0;
+endfunction
+
 task automatic check_sent_by();
-  int late, frame;
-  realtime limit, worst;
+  int late;
+  realtime limit, ended, worst;
 
   late  = 0;
   worst = -1.0e12;
   for (int i = 0; i < sent_by_count; i++) begin
     limit = est_link.stream_start + real'(sent_by_word[i]) * 20.0 / 3.0;
     for (int layer = 0; layer < 2; layer++) begin
-      frame = wt_link.expected_frame(sent_by_period[i], sent_by_user[i], layer);
-      if (frame < 0 || wt_link.got_count[frame] == 0 || wt_link.got_end[frame] > limit) begin
+      ended = first_frame_end(sent_by_period[i], sent_by_user[i], layer);
+      if (ended == 0.0 || ended > limit) begin
         late++;
         note($sformatf("period %0d user %0d layer %0d: %s, due by word %0d (%0.1f us)", sent_by_period[i],
                        sent_by_user[i], layer,
-                       frame < 0 ? "not expected" : wt_link.got_count[frame] == 0 ? "not sent"
-                       : $sformatf("ended %0.1f us", wt_link.got_end[frame] / 1000.0),
+                       ended == 0.0 ? "not sent" : $sformatf("ended %0.1f us", ended / 1000.0),
                        sent_by_word[i], limit / 1000.0));
-      end else if (wt_link.got_end[frame] - limit > worst)
-        worst = wt_link.got_end[frame] - limit;
+      end else if (ended - limit > worst)
+        worst = ended - limit;
     end
   end
   check("frames sent by their stated stream words", late == 0,

@@ -119,7 +119,7 @@ domain.
 
 | Case | Covers |
 |---|---|
-| `ci_short` | upload with a repeated write, bad CRCs, stale and absent users, reports, an rx reset mid-frame, tx and coef resets in traffic, host stalls, every register, requests at the end of an eth and a ws reset, a read from the first reg cycle after power-on, a silence of six frames with the link up that must start an outage in time for every user of the silent period to go stale within it |
+| `ci_short` | upload with a repeated write, bad CRCs, stale and absent users, reports, an rx reset mid-frame, tx and coef resets in traffic, host stalls, every register, requests at the end of an eth and a ws reset, a read from the first reg cycle after power-on, the idle link after the stream, whose silence must start an outage in time for every user of the second period after the case to go stale within that period |
 | `skew_bound` | data lanes up to two bits before and one after the frame lane, ±100 ppm drift |
 | `outage_burst` | 1.3 periods without the estimate clock, frames back to back within the arrival contract: stale precoders once per (period, user, layer), then fresh ones, within 1 ms |
 | `link_dead` | the outage of `outage_burst` with the clock running and every lane low |
@@ -134,9 +134,9 @@ domain.
 | `full_tx_pll` | full size, 32 users: the tx PLL lock lost for 600 µs, more than a period |
 
 In the 2,400-cycle build a frame is longer than a slot, so it always ends
-after its user's outage deadline. The frame that ends an outage there can find
-its user already stale, which `ci_short` and `skew_bound` allow for user 0 of
-period 22 (`either`).
+after its user's outage deadline, and the frame that ends an outage can find
+its user already stale. `ci_short` therefore checks the silence outage only
+after its stream, where no frame follows.
 
 ## Loopback and planted faults
 
