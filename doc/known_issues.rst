@@ -103,8 +103,6 @@ W4     A frame descriptor is lost if rx resets within about 0.1 µs     The fram
        event is lost when its queue holds 16 or ws is in reset
 W6     The 100 µs reply bound holds only with at most two upload       Each commit read-back takes 34 µs.
        requests outstanding
-W7     The scheduler's stale-job lead is 8 cycles in the design        The specification and the design must agree; with 8 a stale job
-       and 32 in the specification                                     can start a few cycles late.
 W8     At OUT_SHIFT 25, 15% of frames have at least one saturated      Model statistics (``runs/model-stats.md``); 0.05% of parts, no
        weight part                                                     measurable gain loss. At 26 none saturate.
 W9     The transmitter's frame reset after a ws reset is six LUT       Added in ``0ff3c72``; out of context tx reaches 177.6 MHz
@@ -124,19 +122,6 @@ Tests missing or failing
 =====  ==============================================================  =============================================================
 No.    Issue                                                           Reason and state
 =====  ==============================================================  =============================================================
-V6     Directed top-level cases fail: ``link_dead`` (72 of 74          ``make sim-directed`` on the RTL of about ``b480088``. Not
-       frames, 46 extra, 6 stale flags differ), ``clock_drops``        analysed yet; ``link_dead`` is the second review's first case
-       (126 of 144 frames equal, 14 stale flags differ) and            (link dead with its clock running). ``bank_busy`` passes.
-       ``domain_resets`` (a counter and two reports differ)
-V2     The scheduler offers a waiting stale job three cycles after     ``make unit-ws_sched-window`` on ``a8b7184`` fails: 5 of 316
-       the lanes take a job from idle, not in the last 32 cycles       stale offers came with 253 lane cycles left, in the
-       of that job                                                     start-with-completion case of the upload model cases. By
-                                                                       reading the RTL, ``run_left`` is loaded only from
-                                                                       ``job_started``, so until then the window sees the new job
-                                                                       with none of its cycles left. A completion arriving during
-                                                                       that job then waits behind the stale job too, which by reading
-                                                                       is one job more than the latency budget counts. Not simulated
-                                                                       at the top level.
 V3     The pipeline model is cut to two users and two periods,         Larger sizes ran past five minutes.
        with no ws reset, closed transmitter or period phases
 V5     The burst cases at the contract's fastest spacing cannot        ``burst_24`` and ``burst_26`` pass with a worst latency of
@@ -166,5 +151,11 @@ V11    The four-state run takes 40 minutes                             ``make si
                                                                        minutes on the RTL of ``a68c7d5``. The uploads and the power-on
                                                                        take 420 of its 900 µs, so a shorter run needs a case of its
                                                                        own.
+V12    The 2,400-cycle CI build cannot run the outage rules as the     Its frames are longer than a slot and end after their users'
+       full-size card does                                             outage deadlines, and a job lasts more than three slots, so
+                                                                       the frame that ends an outage can find its user stale and a
+                                                                       second stale job in a row can be replaced before it starts.
+                                                                       ``ci_short`` checks the silence outage only after its stream.
+                                                                       The full-size cases of ``make sim-outages`` are not affected.
 =====  ==============================================================  =============================================================
 
