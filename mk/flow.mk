@@ -64,11 +64,13 @@ KEEP_REPLICAS := setattr -set keep 1 w:*_replica %ci1 t:\$$*dff %i
 SYNTH_PASSES := proc; $(KEEP_REPLICAS); synth_ecp5 -nowidelut -top bfw_top
 
 # The stamp holds the subband count and the synthesis passes, and is rewritten only when
-# they change, so a change of either synthesizes again.
+# they change, so a change of either synthesizes again. Runs side by side each write a
+# temporary file of their own, since one's rm could otherwise take the other's file.
 $(FLOW_BUILD)/synth_settings: FORCE
 	mkdir -p $(FLOW_BUILD)
-	printf '%s\n' 'NUM_SUBBANDS=$(NUM_SUBBANDS)' '$(SYNTH_PASSES)' > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	new=$@.new.$$$$; \
+	printf '%s\n' 'NUM_SUBBANDS=$(NUM_SUBBANDS)' '$(SYNTH_PASSES)' > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
