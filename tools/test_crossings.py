@@ -23,7 +23,7 @@ def netlist(tmp_path_factory):
         pytest.fail("yosys is not installed")
     out = tmp_path_factory.mktemp("crossings") / "planted.json"
     sources = [ROOT / "rtl" / "cdc" / name for name in
-               ("cdc_sync.sv", "cdc_reset.sv", "cdc_pair_reset.sv", "cdc_bus.sv")]
+               ("cdc_sync.sv", "cdc_reset.sv", "reset_copy.sv", "cdc_pair_reset.sv", "cdc_bus.sv")]
     # The paths are given from the repository's root, as make synth gives
     # them, because the check tells the crossing cells by their source files.
     relative = " ".join(str(path.relative_to(ROOT)) for path in sources + [CASES / "planted.sv"])
