@@ -40,7 +40,7 @@ tb_subbands = $(word 1,$(subst -, ,$1))
 tb_period = $(word 2,$(subst -, ,$1))
 tb_parameters = -GNUM_SUBBANDS=$(call tb_subbands,$1) -GPERIOD_CYCLES=$(call tb_period,$1)
 
-.PHONY: sim-short sim-short-4state sim-full sim-periods sim-directed sim-outages sim-loopback sim-selftest \
+.PHONY: tb-icarus sim-short sim-short-4state sim-full sim-periods sim-directed sim-outages sim-loopback sim-selftest \
         sim-selftest-4state coverage \
         tb-cases tb-clean
 
@@ -60,6 +60,10 @@ $(TB_BUILD)/loop-%/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_STUB)
 	rm -rf $(@D)
 	$(TB_VERILATOR) -DTB_LOOPBACK $(call tb_parameters,$*) --Mdir $(@D) -o tb_top $(TB_SOURCES) $(TB_STUB) \
 	  > $(@D).build.log 2>&1 || { tail -40 $(@D).build.log; exit 1; }
+
+# The four-state build elaborated alone, for CI: Icarus rejects some testbench code that
+# Verilator takes.
+tb-icarus: $(TB_BUILD)/iv-4-2400/tb_top.vvp
 
 $(TB_BUILD)/iv-%/tb_top.vvp: $(TB_SOURCES) $(TB_HEADERS) $(TB_SNAPSHOT)/.done
 	mkdir -p $(@D)

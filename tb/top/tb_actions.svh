@@ -742,6 +742,7 @@ endfunction
 task automatic check_sent_by();
   int late;
   realtime limit, ended, worst;
+  string outcome;
 
   late  = 0;
   worst = -1.0e12;
@@ -751,10 +752,10 @@ task automatic check_sent_by();
       ended = first_frame_end(sent_by_period[i], sent_by_user[i], layer);
       if (ended == 0.0 || ended > limit) begin
         late++;
+        if (ended == 0.0) outcome = "not sent";
+        else              outcome = $sformatf("ended %0.1f us", ended / 1000.0);
         note($sformatf("period %0d user %0d layer %0d: %s, due by word %0d (%0.1f us)", sent_by_period[i],
-                       sent_by_user[i], layer,
-                       ended == 0.0 ? "not sent" : $sformatf("ended %0.1f us", ended / 1000.0),
-                       sent_by_word[i], limit / 1000.0));
+                       sent_by_user[i], layer, outcome, sent_by_word[i], limit / 1000.0));
       end else if (ended - limit > worst)
         worst = ended - limit;
     end
