@@ -9,8 +9,8 @@
 // picks the frame lane's bit offset from its 1100 nibble and each data lane's
 // offset within two bits before and one after it from the idle words, and the
 // link is up. Loss of the frame-clock pattern or a broken idle pattern drops
-// the link back to alignment, and an alignment that times out drops it back
-// to training.
+// the link back to alignment. Kept delays that bring no good frame within
+// ALIGN_TIMEOUT words of alignment are dropped, and the lanes train again.
 //
 // Assumed board figures (marked as such in the specification): lane-to-lane
 // skew at the pins within +-1.0 ns of the frame lane, any clock-to-data skew,
@@ -31,13 +31,14 @@ module est_rx_align #(
   parameter int MIN_EYE_TAPS    = 16,
   // longer than the longest frame and its gap at 26 subbands (1,671 words)
   parameter int ALIGN_TIMEOUT   = 2048,
-  parameter int SWEEP_TIMEOUT   = 65535
+  parameter int STEP_TIMEOUT    = 2048
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic        por,
   input  logic [35:0] lane_raw,
   input  logic        idle_broken,
+  input  logic        frame_good,
   output logic        delay_loadn,
   output logic [8:0]  delay_move,
   output logic [8:0]  delay_direction,
@@ -188,7 +189,8 @@ module est_rx_align #(
   logic [8:0] seen, mixed;
   logic       observing, sweep_found;
   logic [$clog2(OBSERVE_WORDS+SETTLE_WORDS+4)-1:0] count;
-  logic [15:0] stall;
+  logic [$clog2(STEP_TIMEOUT+1)-1:0] stall;
+  logic       unknown;
 
   // lane words for the sweep, a cycle behind with their rotation checks
   logic [3:0] sampled [9];
@@ -203,10 +205,9 @@ module est_rx_align #(
   // A lane is steady on a word when it shows a rotation of 1100 that repeats
   // the word before. A word counts as idle when at least six of the eight
   // data lanes are steady on it, so two lanes may sit on an eye edge. Random
-  // estimate words pass with a probability of about 4e-10. Five would not do:
-  // the sync word's nibbles on lanes 0 and 2 to 5 continue the idle pattern
-  // far enough to make the first raw word of a frame look steady there. The
-  // count runs over two registered stages, each half of the lanes first.
+  // estimate words pass with a probability of about 4e-10, against 5e-8 for
+  // five of eight. The count runs over two registered stages, each half of
+  // the lanes first.
   logic [3:0] earlier [9];
   logic [3:0] judged [9], judged_late [9], judged_in [9];
   logic [8:0] steady, steady_late, steady_in;
@@ -274,6 +275,7 @@ module est_rx_align #(
       .clk, .rst,
       .clear(eye_clear),
       .step(eye_step),
+      .unknown(unknown),
       .tap(sweep_tap),
       .stable(seen[l] && !mixed[l]),
       .rotation(rotation_of(observed[l])),
@@ -363,22 +365,32 @@ module est_rx_align #(
   // link supervision
   logic [$clog2(ALIGN_TIMEOUT+1)-1:0] align_count;
   logic [1:0] run;
-  logic       align_timeout, frame_lost;
+  logic       align_timeout, frame_lost, good_seen, aligning;
 
-  // Alignment counts its words from the first cycle it is entered, and the
-  // time-outs are registered a count early, off the state logic's path.
+  // The alignment time-out runs from the first cycle of alignment until a
+  // good frame, through link-up and any losses, and then holds. Delays that
+  // let alignment pass by chance, with a lane on its transitions, bring no
+  // good frame, so the next loss after the time-out drops them. The time-out
+  // is registered a count early, off the state logic's path.
+  always_ff @(posedge clk) begin
+    good_seen <= frame_good;
+    aligning  <= state == ALIGN_FRAME || state == ALIGN_DATA || state == UP;
+  end
+
   always_ff @(posedge clk)
-    if (rst || !(state == ALIGN_FRAME || state == ALIGN_DATA))
-      align_count <= '0;
-    else
+    if (rst || good_seen || !aligning) begin
+      align_count   <= '0;
+      align_timeout <= 1'b0;
+    end else begin
       align_count <= align_count + 1'b1;
+      if (align_count == $bits(align_count)'(ALIGN_TIMEOUT - 1))
+        align_timeout <= 1'b1;
+    end
 
   logic stall_timeout;
 
-  always_ff @(posedge clk) begin
-    align_timeout <= align_count == $bits(align_count)'(ALIGN_TIMEOUT - 1);
-    stall_timeout <= stall == 16'(SWEEP_TIMEOUT - 1);
-  end
+  always_ff @(posedge clk)
+    stall_timeout <= stall == $bits(stall)'(STEP_TIMEOUT - 1);
   assign frame_lost    = !frame_ok && run != '0;
 
   always_ff @(posedge clk)
@@ -402,6 +414,7 @@ module est_rx_align #(
       delay_loadn     <= 1'b1;
       joined          <= 1'b0;
       restart         <= 1'b0;
+      unknown         <= 1'b0;
       move_go         <= 1'b0;
       eye_clear       <= 1'b0;
       word_valid      <= 1'b0;
@@ -439,8 +452,9 @@ module est_rx_align #(
         end
 
         SETTLE: begin
-          count  <= count + 1'b1;
-          stall  <= '0;
+          count   <= count + 1'b1;
+          stall   <= '0;
+          unknown <= 1'b0;
           joined <= qualified;
           if (count == $bits(count)'(SETTLE_WORDS - 1)) begin
             count <= '0;
@@ -449,13 +463,16 @@ module est_rx_align #(
         end
 
         // A step takes the idle words of one gap, at most OBSERVE_WORDS of
-        // them. It waits for idle words, so a long run without them means the
-        // link carries no idle gaps and we start over.
+        // them. When most data lanes sit on a common transition, idle words
+        // qualify only by chance, so a step that has not finished within
+        // STEP_TIMEOUT words is marked unknown for every lane and the sweep
+        // goes on. A link without idle gaps finds no eye and starts over.
         OBSERVE: begin
           stall <= stall + 1'b1;
           if (stall_timeout) begin
-            count <= '0;
-            state <= LOAD;
+            count   <= '0;
+            unknown <= 1'b1;
+            state   <= NEXT_TAP;
           end else if (observing) begin
             count <= count + 1'b1;
             if (count == $bits(count)'(OBSERVE_WORDS - 1)) begin

@@ -65,7 +65,7 @@ module est_rx_core #(
 
   est_rx_align align (
     .clk(rx_clk), .rst(link_rst), .por(link_por),
-    .lane_raw, .idle_broken,
+    .lane_raw, .idle_broken, .frame_good(frm_good),
     .delay_loadn, .delay_move, .delay_direction,
     .word, .word_valid, .link_lost, .link_lost_pulse, .trained(rx_trained)
   );

@@ -8,7 +8,8 @@
 // HALF_EYE_TAPS from its inner edge instead, but no further out than that
 // end. A step is registered on the way in, a closed run is judged over the
 // next three cycles and the centre worked out over two more, so the result
-// settles seven cycles after the finish.
+// settles seven cycles after the finish. A step marked unknown neither extends
+// nor closes a run, so the step after it decides.
 module est_rx_eye #(
   parameter int HALF_EYE_TAPS = 30,
   parameter int MIN_EYE_TAPS  = 16,
@@ -18,6 +19,7 @@ module est_rx_eye #(
   input  logic       rst,
   input  logic       clear,
   input  logic       step,
+  input  logic       unknown,
   input  logic [6:0] tap,
   input  logic       stable,
   input  logic [1:0] rotation,
@@ -28,7 +30,7 @@ module est_rx_eye #(
 );
 
   // inputs, registered
-  logic       step_in, stable_in, finish_in;
+  logic       step_in, stable_in, finish_in, unknown_in;
   logic [1:0] rotation_in;
   logic [6:0] tap_in;
 
@@ -36,6 +38,7 @@ module est_rx_eye #(
     step_in     <= !rst && !clear && step;
     finish_in   <= !rst && !clear && finish;
     stable_in   <= stable;
+    unknown_in  <= unknown;
     rotation_in <= rotation;
     tap_in      <= tap;
   end
@@ -57,13 +60,13 @@ module est_rx_eye #(
       closed_start <= '0;
       closed_end   <= '0;
     end else begin
-      closed       <= run_open && (finish_in || (step_in && !(stable_in && rotation_in == run_rotation)));
+      closed       <= run_open && (finish_in || (step_in && !unknown_in && !(stable_in && rotation_in == run_rotation)));
       closed_start <= run_start;
       closed_end   <= run_end;
 
       if (finish_in)
         run_open <= 1'b0;
-      else if (step_in) begin
+      else if (step_in && !unknown_in) begin
         if (stable_in && run_open && rotation_in == run_rotation)
           run_end <= tap_in;
         else begin

@@ -333,8 +333,12 @@ module tb_rx;
                     b, rx_seq, cf, buffer.power_select.power, case_power[cf * 32 + b]));
   endtask
 
+  // While a moved lane makes the link flap, frames arrive garbled, so their
+  // powers and CRC errors are not checked.
+  bit link_trouble = 1'b0;
+
   always @(posedge rx_clk)
-    if (buffer.power_select.power_valid && !frame_bad[rx_seq % MAX_SEQ])
+    if (buffer.power_select.power_valid && !frame_bad[rx_seq % MAX_SEQ] && !link_trouble)
       check_power();
 
   // ------------------------------------------------------------ events, ws side
@@ -349,6 +353,8 @@ module tb_rx;
     bit kind_ok;
 
     seq = evt_period;
+    if (evt_kind == 2'd2 && link_trouble)
+      return;
     if (evt_kind == 2'd2)
       count_crc++;
     else begin
@@ -591,6 +597,64 @@ module tb_rx;
     free_held();
   endtask
 
+
+  // first good frame after a return
+  real good_time = 0.0;
+
+  always @(posedge rx_clk)
+    if (frm_good && good_time == 0.0) good_time = $realtime;
+
+  // One lane moved during an outage, as a refitted card can leave it, by
+  // by_ns or, with onto_edge, by about half a bit so that its kept delay
+  // samples its transitions. The link carries idle words for idle_words,
+  // then frames every spacing words until a good frame arrives or 1 ms has
+  // passed since the return.
+  task automatic move_lane(input int lane, input real by_ns, input bit onto_edge, input int idle_words,
+                           input int spacing, input bit expect_retrain, input bit expect_good,
+                           input string what);
+    int  seq, base_trainings, f;
+    real returned, offset;
+
+    wait_drained();
+    link_trouble   = 1'b1;
+    base_trainings = trainings;
+    link_stopped   = 1'b1;
+    word_queue.delete();
+    #400;
+    set_clock_ok(1'b0);
+    rx_hold = 1'b1;
+    if (onto_edge) begin
+      offset = clock_skew - data_skew[lane] - rx.core.align.tap[lane] * STEP_NS;
+      by_ns  = offset - BIT_NS * $floor(offset / BIT_NS);
+    end
+    data_skew[lane] += by_ns;
+    #1500;
+    link_stopped = 1'b0;
+    returned     = $realtime;
+    #2000;
+    set_clock_ok(1'b1);
+    rx_hold   = 1'b0;
+    good_time = 0.0;
+    #(idle_words * 4 * BIT_NS);
+    f = 0;
+    while ($realtime < returned + 1_000_000.0 &&
+           (expect_good ? good_time == 0.0 : trainings == base_trainings)) begin
+      send_frame(f % case_frames, 1'b0, 1'b1, spacing - (WORDS + 3), seq);
+      f++;
+      wait_sent();
+    end
+    $display("%t %s: moved %0.3f ns, %0d trainings, first good frame %0.1f us after the return", $realtime,
+             what, by_ns, trainings - base_trainings, good_time == 0.0 ? -1.0 : (good_time - returned) / 1000.0);
+    if (expect_retrain)
+      check(trainings > base_trainings, {what, ": kept delays dropped and the lanes retrained"});
+    if (expect_good)
+      check(good_time != 0.0 && good_time - returned <= 1_000_000.0,
+            {what, ": good frame within 1 ms of the return"});
+    #20_000;
+    wait_drained();
+    link_trouble = 1'b0;
+  endtask
+
   // ------------------------------------------------------------ sequence
 
   initial begin
@@ -759,6 +823,64 @@ module tb_rx;
                     rx_dropped_count, count_good, count_crc, count_dropped));
     check(link_loss_count == 0, "LINK_LOSS cleared with no loss since");
     check(count_good == 1 && count_crc == 1, "events after ws reset");
+
+
+    // a lane moved onto its transitions, with idle words and then with
+    // nominal frame spacing
+    move_lane(4, 0.0, 1'b1, 15_000, 2344, 1'b1, 1'b1, "lane 4 onto its transitions, idle");
+    move_lane(2, 0.0, 1'b1, 0, 2344, 1'b1, 1'b1, "lane 2 onto its transitions, frames");
+
+    // Lane 5 one bit later is still in the alignment window, and one bit
+    // more puts it two bits after the frame lane, where idle words alias to
+    // two bits before. That offset is outside the skew bound, so retraining
+    // cannot bring frames back and only the drop of the kept delays is
+    // checked, before the lane returns.
+    move_lane(5, BIT_NS, 1'b0, 0, 2344, 1'b0, 1'b1, "lane 5 one bit later");
+    move_lane(5, BIT_NS, 1'b0, 15_000, 2344, 1'b1, 1'b0, "lane 5 two bits later, idle");
+    move_lane(5, -2.0 * BIT_NS, 1'b0, 0, 2344, 1'b0, 1'b1, "lane 5 back");
+
+    // Every data lane on one skew with a sweep step on the common
+    // transition, trained from power-on in back-to-back frames. Without the
+    // unknown step the step on the edge waits for idle words that pass only
+    // by chance.
+    begin
+      real released, up_us;
+      bit  flood;
+
+      wait_drained();
+      link_trouble = 1'b1;
+      for (int i = 0; i < 8; i++)
+        data_skew[i] = clock_skew - 40 * STEP_NS;
+      por_hold = 1'b1;
+      rx_hold  = 1'b1;
+      #500;
+      por_hold = 1'b0;
+      #2000;
+      rx_hold  = 1'b0;
+      released = $realtime;
+      flood    = 1'b1;
+      fork : matched
+        while (flood) begin
+          send_frame(0, 1'b0, 1'b1, 4, seq);
+          wait_sent();
+        end
+        begin
+          fork : matched_up
+            wait (link_up);
+            #600_000;
+          join_any
+          disable matched_up;
+          flood = 1'b0;
+        end
+      join
+      up_us = (link_up ? $realtime - released : -1000.0) / 1000.0;
+      $display("%t matched lanes: link up %0.1f us after release", $realtime, up_us);
+      check(link_up && up_us <= 100.0, "matched lanes trained within 100 us in back-to-back frames");
+      check_taps("matched lanes");
+      #20_000;
+      wait_drained();
+      link_trouble = 1'b0;
+    end
 
     // alignment that keeps failing leads to retraining, here with the skews
     // of the second set
