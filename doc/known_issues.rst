@@ -57,25 +57,26 @@ Unchecked figures and assumptions
 No.    Issue                                                           Reason and state
 =====  ==============================================================  =============================================================
 A1     The estimate-link budget leaves 39 ps at its worst lane and     Without the DLL the assumed 15% drift of the delay in use is
-       rests on assumed figures                                        not compensated. Training sets no lane above 1.58 ns, where
-                                                                       52 ps are left. The lowest margin is a lane on an eye that
-                                                                       tap 0 cuts off 16 taps in, placed by the assumed 1.5 ns eye
-                                                                       width; 75 ps more width leaves nothing. No data-sheet drift
-                                                                       figure was found, and the eye width is not measured.
+       rests on assumed figures                                        not compensated. Training sets no lane above 1.60 ns (tap
+                                                                       64), where 49 ps are left. The lowest margin is a lane on an
+                                                                       eye that tap 0 cuts off 16 taps in, placed by the assumed 1.5
+                                                                       ns eye width; 75 ps more width leaves nothing. No data-sheet
+                                                                       drift figure was found, and the eye width is not measured.
 A2     Assumed board and device figures: lane skew within ±1.0 ns      Marked as assumed in the specification. None is checked against
        of the frame lane, DELAYF step 25 ps, IDDRX2F oldest bit on     hardware; the primitive models encode the same assumptions, so
        Q0, IDDRX1F rising-edge sample on Q0, RGMII capture window,     the testbench cannot catch a wrong one.
        SPI pad delays, bank 2 to 3 skew across the bridge
 A3     nextpnr reports no port timing                                  The I/O budgets stand on data-sheet figures only.
 A4     Every user's first fresh precoder after a return with a full    The scenario model cannot write the contract's densest
-       retrain is derived at 852 µs (825 µs at 26 subbands) for the    traffic, 25 back-to-back frames and then the burst bound, so
-       densest traffic, but simulated only in evenly spaced frames     ``tb/unit/rx/recovery_scan.py`` steps the training through it
-       (645 µs and 638 µs)                                             by its cycle counts. The runs (run record *Resynchronization
-                                                                       after a link return*) force the retrain by holding the frame
-                                                                       lane low at the return. After outages of some tens of
-                                                                       milliseconds the counter drift could stale users of the first
-                                                                       period after the return; neither derived in full nor
-                                                                       simulated.
+       retrain is derived at 867.7 µs (841.6 µs at 26 subbands) for    traffic, 25 back-to-back frames and then the burst bound, so
+       the densest traffic, but simulated only in evenly spaced        ``tb/unit/rx/recovery_scan.py --edge`` steps the training
+       frames (645 µs and 638 µs)                                      through it by its cycle counts, with two unknown sweep steps
+                                                                       at most. The runs (run record *Resynchronization after a link
+                                                                       return*) force the retrain by holding the frame lane low at
+                                                                       the return and were made before the kept delays timed out
+                                                                       through link-up. After outages of some tens of milliseconds
+                                                                       the counter drift could stale users of the first period after
+                                                                       the return; neither derived in full nor simulated.
 A5     nextpnr treats the multipliers' internal registers as free      Not checked against the data sheet.
        of delay
 =====  ==============================================================  =============================================================
@@ -93,11 +94,15 @@ W1     While no user sends a good frame and the link stays up, the     Coefficie
                                                                        need new ports from the register file to the scheduler.
 W2     Two hosts uploading at once abort each other and can            Only one bank is open on the card at a time. The interface asks
        livelock                                                        hosts to upload one bank at a time. The message model has one set.
-W3     Training judges a step only on words where at least six of the  Two lanes may sit on an eye edge at one step. Lanes of nearly
-       eight data lanes repeat a rotation of the idle nibble           equal skew, as length-matched pairs give, reach their edges
-                                                                       at the same steps; idle words then pass only by chance, and
-                                                                       in dense traffic the 437 µs step time-out can restart
-                                                                       training. Not tested with matched lanes.
+W3     Training judges a step only on words where at least six of the  Length-matched lanes reach their eye edges at the same step,
+       eight data lanes repeat a rotation of the idle nibble           where idle words pass only by chance. Such a step is marked
+                                                                       unknown after 2,048 words and costs up to 13.7 µs, two of
+                                                                       them at most. An unknown step at the border of a lane's own
+                                                                       eye, away from the common edge, shortens that lane's eye by
+                                                                       one step and moves its centre by up to four taps, which the
+                                                                       placement term does not cover. The rx unit test covers
+                                                                       matched lanes with a step on their transition in back-to-back
+                                                                       frames only.
 W4     A frame descriptor is lost if rx resets within about 0.1 µs     The frame event is sent before the descriptor crosses; the
        of a frame end; an aborted frame produces no event; an          scheduler's backstop makes the user stale.
        event is lost when its queue holds 16 or ws is in reset

@@ -825,11 +825,19 @@ when at least six of the eight data lanes are steady on it. After each move
 the lanes settle for six words, and the step then takes the idle words of
 one gap, at most three. A lane is stable at the step when it is steady on any
 of them, with one and the same rotation. The sweep therefore pauses while a
-frame passes and resumes in the next gap. Up to two data lanes may sit on an
-eye edge at one step, and random estimate words pass the idle test with a
-probability of about 4·10\ :sup:`-10` each. Five lanes would not do, because
-the sync word's nibbles on lanes 0 and 2 to 5 carry the idle pattern on far
-enough to make the first raw word of a frame look steady on those five.
+frame passes and resumes in the next gap. Six lanes let two data lanes sit on
+an eye edge at one step. The number is set by the estimate words, which pass
+the idle test at random with a probability of 4.0·10\ :sup:`-10` each, where
+five of eight would pass 5.0·10\ :sup:`-8` of them.
+
+On a length-matched board every data lane reaches its eye edge at the same
+step, because the sweep moves all lanes together. A step on the common
+transition sees each lane steady on only some of the idle words, and a word
+then passes the idle test only by chance. A step that has not finished
+within 2,048 words (13.7 µs) is therefore marked unknown for every lane, and
+the sweep goes on. The eye search neither closes nor extends a run on an
+unknown step, so the next step decides. The sweep crosses at most two
+transitions, one unit interval apart, so at most two steps are unknown.
 
 A lane whose bit offset differs from the others' sees the idle nibble a raw
 word earlier or later at the edges of a gap, which is why a lane counts as
@@ -843,10 +851,10 @@ Each lane is set to the centre of its eye nearest tap 24, halfway between the
 first and the last stable step. An eye cut off by either end of the sweep is
 centred 30 taps from its inner edge, half of an eye assumed 1.5 ns wide, but
 no further out than the end. A sweep that finds no eye on some lane starts
-training again, and so does a step that sees no idle word within 65,535 rx
-cycles (437 µs), which means the link carries no idle gaps. Lane delays are
-trained at the first link-up and then kept until power-on reset, because the
-board skew does not change.
+training again. This is also what happens when the link carries no idle
+gaps, because every step is then unknown. Lane delays are trained at the
+first link-up and then kept until power-on reset, because the board skew
+does not change.
 
 The delays aim low because their drift grows with the delay in use (*Estimate
 link in*). The lane is set at most 40 taps above tap 24 (half a unit interval,
@@ -860,9 +868,19 @@ the line and the data lanes nearest the frame lane's tap would have set it to
 Alignment finds the frame lane's bit offset from its ``1100`` nibble, the same
 in four words running, and each data lane's offset, from two bits before the
 frame lane's to one bit after it, the same in two idle words running. The link
-is then up. An alignment that has not finished after 2,048 words (13.7 µs,
-longer than any frame and its gap) drops the kept delays, and the lanes are
-trained again.
+is then up.
+
+The kept delays must bring a good frame within 2,048 words (13.7 µs, longer
+than any frame and its gap) of the start of alignment. The time-out runs
+through link-up and any later losses until a frame passes its CRC, and an
+rx reset starts it again. When it has run out, the next alignment drops the
+kept delays, and the lanes are trained again. Link-up alone is not enough,
+because a lane that has moved onto its transitions, for example half a unit
+interval after the receiver card is refitted, passes the alignment by
+chance and then breaks the next idle word, and the link would go up and down
+until power-on reset. Note that a loss from the frame lane or the idle
+pattern more than 13.7 µs after the last good frame also retrains the
+lanes, which the recovery bound below already allows for.
 
 A step takes 46 rx cycles when it meets no frame: one to start the move, 36
 to move the delays by eight taps, six to settle and three to observe. The
@@ -883,24 +901,28 @@ that 10 % of it is margin. The time has two parts. The receiver needs some
 time to be up again, and a user whose frame passes before that must wait for
 its next frame.
 
-The receiver takes longest when the kept delays no longer fit, so that the
-alignment times out and every lane is trained again:
+The receiver takes longest when the kept delays no longer fit, so that they
+time out and every lane is trained again, and when the data lanes share
+their eye edges, so that two sweep steps are unknown:
 
 =============================================================  ===========  ===========
 Step                                                           24           26
 =============================================================  ===========  ===========
 Clock present for 10.24 µs, within one more monitor window     11.3 µs      11.3 µs
 Edge-clock start                                               0.7 µs       0.7 µs
-Alignment with the kept delays times out, 2,048 words          13.7 µs      13.7 µs
+Kept delays time out, 2,048 words                              13.7 µs      13.7 µs
+Link up by chance through a frame, dropped at its end          10.3 µs      11.1 µs
 Sweep of 13 steps, one gap each in back-to-back frames         133.8 µs     144.8 µs
+Two unknown steps, 2,048 words each instead of a gap           27.3 µs      27.3 µs
 Placement                                                      2.6 µs       2.6 µs
 Alignment in the next gap, one frame spacing at most           10.3 µs      11.1 µs
-Link up again, back-to-back frames throughout                  172 µs       184 µs
+Link up again, back-to-back frames throughout                  210 µs       223 µs
 =============================================================  ===========  ===========
 
-Without frames the sweep takes 3.8 µs and the link is up 32 µs after the
-return. A return that keeps its delays, the usual case, skips the time-out
-and the retrain and is up within one frame and gap of the edge-clock start.
+Without frames the sweep takes 3.8 µs (31 µs with two unknown steps) and the
+link is up 32 µs (59 µs) after the return. A return that keeps its delays,
+the usual case, skips the time-out and the retrain and is up within one
+frame and gap of the edge-clock start.
 
 A user ``u`` whose frame has started before the link is up gets its next frame
 in the next period, which starts at most 501 µs after the period it missed.
@@ -913,30 +935,33 @@ therefore the last one that the link misses, and the most users are missed
 when the return falls early in a long run of back-to-back frames.
 
 The burst bound allows 25 back-to-back frames at 24 subbands. Suppose the
-link returns 108 µs into such a run at the start of a period. The time-out
-ends 133.7 µs in, and the 13 steps take the gaps after frames 13 to 25. Frame
-25 ends 10.4 µs after frame 24, as the burst bound requires, and frame 26
-ends 12.8 µs after that. The placement ends just after frame 26 has started,
-so the link is up in the gap after it, 280.4 µs into the period, and users 0
-to 26 of the period are missed. User 26's next frame ends at most
-``501 - 108 + 27 * 15.625 = 814.9 µs`` after the return, and its precoder
+link returns 108.1 µs into such a run at the start of a period, the kept
+delays happen to hold the link up through the frame in progress at the
+time-out, and the data lanes' common transition lies on step 11. The link is
+up again 293.2 µs into the period, and users 0 to 27 of the period are
+missed. User 27's next frame ends at most
+``501 - 108.1 + 28 * 15.625 = 830.4 µs`` after the return, and its precoder
 37.3 µs later:
 
 =============================================================  ===========  ===========
 Worst case, densest traffic of the contract                    24           26
 =============================================================  ===========  ===========
 Back-to-back frames at the start of the period                 25           22
-Return into the period                                         108 µs       76 µs
-Link up again, into the period                                 280.4 µs     256.5 µs
-Last user missed                                               26           22
-Its next frame ends, from the return                           814.9 µs     784.4 µs
-Its precoder leaves, from the return                           852 µs       825 µs
+Return into the period                                         108.1 µs     74.6 µs
+Unknown sweep step                                             11           12
+Link up again, into the period                                 293.2 µs     270.3 µs
+Last user missed                                               27           23
+Its next frame ends, from the return                           830.4 µs     801.4 µs
+Its precoder leaves, from the return                           867.7 µs     841.6 µs
 =============================================================  ===========  ===========
 
-These returns are the worst that ``tb/unit/rx/recovery_scan.py`` finds. It
-steps the training through the densest traffic word by word for a return
-every 2 µs of a period, and it lets only the last two words of each gap look
-idle. Both figures stay under 900 µs.
+These returns are the worst that ``tb/unit/rx/recovery_scan.py --edge``
+finds (commit ``f93de0e``). It steps the training through the densest traffic
+for a return every five words (33 ns) of a period and lets only the last two
+words of each gap look idle. The kept delays are dropped at the end of the
+frame in progress at the time-out, and one unknown step, or two steps a unit
+interval apart, is placed on every step in turn. Without unknown steps the
+worst is 862.4 µs (837.1 µs). Both figures stay under 900 µs.
 
 The outage ends with the first good frame event after the return, so the
 scheduler's outage deadlines stale no user after that. The period counter
@@ -1002,15 +1027,16 @@ Term, each side of the sampling point              Source              ps
 Allowed transition window                          data sheet, above   ±489
 Receiver card jitter, 100 ps peak to peak          assumed             ±50
 Placement, half a step and half the jitter         assumed             ±150
-Delay drift after training, 15 % of 1.58 ns        assumed             ±237
-Margin at 1.58 ns of delay                                             ±52
+Delay drift after training, 15 % of 1.60 ns        assumed             ±240
+Margin at 1.60 ns of delay                                             ±49
 =================================================  ==================  ===========
 
 The placement term is half of an eight-tap step, 100 ps, plus half of the
 100 ps in which a step on an eye edge can pass as stable by chance. The drift
 grows with the delay in use, because the DELAYF runs without DLL compensation,
-and 1.58 ns is the most that training sets. The lane is set at most half a
-unit interval above tap 24, plus the placement term, which is tap 63. The
+and 1.60 ns (tap 64) is the most that training sets. For example, a measured
+eye of steps 48 to 80, whose lower neighbour ends just under tap 16 and is
+too short to count, is centred at tap 64. The
 lowest margin is elsewhere, on an eye that tap 0 cuts off 16 taps in, which
 the lane samples at tap 0. Its centre can then lie 16 taps below tap 0, and
 the margin is 489 - 50 - 400 = 39 ps at no delay. On an eye cut off further
