@@ -72,10 +72,13 @@ A4     Every user's first fresh precoder after a return with a full    The scena
        densest traffic, but simulated only in evenly spaced frames     ``tb/unit/rx/recovery_scan.py`` steps the training through it
        (645 µs and 638 µs)                                             by its cycle counts. The runs (run record *Resynchronization
                                                                        after a link return*) force the retrain by holding the frame
-                                                                       lane low at the return. After outages of some tens of
-                                                                       milliseconds the counter drift could stale users of the first
-                                                                       period after the return; neither derived in full nor
-                                                                       simulated.
+                                                                       lane low at the return. The first good event after an outage
+                                                                       sets the counter's phase, so a drifted counter no longer
+                                                                       stales users of the first period after the return. The unit
+                                                                       testbench covers 20 µs of drift (``make unit-ws_sched``). A
+                                                                       drift above about 180 µs, 0.9 s of outage at 0.1 µs per
+                                                                       period, could still stale late users of that period. That
+                                                                       bound is derived by hand only.
 A5     nextpnr treats the multipliers' internal registers as free      Not checked against the data sheet.
        of delay
 =====  ==============================================================  =============================================================

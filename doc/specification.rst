@@ -383,6 +383,8 @@ Good frame event of (``p``, ``u``)              Effect on the counter
 ==============================================  ===========================================
 ``p = P``, ``u = 0``, the first such event in   phase set to ``L + 8``
 ``P``
+``p = P``, the first good event after an         phase set to ``u * F + L + 8``
+outage
 ``p = P + 1``                                   moves to ``P + 1``, phase set to
                                                 ``u * F + L + 8``, at most 59,992
 ``p = P`` or ``P - 1`` otherwise                none
@@ -395,6 +397,14 @@ period came back to back. That is the earliest the frame can end, so the
 deadlines derived from it are late rather than early. A resync counts the
 previous period as done, and the users before ``u`` in the new period as
 lost unless they were already decided.
+
+The counter free-runs through an outage (*Deadlines and lost users*) and
+drifts by up to 0.1 µs per period against the receiver card, so after 100 ms
+it can be 20 µs early. The first good event after the outage therefore sets
+the phase even when it is not user 0's, which makes the deadlines late again.
+The load can move the phase back, but it never changes ``P``, so no
+(period, user) is decided twice. An event of ``P - 1`` loads nothing, because
+that would take the counter back a period.
 
 Comparisons of period numbers are modulo 2\ :sup:`16`, where ``a`` is older
 than ``b`` when ``b - a`` lies in 1 to 32,767.
@@ -939,15 +949,26 @@ every 2 µs of a period, and it lets only the last two words of each gap look
 idle. Both figures stay under 900 µs.
 
 The outage ends with the first good frame event after the return, so the
-scheduler's outage deadlines stale no user after that. The period counter
-free-runs during the outage, though, and drifts by up to 0.1 µs per period
-against the receiver card. After an outage of a few tens of milliseconds that
-drift exceeds the 5.2 µs (3.7 µs) that the 25 µs backstop leaves beyond
-``Tc``, a store-half wait and the period jitter. The last users of the first
-period after the return could then go stale although their frames arrive,
-until the next user-0 frame sets the phase again, and their next frames would
-come a period later, which can exceed 1 ms. This depends on the scheduler's
-counter and has neither been derived in full nor simulated.
+scheduler's outage deadlines stale no user after that. That event also sets
+the phase of a counter that drifted early during the outage (*Period
+counter*). Without it, a counter 20 µs early would stale user 31 at its
+backstop 505 µs into the period, before its completion, and the user's next
+frame would give its precoder about 1,038 µs after a return just before
+user 0. The unit testbench of the scheduler runs this case, scaled to its
+short period, with the first good event from user 1.
+
+A larger drift is not fully covered. A user whose frame arrives after the
+return but goes stale anyway gets its next frame a period later. Its precoder
+then comes more than 1 ms after the return only if its slot ends more than
+461.7 µs (458.8 µs) after the return, 1 ms less 501 µs and the 37.3 µs
+(40.2 µs) behind its frame. Such a user goes stale early if the counter
+reaches its outage deadline before the first good event, or if the counter
+has already passed the end of that event's period, so that the event loads
+nothing and the backstop comes early. Either needs the drift plus the time
+from the return to the end of the first good frame to exceed about 460 µs.
+We estimate that time at no more than about 280 µs within the contract, which
+leaves drifts below about 180 µs covered (0.9 s of outage at 0.1 µs per
+period). This bound is derived by hand and not simulated.
 
 At the pins and at full size, with the frames of every period evenly spaced
 as closely as the burst bound allows and the return at its worst point, the

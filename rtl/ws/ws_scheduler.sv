@@ -405,9 +405,13 @@ module ws_scheduler
   end
 
   // Events within one period either way follow the timebase. Any other good event, and the
-  // first after power-on or a ws reset, is a resync. Positions in the two-period window
-  // run 0-31 in the previous period and 32-63 in the current one. Users after the last good
-  // frame and before this one were lost, and so was the frame of a good but dropped one.
+  // first after power-on or a ws reset, is a resync. The first good event after an outage
+  // also loads the phase when it falls in the counter's own period, because a counter that
+  // free-ran through a long outage can be early by tens of microseconds. The load may move
+  // the phase back, but never the period, so no decision repeats. Positions in the
+  // two-period window run 0-31 in the previous period and 32-63 in the current one. Users
+  // after the last good frame and before this one were lost, and so was the frame of a good
+  // but dropped one.
   logic       class_jump, class_forward, class_sync, class_none, class_dropped, class_same;
   logic       class_last;
   logic [5:0] class_event_slot, class_position_slot;
@@ -421,7 +425,8 @@ module ws_scheduler
     newer   = forward ? next_newer : age_newer;
     class_jump       <= jump;
     class_forward    <= forward;
-    class_sync       <= event_good && !jump && ahead_same && event_user == '0 && !synced_cur;
+    class_sync       <= event_good && !jump && ahead_same
+                        && ((event_user == '0 && !synced_cur) || outage);
     class_none       <= !jump && (!position_valid || !(same || last || newer));
     class_dropped    <= event_kind == 2'd1;
     class_same       <= ahead_same;

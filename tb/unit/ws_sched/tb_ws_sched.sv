@@ -1358,6 +1358,46 @@ module tb_ws_sched;
     check(ok, "age: the other users stay fresh throughout");
     check_monitors("age of a departed user");
 
+    // -------------------------------------------------------------------------------------
+    // Counter drift through a long outage. The frames come back PERIOD / 25 cycles (20 us
+    // at full size) later than the free-running counter expects, and every frame after user
+    // 0's ends late in its slot. The link returns just before user 0, whose frame is lost,
+    // so the first good event is user 1's in the counter's own period. Every user must still
+    // get its fresh job in that period and the next, and user 31's completion, which comes
+    // after the backstop of the drifted counter, must find its period open.
+    p = age_base + AGE_LIMIT + 11;
+    wait_until(period_start(p));
+    link_up = 0;
+    base_cycle = base_cycle + PERIOD / 25;
+    p = p + 3;
+    for (int q = p; q < p + 3; q++)
+      for (int u = 0; u < 32; u++) begin
+        int at;
+        at = period_start(q) + (u == 0 ? FE : (u + 1) * SLOT - 40);
+        if (q != p || u != 0) begin
+          add_event(at, 0, u, q);
+          add_completion(at + COEF_DELAY, u, q, 2, 4);
+        end
+      end
+    rx_before = rx_dropped;
+    wait_until(period_start(p) - 50);
+    check(period == 16'(p), $sformatf("drift: the counter reached period %0d early, at %0d", p, period));
+    link_up = 1;
+    wait_until(period_start(p + 2) + 2 * DEADLINE + JOB);
+    ok = 1;
+    for (int u = 0; u < 32; u++) begin
+      if (jobs_of(p, u, -1) != 1 || jobs_of(p, u, u == 0 ? 1 : 0) != 1
+          || jobs_of(p + 1, u, 0) != 1 || jobs_of(p + 1, u, -1) != 1) begin
+        if (ok) $display("  drift first miss: user %0d, %0d fresh and %0d stale in %0d, %0d in %0d",
+                         u, jobs_of(p, u, 0), jobs_of(p, u, 1), p, jobs_of(p + 1, u, -1), p + 1);
+        ok = 0;
+      end
+    end
+    check(ok, "drift: user 0 stale once, every other user of the return's period and the next fresh once");
+    check(rx_dropped == rx_before,
+          $sformatf("drift: no completion dropped after the return (%0d dropped)", rx_dropped - rx_before));
+    check_monitors("counter drift through an outage");
+
     $display("  slowest reply %0d ws cycles", slowest_reply);
     check(slowest_reply < 12000,
           $sformatf("every request answered within 100 us, slowest %0d cycles", slowest_reply));
