@@ -252,6 +252,17 @@ module ws_scheduler
       done_held_q <= done_held && action_q != ACT_DONE;
     end
 
+  // The bank lookup gets copies of the set and generation of its own, since the originals
+  // also feed every user's good state and were placed far from it.
+  logic [SET_W-1:0] done_set_replica;
+  logic [GEN_W-1:0] done_gen_replica;
+
+  always_ff @(posedge clk)
+    if (done_valid && done_ready) begin
+      done_set_replica <= done_set;
+      done_gen_replica <= done_gen;
+    end
+
   always_ff @(posedge clk)
     if (done_valid && done_ready) begin
       done_user_q   <= done_user;
@@ -366,13 +377,16 @@ module ws_scheduler
   // candidate: the held completion, looked up against the committed banks
   logic done_now, done_open, done_found, done_bank, lock_seen;
 
+  // Every bank is compared with the generation first and the set picks its two results
+  // after, so the set select does not sit in front of the compare.
   always_ff @(posedge clk) begin
+    logic [2*NUM_SETS-1:0] holds;
     logic found0, found1;
     logic [PERIOD_W-1:0] age;
-    found0 = bank_committed[2*done_set_q]
-           && bank_gen[GEN_W*(2*done_set_q) +: GEN_W] == done_gen_q;
-    found1 = bank_committed[2*done_set_q+1]
-           && bank_gen[GEN_W*(2*done_set_q+1) +: GEN_W] == done_gen_q;
+    for (int k = 0; k < 2 * NUM_SETS; k++)
+      holds[k] = bank_committed[k] && bank_gen[GEN_W*k +: GEN_W] == done_gen_replica;
+    found0     = holds[2*done_set_replica];
+    found1     = holds[2*done_set_replica+1];
     age        = period_q - done_period_q;
     done_found <= found0 | found1;
     done_bank  <= ~found0;
