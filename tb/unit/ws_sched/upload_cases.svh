@@ -182,6 +182,33 @@ task automatic upload_model_cases();
   finish_case("write after commit");
 
   // ---------------------------------------------------------------------------------------
+  // upload_across_other_resets: rx and coef resets while a write is in the crossing leave the
+  // upload open, since only ws and Ethernet resets abort it.
+  fresh_start("upload across rx and coef resets");
+  simple(1, 0, 1, 2, 0, OK, "other resets: open bank B gen 2");
+  for (int b = 0; b < 32; b++) begin
+    for (int e = 0; e < 64; e++) beam_data[e] = bank_word(101, b, e);
+    if (b == 16)
+      fork
+        request(2, 0, 1, 2, b, beam_data, 0, status);
+        begin
+          repeat (30) @(posedge clk);
+          rx_rst   = 1;
+          coef_rst = 1;
+          repeat (20) @(posedge clk);
+          rx_rst   = 0;
+          coef_rst = 0;
+        end
+      join
+    else
+      request(2, 0, 1, 2, b, beam_data, 0, status);
+    check(status == OK, $sformatf("other resets: write of beam %0d, status %0d", b, status));
+  end
+  simple(3, 0, 1, 2, seed_crc(101), OK, "other resets: commit of the whole bank");
+  check(memory_crc(0, 1) == seed_crc(101), "other resets: bank B holds every beam written");
+  finish_case("upload across rx and coef resets");
+
+  // ---------------------------------------------------------------------------------------
   // sched_completion_names_open_bank: a completion naming the generation of an open bank is
   // dropped and its user goes stale; after the commit the same generation is accepted.
   fresh_start("completion names an open bank");
