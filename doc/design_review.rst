@@ -8,11 +8,17 @@ M9 from the Murphi models of the beam-set upload (``model/murphi``, run by
 ``make model``). The fixes are in the specification and the interface.
 
 The last column names the tests and runs that check each case: unit
-testbenches by their target and scenario, top-level cases of ``tb/top`` by
-name (``make sim-directed``, or the target given), model tests of
-``model/tests`` and runs of ``make model``. A test is named only where it
-checks the case itself. ``planned:`` names a test that is not written yet,
-with the reason. Whether a named test passes is in its own run record.
+testbenches by their target and scenario or case, top-level cases of
+``tb/top`` by name (``make sim-directed``, or the target given), model tests
+of ``model/tests`` and runs of ``make model``. A test is named only where it
+checks the case itself. ``planned:`` marks a test that is not written yet,
+with the reason.
+
+The unit targets and the model tests run in ``make ci``, and each unit target
+ends its own output with its count of passed and failed checks. The top-level
+cases, ``make model`` and the place-and-route runs are outside CI, and their
+results are in the run records of ``runs/``, each of which names the commit
+it ran on.
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +36,15 @@ with the reason. Whether a named test passes is in its own run record.
      - serious
      - Jobs carry their frame's period. Each (period, user) is decided once,
        with a backstop 25 µs into the next period.
-     - ``make unit-ws_sched`` scenario R1 (four periods at the nominal cadence,
-       the last user's completion after the next header);
-       ``make sim-periods`` (``three_periods``, one frame per (period, user,
-       layer), none stale); ``make sim-period-wrap`` (``period_wrap``, user
-       31's completion taken for period 65535 after the counter has wrapped
-       to 0); ``model/tests/test_scenario.py``
-       test_nominal_cadence_gives_one_fresh_frame_each (model only)
+     - * ``make unit-ws_sched`` scenario R1 (four periods at the nominal
+         cadence, one fresh job per (period, user), the last user's completion
+         after the next period's first header)
+       * ``three_periods`` (``make sim-periods``, one frame per (period, user,
+         layer) at 24 subbands, none stale)
+       * ``period_wrap`` (``make sim-arrival``, user 31's completion taken for
+         period 65535 after the counter has wrapped to 0)
+       * ``model/tests/test_scenario.py``
+         test_nominal_cadence_gives_one_fresh_frame_each (model only)
    * - R2
      - The link is down for one period and back for the next, at 26
        subbands. 32 stale and 32 fresh jobs need 888 µs in a 500 µs period,
@@ -46,20 +54,25 @@ with the reason. Whether a named test passes is in its own run record.
      - One waiting job per user, fresh jobs first, a fresh job replaces a
        waiting stale one, and a stale job still waiting when its user's next
        period is decided is dropped.
-     - ``make unit-ws_sched`` scenario R2; ``link_outage`` (a period without the
-       estimate clock, period order per user); ``ws_pipeline.m`` order
-       assertion; ``make sim-burst-24`` and ``make sim-burst-26`` (frames at
-       the contract's fastest spacing across three periods, a stale job
-       ahead of a burst, latency against 100 µs)
+     - * ``make unit-ws_sched`` scenario R2 (a period without the link, at most
+         one job per user and period, none stale after the user's first fresh
+         one, every user stale once in that period, run or replaced)
+       * ``full_clock_stop`` and ``full_lanes_dead`` (``make sim-outages``, 32
+         users at 24 subbands, 1.26 periods without frames, one frame per
+         (period, user, layer) in period order, the users after the return
+         fresh)
+       * ``burst_24`` and ``burst_26`` (``make sim-arrival``, a stale job ahead
+         of a burst at the contract's fastest spacing, latency within 100 µs)
+       * ``make model``, ws_pipeline order assertion
    * - R3
      - Four complex MACs per lane per cycle need 256 multipliers against
        156 on the device, and contradict the 1,536-cycle job.
      - serious
      - One complex MAC per lane per cycle, element by element.
-     - ``make unit-ws_dp`` (jobs back to back without a bubble, job length
-       ``NSB * 64``); run record *Whole design with the scheduler and the
-       coefficient path* (64 multipliers, with the coefficient path not yet
-       fed and removed by synthesis)
+     - * ``make unit-ws_dp`` (jobs back to back without a bubble, each
+         ``NSB * 64`` cycles long)
+       * run record *First full-size place and route* (116 multipliers of 156
+         at 24 subbands with every unit in the design, 64 of them in the lanes)
    * - R4
      - A 32-frame burst at 26 subbands is 355.6 µs back to back. Training on
        idle time after a return at its start ends near 511 µs, or after 1 ms
@@ -68,12 +81,18 @@ with the reason. Whether a named test passes is in its own run record.
      - Four idle words between frames (assumed of the receiver card), lane
        delays kept from the first link-up, alignment on the idle words,
        retraining that resumes across gaps.
-     - ``make unit-rx`` (the clock back in the middle of a burst with
-       four-word gaps, and retraining after an alignment that keeps
-       failing); ``clock_drops``, ``link_outage`` and ``link_dead`` (first
-       fresh precoder within 1 ms of the return). planned: a full retrain
-       during a burst at the pins, because no case combines a failed
-       alignment with a burst
+     - * ``make unit-rx`` (the clock back in the middle of a burst with
+         four-word gaps, the first training with a burst partway through its
+         sweep, and retraining after an alignment that keeps failing)
+       * ``resync_24`` and ``resync_26`` (``make sim-resync``, a return inside
+         a period's run of frames at 24 and 26 subbands, every lane trained
+         again from tap 0 in traffic, every user's first fresh precoder within
+         900 µs of the return)
+       * planned: a full retrain during a whole burst of frames four idle
+         words apart, timed against 1 ms, because the resync cases space their
+         frames 180 (220) idle words apart to keep the last user within 100 µs
+         behind a stale job, and the densest traffic of the contract is only
+         worked out by ``tb/unit/rx/recovery_scan.py``, not simulated
    * - R5
      - At 12.5 MHz SCK, MISO changes 85 to 107 ns after the rising edge that
        the host follows with a sample at 80 ns, so reads return the previous
@@ -81,9 +100,10 @@ with the reason. Whether a named test passes is in its own run record.
      - serious
      - MISO launched on the detected sampling edge, a turnaround byte before
        read data, SCK at most 10 MHz.
-     - ``make unit-reg`` (10 MHz host, MISO within 40 to 67 ns of the SCK
-       edge); every ``tb/top`` case (SPI host at 10 MHz sampling where a
-       host does); specification, I/O budgets, SPI
+     - * ``make unit-reg`` (a 10 MHz host, MISO changing 47 to 67 ns after the
+         rising SCK edge at the pins, a zero turnaround byte)
+       * the MISO window check of every ``tb/top`` case, ``ci_short`` among
+         them in CI (the host at 10 MHz, sampling on the rising edge)
    * - R6
      - The estimate clock stops at word 900 of a frame and its buffer slot
        stays marked as written. Six such drops starve the buffer. An
@@ -93,15 +113,27 @@ with the reason. Whether a named test passes is in its own run record.
      - A reset on either side clears both ends of a crossing, which reopens
        only when both are out of reset. The coef side owns and reclaims the
        buffer slots.
-     - ``make unit-rx`` (seven clock stops mid-frame, then all six slots in
-       use); ``clock_drops``; ``make unit-ws_sched`` scenario R9 and
-       ``upload_resets`` (an Ethernet reset mid-upload, then a clean upload);
-       ``ci_short`` first_cycle_eth (a request in the first cycle after an
-       eth reset) and ``make unit-reg`` (reads swept across the reg reset
-       release). planned: a transfer in the first cycle after the ws, rx,
-       coef and tx resets, because the testbench times these from the
-       ``CONTROL`` write and not from the reset net (``ci_short``
-       first_cycle_ws and its rx and coef resets come close)
+     - * ``make unit-rx`` (seven clock stops mid-frame, then all six slots in
+         use)
+       * ``clock_drops`` (seven clock drops mid-frame at the pins, then every
+         user fresh)
+       * ``make unit-ws_sched`` scenario R9 and ``upload_resets`` (an Ethernet
+         reset mid-upload, then a clean upload)
+       * ``make unit-eth`` (a receive reset mid-frame and a ws reset mid-write,
+         each followed by a whole request, a frame in the first cycle after the
+         receive reset and a reply in the first cycle after the transmit reset)
+       * ``make unit-coef`` (a descriptor in the first cycle after a coef
+         reset)
+       * ``make unit-tx`` (a frame in the first cycle that the crossing shows
+         open after the tx and ws resets)
+       * ``make unit-reg`` (reads swept across the release of the rx, ws, tx
+         and Ethernet resets, and a read in the first cycle after a reg reset)
+       * ``domain_resets`` (each domain reset alone in traffic, a request at
+         the end of an eth reset timed on its reset net and one at the end of a
+         ws reset)
+       * planned: a transfer at the pins in the first cycle after the ws, rx,
+         coef and tx resets, because ``tb/top`` times these from the
+         ``CONTROL`` write and not from the reset net
    * - R7
      - Set 3 holds generation 6 in bank A and user 7 has been stale for three
        periods. After generation 7 is committed to bank B, user 7's stale
@@ -109,9 +141,10 @@ with the reason. Whether a named test passes is in its own run record.
      - serious
      - The header names set and generation, and the bank is stored with the
        coefficients.
-     - ``make unit-ws_sched`` scenario R7; ``bank_busy`` (a commit during
-       traffic with user 3 stale, precoders against the model); ``make
-       model``, both models
+     - * ``make unit-ws_sched`` scenario R7 (user 7 stays stale on bank 0 with
+         generation 1 for six periods while generation 2 is committed to bank 1
+         and the other users move to it)
+       * ``make model``, both models
    * - R8
      - tx, ws and reg come from one PLL. Its loss of lock stops the monitors,
        the 10 µs timer and the edge-clock restart, and resets or unclocks
@@ -119,8 +152,13 @@ with the reason. Whether a named test passes is in its own run record.
      - serious
      - The weight link has its own PLL. Monitors and the sequencer run on
        the 25 MHz reference.
-     - ``tx_pll_loss`` (lock lost for 20 µs in traffic, the weight link back
-       within 1 ms, later precoders against the model)
+     - * ``tx_pll_loss`` (the tx PLL lock lost for 20 µs in traffic, the weight
+         link back within 1 ms, later precoders against the model)
+       * ``full_tx_pll`` (``make sim-outages``, the lock lost for 600 µs at
+         full size)
+       * ``make unit-resets`` (a tx PLL lock loss resets the tx domain alone,
+         the monitors on the reference clock report it, and the tx edge clock
+         restarts)
    * - R9
      - Set 3 is active in bank B and generation 7 is half written into bank
        A. A ws reset returns the bank bits to A while the upload stays open,
@@ -128,83 +166,112 @@ with the reason. Whether a named test passes is in its own run record.
      - serious
      - Retained state is cleared only at power-on. A ws or Ethernet reset
        aborts every open upload and leaves its bank empty.
-     - ``make unit-ws_sched`` scenario R9 (ws and Ethernet resets);
-       ``upload_resets``; ``upload_msgs.m`` domain reset. planned: rx, coef
-       and tx resets during an upload, because ``domain_resets`` resets them
-       in traffic but with no upload open
+     - * ``make unit-ws_sched`` scenario R9 (a ws reset and an Ethernet reset
+         mid-upload, each aborting it, the committed banks and stored
+         coefficients kept)
+       * ``make unit-ws_upload`` case upload across rx and coef resets (the
+         upload stays open and its commit is accepted)
+       * ``upload_resets`` (an upload cut by an eth reset and one cut by a ws
+         reset, then clean uploads, every precoder from the first bank)
+       * ``make model``, upload_msgs domain reset
+       * planned: a tx reset during an upload, because ``domain_resets`` has no
+         upload open at its resets and the unit testbench has no tx domain
    * - R10
      - Six slots of 1,664 words need 19.5 EBRs, not 18. The coefficient
        store with four table EBRs needs 17.
      - minor
      - 20 EBRs for the estimate buffer at 26 subbands with one shared read
        port, and one dequantizer EBR.
-     - planned: synthesis records at 24 and 26 subbands with every unit fed,
-       because the whole-design record was made with the estimate receiver
-       and buffer tied off
+     - * run records *First full-size place and route* and *Third full-size
+         place and route, with the timing fixes* (116 EBRs of 208 at 24
+         subbands with every unit in the design, against 123 in the budget)
+       * planned: a synthesis at 26 subbands, because every whole-design run is
+         at 24 subbands, so the 20 EBRs of the estimate buffer at 26 subbands
+         are derived only
    * - S1
      - Estimate data and frame pairs die while the clock runs. No header
        arrives, the period counter stops and the card goes silent.
      - serious
      - The period counter free-runs when a header is overdue. Loss of the
        idle pattern or of the frame clock is a link loss.
-     - ``make unit-ws_sched`` scenario rule 1; ``link_dead`` (the outage of
-       ``outage_burst`` with the clock running and every lane low);
-       ``full_lanes_dead`` (``make sim-outages``, the same at full size for
-       1.26 periods); ``ci_short`` (a silence with the link up, whose users
-       must go stale within their own period)
+     - * ``make unit-ws_sched`` scenario rule 1 (two periods without headers
+         with the link up, one stale job per user and period, none before its
+         user's deadline, the counter free-running and out of step)
+       * ``make unit-rx`` (a broken frame-clock pattern and a broken idle
+         pattern, each a link loss)
+       * ``link_dead`` (the outage of ``outage_burst`` with the clock running
+         and every lane low)
+       * ``full_lanes_dead`` (``make sim-outages``, the same at full size for
+         1.26 periods)
+       * ``ci_short`` (a silence with the link up after the stream, whose users
+         must go stale within their own period)
    * - S2
      - Opening a beam bank deletes the last good precoders that refer to it,
        and buffered frames later read the overwritten bank.
      - serious
      - ``BUSY`` while the bank is referenced. A completion whose generation
        names no committed bank is dropped and its user goes stale.
-     - ``make unit-ws_sched`` scenario rule 2 and the open and completion
-       race; ``bank_busy``; ``make model`` runs upload_msgs CONFIG 1 PLANT 1,
-       ws_pipeline PLANT 1 and 2. planned: sched_completion_names_open_bank,
-       because no unit scenario presents a completion naming the generation
-       of a bank that is open
+     - * ``make unit-ws_sched`` scenario rule 2 (an open refused while stored
+         coefficients name the bank, a completion with an unknown generation
+         dropped and its user stale) and the open and completion race
+       * ``make unit-ws_upload`` cases busy while referenced and completion
+         names an open bank
+       * ``bank_busy`` (an open of the referenced bank answered ``BUSY``)
+       * ``make model``, upload_msgs CONFIG 1 PLANT 1, ws_pipeline PLANT 1
+         and 2
    * - S3
      - After an outage, stale jobs run ahead of frames that arrive intact and
        use up their turns.
      - serious
      - A stale job is released only after its user's slot in the
        free-running period has passed, plus 25 µs.
-     - ``make unit-ws_sched`` scenario rule 3; ``clock_drops`` (the intact
-       frames after each drop are fresh); ``full_clock_stop`` (``make
-       sim-outages``, users 15 to 31 fresh in the period the link returns)
+     - * ``make unit-ws_sched`` scenario rule 3 (the link lost from user 8 to
+         user 19, the users after the return fresh, no stale job before its
+         user's deadline)
+       * ``clock_drops`` (the intact frames after each drop are fresh)
+       * ``full_clock_stop`` (``make sim-outages``, users 15 to 31 fresh in the
+         period the link returns)
    * - S4
      - A bad-CRC frame's header is trusted. One bit error in the user field
        makes other users stale.
      - serious
      - Header fields are used only after a good CRC.
-     - ``make unit-ws_sched`` scenario rule 4; ``bank_busy`` (a header bit
-       error)
+     - * ``make unit-ws_sched`` scenario rule 4 (bad-CRC header fields move
+         neither the timebase nor a user)
+       * ``bank_busy`` (a header bit error)
    * - S5
      - The lanes stall while the weight link is down, and the backlog breaks
        the 1 ms recovery.
      - serious
      - Jobs keep running and their weights are discarded while the tx
        crossing is closed.
-     - ``make unit-ws_dp`` (``wt_open`` windows); ``ci_short`` and
-       ``domain_resets`` (tx reset in traffic); ``tx_pll_loss``
+     - * ``make unit-ws_dp`` (``wt_open`` windows, every job started without a
+         bubble, frames cut only while the crossing is closed)
+       * ``domain_resets`` and ``ci_short`` (a tx reset in traffic)
+       * ``tx_pll_loss`` and ``full_tx_pll`` (the weight link back within 1 ms
+         of the lock)
    * - M1
      - A delayed open of generation 2 reaches bank B after another host has
        committed generation 3 there, and reopens it.
      - serious
      - An open must name a generation newer than the set's newest.
-     - ``make model`` upload_msgs CONFIG 1 PLANT 2; ``make unit-ws_sched``
-       upload protocol (an open not newer than the set's newest). planned:
-       upload_late_old_open at the Ethernet port, because ``tb/top`` has no
-       second host and cannot hold a frame back
+     - * ``make model``, upload_msgs CONFIG 1 PLANT 2
+       * ``make unit-ws_upload`` case late old open (the held-back open of
+         generation 2 answered ``BAD_GEN`` after generation 3 was committed in
+         the same bank, which keeps it)
+       * ``make unit-ws_sched`` upload protocol (an open not newer than the
+         set's newest answered ``BAD_GEN``)
    * - M2
      - Two hosts use generation 2 for one bank. The second host's write
        lands after the first host's commit and changes the committed bank.
      - serious
      - A write changes only a bank open for its generation.
-     - ``make model`` upload_msgs CONFIG 2 PLANT 3; ``make unit-ws_sched``
-       upload protocol (a write to a committed bank changes nothing).
-       planned: upload_write_after_commit at the Ethernet port, for the same
-       reason as M1
+     - * ``make model``, upload_msgs CONFIG 2 PLANT 3
+       * ``make unit-ws_upload`` case write after commit (the second host's
+         write answered ``NOT_OPEN`` and its commit ``BAD_CRC``, the bank
+         unchanged)
+       * ``make unit-ws_sched`` upload protocol (a write to a committed bank
+         changes nothing)
    * - M3
      - A stale job's last reads of bank A are still in the lanes when the
        open of bank A is accepted, because the user's last good
@@ -212,26 +279,37 @@ with the reason. Whether a named test passes is in its own run record.
      - serious
      - A job refers to its bank until its last beam-table read has left the
        lanes.
-     - ``make model`` ws_pipeline PLANT 3; ``make unit-ws_sched`` bank monitor
-       in every scenario (no table write into a bank before the ``job_done``
-       of a job that reads it). planned: sched_open_during_lane_tail, because
-       no scenario sweeps the open over the cycles after a stale job's last
-       issue
+     - * ``make model``, ws_pipeline PLANT 3
+       * ``make unit-ws_upload`` case open during the lane tail (the open swept
+         from 40 cycles before to 40 after a stale job's ``job_done``, refused
+         while the job reads the bank and applied only after its ``job_done``)
+       * ``make unit-ws_dp`` (the beam tables and the coefficient half of a job
+         overwritten from its ``job_done`` on, the weights still equal to the
+         model)
+       * ``make unit-ws_sched`` bank monitor in every scenario (no table write
+         into a bank that a job in the lanes reads)
    * - M4
      - A completion naming bank A and the open of bank A are taken in the
        same ws cycle, each checking the other's previous state.
      - serious
      - No upload request is taken in a cycle that accepts a completion.
-     - ``make model`` ws_pipeline PLANT 4; ``make unit-ws_sched`` open and
-       completion race (44 offsets, both outcomes seen)
+     - * ``make model``, ws_pipeline PLANT 4
+       * ``make unit-ws_sched`` open and completion race (44 offsets, both
+         outcomes seen)
+       * ``make unit-ws_upload`` case open with a completion in the same cycle
+         (14 offsets around the open's take, an earlier completion refuses the
+         open, a later one is dropped with its user stale)
    * - M5
      - A user with no job asks for a half and is granted the half holding its
        last good coefficients.
      - serious
      - The grant never picks the last good half.
-     - ``make model`` ws_pipeline PLANT 5; ``make unit-ws_sched`` grant wait
-       (the second grant is the half the first completion did not make last
-       good)
+     - * ``make model``, ws_pipeline PLANT 5
+       * ``make unit-ws_upload`` case grant spares the last good half (a user
+         without a job is granted the other half, and its stale job meanwhile
+         reads the last good one)
+       * ``make unit-ws_sched`` grant wait (the second grant is the half the
+         first completion did not make last good)
    * - M6
      - A half request overtakes its user's previous completion in the
        crossings and is granted the half that completion makes last good.
@@ -240,28 +318,41 @@ with the reason. Whether a named test passes is in its own run record.
      - minor
      - A user's next grant waits until its previous grant has completed or
        the coef domain has been reset.
-     - ``make model`` ws_pipeline PLANT 6; ``make unit-ws_sched`` grant wait
-       (a second request waits until the first completion is taken)
+     - * ``make model``, ws_pipeline PLANT 6
+       * ``make unit-ws_upload`` case request overtakes completion (no grant
+         while the previous completion is held back, then the other half)
+       * ``make unit-ws_sched`` grant wait (a second request waits until the
+         first completion is taken)
    * - M7
      - A completion and the start of its user's waiting stale job fall in
        one cycle, and the new fresh job is lost from the queue.
      - serious
      - The queue entry is never lost. The completion is taken first.
-     - ``make model`` ws_pipeline PLANT 7. planned:
-       sched_start_with_completion_same_cycle, because no scenario sweeps a
-       completion over the start of the user's waiting stale job
+     - * ``make model``, ws_pipeline PLANT 7
+       * ``make unit-ws_upload`` case start with a completion in the same cycle
+         (the completion swept over 13 offsets around the start of the user's
+         waiting stale job, the fresh job never lost, the stale one run first
+         or replaced and counted in ``STALE_DROPPED``, both seen)
    * - M8
      - With the M6 fix, a coef reset loses a grant's completion, and the
        user's next half request waits for good.
      - serious
      - A coef reset clears the waits.
-     - ``make model`` ws_pipeline PLANT 8; ``make unit-ws_sched`` scenario
-       coefficient reset
+     - * ``make model``, ws_pipeline PLANT 8
+       * ``make unit-ws_sched`` scenario coefficient reset (a grant after a
+         coef reset took back the outstanding one)
    * - M9
      - A user whose frames stay lost keeps its last good coefficients on a
        bank, and every open of that bank is answered ``BUSY``.
      - minor
-     - None. The last good precoders must be kept, and the host retries.
-       The specification states the consequence.
-     - ``make unit-ws_sched`` scenario R7 (``BUSY`` while user 7 stays stale,
-       ``OK`` once it moves); ``ws_pipeline.m`` upload liveness
+     - Coefficients expire 65 counted periods after their completion, so
+       the open is answered ``OK`` once they have expired and any stale job
+       still waiting has run. A period without a good frame ages nobody
+       (*Known issues*, W1).
+     - * ``make unit-ws_sched`` scenario age of a departed user (user 29's bank
+         answered ``BUSY`` in its last stale period and while its last stale
+         job waits after the expiry, then a whole upload into it)
+       * ``make unit-ws_sched`` scenario R7 (``BUSY`` while user 7 stays stale,
+         ``OK`` once it moves)
+       * ``make model``, ws_pipeline upload liveness (nothing but last good
+         coefficients keeps an open refused for good)
