@@ -5,7 +5,10 @@ The plan was reviewed before design work, by working concrete cases through
 it and recomputing its budgets. Rows R1 to R10 come from the architecture
 review, rows S1 to S5 from a second review of the fixed plan, and rows M1 to
 M9 from the Murphi models of the beam-set upload (``model/murphi``, run by
-``make model``). The fixes are in the specification and the interface.
+``make model``), and rows D1 to D6 from a review of the estimate receiver
+without the DLL (*Known issues*, P1), given the requirements and the
+receiver's text of the specification only. The fixes are in the specification
+and the interface.
 
 The last column names the tests and runs that check each case: unit
 testbenches by their target and scenario or case, top-level cases of
@@ -356,3 +359,63 @@ it ran on.
          ``OK`` once it moves)
        * ``make model``, ws_pipeline upload liveness (nothing but last good
          coefficients keeps an open refused for good)
+   * - D1
+     - On length-matched lanes every data lane reaches its eye edge at the
+       same sweep step, so a word passes the six-of-eight idle test with
+       p = 8.5e-5. The step waits or reaches the step stall, which restarted
+       the sweep. In the densest traffic of the contract 28 of 260 returns
+       (43 at 26 subbands) took over 1 ms to the first fresh precoder.
+     - serious
+     - A step without an idle word in 2,048 words is unknown for every lane,
+       and the eye search neither closes nor extends a run on it. The
+       derived worst case with two unknown steps is 867.7 µs (841.6 µs).
+     - * ``make unit-rx`` case matched lanes (eight data lanes on one skew,
+         a sweep step on their common transition, link up within 100 µs in
+         back-to-back frames)
+       * ``tb/unit/rx/recovery_scan.py --edge`` (the bound, derived)
+   * - D2
+     - Kept lane delays are dropped only by the alignment time-out, which
+       restarted at every link-up. A lane that comes back 0.5 UI later
+       (a refitted receiver card) lets alignment pass by chance, and the
+       link then flaps until power-on.
+     - serious
+     - The time-out runs from the start of alignment until the first good
+       frame, so losses without a good frame drop the kept delays and the
+       lanes train again.
+     - * ``make unit-rx`` cases lane 4 onto its transitions (idle) and lane 2
+         onto its transitions (frames): retrained, a good frame within 1 ms
+       * ``make unit-rx`` case lane 5 two bits later (kept delays dropped;
+         no good frame is possible there, the lane is outside the skew bound)
+   * - D3
+     - After a 100 ms outage with the reference 200 ppm fast the period
+       counter is 20 µs early. The first event is user 1's, which did not
+       correct it, and the backstop stales user 31 before its completion:
+       its first fresh precoder comes 1,038 µs after the return.
+     - serious
+     - The first good event after an outage loads the phase when it falls in
+       the counter's own period. A drift above about 180 µs is still open
+       (*Known issues*, A4).
+     - * ``make unit-ws_sched`` scenario drift (the counter a 25th of a
+         period early, 20 µs at full size, user 1 first after the return,
+         every later user of that period and the next fresh once)
+       * planned: the same return at the pins, because a 100 ms outage is
+         about 200 periods of full-size simulation
+   * - D4
+     - Training can set tap 64, not 63, where the budget leaves 49 ps, not
+       52 ps.
+     - minor
+     - The budget uses tap 64 and 49 ps.
+     - * specification, *Estimate link in* (arithmetic only, no test)
+   * - D5
+     - The reason given for six of eight lanes is wrong: the first raw word
+       of a frame can show six steady lanes too.
+     - minor
+     - The reason is the payload rate: six of eight pass 4.0e-10 of random
+       words, five of eight 5.0e-8.
+     - * none needed (text only)
+   * - D6
+     - The recovery scan's 2 µs grid missed the 26-subband worst case
+       (826.0 µs at a return of 74.5 µs, not 824.6 µs).
+     - minor
+     - The scan steps every 5 words.
+     - * ``tb/unit/rx/recovery_scan.py`` (the bound, derived)
