@@ -126,7 +126,7 @@ domain.
 | `link_dead` | the outage of `outage_burst` with the clock running and every lane low |
 | `link_outage` | a whole period without the estimate clock, with users 62.5 µs apart, outside the arrival contract: the users whose deadlines pass before the first frame after the return go stale although their frames arrive whole |
 | `clock_drops` | the estimate clock dropped mid-frame seven times, then every user fresh again; each period's frames come back to back, so every frame ends in its user's slot |
-| `bank_busy` | a header bit error, an open of the referenced bank refused, a commit during traffic with a user stale |
+| `bank_busy` | a header bit error, an open of the referenced bank refused, then an upload of the other bank started during traffic; its commit lands after the last frame, since a whole upload takes about 145 µs |
 | `tx_pll_loss` | the tx PLL lock lost for 20 µs in traffic, the weight link back within 1 ms, retained state intact |
 | `upload_resets` | an upload cut by an eth reset and one cut by a ws reset, each followed by a clean upload |
 | `domain_resets` | rx, coef, tx, ws and eth each reset alone in traffic, one period apart |
