@@ -376,7 +376,9 @@ going, far past the five-minute limit, so it was cut to two. Order is
 therefore checked over one period change only. It has one set and a single open and commit with a good CRC
 (the message model covers the rest), no ws reset, no closed transmit
 crossing, no period counter phases, outages or resyncs (a stale deadline is
-a free event in the next period), no ranks, two issue cycles per job, a lane
+a free event in the next period), no coefficient age, so its liveness
+result that only last good coefficients can keep an open refused for good
+stands without the expiry that the card adds, no ranks, two issue cycles per job, a lane
 pipeline of two cycles and a completion FIFO of one entry. It lets both
 users be granted in one cycle, where the RTL has one request crossing.
 Counters are not checked.
