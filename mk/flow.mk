@@ -90,13 +90,18 @@ synth: $(FLOW_BUILD)/bfw_top.json
 # a clock fails, and only a run that meets every clock packs a bitstream.
 FLOORPLAN ?= flow/floorplan.py
 
+# A run that has not finished in this time is stopped and fails. Whole runs took 28 to 40
+# minutes four side by side, and one seed's router once logged nothing for half an hour.
+PNR_TIMEOUT ?= 5400
+
 define pnr_run
 	mkdir -p $(1)
 	status=0; \
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(FLOW_BUILD)/bfw_top.json --lpf constraints/bfw.lpf \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(FLOW_BUILD)/bfw_top.json --lpf constraints/bfw.lpf \
 	  --pre-place $(FLOORPLAN) --seed $(2) --placer $(PLACER) --report $(1)/pnr_report.json \
 	  --write $(1)/bfw_top_routed.json --textcfg $(1)/bfw_top.config \
 	  -l $(1)/pnr.log $(PNR_FLAGS) > $(1)/pnr.out 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "pnr: stopped after $(PNR_TIMEOUT) s without finishing" >> $(1)/pnr.out; fi; \
 	if [ -f $(1)/bfw_top_routed.json ]; then \
 	  $(PYTHON) flow/placement.py $(1)/bfw_top_routed.json $(1)/placement.png; \
 	  $(PYTHON) flow/report.py pnr $(1)/pnr_report.json constraints/bfw.lpf $(1)/pnr_summary.txt || status=1; \
