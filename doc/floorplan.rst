@@ -52,3 +52,20 @@ unit index and then their name.
 The script stops the run if a group matches no cell, a group has more cells
 than sites, or a multiplier or EBR matches no group. A new hard block must
 therefore get a row in the table before the design places.
+
+Result
+------
+
+The release run (``78a2c39``, run record *Release 1.0*) placed the design
+with a wirelength of 344,266 after the final legalisation on the committed
+seed and 346,500 to 346,883 on seeds 2 to 4, where the third full-size run
+without the floorplan ended at 475,494. Routing took 9 to 28 minutes and
+every clock met on all four seeds.
+
+.. image:: ../runs/release-1.0.png
+   :alt: Placement of the release run on the committed seed
+
+The picture shows the committed seed's placement: logic grey to black by how
+full each tile is, EBRs blue, multipliers red, I/O green and clocking orange.
+The lanes' multiplier and EBR rows run across the right two thirds of the
+die, with the coefficient units' multipliers on row 58 to the left.

@@ -20,12 +20,15 @@ pin and clock constraints in `constraints/bfw.lpf` and the run records in
 
 `.ci/run` installs what it needs and runs this. It runs, side by side and
 each logged under `build/ci/`: the generated-table check, the model's unit
-tests, the document check, the constraint check, lint with Verilator, Icarus
-and Yosys, every unit testbench, synthesis of the whole design with
-`synth_ecp5` and `nextpnr-ecp5 --pack-only`, the top-level short case in
-Verilator (4 subbands, shortened period, with stalls, a bad CRC, resets and a
-drifting estimate clock), and the planted faults of `tests/mutants.tsv`, each
-of which must make its check fail. It ends with one `N passed, M failed` line.
+tests, the document check, the constraint check, the crossing-check
+self-test, lint with Verilator, Icarus and Yosys at 24 and 26 subbands, the
+elaboration of the four-state testbench build, every unit testbench,
+synthesis of the whole design with `synth_ecp5`, `nextpnr-ecp5 --pack-only`
+and the check of the netlist's clock crossings against the crossing list,
+the top-level short case in Verilator (4 subbands, shortened period, with
+stalls, a bad CRC, resets, a silence of the link and a drifting estimate
+clock), and the planted faults of `tests/mutants.tsv`, each of which must
+make its check fail. It ends with one `N passed, M failed` line.
 
 Tools: Yosys with read_slang, nextpnr-ecp5 and ecppack with the Trellis
 database, Verilator 5 and Icarus 13 come with the machine image; Python 3
@@ -35,47 +38,65 @@ with NumPy, pytest and docutils come from Debian's packages.
 
 | Target | What it runs |
 |---|---|
+| `make release` | every release result below from a clone of the committed HEAD, into an empty `build/release`, ending in `release_summary.txt` |
 | `make pnr` | synthesis, place and route on the committed seed (`flow/seed`), bitstream, summary and placement picture in `build/flow/` |
+| `make pnr-seed-N` | the same on seed N, in `build/flow/seed-N/` |
+| `make crossing-check`, `crossing-delays` | the netlist's crossings against *Clock crossings*, and each listed crossing's routed delay |
 | `make sim-full` | one period, 32 users by 24 subbands, frame by frame against the model |
 | `make sim-periods` | three periods at the nominal cadence, one frame per (period, user, layer) |
 | `make sim-directed` | the directed top-level cases of the design review |
-| `make coverage` | line coverage of `rtl/` over the top-level cases |
+| `make sim-outages` | the estimate clock stopped, the estimate lanes dead and the tx PLL unlocked, each for more than a period, at full size |
+| `make sim-resync` | every user's first fresh precoder after a link return with a full retrain, at 24 and 26 subbands |
+| `make sim-arrival` | bursts at the receiver card contract's fastest spacing, a period-number wrap and a full period at 26 subbands |
+| `make coverage` | line coverage of `rtl/` over the top-level cases, by unit |
+| `make sim-netlist` | the short case against Yosys's netlist of the whole design |
+| `make sim-short-4state` | the short case in Icarus, with no unknown control output after reset |
 | `make model` | the Murphi models of the beam-set upload (rumur) |
 | `make model-stats` | quantization loss, rank and selection statistics of the model |
 | `make unit-coef-full`, `unit-rx-full`, `unit-ws_sched-full` | unit testbenches at 24 subbands |
+| `make ooc-rx`, `ooc-ws_sched`, `ooc-coef`, `ooc-eth`, `ooc-reg`, `ooc-ws_dp`, `ooc-top` | units placed and routed out of context |
 
 `NUM_SUBBANDS=26` selects the later build.
 
-## Status
+## Release 1.0
 
-What is met and what is open, with the commit and run behind each figure.
-The complete list of misses, departures and assumptions is
-`doc/known_issues.rst`.
+Release 1.0 is commit `78a2c39`: its RTL, constraints and flow made every
+figure in this section. Later commits change only tests, documents and the
+flow's run time limit. The release run is `make release` in a clean clone of
+that commit (run record `runs/release-1.0.md`); the top-level cases outside
+it ran at the same commit.
 
 ### Met
 
-| Item | Figure | Commit and run |
+| Item | Figure | Run |
 |---|---|---|
-| Bit-exact model at full size, 24 and 26 subbands | 67 unit tests; 4+5-bit format loses 0.014 dB mean (3+4: 0.040, 5+6: 0.009) | `runs/model-stats.md` |
-| Upload protocol models | 5 rumur runs clean, 11 planted bugs caught, under `make model` | `runs/murphi-models.md` |
-| One full period, 32 users by 24 subbands, at the pins | 64 of 64 weight frames equal to the model, worst latency 24.51 µs against 100 µs | RTL of `b480088`, `runs/sim-full-size.md` |
-| Three periods at the nominal cadence | 192 of 192 frames equal, one per (period, user, layer), none stale | RTL of `b480088`, `runs/sim-full-size.md` |
-| Pinout proven and frozen | weight link across banks 2 and 3 on one bridged edge clock, estimate link in bank 6 | `546740f`, `runs/pinout-proof.md` |
-| Whole design placed and routed at full size | 42,537 LUTs, 116 EBRs, 116 multipliers; every crossing within its bound | `61da4e2`, `runs/full-size-3.md` |
-| Every port on its pin with its I/O standard | `make check-constraints`, 99 checks | CI |
-| Top-level short case (4 subbands, resets, a bad CRC, stalls, drifting clock) | 35 passed, 0 failed | `ce318c8`, `make sim-short` |
-| Planted faults | 4 live rows caught (3 RTL, 1 constraint), 2 rows shown equivalent | `ce318c8`, `make mutants` |
+| Every clock at its target, hold included, on the committed seed and three others | seed 1: rx 161.42, tx 181.82, ws 125.71, coef 101.49, rgmii_rxc 140.90, eth_tx 137.23 MHz; seeds 2 to 4 meet every clock too, thinnest ws 121.89 MHz on seed 3; 0 hold violations on each | `make release` |
+| Bitstream packed at full size | all four seeds, 1.25 MB each (not committed) | `make release` |
+| Resources | 42,386 LUTs, 35,113 flip-flops, 116 of 208 EBRs, 116 of 156 multipliers | `make release` |
+| Clock crossings listed, synchronized and bounded | 242 crossings in the netlist, none unlisted; 164 routed crossings within their bounds on each seed | `make crossing-check`, `crossing-delays` |
+| Every port on its pin with its I/O standard | `make check-constraints`, 99 checks | `make ci` |
+| CI | 23 passed, 0 failed, 988 s | `make ci` in `make release` |
+| Stated rates at full size | three periods, 49,152 estimates in and 98,304 weights out per period, 192 of 192 frames equal to the model, worst latency 24.24 µs | `make sim-periods` |
+| One period, 32 users by 24 subbands | 30 passed, 0 failed | `make sim-full` |
+| Line coverage of the RTL | 2,826 of 2,903 lines, 97.3%; lowest unit `rtl/tx` at 90.6% | `make coverage` |
+| Netlist smoke test | 36 passed, 0 failed on the 4-subband netlist | `make sim-netlist` |
+| Four-state run | 37 passed, 0 failed, no unknown control output after reset | `make sim-short-4state` |
+| Directed cases of the design review | 12 cases, all pass | `make sim-directed` |
+| Link outages at full size | estimate clock stopped, lanes dead, tx PLL unlocked: all pass, stale precoders for every user throughout, fresh within 235.4 µs of the return | `make sim-outages` |
+| Resynchronization with a full retrain | worst user 645.1 µs (24 subbands), 637.5 µs (26) against 1 ms; derived worst case in the densest traffic 867.7 µs (841.6 µs) | `make sim-resync`, `tb/unit/rx/recovery_scan.py --edge` |
+| Latency at the arrival contract's fastest spacing | worst 91.44 µs (24 subbands), 90.88 µs (26) against 100 µs | `make sim-arrival` |
+| Upload replies | slowest 35.0 µs against 100 µs | every top-level case |
+| Bit-exact model, upload protocol models | 74 model tests; 5 rumur runs clean and 11 planted bugs caught at `27a03b5`, the models unchanged since | `make ci`, `make model` (`runs/murphi-models.md`) |
+| Clean-checkout rebuild | `make release` in a clean clone, 79 minutes of wall time, 15 passed, 0 failed | `runs/release-1.0.md` |
 
 ### Open
 
-| Item | Best figure | Commit and run |
+| Item | Best figure and what limits it | Run |
 |---|---|---|
-| rgmii_rxc 125 MHz | 118.55 MHz (met at 133.87 on the first run) | `61da4e2`, `runs/full-size-3.md` |
-| tx_clk 150 MHz margin | 151.19 MHz, within the run-to-run spread | `61da4e2`, `runs/full-size-3.md` |
-| rx_clk 150 MHz | 168.55 MHz on one run; 112.64 and 131.27 on two earlier runs of older logic | `runs/full-size-1.md` to `-3.md` |
-| Every clock on the committed seed and one of three others | not run: each full run takes 75 to 150 minutes, mostly routing after the multipliers' legalisation | `runs/full-size-3.md` |
-| Bitstream packed at full size | not yet: nextpnr stops on a failed clock before ecppack | |
-| 26-subband build placed and routed | not run | |
-| Release items: coverage, netlist smoke test, full-length rate runs, four-state run | targets exist (`make coverage`, `make sim-short-4state`); not run to completion for a release | |
+| 26-subband build placed and routed | not run; linted in CI and simulated at full size | known issue T4 |
+| ws margin | 1.6 to 4.8% in the full device; 137.78 MHz out of context where about 160 is the aim | `make release`, `make ooc-ws_sched` (W15) |
+| Resynchronization in the densest traffic of the contract | derived only, 867.7 µs | known issue A4 |
+| Estimate receiver without the DLL | reviewed (design review D1 to D6), budget 39 ps at the worst lane on assumed figures | known issues P1, A1 |
+| Hold and port timing | hold is checked without clock skew, and no port is timed; the I/O budgets rest on data-sheet figures | `runs/release-1.0.md`, known issue A3 |
 
 Everything open, with its reason, is in `doc/known_issues.rst`.

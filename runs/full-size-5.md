@@ -63,8 +63,15 @@ results.
 | `make sim-periods` | 30 passed, 0 failed (187 s) |
 | `make sim-netlist` | 36 passed, 0 failed (3,188 s) |
 | `make sim-short-4state` | failed at elaboration |
+| `make coverage` | 2,808 of 2,887 lines, 97.3% |
 
 The four-state build stopped on a testbench line that Icarus rejects (a
 ternary of a string literal and `$sformatf`), which Verilator had taken. The
-line was rewritten, and `make tb-icarus` now elaborates that build in CI.
-Coverage did not run before the run was stopped.
+line was rewritten, and `make tb-icarus` now elaborates that build in CI. The
+whole run ended after 92 minutes with seeds 1 and 2 stopped.
+
+## Placement
+
+Seed 4. Logic grey, EBRs blue, multipliers red, I/O green, clocking orange.
+
+![placement](full-size-5.png)
