@@ -12,10 +12,11 @@ Targets not met
 No.    Issue                                                           Reason and state
 =====  ==============================================================  =============================================================
 T4     The 26-subband build has not been placed and routed             Closing it at full size comes after release 1.0. CI lints and
-                                                                       elaborates it (``make lint-26``), and it is simulated at full
-                                                                       size in ``full_period_26``, ``burst_26`` (``make
-                                                                       sim-arrival``) and ``resync_26`` (``make sim-resync``), all
-                                                                       passing at ``78a2c39``.
+                                                                       elaborates it (``make lint-26``) and runs its coefficient
+                                                                       path and lanes at 26 subbands (``make unit-26``), and it is
+                                                                       simulated at full size in ``full_period_26``, ``burst_26``
+                                                                       (``make sim-arrival``) and ``resync_26`` (``make
+                                                                       sim-resync``), all passing at ``78a2c39``.
 =====  ==============================================================  =============================================================
 
 Parts departing from the plan
@@ -112,7 +113,7 @@ W11    The routed delays of the memory and storage crossings and of    nextpnr h
                                                                        crossing-delays`` lists them without a delay. Their bounds
                                                                        rest on the rules of *Clock crossings*. The list of crossings
                                                                        itself is derived from the netlist and checked against that
-                                                                       document in ``make ci`` (``make crossing-check``, 242 listed
+                                                                       document in ``make ci`` (``make crossing-check``, 240 listed
                                                                        at ``78a2c39``).
 W12    Any link loss more than 13.7 µs after the last good frame       The alignment time-out runs until the first good frame, so
        retrains every lane                                             that kept delays which no longer fit are dropped (*Design

@@ -5,14 +5,15 @@ CI_BUILD := $(BUILD)/ci
 CI_KNOWN_MISSES :=
 MUTANT_JOBS ?= 4
 
-.PHONY: ci check-constraints mutants mutants-check
+.PHONY: ci check-constraints mutants mutants-check unit-26
 
 # The README's test command. Each group runs its targets in order, and the
 # groups run side by side.
 ci:
 	$(PYTHON) tools/run_checks.py --log-dir $(CI_BUILD) \
 	  --group tables-check,model-test,doc-check,check-constraints,mutants-check,crossing-selftest,lint,lint-26,tb-icarus \
-	  --group unit-eth,unit-reg,unit-tx,unit-ws_sched,unit-ws_upload,unit-coef,unit-ws_dp,unit-rx,unit-resets \
+	  --group unit-eth,unit-reg,unit-tx,unit-ws_sched,unit-ws_upload,unit-coef,unit-ws_dp,unit-26,unit-resets \
+	  --group unit-rx \
 	  --group synth,pack-only,crossing-check \
 	  --group sim-short \
 	  --group mutants \
@@ -28,3 +29,9 @@ mutants-check:
 # Every planted fault must make its check fail.
 mutants:
 	$(PYTHON) tools/mutants.py run --jobs $(MUTANT_JOBS)
+
+# The 26-subband build's coefficient path and lanes at their full subband count. It runs
+# after unit-ws_dp in one group, since both write the lanes' model-vector log.
+unit-26:
+	$(MAKE) --no-print-directory unit-coef COEF_SUBBANDS=26
+	$(MAKE) --no-print-directory unit-ws_dp WS_DP_SUBBANDS=26

@@ -22,7 +22,8 @@ pin and clock constraints in `constraints/bfw.lpf` and the run records in
 each logged under `build/ci/`: the generated-table check, the model's unit
 tests, the document check, the constraint check, the crossing-check
 self-test, lint with Verilator, Icarus and Yosys at 24 and 26 subbands, the
-elaboration of the four-state testbench build, every unit testbench,
+elaboration of the four-state testbench build, every unit testbench (the
+coefficient path and the lanes also at 26 subbands),
 synthesis of the whole design with `synth_ecp5`, `nextpnr-ecp5 --pack-only`
 and the check of the netlist's clock crossings against the crossing list,
 the top-level short case in Verilator (4 subbands, shortened period, with
@@ -73,7 +74,7 @@ it ran at the same commit.
 | Every clock at its target, hold included, on the committed seed and three others | seed 1: rx 161.42, tx 181.82, ws 125.71, coef 101.49, rgmii_rxc 140.90, eth_tx 137.23 MHz; seeds 2 to 4 meet every clock too, thinnest ws 121.89 MHz on seed 3; 0 hold violations on each | `make release` |
 | Bitstream packed at full size | all four seeds, 1.25 MB each (not committed) | `make release` |
 | Resources | 42,386 LUTs, 35,113 flip-flops, 116 of 208 EBRs, 116 of 156 multipliers | `make release` |
-| Clock crossings listed, synchronized and bounded | 242 crossings in the netlist, none unlisted; 164 routed crossings within their bounds on each seed | `make crossing-check`, `crossing-delays` |
+| Clock crossings listed, synchronized and bounded | 240 crossings in the netlist, none unlisted; 164 routed crossings within their bounds on each seed | `make crossing-check`, `crossing-delays` |
 | Every port on its pin with its I/O standard | `make check-constraints`, 99 checks | `make ci` |
 | CI | 23 passed, 0 failed, 988 s | `make ci` in `make release` |
 | Stated rates at full size | three periods, 49,152 estimates in and 98,304 weights out per period, 192 of 192 frames equal to the model, worst latency 24.24 µs | `make sim-periods` |
@@ -93,7 +94,7 @@ it ran at the same commit.
 
 | Item | Best figure and what limits it | Run |
 |---|---|---|
-| 26-subband build placed and routed | not run; linted in CI and simulated at full size | known issue T4 |
+| 26-subband build placed and routed | not run; linted in CI, its coefficient path and lanes unit-tested in CI, and the whole design simulated at full size | known issue T4 |
 | ws margin | 1.6 to 4.8% in the full device; 137.78 MHz out of context where about 160 is the aim | `make release`, `make ooc-ws_sched` (W15) |
 | Resynchronization in the densest traffic of the contract | derived only, 867.7 µs | known issue A4 |
 | Estimate receiver without the DLL | reviewed (design review D1 to D6), budget 39 ps at the worst lane on assumed figures | known issues P1, A1 |

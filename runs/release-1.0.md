@@ -69,7 +69,7 @@ figures (*Known issues*, A3).
 
 ## Crossings
 
-`make crossing-check` lists 242 crossings in the netlist, each a row of
+`make crossing-check` lists 240 crossings in the netlist, each a row of
 *Clock crossings*, none unlisted. `make crossing-delays` gives every routed
 crossing of each seed against the bound of its kind: 164 each, none over.
 The memory and storage crossings and the PLL lock have no timing arc in
