@@ -67,5 +67,6 @@ every clock met on all four seeds.
 
 The picture shows the committed seed's placement: logic grey to black by how
 full each tile is, EBRs blue, multipliers red, I/O green and clocking orange.
-The lanes' multiplier and EBR rows run across the right two thirds of the
-die, with the coefficient units' multipliers on row 58 to the left.
+The lanes' multipliers and beam-table EBRs fill blocks 5 to 12 of rows 10,
+22, 34 and 46, and the coefficient path's multipliers fill row 58 across the
+die.

@@ -34,10 +34,12 @@ routed crossings was within its bound (`make crossing-delays-seed-4`). The rx
 clock, which failed on two seeds of the fourth run, now has 6% and 13% to
 spare. Seed 3 missed ws by 0.5%.
 
-Seeds 1 and 2 did not finish. Seed 1's router stood at 192 overused wires
-from 17:46 and logged nothing more until it was stopped 25 minutes later; seed
-2 was stopped at 38 minutes with 37,118 overused wires, once seed 3 had shown
-the ws path below and the next commit was under way.
+Seeds 1 and 2 did not finish. Seed 1's router logged its last line at 17:41,
+with 192 overused wires left, and nothing more until it was stopped at 18:08.
+Seed 2 was stopped at 38 minutes with 37,118 overused wires, once seed 3 had
+shown the ws path below and the next commit was under way. The release run's
+seed 1 later went 17 minutes without a line at the same stage and then
+finished, so this one may well have finished too.
 
 ## The ws path
 

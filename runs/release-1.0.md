@@ -52,7 +52,7 @@ of seed 1:
 
 The committed seed's router logged nothing from 18:22 to 18:39, with 79
 overused wires left, and then finished; the first release run's seed 1 did
-the same for 25 minutes before it was stopped (`full-size-5.md`). `make pnr`
+the same for 27 minutes before it was stopped (`full-size-5.md`). `make pnr`
 now stops a run after 90 minutes and fails.
 
 ## Hold
