@@ -30,3 +30,22 @@ The short case and the planted faults set the length: each builds the design
 in Verilator (about eight minutes) before a one-minute simulation. The
 four-state Icarus case was taken out of CI after it ran for more than nine
 minutes without finishing; it belongs to the release runs.
+
+## Release 1.0
+
+Commit `a6cc406`, after the release, the same way. It passed in 7 minutes
+(420 s, `.ci/run` including its package installation), with the machine
+otherwise nearly idle:
+
+    PASS unit-ws_sched (42 s): 221 passed, 0 failed
+    PASS unit-ws_upload (49 s): 319 passed, 0 failed
+    PASS unit-rx (222 s)
+    PASS synth (225 s)
+    PASS crossing-check (3 s): 240 listed, 0 unlisted, 0 listed but absent
+    PASS unit-26 (167 s)
+    PASS sim-short (413 s): 36 passed, 0 failed
+    PASS mutants (417 s): mutants: 4 passed, 0 failed
+    24 passed, 0 failed
+
+The same targets took 988 s inside the release run at `78a2c39`, beside four
+place-and-route runs and the long simulations.
