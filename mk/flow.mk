@@ -90,8 +90,8 @@ synth: $(FLOW_BUILD)/bfw_top.json
 # a clock fails, and only a run that meets every clock packs a bitstream.
 FLOORPLAN ?= flow/floorplan.py
 
-# A run that has not finished in this time is stopped and fails. Whole runs took 28 to 40
-# minutes four side by side, and one seed's router once logged nothing for half an hour.
+# A run that has not finished in this time is stopped and fails. Whole runs took 28 to 46
+# minutes four side by side, and a router has gone 27 minutes without a log line.
 PNR_TIMEOUT ?= 5400
 
 define pnr_run
