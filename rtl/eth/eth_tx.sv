@@ -58,12 +58,13 @@ module eth_tx
   typedef enum logic [1:0] {KIND_IDLE, KIND_PREAMBLE, KIND_DATA, KIND_FCS} kind_t;
 
   // frame in progress
-  logic                busy;
-  logic [6:0]          position;
-  source_t             source;
-  logic [47:0]         frame_dst, frame_src;
-  logic [39:0]         frame_head;
-  logic [PERIOD_W-1:0] frame_period;
+  logic                   busy;
+  logic [6:0]             position;
+  source_t                source;
+  logic [47:0]            frame_dst, frame_src;
+  logic [39:0]            frame_head;
+  logic [PERIOD_W-1:0]    frame_period;
+  logic [8*NUM_USERS-1:0] frame_status;
 
   // source selection
   logic start_ack, start_bad, start_report, drop_report, frame_done;
@@ -74,8 +75,7 @@ module eth_tx
   assign drop_report  = !busy && !ack_valid && !bad_valid && rpt_valid && !report_en;
   assign frame_done   = busy && position == 7'(POS_LAST);
 
-  // Entries stay at the head of their FIFO until the frame is done, so the report's
-  // 32 status bytes are read straight from there.
+  // entries stay at the head of their FIFO until the frame is done
   assign ack_ready = frame_done && source == FROM_ACK;
   assign bad_ready = frame_done && source == FROM_BAD;
   assign rpt_ready = (frame_done && source == FROM_REPORT) || drop_report;
@@ -95,12 +95,16 @@ module eth_tx
       position <= position + 1'b1;
     end
 
+  // The report's status bytes are taken at the start with the rest of the frame. Read
+  // from the report FIFO's distributed RAM in the ws block, they put that RAM and its
+  // read pointer in front of the byte mux.
   always_ff @(posedge clk)
     if (rst) begin
       source <= FROM_NONE;
     end else if (!busy) begin
       frame_src    <= mac_addr;
       frame_period <= rpt_period;
+      frame_status <= rpt_status;
       if (ack_valid) begin
         source     <= FROM_ACK;
         frame_dst  <= ack_dst_mac;
@@ -131,7 +135,7 @@ module eth_tx
   always_comb begin
     payload = '0;
     if (source == FROM_REPORT)
-      payload[8*(4 + NUM_USERS)-1:0] = {rpt_status, frame_period[7:0], frame_period[15:8],
+      payload[8*(4 + NUM_USERS)-1:0] = {frame_status, frame_period[7:0], frame_period[15:8],
                                         8'd0, OP_REPORT};
     else
       payload[39:0] = {frame_head[7:0], frame_head[15:8], frame_head[23:16], frame_head[31:24],
