@@ -97,3 +97,10 @@ network beside the listed reference pad entry, and the smallest hold margin with
 0.317 ns. The other clocks moved by up to 11 MHz either way because the placement changed
 with the netlist, not because of their logic. rx on seed 4 fell from 180.02 to 171.03 MHz on
 the `frm_good` path above. Seeds 2 and 3 were not rerun.
+
+`make ci` at `3dca7dc` in its git worktree passed 28 targets and failed `mutants`, which
+stopped before its first job because it copies `.git` as a folder and a worktree has a
+file there. In a clean clone of `8a744b5`, run as
+`env -i PATH=/usr/local/bin:/usr/bin:/bin HOME= TMPDIR=/tmp make ci PYTHON=/usr/bin/python3
+MUTANT_JOBS=2`, it ended `29 passed, 0 failed` in 22 minutes, `mutants` taking 1,321 s
+with two jobs on a shared machine.
