@@ -44,6 +44,8 @@ class Scenario:
     period_words: int = 75000
     spacing: str | list = "spread"
     period_offsets: list = field(default_factory=list)
+    period_lengths: list = field(default_factory=list)
+    accumulating_starts: bool = False
     idle_words: int = 4
     tail_words: int = 0
     rank_threshold: int = RANK_THRESHOLD_RESET
@@ -69,18 +71,39 @@ class Scenario:
     def period_ws_cycles(self):
         return self.period_words * 4 // 5
 
-    def period_base(self, period_index):
-        """Word of a period's start, moved by its offset from the nominal cadence.
+    def period_starts(self):
+        """Start word of every period and of the one after the last.
 
-        Consecutive starts may differ from the period by 1 us (150 words) at
-        most, as the receiver card contract allows.
+        period_lengths gives the words from each start to the next, and
+        period_offsets moves each start from the nominal cadence, the start
+        after the last keeping its own. The receiver card contract puts
+        consecutive starts 500 us apart within 1 us (150 words), and its
+        deviations are jitter, so every start lies in one window of 1 us
+        around the cadence. accumulating_starts lets them walk out of it, which
+        only a case beyond the contract does.
         """
-        offsets = self.period_offsets or [0] * self.num_periods
-        assert len(offsets) == self.num_periods, "one offset per period"
-        assert all(abs(b - a) <= PERIOD_JITTER_WORDS for a, b in zip(offsets, offsets[1:])), \
+        count = self.num_periods
+        assert not (self.period_lengths and self.period_offsets), "both period lengths and offsets given"
+        if self.period_lengths:
+            assert len(self.period_lengths) == count, "one length per period"
+            assert all(type(length) is int for length in self.period_lengths), "a period length is not whole words"
+            starts = [LEAD_WORDS + sum(self.period_lengths[:index]) for index in range(count + 1)]
+        else:
+            offsets = self.period_offsets or [0] * count
+            assert len(offsets) == count, "one offset per period"
+            assert all(type(offset) is int for offset in offsets), "a period offset is not whole words"
+            starts = [LEAD_WORDS + index * self.period_words + offset
+                      for index, offset in enumerate(offsets + [0])]
+        assert all(abs(b - a - self.period_words) <= PERIOD_JITTER_WORDS for a, b in zip(starts, starts[1:])), \
             "period starts further than 1 us from the period apart"
-        offset = offsets[period_index] if period_index < self.num_periods else 0
-        return LEAD_WORDS + period_index * self.period_words + offset
+        moves = [start - LEAD_WORDS - index * self.period_words for index, start in enumerate(starts)]
+        assert self.accumulating_starts or max(moves) - min(moves) <= PERIOD_JITTER_WORDS, \
+            "period starts wander more than 1 us from the cadence"
+        return starts
+
+    def period_base(self, period_index):
+        """Word of a period's start; the period after the last one may be asked for."""
+        return self.period_starts()[period_index]
 
     def held_periods(self, word):
         """Whole periods the link stays down at the outages that start before a word.
@@ -292,7 +315,7 @@ def run(scenario):
 
     # traffic
     frame_words = frames.estimate_frame_words(nsb)
-    total = LEAD_WORDS + scenario.num_periods * scenario.period_words + scenario.tail_words
+    total = scenario.period_base(scenario.num_periods) + scenario.tail_words
     stream = np.full(total, frames.EST_IDLE, dtype=np.uint64)
     config = channel.ChannelConfig(num_subbands=nsb)
     stored, est_frames, weight_frames = {}, [], []

@@ -7,10 +7,11 @@ import pytest
 from bfw import frames, scenario
 
 DEFINITIONS = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
+TESTBENCH_DEFINITIONS = DEFINITIONS.parents[1] / "tb" / "top" / "cases"
 
 
-def load(name, **changes):
-    definition = json.loads((DEFINITIONS / f"{name}.json").read_text())
+def load(name, folder=DEFINITIONS, **changes):
+    definition = json.loads((folder / f"{name}.json").read_text())
     definition.pop("kind")
     definition.update(changes)
     return scenario.Scenario.from_dict({"name": name, **definition})
@@ -189,6 +190,41 @@ def test_period_offsets_move_the_period_starts():
     assert starts[2][0] - starts[1][-1] == frame_words + 4
 
 
+def test_period_lengths_alternate_the_starts():
+    case = load("period_starts_26_late", TESTBENCH_DEFINITIONS)
+    starts = case.period_starts()
+    assert np.diff(starts).tolist() == [75150, 74850] * 5
+    assert starts[-1] == scenario.LEAD_WORDS + 10 * 75000
+    frame_words = frames.estimate_frame_words(26)
+    rows = scenario.frame_starts(case, frame_words)
+    assert [row[0] for row in rows] == starts[:-1]
+    assert [starts[i + 1] - rows[i][31] - frame_words for i in range(4)] == [150, 4, 150, 4]
+
+
+def test_period_starts_walk_only_beyond_the_contract():
+    case = load("period_starts_26_slow", TESTBENCH_DEFINITIONS, num_subbands=4, num_periods=3,
+                period_lengths=[75150] * 3)
+    assert case.period_starts() == [scenario.LEAD_WORDS + index * 75150 for index in range(4)]
+    assert len(scenario.run(case).est_stream) == scenario.LEAD_WORDS + 3 * 75150 + case.tail_words
+    case.accumulating_starts = False
+    with pytest.raises(AssertionError, match="wander more than 1 us"):
+        case.period_starts()
+
+
+@pytest.mark.parametrize("changes, message", [
+    ({"period_lengths": [75150] * 9}, "one length per period"),
+    ({"period_lengths": [75150, 74849] * 5}, "further than 1 us"),
+    ({"period_lengths": [75150.0, 74850] * 5}, "not whole words"),
+    ({"period_offsets": [0] * 10}, "both period lengths and offsets"),
+    ({"period_lengths": [75150, 75000] * 5}, "wander more than 1 us"),
+    ({"period_lengths": [], "period_offsets": [0, 150, 300, 150, 0, 0, 0, 0, 0, 0]}, "wander more than 1 us"),
+])
+def test_malformed_period_starts_are_refused(changes, message):
+    case = load("period_starts_26_late", TESTBENCH_DEFINITIONS, **changes)
+    with pytest.raises(AssertionError, match=message):
+        scenario.frame_starts(case, frames.estimate_frame_words(26))
+
+
 def test_period_number_wraps():
     result = scenario.run(load("period_wrap", num_subbands=4))
     frames_by_key = by_key(result)
@@ -205,9 +241,7 @@ def test_period_number_wraps():
 
 
 def test_held_periods_run_the_period_numbers_on():
-    definition = json.loads((DEFINITIONS.parents[1] / "tb" / "top" / "cases" / "drift_return.json").read_text())
-    definition.pop("kind")
-    case = scenario.Scenario.from_dict({"name": "drift_return", **definition})
+    case = load("drift_return", TESTBENCH_DEFINITIONS)
     result = scenario.run(case)
     periods = sorted({p for _, p, *_ in result.est_frames})
     assert periods == [300, 301] + list(range(502, 507))

@@ -34,9 +34,15 @@ that is back to back until the burst bound of the specification holds it
 back, counting the frames of earlier periods. With `late` every frame ends at
 the end of its own slot, and the last one four idle words before the next
 period starts. `period_offsets` moves each period's start by a number of
-words, and consecutive starts may differ from the period by 150 words (1 us)
-at most. The model refuses a `contract` or `late` period whose frames break
-the contract.
+words, the period after the last keeping its nominal start, or
+`period_lengths` gives the words from each period's start to the next. A
+definition gives one entry per period in whole words, and never both lists.
+Consecutive starts may differ from the period by 150 words (1 us) at most, and
+every start must lie within one window of 150 words around the nominal
+cadence, because the receiver card contract's deviations do not accumulate.
+A case that lets them accumulate, beyond the contract, sets
+`accumulating_starts`. The model refuses a list that breaks these rules, and
+a `contract` or `late` period whose frames break the contract.
 
 An event of `events` names a period index, a `user` or a first and a last
 user in `users`, and a kind from the table below. An outage of `outages`
