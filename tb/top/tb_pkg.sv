@@ -10,10 +10,10 @@ package tb_pkg;
   localparam int          MIN_IDLE_WORDS = 4;
 
   // sizes of the case tables
-  localparam int EST_WORDS_MAX  = 1 << 20;
+  localparam int EST_WORDS_MAX  = 1 << 21;
   localparam int EST_FRAMES_MAX = 2048;
-  localparam int WT_WORDS_MAX   = 1 << 19;
-  localparam int WT_FRAMES_MAX  = 1024;
+  localparam int WT_WORDS_MAX   = 1 << 21;
+  localparam int WT_FRAMES_MAX  = 2048;
   localparam int ETH_BYTES_MAX  = 1 << 17;
   localparam int ETH_FRAMES_MAX = 1024;
   localparam int PERIODS_MAX    = 512;
