@@ -28,11 +28,13 @@ sim-full-26: $(ARRIVAL_TB)/vl-26-60000/tb_top $(ARRIVAL_CASES)/full_period_26/ca
 # Period starts 499 and 501 us apart, with frames at their slot ends and as early as
 # the contract allows, and every start 501 us after the last for 24 periods. The build
 # has the return probe, for the counter's phase at each load, and the period probe, for
-# the completions taken after their period and the stale and link-loss counts at the
-# stream end. Every period start after the first must load the counter, correct it by
-# no more than one start's jitter and one period's drift, 1.1 us (132 cycles), and
-# leave it within 20 cycles of the pins. With frames at their slot ends, user 31's
-# completion of each period comes after the wrap and must come before the backstop.
+# the completions taken after their period, the stale decisions and dropped stale jobs
+# of the case's periods, and the counters just before the free-running counter's first
+# deadline after the case. Every period start after the first must load the counter,
+# correct it by no more than one start's jitter and one period's drift, 1.1 us (132
+# cycles), and leave it within 20 cycles of the pins. With frames at their slot ends,
+# user 31's completion of each period comes after the wrap and must come before the
+# backstop.
 PERIOD_STARTS_CHECK := $(PYTHON) tb/top/period_figures.py --step-cycles 132 --backstop-cycles 3000
 PERIOD_STARTS_FIGURES_late := --loads 9 --wrapped 9
 PERIOD_STARTS_FIGURES_early := --loads 9

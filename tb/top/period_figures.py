@@ -10,8 +10,8 @@ from return_figures import LOAD
 from run_case import Tally
 
 COMPLETION = re.compile(r"^completion of period (\d+) user (\d+) at ([\d.]+) us, phase (\d+) of period (\d+)$")
-COUNTS = re.compile(r"^period probe: stream end at ([\d.]+) us, STALE_JOBS (\d+), STALE_DROPPED (\d+), "
-                    r"RX_DROPPED (\d+), LINK_LOSS (\d+)$")
+COUNTS = re.compile(r"^period probe: periods (\d+) to (\d+), (\d+) stale decisions, (\d+) dropped, at phase (\d+) "
+                    r"of period (\d+) STALE_JOBS (\d+), STALE_DROPPED (\d+), RX_DROPPED (\d+), LINK_LOSS (\d+)$")
 
 
 def main():
@@ -58,10 +58,14 @@ def main():
         print(f"completions after their period: {len(completions)}, {figure}")
 
     counts = [match.groups() for match in map(COUNTS.match, lines) if match]
-    verdict(len(counts) == 1 and counts[0][1:] == ("0", "0", "0", "0"),
-            "STALE_JOBS, STALE_DROPPED, RX_DROPPED and LINK_LOSS 0 at the stream end: "
-            + (", ".join(counts[0][1:]) + f" at {counts[0][0]} us" if len(counts) == 1
-               else f"{len(counts)} probe lines"))
+    verdict(len(counts) == 1 and counts[0][2:4] == ("0", "0"),
+            "no stale decision and no dropped stale job in the case's periods: "
+            + (f"{counts[0][2]} and {counts[0][3]} in periods {counts[0][0]} to {counts[0][1]}"
+               if len(counts) == 1 else f"{len(counts)} probe lines"))
+    verdict(len(counts) == 1 and counts[0][6:] == ("0", "0", "0", "0"),
+            "STALE_JOBS, STALE_DROPPED, RX_DROPPED and LINK_LOSS 0 before the next period's first deadline: "
+            + (", ".join(counts[0][6:]) + f" at phase {counts[0][4]} of period {counts[0][5]}"
+               if len(counts) == 1 else f"{len(counts)} probe lines"))
     return verdict.close()
 
 
