@@ -309,7 +309,12 @@ receiver card, all of them assumed:
 
 * Every period carries one frame per user, in user order 0 to 31, and every
   frame of a period ends before the first frame of the next period starts.
-* Consecutive period starts are 500 µs apart within ±1 µs.
+* Consecutive period starts are 500 µs apart within ±1 µs. The receiver card
+  takes its period from the radio's timing reference, so the ±1 µs is jitter
+  around that period and does not accumulate. Any two starts ``n`` periods
+  apart are ``n`` reference periods apart within ±1 µs, and the reference
+  period differs from the card's 500 µs by no more than the clock tolerances
+  of *Period counter*.
 * The frame of user ``u`` ends within its own slot or before it, no later than
   ``(u + 1) * 15.625 µs`` after the period start. Frames may come earlier,
   back to back.
@@ -428,6 +433,23 @@ period came back to back. That is the earliest the frame can end, so the
 deadlines derived from it are late rather than early. A resync counts the
 previous period as done, and the users before ``u`` in the new period as
 lost unless they were already decided.
+
+User 0's frame starts every period, so in normal operation its event loads
+the phase once a period, and the counter follows the receiver card's period
+starts. Between two loads the counter drifts by 0.1 µs at most, and the next
+start may come up to 1 µs early or late (*Receiver card contract*). A load
+therefore corrects at most 1.1 µs (132 cycles), and the error never builds up
+from period to period. A period whose user-0 frame is lost runs on from the
+previous load, which adds one more period of drift.
+
+The deadline nearest to a frame that arrived is the backstop. With starts
+501 µs apart and every frame at its slot end, user 31's frame ends 1 µs before
+the next start, and its completion comes just after the counter's wrap. In
+``make sim-period-starts`` at ``95409b4`` that completion reached the
+scheduler at phase 745, 2,255 cycles before the backstop. Every load
+corrected the counter by 126 cycles at most and left the phase 7 or 8 cycles
+behind the start at the pins, with starts 499 and 501 µs apart in turn, and
+also with 24 starts in a row 501 µs apart, which goes beyond the contract.
 
 The counter free-runs through an outage (*Deadlines and lost users*) and
 drifts by up to 0.1 µs per period against the receiver card, so after 100 ms
