@@ -163,6 +163,16 @@ W16    Data-lane skews spread evenly over the assumed ±1.0 ns can      The idle
                                                                        and is not built. Lanes in clusters give three to five
                                                                        unknown steps, which the recovery bound of A4 covers. No test
                                                                        has these skews.
+W17    Outside an outage only user 0's event corrects an early         Another user's event loads the phase only after an outage,
+       counter, so a run of lost user-0 frames lets it drift           and a forward move only on a late counter. While user 0's
+                                                                       frames are lost and the others arrive, the counter drifts by
+                                                                       up to 0.1 µs a period. The backstop's 25 µs cover ``Tc``, a
+                                                                       store-half wait and 1 µs of start jitter with 3.7 µs to spare
+                                                                       (*Deadlines and lost users*), which is 37 periods of drift.
+                                                                       Starts that accumulated, beyond the receiver card contract,
+                                                                       would use it up in about four. Not run, since the period-start
+                                                                       cases lose no frame (run record *Period starts at the
+                                                                       contract's limits*).
 =====  ==============================================================  =============================================================
 
 Tests missing or failing
