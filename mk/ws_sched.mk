@@ -24,7 +24,9 @@ lint-ws_sched:
 # The testbench runs at 4 subbands and a 9,600-cycle period, and unit-ws_sched-full at
 # NUM_SUBBANDS (26, the product, unless set), the 60,000-cycle period, the datapath's
 # read-back latency of 8 and 6 us of coefficient time. The verdict line is printed last; a
-# run without one counts as failed.
+# run without one counts as failed. WS_SCHED_ARGS goes to the run, for example
+# +hold_lanes_in_outage, the planted fault that the outage checks must fail on.
+WS_SCHED_ARGS ?=
 WS_SCHED_VERILATE := verilator --binary --timing -j 2 --unroll-count 4 -Wno-fatal -Wno-lint \
 	-Wno-style --top-module tb_ws_sched
 
@@ -35,7 +37,7 @@ define ws_sched_unit
 	$(WS_SCHED_VERILATE) +define+VECTOR_DIR=\"$(abspath $(WS_SCHED_BUILD))/vectors\" $(2) \
 		--Mdir $(WS_SCHED_BUILD)/$(1) $(WS_SCHED_RTL) $(WS_SCHED_TB) -o tb_ws_sched \
 		> $(WS_SCHED_BUILD)/$(1)_verilate.log
-	$(WS_SCHED_BUILD)/$(1)/tb_ws_sched > $(WS_SCHED_BUILD)/$(1).log 2>&1 || true
+	$(WS_SCHED_BUILD)/$(1)/tb_ws_sched $(WS_SCHED_ARGS) > $(WS_SCHED_BUILD)/$(1).log 2>&1 || true
 	@grep -v '^- ' $(WS_SCHED_BUILD)/$(1).log
 	@grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(WS_SCHED_BUILD)/$(1).log \
 		|| { echo "0 passed, 1 failed"; exit 1; }

@@ -328,6 +328,43 @@ module tb_ws_sched;
                              dut.scheduler.issue_user_q, head));
   end
 
+  // Decisions that count in STALE_DROPPED, each with the counter's period and the period
+  // of the waiting stale job it replaced (-1 for none), so that a stale job replaced by
+  // its user's fresh one can be told from other drops.
+  localparam int DLOG = 1024;
+
+  int          drop_count = 0;
+  logic [15:0] drop_at      [DLOG];
+  logic [4:0]  drop_user    [DLOG];
+  logic [15:0] drop_period  [DLOG];
+  logic        drop_fresh   [DLOG];
+  int          drop_waiting [DLOG];
+  int          drop_amount  [DLOG];
+
+  always @(posedge clk)
+    if (dut.scheduler.decide && dut.scheduler.effect.dropped != 0 && drop_count < DLOG) begin
+      logic [4:0] user;
+      user = dut.scheduler.decide_user;
+      drop_at[drop_count]      = period;
+      drop_user[drop_count]    = user;
+      drop_period[drop_count]  = dut.scheduler.decide_period;
+      drop_fresh[drop_count]   = dut.scheduler.decide_fresh;
+      drop_waiting[drop_count] = dut.scheduler.new_job && dut.scheduler.queued[user]
+                                 && dut.scheduler.queued_stale[user]
+                                 ? int'(dut.scheduler.queued_period[user]) : -1;
+      drop_amount[drop_count]  = int'(dut.scheduler.effect.dropped);
+      drop_count++;
+    end
+
+  // STALE_DROPPED as the counter enters each period
+  int          dropped_at [int];
+  logic [15:0] period_seen = 0;
+
+  always @(posedge clk) begin
+    if (period != period_seen) dropped_at[int'(period)] = int'(stale_dropped);
+    period_seen <= period;
+  end
+
   // cycle at which the counter reached watch_period
   int   watch_period = -1, watch_cycle = 0;
 
@@ -769,6 +806,12 @@ module tb_ws_sched;
     return -1;
   endfunction
 
+  function automatic bit fresh_once(input int p);
+    for (int u = 0; u < 32; u++)
+      if (jobs_of(p, u, 0) != 1 || jobs_of(p, u, -1) != 1) return 0;
+    return 1;
+  endfunction
+
   function automatic int count_stale(input int first, input int last);
     int n = 0;
     for (int i = 0; i < log_count; i++)
@@ -792,6 +835,76 @@ module tb_ws_sched;
       if (jobs_of(p, user, -1) != 0) ok = 0;
     check(ok, $sformatf("age: no job for user %0d once its coefficients have expired%s",
                         user, expiry));
+  endtask
+
+  // An outage over periods first to last, with headers back in last + 1. Every user of a
+  // period followed by another outage period must get exactly one stale job. A user of the
+  // last period may instead lose its stale job while the job still waits, replaced by the
+  // user's fresh job of last + 1, and only that drop may count in STALE_DROPPED from the
+  // counter's period first to last + 2.
+  task automatic check_outage(input int first, input int last, input string scenario);
+    bit    ok, counted;
+    int    replaced, other, amount;
+    string users, span;
+
+    if (last - 1 == first) span = $sformatf("period %0d", first);
+    else                   span = $sformatf("periods %0d to %0d", first, last - 1);
+    ok = 1;
+    for (int q = first; q < last; q++)
+      for (int u = 0; u < 32; u++)
+        if (jobs_of(q, u, 1) != 1 || jobs_of(q, u, -1) != 1) begin
+          if (ok) $display("  %s first miss: user %0d of period %0d, %0d stale and %0d fresh jobs",
+                           scenario, u, q, jobs_of(q, u, 1), jobs_of(q, u, 0));
+          ok = 0;
+        end
+    check(ok && last > first,
+          $sformatf("%s: one stale job per user in %s, each followed by another period without headers",
+                    scenario, span));
+
+    ok = 1;
+    replaced = 0;
+    users = "";
+    for (int u = 0; u < 32; u++) begin
+      bit found;
+      if (jobs_of(last, u, 1) == 1 && jobs_of(last, u, -1) == 1) continue;
+      found = 0;
+      for (int i = 0; i < drop_count; i++)
+        if (drop_user[i] == 5'(u) && drop_fresh[i] && drop_period[i] == 16'(last + 1)
+            && drop_waiting[i] == last)
+          found = 1;
+      if (found && jobs_of(last, u, -1) == 0 && jobs_of(last + 1, u, 0) == 1) begin
+        replaced++;
+        users = {users, $sformatf(" %0d", u)};
+      end else begin
+        if (ok) $display("  %s first miss: user %0d of period %0d, %0d stale jobs and no replacement",
+                         scenario, u, last, jobs_of(last, u, 1));
+        ok = 0;
+      end
+    end
+    check(ok, $sformatf("%s: every user of period %0d stale once, or its waiting stale job replaced by its fresh job of %0d",
+                        scenario, last, last + 1));
+
+    other = 0;
+    amount = 0;
+    for (int i = 0; i < drop_count; i++)
+      if ($signed(drop_at[i] - 16'(first)) >= 0 && $signed(16'(last + 2) - drop_at[i]) >= 0) begin
+        amount += drop_amount[i];
+        if (!(drop_fresh[i] && drop_period[i] == 16'(last + 1) && drop_waiting[i] == last
+              && drop_amount[i] == 1)) begin
+          if (other == 0)
+            $display("  %s other drop: user %0d, %s decision of period %0d, waiting job of %0d",
+                     scenario, drop_user[i], drop_fresh[i] ? "fresh" : "stale", drop_period[i],
+                     drop_waiting[i]);
+          other++;
+        end
+      end
+    counted = dropped_at.exists(first) && dropped_at.exists(last + 3)
+              && dropped_at[last + 3] - dropped_at[first] == amount && amount == replaced;
+    check(other == 0 && counted,
+          $sformatf("%s: STALE_DROPPED counts only the %0d stale jobs replaced at the return (%0d other drops)",
+                    scenario, replaced, other));
+    $display("  %s: stale jobs of period %0d replaced at the return, users:%s", scenario, last,
+             replaced == 0 ? " none" : users);
   endtask
 
   task automatic check_monitors(input string scenario);
@@ -1098,16 +1211,14 @@ module tb_ws_sched;
     // -------------------------------------------------------------------------------------
     // rule 1: link dead but clock running over periods 116 and 117
     wait_until(period_start(120) + 2 * DEADLINE + JOB);
-    ok = 1;
+    check_outage(116, 117, "rule 1");
     late = 0;
     for (p = 116; p < 118; p++)
       for (int u = 0; u < 32; u++) begin
         index = job_index(p, u);
-        if (jobs_of(p, u, -1) != 1 || index < 0 || !log_stale[index]) ok = 0;
-        else if (outage_deadline(p, u) <= period_start(118) + FE
-                 && log_cycle[index] < outage_deadline(p, u)) late++;
+        if (index >= 0 && outage_deadline(p, u) <= period_start(118) + FE
+            && log_cycle[index] < outage_deadline(p, u)) late++;
       end
-    check(ok, "rule 1: one stale job per user in each period without headers");
     check(!in_step_117, "STATUS: period counter not in step in a period without headers");
     check(late == 0, $sformatf("rule 1: %0d stale jobs released before their user's slot deadline", late));
     ok = 1;
@@ -1482,6 +1593,7 @@ module tb_ws_sched;
     check(ok, "drift: user 0 stale once, every other user of the return's period and the next fresh once");
     check(rx_dropped == rx_before,
           $sformatf("drift: no completion dropped after the return (%0d dropped)", rx_dropped - rx_before));
+    check_outage(p - 3, p - 1, "drift");
     check_monitors("counter drift through an outage");
 
     // -------------------------------------------------------------------------------------
@@ -1495,6 +1607,9 @@ module tb_ws_sched;
       add_completion(at + COEF_DELAY, u, p, 2, 4);
     end
     traffic(p + 1, 2, 4, all_good);
+    kinds = all_good;
+    for (int u = 25; u < 32; u++) kinds[u] = 3;
+    traffic(p + 2, 2, 4, kinds);
     wait_until(period_start(p + 2) + FE);
     ok = 1;
     for (int u = 0; u < 32; u++) if (jobs_of(p, u, 0) != 1) ok = 0;
@@ -1505,6 +1620,37 @@ module tb_ws_sched;
           $sformatf("burst: the period's report follows the next backstop (%0d cycles after it)",
                     index >= 0 ? reports_cycle[index] - period_start(p + 1) - DEADLINE : 0));
     check_monitors("burst");
+
+    // -------------------------------------------------------------------------------------
+    // A long outage. The frames stop after user 24 in the period after the burst's next one,
+    // and three periods without headers follow with the link up, then two nominal ones.
+    // The silence outage starts just after user 0's deadline in the first of them, so
+    // users 25 to 31 of the period before go stale together at its backstop, and user 0
+    // of the first outage period goes stale at the next backstop, behind the stale jobs
+    // that queued up in between.
+    p = p + 2;
+    traffic(p + 4, 2, 4, all_good);
+    traffic(p + 5, 2, 4, all_good);
+
+    // Planted fault: lanes held for more than a period inside the outage, so stale jobs
+    // still wait when their users' next outage periods are decided.
+    if ($test$plusargs("hold_lanes_in_outage")) begin
+      $display("  planted fault: lanes held from period %0d to a quarter into %0d", p + 2, p + 3);
+      wait_until(period_start(p + 2));
+      dp_hold = 1;
+      wait_until(period_start(p + 3) + 8 * SLOT);
+      dp_hold = 0;
+    end
+
+    wait_until(period_start(p + 6) + 2 * DEADLINE + JOB);
+    ok = 1;
+    for (int u = 0; u < 32; u++)
+      if (jobs_of(p, u, u < 25 ? 0 : 1) != 1 || jobs_of(p, u, -1) != 1) ok = 0;
+    check(ok, "long outage: users 0-24 fresh and 25-31 stale once in the period before it");
+    check_outage(p + 1, p + 3, "long outage");
+    check(fresh_once(p + 4) && fresh_once(p + 5),
+          "long outage: every user fresh once in the two periods after the return");
+    check_monitors("long outage");
 
     $display("  slowest reply %0d ws cycles", slowest_reply);
     check(slowest_reply < 12000,
