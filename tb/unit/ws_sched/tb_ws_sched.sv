@@ -1632,6 +1632,20 @@ module tb_ws_sched;
     traffic(p + 4, 2, 4, all_good);
     traffic(p + 5, 2, 4, all_good);
 
+    // The next case's frames follow at once, since they are queued in time order.
+    for (int u = 0; u < 25; u++) begin
+      int at;
+      at = period_start(p + 6) + (u == 14 || u == 24 ? (u + 1) * SLOT + 8 : u * SLOT + FE);
+      if (u > 14 && u < 24) begin
+        add_event(at, 2, (u + 3) % 32, 16'h7777);
+      end else begin
+        add_event(at, 0, u, p + 6);
+        add_completion(at + COEF_DELAY, u, p + 6, 2, 4);
+      end
+    end
+    traffic(p + 9, 2, 4, all_good);
+    traffic(p + 10, 2, 4, all_good);
+
     // Planted fault: lanes held for more than a period inside the outage, so stale jobs
     // still wait when their users' next outage periods are decided.
     if ($test$plusargs("hold_lanes_in_outage")) begin
@@ -1651,6 +1665,26 @@ module tb_ws_sched;
     check(fresh_once(p + 4) && fresh_once(p + 5),
           "long outage: every user fresh once in the two periods after the return");
     check_monitors("long outage");
+
+    // -------------------------------------------------------------------------------------
+    // Outage after a run of bad CRCs. In period p + 6 users 14 and 24 end their frames at
+    // the end of their slots, the nine frames between them fail their CRC, and the frames
+    // stop after user 24. The gap makes nine stale jobs at user 24's event, which run on
+    // into the next period ahead of the stale jobs of users 25 to 31 from its backstop.
+    // User 0 of p + 7 goes stale at the backstop of p + 8, behind everything that queued up
+    // in p + 7. Two periods without headers follow, then two nominal ones.
+    wait_until(period_start(p + 11) + 2 * DEADLINE + JOB);
+    ok = 1;
+    for (int u = 0; u < 32; u++) begin
+      bit lost;
+      lost = (u > 14 && u < 24) || u > 24;
+      if (jobs_of(p + 6, u, lost ? 1 : 0) != 1 || jobs_of(p + 6, u, -1) != 1) ok = 0;
+    end
+    check(ok, "bad CRCs: users 15-23 and 25-31 stale once and the others fresh in the period before");
+    check_outage(p + 7, p + 8, "bad CRCs");
+    check(fresh_once(p + 9) && fresh_once(p + 10),
+          "bad CRCs: every user fresh once in the two periods after the return");
+    check_monitors("outage after bad CRCs");
 
     $display("  slowest reply %0d ws cycles", slowest_reply);
     check(slowest_reply < 12000,
