@@ -25,7 +25,8 @@ lint-ws_sched:
 # NUM_SUBBANDS (26, the product, unless set), the 60,000-cycle period, the datapath's
 # read-back latency of 8 and 6 us of coefficient time. The verdict line is printed last; a
 # run without one counts as failed. WS_SCHED_ARGS goes to the run, for example
-# +hold_lanes_in_outage, the planted fault that the outage checks must fail on.
+# +hold_lanes_in_outage, the planted fault that the outage checks must fail on, or
+# +trace_decisions, which logs every decision and job start.
 WS_SCHED_ARGS ?=
 WS_SCHED_VERILATE := verilator --binary --timing -j 2 --unroll-count 4 -Wno-fatal -Wno-lint \
 	-Wno-style --top-module tb_ws_sched

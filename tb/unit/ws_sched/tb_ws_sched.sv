@@ -356,6 +356,34 @@ module tb_ws_sched;
       drop_count++;
     end
 
+  // With +trace_decisions every decision, job start and outage edge goes to the log with
+  // the counter's period and phase, on lines the make target leaves out of its output.
+  bit   trace = 0;
+  logic outage_seen = 0;
+
+  initial trace = $test$plusargs("trace_decisions");
+
+  always @(posedge clk)
+    if (trace) begin
+      int    phase;
+      string kind;
+      phase = int'(dut.scheduler.slot) * SLOT + int'(dut.scheduler.sub);
+      if (dut.scheduler.decide_fresh) kind = "fresh";
+      else if (dut.scheduler.new_job) kind = "stale";
+      else                            kind = "no job";
+      if (dut.scheduler.decide)
+        $display("- decide (%0d, %0d) %s at %0d:%0d, dropped %0d, waiting job of %0d",
+                 dut.scheduler.decide_period, dut.scheduler.decide_user, kind, period, phase,
+                 dut.scheduler.effect.dropped,
+                 dut.scheduler.queued[dut.scheduler.decide_user]
+                 ? int'(dut.scheduler.queued_period[dut.scheduler.decide_user]) : -1);
+      kind = job_stale ? "stale" : "fresh";
+      if (take) $display("- start (%0d, %0d) %s at %0d:%0d", job_period, job_user, kind, period, phase);
+      if (dut.scheduler.outage && !outage_seen) $display("- outage on at %0d:%0d", period, phase);
+      if (!dut.scheduler.outage && outage_seen) $display("- outage off at %0d:%0d", period, phase);
+      outage_seen <= dut.scheduler.outage;
+    end
+
   // STALE_DROPPED as the counter enters each period
   int          dropped_at [int];
   logic [15:0] period_seen = 0;
