@@ -61,6 +61,11 @@ it ran on.
      - * ``make unit-ws_sched`` scenario R2 (a period without the link, at most
          one job per user and period, none stale after the user's first fresh
          one, every user stale once in that period, run or replaced)
+       * ``make unit-ws_sched-full`` scenario rule 1 at 26 subbands (user 31's
+         stale job of the last period without headers replaced while waiting
+         by its fresh job of the return, the only drop counted in
+         ``STALE_DROPPED``), and the same outage check in the drift and long
+         outage scenarios
        * ``full_clock_stop`` and ``full_lanes_dead`` (``make sim-outages``, 32
          users at 24 subbands, 1.26 periods without frames, one frame per
          (period, user, layer) in period order, the users after the return

@@ -203,14 +203,19 @@ V12    The 2,400-cycle CI build cannot run the outage rules as the     Its frame
                                                                        second stale job in a row can be replaced before it starts.
                                                                        ``ci_short`` checks the silence outage only after its stream.
                                                                        The full-size cases of ``make sim-outages`` are not affected.
-V16    ``make unit-ws_sched-full`` at 26 subbands fails one check      Its rule 1 expects a stale job for every user in each period
-       (226 passed, 1 failed)                                          without headers. At 26 subbands user 31's stale job of period
-                                                                       117 waits behind the others and is dropped, and counted in
-                                                                       ``STALE_DROPPED``, when its fresh job of period 118 is
-                                                                       decided, which is the rule of *Design review* R2. The check
-                                                                       is stricter than the specification there and stays failing
-                                                                       and listed. It fails the same way on ``085229d``. At 24
-                                                                       subbands the target passes.
+V16    ``make unit-ws_sched-full`` at 26 subbands fails two checks     In the bad-CRC case the frames stop after user 24, and the
+       (242 passed, 2 failed): after nine bad CRCs, user 0 of the      nine frames before it fail their CRC. Their stale jobs keep
+       first outage period gets no stale precoder                      the lanes busy into the next period, whose user 0 goes stale
+                                                                       only at the following backstop, 1,875 cycles before its next
+                                                                       outage decision, and its stale job still waits when that
+                                                                       decision replaces it (run record *Stale precoders through an
+                                                                       outage at 26 subbands*, ``93338b1``). This is a miss of the
+                                                                       scheduler, and its RTL is unchanged. At 24 and 4 subbands the
+                                                                       case passes, user 0 starting 1,847 cycles before its next
+                                                                       decision at 24. The rule-1 check that failed here before now
+                                                                       asks for the specification's rule and passes, since user 31's
+                                                                       stale job of period 117 is replaced by its fresh job of
+                                                                       period 118 at the return (*Design review*, R2).
 V17    The testbench's ws clock runs about 80 ppm slow                 The EHXPLLL model rounds each half period to 1 ps.
                                                                        ``drift_return`` therefore sets the estimate clock 280 ppm
                                                                        slow to get the specification's 200 ppm against the counter,
