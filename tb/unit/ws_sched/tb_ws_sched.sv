@@ -300,9 +300,13 @@ module tb_ws_sched;
   end
 
   // Every decision sees the coefficient state, ages included, in force when it executes, and
-  // every issue the queue head and the user's state.
+  // every issue the job next in order and the user's state. The order is the oldest waiting
+  // fresh job, else the waiting stale job of the oldest period, lowest user first, with the
+  // age taken over the whole period number.
   always @(posedge clk) begin
     logic [4:0] head;
+    bit         fresh_waiting, stale_waiting;
+    int         oldest;
     if (dut.scheduler.action_q == ACT_DECIDE
         && dut.scheduler.pick_record.good_valid
            != dut.scheduler.user_good[dut.scheduler.pick_record.user])
@@ -313,10 +317,22 @@ module tb_ws_sched;
            != dut.scheduler.user_good[dut.scheduler.done_record.user])
       monitor_fail($sformatf("completion of user %0d sees an old coefficient state",
                              dut.scheduler.done_record.user));
-    head = dut.scheduler.issue_fresh_q ? dut.scheduler.fresh_fifo[dut.scheduler.fresh_rd[4:0]]
-                                       : dut.scheduler.stale_fifo[dut.scheduler.stale_rd[4:0]];
+    fresh_waiting = dut.scheduler.fresh_wr != dut.scheduler.fresh_rd;
+    stale_waiting = 0;
+    head = dut.scheduler.fresh_fifo[dut.scheduler.fresh_rd[4:0]];
+    oldest = -1;
+    if (!fresh_waiting)
+      for (int u = 0; u < 32; u++)
+        if (dut.scheduler.queued[u] && dut.scheduler.queued_stale[u]
+            && int'(16'(dut.scheduler.period_q - dut.scheduler.queued_period[u])) > oldest) begin
+          oldest        = int'(16'(dut.scheduler.period_q - dut.scheduler.queued_period[u]));
+          head          = 5'(u);
+          stale_waiting = 1;
+        end
     if (dut.scheduler.action_q == ACT_ISSUE
-        && (dut.scheduler.issue_user_q != head
+        && (!(fresh_waiting || stale_waiting)
+            || dut.scheduler.issue_fresh_q != fresh_waiting
+            || dut.scheduler.issue_user_q != head
             || dut.scheduler.issue_live != (dut.scheduler.queued[head]
                                             && dut.scheduler.queued_stale[head]
                                                != dut.scheduler.issue_fresh_q)
@@ -324,8 +340,10 @@ module tb_ws_sched;
             || dut.scheduler.issue_bank != dut.scheduler.good_bank[head]
             || dut.scheduler.issue_set != dut.scheduler.good_set[head]
             || dut.scheduler.issue_rank != dut.scheduler.good_rank[head]))
-      monitor_fail($sformatf("issue of user %0d does not match the queue head %0d and its state",
-                             dut.scheduler.issue_user_q, head));
+      monitor_fail(fresh_waiting || stale_waiting
+                   ? $sformatf("issue of user %0d does not match the next job, the %s job of user %0d",
+                               dut.scheduler.issue_user_q, fresh_waiting ? "fresh" : "stale", head)
+                   : $sformatf("issue of user %0d with no job waiting", dut.scheduler.issue_user_q));
   end
 
   // Decisions that count in STALE_DROPPED, each with the counter's period and the period
