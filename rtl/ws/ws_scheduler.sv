@@ -291,7 +291,7 @@ module ws_scheduler
   function automatic logic slot_above(input logic [4:0] value, input int bound);
     if (bound < 0)  return 1'b1;
     if (bound > 30) return 1'b0;
-    return value > 5'(bound);
+    return exceeds({2'b00, value}, 7'(bound));
   endfunction
 
   always_ff @(posedge clk)
