@@ -5,8 +5,9 @@
 // accepted completion, stale on a known loss, at the backstop or at an outage deadline.
 // Events, completions, decisions, half grants and job issue are actions; each candidate is
 // worked out in registers, and one is chosen after four cycles without a write and executes
-// in the next. A user holds at most one waiting job, fresh jobs go first, and a stale job is
-// offered only when the lanes are about to need one.
+// in the next. A user holds at most one waiting job. Fresh jobs go first in the order they
+// were made, stale jobs oldest period first and lowest user first within a period, and a
+// stale job is offered only when the lanes are about to need one.
 module ws_scheduler
   import bfw_pkg::NUM_USERS, bfw_pkg::NUM_SEL, bfw_pkg::NUM_SETS, bfw_pkg::MIN_IDLE_WORDS,
          bfw_pkg::PERIOD_W, bfw_pkg::USER_W, bfw_pkg::BEAM_W, bfw_pkg::SET_W, bfw_pkg::GEN_W;
@@ -160,7 +161,7 @@ module ws_scheduler
 
   // per-user records
   logic [NUM_USERS-1:0] decided_cur, decided_prev, lost_cur, lost_prev;
-  logic [NUM_USERS-1:0] queued, queued_stale, in_stale_fifo, reserved;
+  logic [NUM_USERS-1:0] queued, queued_stale, reserved;
   logic [PERIOD_W-1:0]  queued_period [NUM_USERS];
 
   // last good coefficients, retained across a ws reset
@@ -175,10 +176,10 @@ module ws_scheduler
   logic [PERIOD_W-1:0] position_period;
   logic [USER_W-1:0]   position_user;
 
-  // waiting jobs in order
-  logic [USER_W-1:0] fresh_fifo [NUM_USERS];
-  logic [USER_W-1:0] stale_fifo [NUM_USERS];
-  logic [USER_W:0]   fresh_wr, fresh_rd, stale_wr, stale_rd;
+  // waiting fresh jobs in order, and the low period bits of every user's waiting job
+  logic [USER_W-1:0]         fresh_fifo [NUM_USERS];
+  logic [USER_W:0]           fresh_wr, fresh_rd;
+  logic [NUM_USERS-1:0][1:0] waiting_slot;
 
   // jobs in the presentation register or in the lanes, oldest first
   logic [2:0]        inflight_count;
@@ -365,7 +366,7 @@ module ws_scheduler
     logic [USER_W-1:0] user;
     logic              decided_prev, decided_cur, lost_prev, lost_cur;
     logic              prev_passed, cur_passed;
-    logic              queued, queued_stale, in_stale_fifo, good_valid;
+    logic              queued, queued_stale, good_valid;
     logic [1:0]        good_rank, queued_slot;
   } record_t;
 
@@ -380,7 +381,6 @@ module ws_scheduler
     r.cur_passed    = reached_cur[user];
     r.queued        = queued[user];
     r.queued_stale  = queued_stale[user];
-    r.in_stale_fifo = in_stale_fifo[user];
     r.good_valid    = user_good[user];
     r.good_rank     = good_rank[user];
     r.queued_slot   = queued_period[user][1:0];
@@ -529,7 +529,7 @@ module ws_scheduler
     grant_user     <= grant_user_a;
   end
 
-  // candidate: the next job, in three register stages
+  // candidate: the next job, in five register stages
   logic [2:0]        lane_jobs;
   logic              stale_window, issue_possible, issue_fresh, issue_fresh_q, issue_live;
   logic [USER_W-1:0] issue_user, issue_user_q;
@@ -549,30 +549,75 @@ module ws_scheduler
                       || (lane_jobs == 3'd1 && !start_pending
                           && run_left <= RUN_W'(STALE_LEAD_CYCLES));
 
-  always_ff @(posedge clk) begin
-    logic fresh_avail, stale_avail;
-    fresh_avail = fresh_wr != fresh_rd;
-    stale_avail = stale_wr != stale_rd;
+  // issue_possible takes the lane state straight from its registers, so the stale lead is
+  // not spent on the pick below. Which job goes is worked out from state that the quiet rule
+  // holds steady through all five stages.
+  logic stale_any;
+
+  always_ff @(posedge clk)
     issue_possible <= !rst && !present_valid && inflight_count != 3'(INFLIGHT)
-                      && (fresh_avail || (stale_avail && stale_window));
-    issue_fresh    <= fresh_avail;
-    issue_user     <= fresh_avail ? fresh_fifo[fresh_rd[USER_W-1:0]]
-                                  : stale_fifo[stale_rd[USER_W-1:0]];
+                      && (fresh_wr != fresh_rd || (stale_any && stale_window));
+
+  // A waiting stale job is dropped when its user's next period is decided, and those
+  // decisions come in (period, user) order, so taking the stale jobs in that order serves
+  // them by their deadlines. We sort them by age against the counter into two or more
+  // periods, one and none, and take the lowest user of the oldest.
+  logic [2:0][NUM_USERS-1:0] stale_by_age, stale_first;
+  logic [2:1]                stale_present;
+  logic [NUM_USERS-1:0]      stale_select;
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < NUM_USERS; u++) begin
+      logic       waiting;
+      logic [1:0] age;
+      waiting = queued[u] & queued_stale[u];
+      age     = period_q[1:0] - waiting_slot[u];
+      stale_by_age[2][u] <= waiting & age[1];
+      stale_by_age[1][u] <= waiting & (age == 2'd1);
+      stale_by_age[0][u] <= waiting & (age == 2'd0);
+    end
+    stale_any <= |(queued & queued_stale);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 3; a++) stale_first[a] <= stale_by_age[a] & (~stale_by_age[a] + 1'b1);
+    stale_present[2] <= |stale_by_age[2];
+    stale_present[1] <= |stale_by_age[1];
+  end
+
+  logic              fresh_waiting;
+  logic [USER_W-1:0] fresh_user;
+
+  always_ff @(posedge clk) begin
+    stale_select  <= stale_present[2] ? stale_first[2]
+                   : stale_present[1] ? stale_first[1] : stale_first[0];
+    fresh_waiting <= fresh_wr != fresh_rd;
+    fresh_user    <= fresh_fifo[fresh_rd[USER_W-1:0]];
   end
 
   logic [NUM_USERS-1:0] issue_select;
 
   always_ff @(posedge clk) begin
+    logic [USER_W-1:0] stale_user;
+    for (int b = 0; b < USER_W; b++) begin
+      stale_user[b] = 1'b0;
+      for (int u = 0; u < NUM_USERS; u++)
+        if (((u >> b) & 1) != 0) stale_user[b] = stale_user[b] | stale_select[u];
+    end
+    issue_fresh  <= fresh_waiting;
+    issue_user   <= fresh_waiting ? fresh_user : stale_user;
+    issue_select <= fresh_waiting ? NUM_USERS'(1) << fresh_user : stale_select;
+  end
+
+  always_ff @(posedge clk) begin
     issue_fresh_q <= issue_fresh;
     issue_user_q  <= issue_user;
-    issue_select  <= NUM_USERS'(1) << issue_user;
     issue_period  <= queued_period[issue_user];
     issue_tag     <= good_tag[issue_user];
   end
 
-  // The user's flags are picked with a one-hot select in a stage of their own, because a
-  // 32-way multiplexer on the user number took six levels of logic. The quiet rule keeps
-  // every source steady for longer than the three stages.
+  // The user's flags are picked with the one-hot select, because a 32-way multiplexer on
+  // the user number took six levels of logic.
   always_ff @(posedge clk) begin
     logic [SET_W-1:0] set;
     logic [1:0]       rank;
@@ -582,7 +627,7 @@ module ws_scheduler
       set  = set | (good_set[u] & {SET_W{issue_select[u]}});
       rank = rank | (good_rank[u] & {2{issue_select[u]}});
     end
-    issue_live <= |(issue_select & queued & (queued_stale ^ {NUM_USERS{issue_fresh_q}}));
+    issue_live <= |(issue_select & queued & (queued_stale ^ {NUM_USERS{issue_fresh}}));
     issue_half <= |(issue_select & good_half);
     issue_bank <= |(issue_select & good_bank);
     issue_set  <= set;
@@ -637,7 +682,7 @@ module ws_scheduler
   // skips the previous one. Dropped and skipped stale jobs of a user with coefficients count.
   typedef struct packed {
     logic [USER_W-1:0]   user;
-    logic                decide, decide_now, fresh, new_job, push_fresh, push_stale, unmade;
+    logic                decide, decide_now, fresh, new_job, push_fresh, unmade;
     logic                unmade_slot;
     logic [1:0]          dropped, rank;
     logic [PERIOD_W-1:0] period;
@@ -662,7 +707,6 @@ module ws_scheduler
     refused  = 1'b0;
     e.new_job    = 1'b0;
     e.push_fresh = 1'b0;
-    e.push_stale = 1'b0;
     if (e.decide && e.fresh) begin
       replaced     = r.queued;
       e.new_job    = 1'b1;
@@ -671,9 +715,8 @@ module ws_scheduler
       if (queued_fresh) begin
         refused = 1'b1;
       end else begin
-        replaced     = queued_old_stale;
-        e.new_job    = 1'b1;
-        e.push_stale = ~r.in_stale_fifo;
+        replaced  = queued_old_stale;
+        e.new_job = 1'b1;
       end
     end
     e.dropped = 2'(skipped) + 2'(replaced & queued_old_stale) + 2'(refused);
@@ -699,7 +742,7 @@ module ws_scheduler
   end
 
   // the executing decision
-  logic              decide, decide_now, decide_fresh, accept, new_job, push_fresh, push_stale;
+  logic              decide, decide_now, decide_fresh, accept, new_job, push_fresh;
   logic [USER_W-1:0] decide_user;
   logic [PERIOD_W-1:0] decide_period;
 
@@ -714,7 +757,6 @@ module ws_scheduler
   assign accept_user   = {NUM_USERS{done_go}} & done_accept;
   assign new_job       = decide & effect.new_job;
   assign push_fresh    = decide & effect.push_fresh;
-  assign push_stale    = decide & effect.push_stale;
 
   // report feed: jobs made, and waiting jobs replaced before their period was reported
   always_ff @(posedge clk)
@@ -895,15 +937,12 @@ module ws_scheduler
       lost_prev        <= '0;
       queued           <= '0;
       queued_stale     <= '0;
-      in_stale_fifo    <= '0;
       reserved         <= '0;
       position_valid   <= 1'b0;
       position_period  <= '0;
       position_user    <= '0;
       fresh_wr         <= '0;
       fresh_rd         <= '0;
-      stale_wr         <= '0;
-      stale_rd         <= '0;
       half_gnt_valid_q <= 1'b0;
       half_gnt_half_q  <= 1'b0;
     end else begin
@@ -959,12 +998,7 @@ module ws_scheduler
       end
 
       if (issue_go) begin
-        if (issue_fresh_q) begin
-          fresh_rd <= fresh_rd + 1'b1;
-        end else begin
-          stale_rd <= stale_rd + 1'b1;
-          in_stale_fifo <= in_stale_fifo & ~issue_select;
-        end
+        if (issue_fresh_q) fresh_rd <= fresh_rd + 1'b1;
         if (issue_live) queued <= queued & ~issue_select;
       end
 
@@ -980,11 +1014,6 @@ module ws_scheduler
 
       if (push_fresh) fresh_wr <= fresh_wr + 1'b1;
 
-      if (push_stale) begin
-        stale_wr      <= stale_wr + 1'b1;
-        in_stale_fifo <= in_stale_fifo | decide_select;
-      end
-
       // A reset coefficient side takes back every grant it had not completed.
       if (coef_down) begin
         reserved         <= '0;
@@ -994,30 +1023,33 @@ module ws_scheduler
 
   assign half_req_ready = grant_go && !coef_down;
 
+  // The stale order reads every waiting job's period at once, which the distributed RAM
+  // copy cannot give, so its low bits are kept in flip-flops as well.
+  always_ff @(posedge clk)
+    for (int u = 0; u < NUM_USERS; u++)
+      if (new_job && decide_select[u]) waiting_slot[u] <= decide_period[1:0];
+
   // Distributed RAM writes land a cycle after the action, which keeps their write enables
   // off the action's paths. The cycle counts as a write for the quiet rule.
-  logic                write_period, write_fresh, write_stale, write_tag;
+  logic                write_period, write_fresh, write_tag;
   logic [USER_W-1:0]   write_user;
   logic [PERIOD_W-1:0] write_value;
-  logic [USER_W-1:0]   write_fresh_slot, write_stale_slot;
+  logic [USER_W-1:0]   write_fresh_slot;
   logic [TAG_W-1:0]    write_tag_value;
 
   always_ff @(posedge clk) begin
     write_period     <= new_job;
     write_fresh      <= push_fresh;
-    write_stale      <= push_stale;
     write_tag        <= accept;
     write_user       <= decide_user;
     write_value      <= decide_period;
     write_fresh_slot <= fresh_wr[USER_W-1:0];
-    write_stale_slot <= stale_wr[USER_W-1:0];
     write_tag_value  <= {done_gen_q, done_beams_q};
   end
 
   always_ff @(posedge clk) begin
     if (write_period) queued_period[write_user]  <= write_value;
     if (write_fresh)  fresh_fifo[write_fresh_slot] <= write_user;
-    if (write_stale)  stale_fifo[write_stale_slot] <= write_user;
     if (write_tag)    good_tag[write_user]       <= write_tag_value;
   end
 
