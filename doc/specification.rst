@@ -526,12 +526,15 @@ lanes or running:
   with good coefficients.
 
 The next job is the oldest waiting fresh job, and only if there is none the
-oldest waiting stale job. A stale job is offered only when the lanes are idle
-or hold one job with at most 32 cycles left, so a completion that arrives
-while a job runs still goes ahead of it. The lanes take the next job in the
-last issue cycle of the current one, so jobs run back to back. A stale job for
-an older period can therefore never follow the user's first fresh job, and a
-stale job still waiting when the user's next period is decided is dropped.
+waiting stale job of the oldest period and, within it, of the lowest user. A
+stale job still waiting when its user's next period is decided is dropped, and
+those decisions come in the same order, users left to the backstop aside, so
+the stale jobs are served by their deadlines. A stale job is offered only when
+the lanes are idle or hold one job with at most 32 cycles left, so a
+completion that arrives while a job runs still goes ahead of it. The lanes
+take the next job in the last issue cycle of the current one, so jobs run back
+to back. A stale job for an older period can therefore never follow the
+user's first fresh job.
 
 The 32 cycles are the stale-job lead (``STALE_LEAD_CYCLES``). An issue chosen
 in the first cycle of the lead is presented three cycles later, and it must
@@ -541,11 +544,13 @@ chosen. Every other action chosen in that time holds the issue back by seven
 cycles, one chosen just before it by six, and a period wrap by nine. 32
 cycles therefore cover a wrap and one other action, or three other actions,
 after the tail of an earlier one (6 + 9 + 7 = 22 and 6 + 3 * 7 = 27, both
-within 28). A shorter lead such as 8 lets a single action in the window start
-the stale job late, which leaves the lanes idle for up to seven cycles. The
-price of the lead is that a completion arriving in those 32 cycles waits
-behind the stale job, which adds at most 32 cycles (0.27 µs) to that user's
-latency. The longest bursts of the latency table above, 97.6 µs and 97.5 µs,
+within 28). Which stale job goes is worked out from state that the quiet rule
+holds steady, and only the lane state reaches the issue in a single register
+stage, so the stale order takes none of these cycles. A shorter lead such as 8
+lets a single action in the window start the stale job late, which leaves the
+lanes idle for up to seven cycles. The price of the lead is that a completion
+arriving in those 32 cycles waits behind the stale job, which adds at most 32
+cycles (0.27 µs) to that user's latency. The longest bursts of the latency table above, 97.6 µs and 97.5 µs,
 keep that margin.
 
 A completion and the start of the same user's waiting job are separate
