@@ -8,8 +8,9 @@ M9 from the Murphi models of the beam-set upload (``model/murphi``, run by
 ``make model``), rows D1 to D6 from a review of the estimate receiver
 without the DLL (*Known issues*, P1), given the requirements and the
 receiver's text of the specification only, and rows E1 to E6 from a review
-of the changed receiver and clock text of release 2.0, given the same. The fixes are in the specification
-and the interface.
+of the changed receiver and clock text of release 2.0, given the same. Row F1
+comes from the scheduler's unit test at 26 subbands. The fixes are in the
+specification and the interface.
 
 The last column names the tests and runs that check each case: unit
 testbenches by their target and scenario or case, top-level cases of
@@ -494,3 +495,21 @@ it ran on.
      - * ``make clock-selftest`` (a listed entry passes, an unlisted one and
          a listed one with register pins fail)
        * ``make pin-probe`` (in CI)
+   * - F1
+     - At 26 subbands nine bad CRCs before the last good frame, user 24's,
+       keep the lanes busy into the next period, and the silence outage is
+       declared after user 0's deadline there. User 0 went stale only at the
+       next backstop and waited behind the stale jobs decided before it, since
+       stale jobs went in decision order. Its next outage decision, 1,875
+       cycles later, replaced the job while it waited, so user 0 had no stale
+       precoder for a period followed by another outage period.
+     - serious
+     - Waiting stale jobs go oldest period first and lowest user first within
+       it. That is the order in which the decisions that drop them come, so
+       the stale jobs are served by their deadlines.
+     - * ``make unit-ws_sched-full`` scenario bad CRCs at 26 subbands (failed
+         before the fix, 242 passed, 2 failed; user 0 of the first outage
+         period now starts 1,384 cycles before its next decision)
+       * ``make unit-ws_sched`` and ``unit-ws_sched-full``, issue monitor
+         (every issue is the next job in this order; failed on the
+         decision-order scheduler)

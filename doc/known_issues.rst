@@ -163,6 +163,19 @@ W16    Data-lane skews spread evenly over the assumed ±1.0 ns can      The idle
                                                                        and is not built. Lanes in clusters give three to five
                                                                        unknown steps, which the recovery bound of A4 covers. No test
                                                                        has these skews.
+W17    The stale order follows the stale jobs' deadlines only as far   A user whose outage deadline passed before the outage was
+       as the decisions that drop them come in (period, user) order    declared is decided at the next backstop, after the higher
+                                                                       users of its period, so a waiting stale job of its period
+                                                                       before goes ahead of jobs whose deadlines come earlier. Since
+                                                                       the silence limit is most of a period, such a user is one of
+                                                                       the first of its period, and its stale job was decided at a
+                                                                       frame event ahead of the higher users' jobs, so the decision
+                                                                       order served it first as well. No unit case has such a job
+                                                                       waiting, and this rests on reasoning. The order compares the
+                                                                       low two bits of the period, so after a resync stale jobs four
+                                                                       or more periods apart can go in the wrong order. The unit
+                                                                       test's issue monitor compares whole period numbers and found
+                                                                       none at 4, 24 and 26 subbands (``45275fa``).
 =====  ==============================================================  =============================================================
 
 Tests missing or failing
@@ -203,19 +216,6 @@ V12    The 2,400-cycle CI build cannot run the outage rules as the     Its frame
                                                                        second stale job in a row can be replaced before it starts.
                                                                        ``ci_short`` checks the silence outage only after its stream.
                                                                        The full-size cases of ``make sim-outages`` are not affected.
-V16    ``make unit-ws_sched-full`` at 26 subbands fails two checks     In the bad-CRC case the frames stop after user 24, and the
-       (242 passed, 2 failed): after nine bad CRCs, user 0 of the      nine frames before it fail their CRC. Their stale jobs keep
-       first outage period gets no stale precoder                      the lanes busy into the next period, whose user 0 goes stale
-                                                                       only at the following backstop, 1,875 cycles before its next
-                                                                       outage decision, and its stale job still waits when that
-                                                                       decision replaces it (run record *Stale precoders through an
-                                                                       outage at 26 subbands*, ``93338b1``). This is a miss of the
-                                                                       scheduler, and its RTL is unchanged. At 24 and 4 subbands the
-                                                                       case passes, user 0 starting 1,847 cycles before its next
-                                                                       decision at 24. The rule-1 check that failed here before now
-                                                                       asks for the specification's rule and passes, since user 31's
-                                                                       stale job of period 117 is replaced by its fresh job of
-                                                                       period 118 at the return (*Design review*, R2).
 V17    The testbench's ws clock runs about 80 ppm slow                 The EHXPLLL model rounds each half period to 1 ps.
                                                                        ``drift_return`` therefore sets the estimate clock 280 ppm
                                                                        slow to get the specification's 200 ppm against the counter,

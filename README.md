@@ -126,7 +126,7 @@ tests and documents. The pinout and the clocks are those of release 1.0.
 | Evenly spread lane skews | training can find every step unknown and never bring the link up; not fixed | known issue W16 |
 | Reference clock entry | over general routing from its frozen pin to its buffer | known issue T6 |
 | Hold and port timing | hold is checked without clock skew (smallest margin 0.317 ns), and no port is timed; the I/O budgets rest on data-sheet figures | known issue A3 |
-| Scheduler test at 26 subbands | `make unit-ws_sched-full`: 226 passed, 1 failed, a check stricter than the specification | known issue V16 |
+| Scheduler test at 26 subbands | `make unit-ws_sched-full`: 226 passed, 1 failed, a check stricter than the specification; the corrected check then found user 0 of an outage period without a stale precoder, fixed after the release by serving stale jobs oldest period first (244 passed, 0 failed at `45275fa`) | known issue V16, closed |
 
 Everything open, with its reason, is in `doc/known_issues.rst`.
 
