@@ -1,8 +1,8 @@
 # Stale precoders through an outage at 26 subbands
 
-RTL of `ee59e6a`, unchanged on this branch. Testbench of `07d4dde` (the
-outage check), `dc29d41` (the bad-CRC case) and `93338b1` (the decision
-trace), Verilator 5.046.
+RTL of `ee59e6a` up to the last section, which covers the fix. Testbench of
+`07d4dde` (the outage check), `dc29d41` (the bad-CRC case) and `93338b1` (the
+decision trace), Verilator 5.046.
 
     make unit-ws_sched-full PYTHON=/usr/bin/python3
     make unit-ws_sched-full NUM_SUBBANDS=24 PYTHON=/usr/bin/python3
@@ -145,3 +145,109 @@ The bad-CRC case stays in and fails at 26 subbands until the scheduler is
 changed (*Known issues*, V16). Nothing here was run at the pins, and the
 argument above covers silence and link-loss outages with frames inside the
 arrival contract only.
+
+## After the fix: stale jobs by period and user
+
+Scheduler of `45275fa`, testbench of `9684d22`, Verilator 5.046. Waiting
+stale jobs now go oldest period first and lowest user first within a period,
+where they went in decision order before. Fresh jobs keep their order.
+
+A waiting stale job of `(p, u)` is dropped at the decision of `(p + 1, u)`,
+so that decision is its deadline. Outage deadlines come in user order, the
+backstop decides lowest user first before any outage deadline of its period,
+and fresh completions and lost users come in user order within a period, so
+the new order is the order of the deadlines. Every stale job takes one job
+time and starts only at a turn that the fresh jobs leave, and with the turns
+fixed, serving the earliest deadline first serves every job in time whenever
+any order does. The decision order differed from it in two places: the users
+left to the backstop joined the queue behind higher users of their own
+period, and a stale job that replaced a waiting one took over its place. At
+the backstop these users are now the oldest jobs waiting, so user `u` of them
+starts within `u + 1` job times of the backstop, while its next outage
+decision follows `u + 1` slots after it. At 26 subbands that leaves 211
+cycles a user, less the few cycles of the backstop's decisions, whenever no
+fresh job waits, as in a silence outage. The bad-CRC case now reads:
+
+    - outage on at 285:6037
+    - decide (285, 0) stale at 286:3005, dropped 0, waiting job of -1
+    - decide (285, 31) stale at 286:3012, dropped 0, waiting job of -1
+    - start (285, 0) stale at 286:3497
+    - decide (286, 0) stale at 286:4881, dropped 0, waiting job of -1
+    - start (285, 30) stale at 286:5161
+    - start (285, 31) stale at 286:6825
+    - start (286, 0) stale at 286:8489
+
+User 0 of period 285 starts 1,384 cycles before its next decision, and user
+0 of period 286 well before its fresh job of period 287 is decided at
+287:2086. The jobs of period 286 behind it then run back to back, and the
+queue is empty at 286:36,777 as before.
+
+The order changes nothing else. With `+trace_decisions` the decision and job
+lines at 26 subbands are the same as before the fix up to period 286, and at
+24 and 4 subbands they are the same throughout, cycle for cycle, so no job
+start moved by the deeper pick. Rule 1 still loses user 31's stale job of
+period 117 at the return: after the headers return at 118:1,342 the lanes
+give four stale turns before 119:211 to the five jobs of users 27 to 31, so
+every order loses one, and by deadline it is user 31's, as the decision
+order did (*Design review*, R2). In R2 at most one stale job waits at a time.
+In the drift case and the long outage, as at every stale turn of the runs
+but two in period 286, the decision order already gave the job of the oldest
+period and lowest user. The long outage's user 0 of period 279, decided at the
+backstop at 280:3,005, starts at 280:4,630 right after the job running then,
+251 cycles before its next decision, which the bound above now guarantees.
+
+Waiting stale jobs are mostly of two periods, but a job of the period before
+last can still wait at the start of a period while its user's completion of
+the last period is pending (user 31 of period 117 in rule 1, until 119:211).
+Its deadline is then the nearest, so the pick sorts by three ages (two or
+more periods, one, none) from the low two period bits. The users left to the
+backstop are the one place where the decisions break (period, user) order,
+and there the new order serves jobs earlier than their deadlines need
+(*Known issues*, W17). The next job is worked out over five register stages
+from state that the quiet rule holds steady, and `issue_possible` still takes
+the lane state in one stage, so the 32-cycle stale lead is unchanged.
+
+The unit test now checks every issue against the next job in this order,
+with the age over the whole period number. On the decision-order scheduler
+of `ee59e6a` the check failed at 26 subbands, in rule 1 on the empty turn of
+a replaced stale job and in the bad-CRC case on the order:
+
+    MONITOR at cycle 1244311: issue of user 31 with no job waiting
+    FAIL at cycle 1302464: rule 1: 1 monitor errors
+    MONITOR at cycle 11260526: issue of user 30 does not match the next job, the stale job of user 0
+    MONITOR at cycle 11262190: issue of user 0 does not match the next job, the stale job of user 31
+    240 passed, 4 failed
+
+| Target | `93338b1` | `45275fa` |
+|---|---|---|
+| `make unit-ws_sched-full`, 26 subbands | 242 passed, 2 failed (bad CRCs) | 244 passed, 0 failed |
+| `make unit-ws_sched-full NUM_SUBBANDS=24` | 244 passed, 0 failed | 244 passed, 0 failed |
+| `make unit-ws_sched`, 4 subbands | 244 passed, 0 failed | 244 passed, 0 failed |
+| `make unit-ws_upload` | 319 passed, 0 failed | 319 passed, 0 failed |
+| `make lint`, `make lint-ws_sched` | pass | pass |
+| `make ooc-ws_sched`, seed 1 | 181.82 MHz, 5,753 LUTs, 3,367 flip-flops | 172.77 MHz, 6,232 LUTs, 3,600 flip-flops |
+| `make ooc-ws_sched WS_SCHED_SEED=2` | 175.32 MHz | 177.90 MHz |
+
+The out-of-context runs are at 26 subbands against 160 MHz, and the worst
+path of each new run is the existing record multiplexer (`pick_user` to
+`pick_record` on seed 1, `done_user_q` to `done_record` on seed 2), not the
+stale pick. The stale FIFO's distributed RAM and pointers are gone, and the
+per-user period bits, the age masks and the pick cost about 480 LUTs and 233
+flip-flops. The `93338b1` column's out-of-context and upload figures were run
+on this branch before the change, on the same RTL.
+
+At the pins, `make sim-outages` on `45275fa` (20 min 49 s, two cases at a
+time) passed the four estimate outages: `full_clock_stop`,
+`full_lanes_dead` and their 26-subband cases, 33 passed and 0 failed each,
+stale flags as expected and the first fresh precoder 235.4 µs after the
+return at 24 subbands and 237.4 µs at 26, the figures of release 2.0.
+`full_tx_pll` and `full_tx_pll_26` passed 33 checks and failed one each:
+
+    FAIL no port takes a transfer while its domain is in reset: rx 0, coef 0, ws 0, tx pins 14994, eth rx 0, eth tx 0, reg 0
+
+That check came to the testbench after release 2.0 (`12f11d4`). It counts
+the weight-link pins holding their last bit while the tx PLL is out of lock,
+the cause of known issue V18, which names `tx_pll_loss` only. Their weight
+frames, stale flags and latencies all passed. These two cases were not run
+on the decision-order scheduler, and no other top-level case was run on
+`45275fa`.
