@@ -183,6 +183,19 @@ W18    Outside an outage only user 0's event corrects an early         Another u
                                                                        would use it up in about four. Not run, since the period-start
                                                                        cases lose no frame (run record *Period starts at the
                                                                        contract's limits*).
+W19    The stale order follows the stale jobs' deadlines only as far   A user whose outage deadline passed before the outage was
+       as the decisions that drop them come in (period, user) order    declared is decided at the next backstop, after the higher
+                                                                       users of its period, so a waiting stale job of its period
+                                                                       before goes ahead of jobs whose deadlines come earlier. Since
+                                                                       the silence limit is most of a period, such a user is one of
+                                                                       the first of its period, and its stale job was decided at a
+                                                                       frame event ahead of the higher users' jobs, so the decision
+                                                                       order served it first as well. No unit case has such a job
+                                                                       waiting, and this rests on reasoning. The order compares the
+                                                                       low two bits of the period, so after a resync stale jobs four
+                                                                       or more periods apart can go in the wrong order. The unit
+                                                                       test's issue monitor compares whole period numbers and found
+                                                                       none at 4, 24 and 26 subbands (``45275fa``).
 =====  ==============================================================  =============================================================
 
 Tests missing or failing
@@ -223,14 +236,6 @@ V12    The 2,400-cycle CI build cannot run the outage rules as the     Its frame
                                                                        second stale job in a row can be replaced before it starts.
                                                                        ``ci_short`` checks the silence outage only after its stream.
                                                                        The full-size cases of ``make sim-outages`` are not affected.
-V16    ``make unit-ws_sched-full`` at 26 subbands fails one check      Its rule 1 expects a stale job for every user in each period
-       (226 passed, 1 failed)                                          without headers. At 26 subbands user 31's stale job of period
-                                                                       117 waits behind the others and is dropped, and counted in
-                                                                       ``STALE_DROPPED``, when its fresh job of period 118 is
-                                                                       decided, which is the rule of *Design review* R2. The check
-                                                                       is stricter than the specification there and stays failing
-                                                                       and listed. It fails the same way on ``085229d``. At 24
-                                                                       subbands the target passes.
 V17    The testbench's ws clock runs about 80 ppm slow                 The EHXPLLL model rounds each half period to 1 ps.
                                                                        ``drift_return`` therefore sets the estimate clock 280 ppm
                                                                        slow to get the specification's 200 ppm against the counter,
