@@ -89,6 +89,23 @@ module est_buf #(
 
   // ---------------------------------------------------------------- rx side
 
+  // Every framer output is registered here before use, because the framer
+  // sits by the estimate-link pins and the frame-end decision below fans out
+  // widely. The whole frame, its selection included, runs one rx cycle
+  // behind the framer.
+  logic        frame_start, frame_word_valid, frame_end, frame_good, frame_abort;
+  logic [31:0] frame_header, frame_word;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst)
+      {frame_start, frame_word_valid, frame_end, frame_good, frame_abort} <= '0;
+    else
+      {frame_start, frame_word_valid, frame_end, frame_good, frame_abort}
+        <= {frm_start, frm_word_valid, frm_end, frm_good, frm_abort};
+    frame_header <= {frm_period, frm_user, frm_set, frm_gen};
+    frame_word   <= frm_word;
+  end
+
   // slots lent to the rx side, oldest first
   logic             grant_valid, grant_ready;
   logic [SLOT_W-1:0] grant_slot;
@@ -127,27 +144,24 @@ module est_buf #(
   logic [7:0]       head_gen;
 
   always_ff @(posedge rx_clk) begin
-    if (frm_start) begin
-      head_period <= frm_period;
-      head_user   <= frm_user;
-      head_set    <= frm_set;
-      head_gen    <= frm_gen;
-      write_slot  <= pool[0];
+    if (frame_start) begin
+      {head_period, head_user, head_set, head_gen} <= frame_header;
+      write_slot <= pool[0];
     end
   end
 
   always_ff @(posedge rx_clk)
     if (rx_slot_rst)
       has_slot <= 1'b0;
-    else if (frm_start)
+    else if (frame_start)
       has_slot <= pool_count != '0;
-    else if (frm_end || frm_abort)
+    else if (frame_end || frame_abort)
       has_slot <= 1'b0;
 
   always_ff @(posedge rx_clk)
-    if (rx_rst || frm_start)
+    if (rx_rst || frame_start)
       index <= '0;
-    else if (frm_word_valid)
+    else if (frame_word_valid)
       index <= index + 1'b1;
 
   // buffer write, one register stage ahead of the memory
@@ -156,9 +170,9 @@ module est_buf #(
   logic [31:0]       write_word;
 
   always_ff @(posedge rx_clk) begin
-    write_en      <= frm_word_valid && has_slot && !rx_slot_rst;
+    write_en      <= frame_word_valid && has_slot && !rx_slot_rst;
     write_address <= address(write_slot, index);
-    write_word    <= frm_word;
+    write_word    <= frame_word;
   end
 
   // power and selection
@@ -167,7 +181,7 @@ module est_buf #(
 
   est_power #(.NUM_SUBBANDS(NUM_SUBBANDS)) power_select (
     .clk(rx_clk), .rst(rx_rst),
-    .word_valid(frm_word_valid), .word_index(index), .word(frm_word),
+    .word_valid(frame_word_valid), .word_index(index), .word(frame_word),
     .select_ready, .beams
   );
 
@@ -179,11 +193,11 @@ module est_buf #(
   logic [DESC_W-1:0] desc_out, desc_in;
   logic              buffered;
 
-  assign buffered  = frm_end && frm_good && has_slot && desc_state == DESC_IDLE;
+  assign buffered  = frame_end && frame_good && has_slot && desc_state == DESC_IDLE;
   assign pool_take = buffered;
 
   // The selection of a frame is ready a fixed number of cycles after its last
-  // estimate, which is always after its frm_end.
+  // estimate, which is always after its frame_end.
   always_ff @(posedge rx_clk)
     if (rx_slot_rst)
       desc_state <= DESC_IDLE;
@@ -216,8 +230,8 @@ module est_buf #(
     if (rx_rst)
       evt_push <= 1'b0;
     else begin
-      evt_push <= frm_end;
-      if (!frm_good)
+      evt_push <= frame_end;
+      if (!frame_good)
         evt_word <= {EVT_BAD_CRC, 5'd0, 16'd0};
       else
         evt_word <= {buffered ? EVT_BUFFERED : EVT_DROPPED, head_user, head_period};
@@ -228,8 +242,8 @@ module est_buf #(
   logic good_end, bad_end;
 
   always_ff @(posedge rx_clk) begin
-    good_end <= !rx_rst && frm_end && frm_good;
-    bad_end  <= !rx_rst && frm_end && !frm_good;
+    good_end <= !rx_rst && frame_end && frame_good;
+    bad_end  <= !rx_rst && frame_end && !frame_good;
   end
 
   always_ff @(posedge rx_clk)
