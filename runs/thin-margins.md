@@ -104,3 +104,95 @@ file there. In a clean clone of `8a744b5`, run as
 `env -i PATH=/usr/local/bin:/usr/bin:/bin HOME= TMPDIR=/tmp make ci PYTHON=/usr/bin/python3
 MUTANT_JOBS=2`, it ended `29 passed, 0 failed` in 22 minutes, `mutants` taking 1,321 s
 with two jobs on a shared machine.
+
+## rx_clk after the buffer's input stage
+
+`85a46aa` gives the framer-to-buffer hop a cycle of its own, as W17 proposed. `est_buf`
+now takes every framer output into a register at its input (`frame_start`, the 32 header
+bits, `frame_word_valid`, `frame_word`, `frame_end`, `frame_good`, `frame_abort`, 69
+flip-flops) and uses only these copies. The control bits are reset with rx. The whole
+frame, `est_power` included, runs one rx cycle behind the framer, so the buffer's own
+sequence is unchanged and every frame is taken, selected and reported 6.67 ns later. The
+aligner still reads the framer's own `frm_good`. We did not take the cheaper variant that
+registers only `frm_end` and `frm_good`, because it would mix late and on-time inputs
+and rest on the spacing of `frm_start` and `select_ready` after a frame end.
+
+Yosys merges `frame_word` with the framer's `crc_word_late`, since both register the same
+word. Only registers follow it in the buffer (`write_word` and the power unit's input), so
+the merge puts no logic behind the hop. The design has 35,501 flip-flops (35,432 at
+`3dca7dc`).
+
+On seed 1 the framer's `frm_good` at (9,71) now reaches `frame_good` at (27,56) in 2.33 ns,
+and the frame-end decision starts at the stage. Its worst path, from `frame_end` at (18,57)
+to a `desc_out` LSR at (25,41), takes 5.15 ns. Both figures come from the run's SDF, read
+with the timing graph of `tools/crossings.py` in a script that was not committed, which
+gives nextpnr's own worst rx path of the run exactly (5.52 ns). nextpnr's worst rx path is now inside the
+receiver, from the aligner's word to the framer's CRC byte shares:
+
+    clk-to-q  0.40  receiver.core.align.word_TRELLIS_FF_Q_28            (6,59)
+    routing   1.05  receiver.core.word[28] (6,59) -> (7,71)
+    logic     0.18  receiver.core.framer.byte_share[3]_TRELLIS_FF_Q_30_DI_LUT4_Z
+    ...             seven more LUTs of the byte-share XOR, (7,71) to (6,72)
+    setup     0.00  receiver.core.framer.byte_share[3]_TRELLIS_FF_Q_15.DI
+    5.52 ns, 1.84 ns logic, 3.69 ns routing
+
+Each byte share is an XOR of at most eight word bits, two LUT levels, but the mapper
+builds a chain of eight LUTs from the shared terms. It has 21% margin and was left as it
+is.
+
+| Clock (MHz) | target | seed 1, `3dca7dc` | seed 1, `85a46aa` |
+|---|---|---|---|
+| eth_tx_clk | 125 | 149.50 | 148.06 |
+| rx_clk | 150 | 163.51 | **181.13** |
+| rgmii_rxc | 125 | 141.00 | 138.14 |
+| ws_clk | 120 | 149.05 | 140.53 |
+| coef_clk | 90 | 103.32 | 101.46 |
+| tx_clk | 150 | 177.71 | 182.35 |
+| reg_clk | 50 | 155.30 | 141.42 |
+| ref_clk_25 | 25 | 116.75 | 126.33 |
+| est_clk | 300 | 478.01 | 462.75 |
+
+The run met every clock with 0 hold violations and packed its bitstream. 166 routed
+crossings were within their bounds, as in the release, since this synthesis names the
+asynchronous reset pin that `3dca7dc` counted under `registers.rx_port.reply.req_sync`
+under `registers.rx_bridge` again. 26 of 27 clock nets were on the clock network beside
+the listed reference pad entry, and the smallest hold margin without skew was 0.317 ns.
+The other clocks moved with the placement, ws by 8.5 MHz to 17% margin. Seeds 2 to 4 were
+not run.
+
+Out of context the change shows little. `est_rx_core` is unchanged. `est_buf`'s rx figure
+moves with the placement by more than the change, and on seed 1 its worst path is the
+frame-end decision from `frame_good` to a `desc_out` LSR (5.96 ns, 1.80 ns of it in one
+hop as the placer spread `desc_out`). That run misses the 200 MHz that `ooc-rx` aims at,
+where the one before the change met it.
+
+| `make ooc-rx`, rx MHz | `ffc3624` | `85a46aa` |
+|---|---|---|
+| `est_rx_core`, seed 1 | 211.51 | 211.51 |
+| `est_buf`, seed 1 | 206.19 | 167.67 |
+| `est_buf`, seed 2 | 214.18 | 195.05 |
+| `est_buf`, seed 3 | 224.11 | 225.43 |
+
+Seeds 2 and 3 were run as `make ooc-rx RX_OOC_SEED=N` in build folders of their own, the
+`est_buf` top only.
+
+The extra cycle reaches two figures of the specification. The scheduler takes a frame
+event to arrive 8 ws cycles after the frame ends (*Period counter*) and sets its phase
+from that, and the coefficient budget `Tc` counts the receiver pipeline and the descriptor
+crossing. A copy of the rx unit testbench (4 subbands) with three probe lines, built outside
+the repository and not committed, timed each event from the end of the CRC word at the
+pins.
+`evt_valid` rose 11.3 to 12.3 ws cycles after it at `ffc3624` and 12.1 to 13.0 at
+`85a46aa`, over 44 frames each, and `evt_push` came exactly 6.67 ns later. The 8 cycles
+were already below the real delay, which leaves the counter late and its deadlines late,
+the safe side that *Period counter* asks for, and one more rx cycle keeps it there. The
+figure is also the scheduler's `EVENT_LATENCY`, so it stays. `make sim-periods` at
+`85a46aa` passed 32 checks with a worst latency of 26.10 µs (period 21, user 10), against
+26.09 µs at `cc07273` and the 26.4 µs that the specification derives from `Tc`, `W`, `d`
+and `Ltx`. *Clock crossings* bounds routed delays only, and no cycle count there
+changes.
+
+    make unit-rx lint lint-rx ooc-rx      at 85a46aa, unit-rx 3580 passed, 0 failed
+    make synth pnr-seed-1                 at 85a46aa
+    make crossing-delays-seed-1 clock-check-seed-1
+    make sim-periods                      at 85a46aa
