@@ -163,16 +163,18 @@ W16    Data-lane skews spread evenly over the assumed ±1.0 ns can      The idle
                                                                        and is not built. Lanes in clusters give three to five
                                                                        unknown steps, which the recovery bound of A4 covers. No test
                                                                        has these skews.
-W17    rx's worst routed path is the framer's frame-good flag into     The framer sits with the receiver by the estimate-link pins,
-       the estimate buffer's frame-end decision, on five of six runs   and ``est_buf`` uses ``frm_good`` unregistered, so a 2.0 to
-                                                                       2.5 ns hop comes before three or four LUTs and the load of
-                                                                       the descriptor, in one 6.67 ns cycle. It gave rx 158.40 MHz
-                                                                       on release 2.0's seed 1 (``cc07273``) and 163.51 MHz on seed
-                                                                       1 of ``3dca7dc`` (run record *Thin clock margins of release
+W17    rx's worst routed path in release 2.0 is the framer's           The framer sits with the receiver by the estimate-link pins,
+       frame-good flag into the estimate buffer's frame-end decision,  and ``est_buf`` used ``frm_good`` unregistered, so a 2.0 to
+       on five of six runs                                             2.5 ns hop came before three or four LUTs and the load of the
+                                                                       descriptor, in one 6.67 ns cycle. It gave rx 158.40 MHz on
+                                                                       release 2.0's seed 1 (``cc07273``) and 163.51 MHz on seed 1
+                                                                       of ``3dca7dc`` (run record *Thin clock margins of release
                                                                        2.0*). ``make ooc-rx`` times the two units apart and cannot
-                                                                       show it. A register stage at the buffer's input for every
-                                                                       framer output would give the hop a cycle of its own and delay
-                                                                       each frame's acceptance by one rx cycle. It is not built.
+                                                                       show it. Fixed at ``85a46aa`` by a register stage at the
+                                                                       buffer's input for every framer output, which delays each
+                                                                       frame by one rx cycle. Seed 1 then gave rx 181.13 MHz (``make
+                                                                       pnr-seed-1`` at ``85a46aa``), its worst rx path lying inside
+                                                                       the receiver. Release 2.0 stays as built.
 =====  ==============================================================  =============================================================
 
 Tests missing or failing
