@@ -115,13 +115,24 @@ module est_buf #(
 
   assign grant_ready = pool_count != 2'(LENT_MAX);
 
+  // A grant enters the pool a cycle after it is taken, since the frames run a
+  // cycle late too. Each frame then meets the pool as it would without the
+  // input stage, so a frame just after a coef reset still finds no slot.
+  logic              granted;
+  logic [SLOT_W-1:0] granted_slot;
+
+  always_ff @(posedge rx_clk) begin
+    granted      <= grant_valid && grant_ready && !rx_slot_rst;
+    granted_slot <= grant_slot;
+  end
+
   always_ff @(posedge rx_clk)
     if (rx_slot_rst)
       pool_count <= '0;
     else begin
-      case ({grant_valid && grant_ready, pool_take})
+      case ({granted, pool_take})
         2'b10: begin
-          pool[pool_count[0]] <= grant_slot;
+          pool[pool_count[0]] <= granted_slot;
           pool_count          <= pool_count + 1'b1;
         end
         2'b01: begin
@@ -129,7 +140,7 @@ module est_buf #(
           pool_count <= pool_count - 1'b1;
         end
         2'b11:
-          pool[0] <= grant_slot;
+          pool[0] <= granted_slot;
         default: ;
       endcase
     end
