@@ -328,41 +328,45 @@ register read zero and ignore writes.
 Registers are 32 bits. Configuration registers are held in the register
 domain and are cleared only by power-on reset. Counters and status live in
 their own domains and read as zero while that domain is in reset. Counters
-wrap around at 2\ :sup:`32`.
+wrap around at 2\ :sup:`32`. ``EXPIRE`` is a command to the ws domain and
+reads zero.
 
-=======  ====================  ====  ==============  ======  ========================================
-Address  Name                  Acc.  Reset           Domain  Content
-=======  ====================  ====  ==============  ======  ========================================
-0x00     ``ID``                RO    ``0x42465743``  reg     card identifier
-0x01     ``VERSION``           RO    see content     reg     subband count [15:8] (24 or 26),
-                                                             version [7:0] (2)
-0x02     ``CONTROL``           RW    0               reg     report enable [0], domain resets [12:8]
-                                                             (rx, coef, ws, tx, eth), self-clearing
-0x03     ``STATUS``            RO                    mixed   see below
-0x04     ``IRQ_STATUS``        W1C   0               reg     interrupt sources, see below
-0x05     ``IRQ_ENABLE``        RW    0               reg     interrupt enables, same bits
-0x06     ``RANK_THRESHOLD``    RW    26              reg     [7:0]
-0x07     ``OUT_SHIFT``         RW    25              reg     [4:0], 16 to 31
-0x08     ``MAC_ADDR_HI``       RW    0x0200          reg     MAC address [47:32]
-0x09     ``MAC_ADDR_LO``       RW    1               reg     MAC address [31:0]
-0x0A     ``REPORT_DST_HI``     RW    0xFFFF          reg     report destination [47:32]
-0x0B     ``REPORT_DST_LO``     RW    all 1           reg     report destination [31:0]
-0x0C     ``PERIOD``            RO                    ws      current period number [15:0]
-0x10     ``RX_GOOD``           RC                    rx      estimate frames with a good CRC
-0x11     ``RX_CRC_ERR``        RC                    rx      estimate frames with a bad CRC
-0x12     ``RX_DROPPED``        RC                    ws      good frames dropped (no slot, unknown
-                                                             generation, late or duplicate)
-0x13     ``LINK_LOSS``         RC                    ref     estimate link losses
-0x14     ``FRESH_JOBS``        RC                    ws      fresh weighted-sum jobs
-0x15     ``STALE_JOBS``        RC                    ws      stale weighted-sum jobs
-0x16     ``STALE_DROPPED``     RC                    ws      stale jobs dropped unstarted
-0x17     ``TX_FRAMES``         RC                    tx      weight frames sent
-0x18     ``ETH_RX``            RC                    eth rx  Ethernet frames accepted, malformed and
-                                                             dropped requests included
-0x19     ``ETH_RX_ERR``        RC                    eth rx  Ethernet frames with a bad FCS or RX_ER
-0x1A     ``UPLOAD_REFUSED``    RC                    ws      upload requests answered other than OK,
-                                                             lost replies included
-=======  ====================  ====  ==============  ======  ========================================
+=========  ====================  ====  ==============  ======  ========================================
+Address    Name                  Acc.  Reset           Domain  Content
+=========  ====================  ====  ==============  ======  ========================================
+0x00       ``ID``                RO    ``0x42465743``  reg     card identifier
+0x01       ``VERSION``           RO    see content     reg     subband count [15:8] (24 or 26),
+                                                               version [7:0] (3)
+0x02       ``CONTROL``           RW    0               reg     report enable [0], domain resets [12:8]
+                                                               (rx, coef, ws, tx, eth), self-clearing
+0x03       ``STATUS``            RO                    mixed   see below
+0x04       ``IRQ_STATUS``        W1C   0               reg     interrupt sources, see below
+0x05       ``IRQ_ENABLE``        RW    0               reg     interrupt enables, same bits
+0x06       ``RANK_THRESHOLD``    RW    26              reg     [7:0]
+0x07       ``OUT_SHIFT``         RW    25              reg     [4:0], 16 to 31
+0x08       ``MAC_ADDR_HI``       RW    0x0200          reg     MAC address [47:32]
+0x09       ``MAC_ADDR_LO``       RW    1               reg     MAC address [31:0]
+0x0A       ``REPORT_DST_HI``     RW    0xFFFF          reg     report destination [47:32]
+0x0B       ``REPORT_DST_LO``     RW    all 1           reg     report destination [31:0]
+0x0C       ``PERIOD``            RO                    ws      current period number [15:0]
+0x0E       ``EXPIRE``            WO                    ws      expires coefficients, see below
+0x10       ``RX_GOOD``           RC                    rx      estimate frames with a good CRC
+0x11       ``RX_CRC_ERR``        RC                    rx      estimate frames with a bad CRC
+0x12       ``RX_DROPPED``        RC                    ws      good frames dropped (no slot, unknown
+                                                               generation, late or duplicate)
+0x13       ``LINK_LOSS``         RC                    ref     estimate link losses
+0x14       ``FRESH_JOBS``        RC                    ws      fresh weighted-sum jobs
+0x15       ``STALE_JOBS``        RC                    ws      stale weighted-sum jobs
+0x16       ``STALE_DROPPED``     RC                    ws      stale jobs dropped unstarted
+0x17       ``TX_FRAMES``         RC                    tx      weight frames sent
+0x18       ``ETH_RX``            RC                    eth rx  Ethernet frames accepted, malformed and
+                                                               dropped requests included
+0x19       ``ETH_RX_ERR``        RC                    eth rx  Ethernet frames with a bad FCS or RX_ER
+0x1A       ``UPLOAD_REFUSED``    RC                    ws      upload requests answered other than OK,
+                                                               lost replies included
+0x1B       ``RX_TRAININGS``      RO    0               rx      lane trainings started, see below
+0x20-0x28  ``RX_LANE_0..8``      RO    0               rx      training result of lanes 0 to 8
+=========  ====================  ====  ==============  ======  ========================================
 
 RC counters are cleared by a write of any value. A counter incremented in the
 cycle it is cleared reads 1 afterwards, so no event is lost.
@@ -372,8 +376,9 @@ domain. A write clears both, and a ws reset clears both, but an eth reset
 clears neither. A ``BAD_ARG`` refusal made while reg is in reset (Ethernet PLL
 out of lock) is not counted.
 
-A register written while the domain that uses it is in reset keeps the new
-value in the register domain and reaches that domain when it leaves reset.
+A configuration register written while the domain that uses it is in reset
+keeps the new value in the register domain and reaches that domain when it
+leaves reset.
 ``RANK_THRESHOLD`` applies to frames whose rank is decided after the new value
 arrives, ``OUT_SHIFT`` from the next job that starts, and ``MAC_ADDR`` from
 the next frame received. ``OUT_SHIFT`` reads back as written, and a value below
@@ -398,6 +403,8 @@ Bit    Domain  Meaning
 4      ref     core PLL locked
 5      ref     tx PLL locked
 6      ref     Ethernet PLL locked
+7      rx      lanes trained, the delays in use come from a completed training
+               and have not been dropped
 12:8   ref     rx, coef, ws, tx, eth in reset
 16     ws      at least one bank open for an upload
 =====  ======  ================================================================
@@ -419,6 +426,127 @@ Bit    Event
 4      a commit answered ``OK``
 5      a stale job was made
 =====  ================================================================
+
+Coefficient expiry
+~~~~~~~~~~~~~~~~~~
+
+A user's last good coefficients keep their bank referenced until they expire,
+65 counted periods after their completion (*Specification*, Coefficient age).
+A period without a good frame counts for nobody, so when a user has left the
+cell and no other frames arrive, its coefficients never expire and an open of
+their bank answers ``BUSY``. A write to ``EXPIRE`` expires coefficients at
+once:
+
+=====  ==========================================
+Bits   Field
+=====  ==========================================
+8      every user
+4:0    the user, used when bit 8 is clear
+=====  ==========================================
+
+The other bits are ignored, so a write of zero expires user 0. Expiring a
+user that holds no good coefficients, or only expired ones, changes nothing.
+
+Coefficients expired by the write are treated exactly as those that aged out.
+The card makes no stale job for the user and sends nothing for it, nothing of
+it counts in ``STALE_DROPPED``, and the report shows bit 3 clear. A job of the
+user that is waiting or running when the expiry takes effect is kept. It runs,
+its frames leave as they were made, fresh or stale, and it counts in
+``FRESH_JOBS`` or ``STALE_JOBS``. The user's next accepted completion makes a
+fresh job and renews the coefficients, with their age at zero. An expiry
+stays in force through a ws reset, which only abandons the user's jobs, and
+ends only with that completion or a power-on reset.
+
+The write reaches the scheduler in the request of the register file's ws port,
+the path that clears the ws counters, and takes effect there within 1 µs of
+its 32nd data bit while the clocks run. From then on the user's coefficients
+no longer reference their bank. The bank is free for an open once no kept job
+of the user reads it and no other user's coefficients or jobs refer to it.
+A job refers to its bank until its last beam-table read, as in Beam-set
+upload.
+
+A host therefore frees a departed user's bank by writing ``EXPIRE`` and then
+opening the bank. An open whose frame ends 1 µs or more after the write's
+32nd data bit is decided on the expired coefficients. It answers ``BUSY``
+only while a kept job of the user or another reference still holds the bank,
+and the host repeats it as after any ``BUSY``. For example, a write of
+``0x100`` during an outage expires every user. The jobs already made still
+run, and the card then sends no weight frames until frames arrive again and
+completions are accepted.
+
+A write while ws is in reset has no effect and is not kept, unlike a
+configuration register, because the register domain answers for ws at once.
+A write that meets the start of a ws reset may take effect or be lost. A
+repeated write only expires the same users again, so a host that finds ws in
+reset (``STATUS`` bit 10) around the write writes it again once ws is out of
+reset.
+
+Lane training results
+~~~~~~~~~~~~~~~~~~~~~
+
+``RX_TRAININGS`` and ``RX_LANE_0`` to ``RX_LANE_8`` report what the lane
+training of the estimate receiver found (*Specification*, Lane training), so
+that the eye width, lane skew and delay drift assumed in *Estimate link in*
+can be measured on a board. Lane ``n`` is ``est_data[n]`` for ``n`` from 0
+to 7, and lane 8 is ``est_frame``.
+
+``RX_TRAININGS`` counts the trainings started since power-on, including one
+that starts again after a sweep that left a lane without an eye. A training
+counts once, however many passes of the sweep it takes. The count is not
+cleared by a write or an rx reset.
+
+=======  ==================================================================
+Bits     ``RX_LANE_n`` field
+=======  ==================================================================
+6:0      first tap of the lane's eye
+14:8     last tap of the lane's eye
+15       the eye is cut off by an end of the sweep
+22:16    tap in use now
+25:24    bit offset against the frame lane, two's complement, from −1 to +1
+         (data lanes only, zero on lane 8)
+31       bits 15:0 hold a training result
+=======  ==================================================================
+
+Other bits read zero.
+
+The lane's eye is the eye that the last completed training placed the lane
+on. Its first and last taps are those of its first and last stable steps,
+the tap of a step being the tap the sweep set for it. The true edges of the
+eye lie between a stable step and the unstable step next to it, so the eye
+is at least ``last - first`` taps wide and less than that plus two steps. Bit
+15 is set when the first stable step is the first of the sweep or the last
+stable step its last, so that the edge on that side was not found. When a
+training sweeps a lane more than once, the eye is the one its placement
+used.
+
+The tap in use is the setting of the lane's delay line at the moment the read
+reaches rx. It follows the sweep during a training and the placement after
+it, and then stays where the placement set it.
+
+The bit offset is how many bits the data lane lags the frame lane, as the
+last alignment found it: ``2'b11`` for one bit earlier, ``2'b00`` for the same
+bit and ``2'b01`` for one bit later. ``2'b10`` does not occur.
+
+Bits 15:0 and 31 of all nine lanes change together, in one rx cycle, when a
+training has found an eye on every lane and starts to place them. A sweep that
+starts again leaves them as they are, so during a training they hold the
+result of the last completed one. Bits 25:24 change when alignment brings the
+link up. These fields, like ``RX_TRAININGS``, are cleared only at power-on,
+and read zero until the first training places the lanes or the first link-up.
+
+Like every rx register, ``RX_TRAININGS`` and ``RX_LANE_n`` read zero while rx
+is in reset, although they keep their values through it. ``STATUS`` bit 7
+also reads zero then, even during an rx reset from the register bus, which
+keeps the trained delays. A set of results read across the nine lanes comes
+from one training when ``RX_TRAININGS`` reads the same before and after them
+and ``STATUS`` bit 7, read between the first count and the lanes, is set.
+Bit 7 is clear for as long as a training runs, and every training that starts
+later moves the count.
+
+For example, ``RX_LANE_3`` reading ``0x8124_3810`` holds a result (bit 31)
+of an eye from tap 16 (``0x10``) to tap 56 (``0x38``), not cut off. The lane
+sits at tap 36 (``0x24``), halfway between the two, and runs one bit later
+than the frame lane (``2'b01``).
 
 Where requests meet
 -------------------
@@ -447,6 +575,38 @@ Expiry and a completion of the same user       A completion accepted before the 
                                                renews the coefficients, which do not expire.
                                                One accepted after it makes a fresh job and
                                                renews the expired coefficients.
+``EXPIRE`` write and a completion of the same  Separate actions of the scheduler. A
+user                                           completion accepted before the expiry takes
+                                               effect makes its fresh job, which runs, and
+                                               its coefficients are then expired, so no stale
+                                               job follows. One taken after it is decided as
+                                               usual, and if accepted renews the
+                                               coefficients. When both reach ws in the same
+                                               cycle, the expiry goes first, and an accepted
+                                               completion leaves the user with good
+                                               coefficients.
+``EXPIRE`` write and the start of the same     The same outcome in every order. An expiry
+user's job, in one ws cycle or in either       never withdraws a job, so a job waiting or
+order                                          running at the expiry starts, runs and sends
+                                               its frames, and its bank stays referenced
+                                               until its last beam-table read.
+``EXPIRE`` write and a stale decision of the   Order free. A stale job made first is kept and
+same user                                      runs. A (period, user) decided after the
+                                               expiry gets no job, and nothing counts.
+``EXPIRE`` write and an upload open of a bank  An open that the scheduler takes in the ws
+the user's coefficients refer to               cycle the expiry takes effect, or later, is
+                                               decided on the expired coefficients: ``OK``
+                                               unless a kept job of the user or another
+                                               reference holds the bank. Every open whose
+                                               frame ends 1 µs or more after the write's 32nd
+                                               data bit is such an open. One taken earlier
+                                               answers ``BUSY``, unless the expiry takes
+                                               effect during its hold, when either answer is
+                                               correct.
+``EXPIRE`` write while ws is in reset, or as   No effect while ws is in reset, and the write
+ws enters reset                                is not kept. One that meets the start of the
+                                               reset takes effect or is lost. An expiry that
+                                               took effect stays through the reset.
 Upload open and a completion that names the    Order free. A completion taken first is
 same bank                                      applied, and the open answers ``BUSY``. An
                                                open taken first holds completions back until
@@ -475,11 +635,17 @@ Malformed request and a full ``BAD_ARG``       The reply is lost and the refusal
 queue, or eth tx in reset                      ``UPLOAD_REFUSED``.
 ws or eth reset during an upload               The upload is aborted, its bank left empty,
                                                and the request being served gets no reply.
-SPI write to a register whose domain is in     Stored in the register domain, applied when
-reset                                          the domain leaves reset.
+SPI write to a configuration register whose    Stored in the register domain, applied when
+domain is in reset                             the domain leaves reset.
 SPI clear of a counter whose domain is in      No effect, the counter reads zero anyway.
 reset
 SPI read of a domain in reset                  Zero, answered at once by the register domain.
+Read of ``RX_LANE_n`` during a training        Bits 15:0 and 31 hold the last completed
+                                               training's result, bits 25:24 the last
+                                               alignment's offset, and bits 22:16 the tap in
+                                               use when the read reaches rx.
+Read of ``RX_LANE_n`` and the start of a       Order free. The register reads whole, with the
+placement, in one rx cycle                     eye of either training.
 SPI transaction while reg is in reset, or      Ignored until ``spi_cs_n`` rises, MISO high
 under way when reg leaves reset                impedance.
 Estimate frame whose sync word arrives in      Lost, and its user is stale for the period. A
