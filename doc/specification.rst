@@ -382,15 +382,15 @@ The scheduler in the ws domain turns frame events, completions and losses into
 jobs. It makes exactly one job per (period, user) for every user that holds
 good coefficients, and every job makes one frame per layer.
 
-Its work is a sequence of actions, each one of a frame event, a completion,
-the decision of one (period, user), a half grant or the issue of a job, in
-that order of priority. The candidates are worked out in registers over a few
-cycles. One is chosen once four cycles have passed without a change of state,
-and it executes in the next cycle, so at most one action executes every seven
-ws cycles. None is chosen in the last five cycles of a period or the first
-four of the next, which keeps the period wrap clear of every action. A burst
-of 64 decisions, every user of both open periods, is worked off in about 450
-cycles (3.7 µs).
+Its work is a sequence of actions, each one of an expiry written by the host,
+a frame event, a completion, the decision of one (period, user), a half grant
+or the issue of a job, in that order of priority. The candidates are worked
+out in registers over a few cycles. One is chosen once four cycles have passed
+without a change of state, and it executes in the next cycle, so at most one
+action executes every seven ws cycles. None is chosen in the last five cycles
+of a period or the first four of the next, which keeps the period wrap clear
+of every action. A burst of 64 decisions, every user of both open periods, is
+worked off in about 450 cycles (3.7 µs).
 
 Period counter
 ~~~~~~~~~~~~~~
@@ -590,6 +590,16 @@ before it to show in the references, and applies its decision one cycle later
 while completions are still held. So no completion is accepted between the
 check and its effect.
 
+The banks named by stored coefficients are gathered one user a cycle, so
+coefficients that expire, by age or by an ``EXPIRE`` write, leave the
+references within two scans of the 32 users, at most 70 ws cycles. An expiry
+only takes references away, so an open needs no hold against it. No job made
+after an expiry reads the bank of the expired coefficients, because no stale
+job is made from them and a fresh job names the bank that its own completion
+found committed. An open that decides while the expired coefficients still
+show answers ``BUSY``, which is safe. An open taken in the cycle the expiry
+executes, or later, decides after its 80-cycle hold, when they are gone.
+
 A frame whose generation has no committed bank when its coefficients complete
 is dropped and its user goes stale, so a buffered frame never reads a bank
 that was opened and overwritten after it arrived. An open bank is never read
@@ -629,8 +639,8 @@ the wrap of the counter or at a good event of the next period. A resync ends
 no counted period, and a ws reset forgets whether the current period had a
 good event. A user's age is the number of counted periods that have ended
 since its last accepted completion. Every accepted completion sets it to
-zero, and the coefficients expire when it reaches 65. Ages are retained
-state.
+zero, and the coefficients expire when it reaches 65. Ages and the expired
+flags are retained state.
 
 Expired coefficients count as none for jobs, reports and bank references.
 No stale job is made for the user, nothing of it counts in
@@ -660,18 +670,54 @@ link was lost and in which it came back can count, and only when a good
 frame arrived in them. A user whose own frames are lost while others arrive
 does age, whatever the cause (bad CRCs, no free slot, an unknown generation).
 If every user stops sending while the link stays up, nothing ages, and the
-bank stays referenced until a good frame arrives or the card is reset at
-power-on.
+bank stays referenced until a good frame arrives, the host expires the
+coefficients or the card is reset at power-on.
 
-Ages change only at the wrap of the counter, when no action executes, in an
-accepted completion, or in the cycle after a forward event, and the quiet
-rule counts each of these as a write. Every decision is therefore worked out from the
-ages in force when it executes. A waiting job of an expired user keeps its
-bank in the references until it issues, when the in-flight list takes it over,
-so the references never show the bank free while a job will still read it.
-``AGE_LIMIT`` is the scheduler's build parameter ``AGE_LIMIT_PERIODS`` and not
-a register. The pipeline model has no ages, and the unit testbench covers the
-expiry, with a stale job still waiting, instead.
+The host can expire one user's coefficients, or every user's, at once with a
+write of ``EXPIRE`` (*Interface*, Coefficient expiry). This is how the bank of
+a user that has left the cell is freed while no frames arrive to age it. The
+write reaches the scheduler through the register file's ws port, which already
+carries the counter clears, and the scheduler holds it as it holds a frame
+event or a completion. It then executes as an action of its own, ahead of
+every other action. The action sets the expired flag of the user, or of every
+user, and changes nothing else. Ages, stored codes, halves and waiting jobs
+stay as they are, so from then on the coefficients are handled exactly as if
+they had aged out. A user without good coefficients, or with expired ones, is
+left as it is. A write made while ws is in reset is lost, because the register
+file answers for a domain in reset itself and passes nothing on, so the host
+writes it again (*Interface*, Where requests meet). An SPI write takes at
+least 4 µs, so expiries come far apart. One that falls in the stale-job lead
+of *Jobs* is one more action there and can leave the lanes idle for up to
+seven cycles.
+
+A completion and an expiry are separate actions, so they never execute in one
+cycle. A completion accepted before the expiry makes its fresh job, which is
+kept and runs, and the coefficients it brought are then expired. A completion
+accepted after it renews the coefficients as usual. When the expiry and the
+completion reach the scheduler in the same ws cycle, the expiry goes first by
+its priority, and the user keeps the new coefficients. An expiry never
+withdraws a job, so the start of the user's job comes out the same before or
+after it. The job runs, and its bank stays referenced until its ``job_done``.
+
+For example, user 12, the only user whose coefficients name bank 1 of set 2,
+leaves the cell in period 3,000, and so do all the others, while the link
+stays up and carries idle words. Nothing ages, and an open of that bank
+answers ``BUSY``. The host writes 12 to ``EXPIRE``. Within 1 µs of the write
+the expiry executes, and user 12 gets no further stale jobs. Its stale job for
+the current period, if one waits, still runs, and once that job's ``job_done``
+has passed, the bank leaves the references within 70 ws cycles. The host's
+next open of the bank then answers ``OK``.
+
+Ages and expired flags change only at the wrap of the counter, when no action
+executes, in an accepted completion or an expiry action, or in the cycle after
+a forward event, and the quiet rule counts each of these as a write. Every
+decision is therefore worked out from the ages in force when it executes. A
+waiting job of an expired user keeps its bank in the references until it
+issues, when the in-flight list takes it over, so the references never show
+the bank free while a job will still read it. ``AGE_LIMIT`` is the scheduler's
+build parameter ``AGE_LIMIT_PERIODS`` and not a register. The pipeline model
+has no ages, and the unit testbench covers the expiry, with a stale job still
+waiting, instead.
 
 Report
 ~~~~~~
