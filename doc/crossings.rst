@@ -190,10 +190,23 @@ coefficient codes                 coef, ws        dual-clock EBR      coefficien
 upload requests                   eth rx, ws      ``cdc_fifo``
 upload replies, reports           ws, eth tx      ``cdc_fifo``
 configuration words               reg, each       ``cdc_bus``         re-sent after the domain's reset
-counter and status reads          reg, each       ``cdc_bus`` pairs   request and reply per domain
+counter and status reads,         reg, each       ``cdc_bus`` pairs   request and reply per domain,
+counter clears, ``EXPIRE``                                            the ws request with the
+                                                                      ``EXPIRE`` bits
 ref status bits                   ref, reg        ``cdc_sync``        ``STATUS`` 3 to 6 and 8 to 12
 ref events                        ref, reg        ``cdc_pulse``       ``IRQ_STATUS`` 2 and 3
 ================================  ==============  ==================  ==================================
+
+The register file reaches the counters and status of every domain through
+one request and reply pair per domain. A write of ``EXPIRE`` goes to ws in
+the same request as a counter clear, and the request word of the ws port
+carries its six bits (8 and 4:0) besides the write flag and the address, 14
+bits in all. The expiry strobe and its bits are registered on the ws side
+from the request and go to the scheduler from there, so the expiry is a
+``cdc_bus`` word and needs no row of its own in the crossing list. The
+training registers and ``STATUS`` bit 7 are read through the reply of the rx
+port like ``RX_GOOD``, from the receiver's registered outputs in rx, and add
+no crossing either.
 
 The monitor counts are sampled every reference cycle, and any value is valid,
 because a Gray count read one step early or late only moves an edge from one
