@@ -163,6 +163,39 @@ W16    Data-lane skews spread evenly over the assumed ±1.0 ns can      The idle
                                                                        and is not built. Lanes in clusters give three to five
                                                                        unknown steps, which the recovery bound of A4 covers. No test
                                                                        has these skews.
+W17    rx's worst routed path is the framer's frame-good flag into     The framer sits with the receiver by the estimate-link pins,
+       the estimate buffer's frame-end decision, on five of six runs   and ``est_buf`` uses ``frm_good`` unregistered, so a 2.0 to
+                                                                       2.5 ns hop comes before three or four LUTs and the load of
+                                                                       the descriptor, in one 6.67 ns cycle. It gave rx 158.40 MHz
+                                                                       on release 2.0's seed 1 (``cc07273``) and 163.51 MHz on seed
+                                                                       1 of ``3dca7dc`` (run record *Thin clock margins of release
+                                                                       2.0*). ``make ooc-rx`` times the two units apart and cannot
+                                                                       show it. A register stage at the buffer's input for every
+                                                                       framer output would give the hop a cycle of its own and delay
+                                                                       each frame's acceptance by one rx cycle. It is not built.
+W18    Outside an outage only user 0's event corrects an early         Another user's event loads the phase only after an outage,
+       counter, so a run of lost user-0 frames lets it drift           and a forward move only on a late counter. While user 0's
+                                                                       frames are lost and the others arrive, the counter drifts by
+                                                                       up to 0.1 µs a period. The backstop's 25 µs cover ``Tc``, a
+                                                                       store-half wait and 1 µs of start jitter with 3.7 µs to spare
+                                                                       (*Deadlines and lost users*), which is 37 periods of drift.
+                                                                       Starts that accumulated, beyond the receiver card contract,
+                                                                       would use it up in about four. Not run, since the period-start
+                                                                       cases lose no frame (run record *Period starts at the
+                                                                       contract's limits*).
+W19    The stale order follows the stale jobs' deadlines only as far   A user whose outage deadline passed before the outage was
+       as the decisions that drop them come in (period, user) order    declared is decided at the next backstop, after the higher
+                                                                       users of its period, so a waiting stale job of its period
+                                                                       before goes ahead of jobs whose deadlines come earlier. Since
+                                                                       the silence limit is most of a period, such a user is one of
+                                                                       the first of its period, and its stale job was decided at a
+                                                                       frame event ahead of the higher users' jobs, so the decision
+                                                                       order served it first as well. No unit case has such a job
+                                                                       waiting, and this rests on reasoning. The order compares the
+                                                                       low two bits of the period, so after a resync stale jobs four
+                                                                       or more periods apart can go in the wrong order. The unit
+                                                                       test's issue monitor compares whole period numbers and found
+                                                                       none at 4, 24 and 26 subbands (``45275fa``).
 =====  ==============================================================  =============================================================
 
 Tests missing or failing
@@ -203,14 +236,6 @@ V12    The 2,400-cycle CI build cannot run the outage rules as the     Its frame
                                                                        second stale job in a row can be replaced before it starts.
                                                                        ``ci_short`` checks the silence outage only after its stream.
                                                                        The full-size cases of ``make sim-outages`` are not affected.
-V16    ``make unit-ws_sched-full`` at 26 subbands fails one check      Its rule 1 expects a stale job for every user in each period
-       (226 passed, 1 failed)                                          without headers. At 26 subbands user 31's stale job of period
-                                                                       117 waits behind the others and is dropped, and counted in
-                                                                       ``STALE_DROPPED``, when its fresh job of period 118 is
-                                                                       decided, which is the rule of *Design review* R2. The check
-                                                                       is stricter than the specification there and stays failing
-                                                                       and listed. It fails the same way on ``085229d``. At 24
-                                                                       subbands the target passes.
 V17    The testbench's ws clock runs about 80 ppm slow                 The EHXPLLL model rounds each half period to 1 ps.
                                                                        ``drift_return`` therefore sets the estimate clock 280 ppm
                                                                        slow to get the specification's 200 ppm against the counter,

@@ -309,7 +309,12 @@ receiver card, all of them assumed:
 
 * Every period carries one frame per user, in user order 0 to 31, and every
   frame of a period ends before the first frame of the next period starts.
-* Consecutive period starts are 500 µs apart within ±1 µs.
+* Consecutive period starts are 500 µs apart within ±1 µs. The receiver card
+  takes its period from the radio's timing reference, so the ±1 µs is jitter
+  around that period and does not accumulate. Any two starts ``n`` periods
+  apart are ``n`` reference periods apart within ±1 µs, and the reference
+  period differs from the card's 500 µs by no more than the clock tolerances
+  of *Period counter*.
 * The frame of user ``u`` ends within its own slot or before it, no later than
   ``(u + 1) * 15.625 µs`` after the period start. Frames may come earlier,
   back to back.
@@ -429,6 +434,23 @@ deadlines derived from it are late rather than early. A resync counts the
 previous period as done, and the users before ``u`` in the new period as
 lost unless they were already decided.
 
+User 0's frame starts every period, so in normal operation its event loads
+the phase once a period, and the counter follows the receiver card's period
+starts. Between two loads the counter drifts by 0.1 µs at most, and the next
+start may come up to 1 µs early or late (*Receiver card contract*). A load
+therefore corrects at most 1.1 µs (132 cycles), and the error never builds up
+from period to period. A period whose user-0 frame is lost runs on from the
+previous load, which adds one more period of drift.
+
+The deadline nearest to a frame that arrived is the backstop. With starts
+501 µs apart and every frame at its slot end, user 31's frame ends 1 µs before
+the next start, and its completion comes just after the counter's wrap. In
+``make sim-period-starts`` at ``95409b4`` that completion reached the
+scheduler at phase 745, 2,255 cycles before the backstop. Every load
+corrected the counter by 126 cycles at most and left the phase 7 or 8 cycles
+behind the start at the pins, with starts 499 and 501 µs apart in turn, and
+also with 24 starts in a row 501 µs apart, which goes beyond the contract.
+
 The counter free-runs through an outage (*Deadlines and lost users*) and
 drifts by up to 0.1 µs per period against the receiver card, so after 100 ms
 it can be 20 µs early. The first good event after the outage therefore sets
@@ -526,12 +548,15 @@ lanes or running:
   with good coefficients.
 
 The next job is the oldest waiting fresh job, and only if there is none the
-oldest waiting stale job. A stale job is offered only when the lanes are idle
-or hold one job with at most 32 cycles left, so a completion that arrives
-while a job runs still goes ahead of it. The lanes take the next job in the
-last issue cycle of the current one, so jobs run back to back. A stale job for
-an older period can therefore never follow the user's first fresh job, and a
-stale job still waiting when the user's next period is decided is dropped.
+waiting stale job of the oldest period and, within it, of the lowest user. A
+stale job still waiting when its user's next period is decided is dropped, and
+those decisions come in the same order, users left to the backstop aside, so
+the stale jobs are served by their deadlines. A stale job is offered only when
+the lanes are idle or hold one job with at most 32 cycles left, so a
+completion that arrives while a job runs still goes ahead of it. The lanes
+take the next job in the last issue cycle of the current one, so jobs run back
+to back. A stale job for an older period can therefore never follow the
+user's first fresh job.
 
 The 32 cycles are the stale-job lead (``STALE_LEAD_CYCLES``). An issue chosen
 in the first cycle of the lead is presented three cycles later, and it must
@@ -541,11 +566,13 @@ chosen. Every other action chosen in that time holds the issue back by seven
 cycles, one chosen just before it by six, and a period wrap by nine. 32
 cycles therefore cover a wrap and one other action, or three other actions,
 after the tail of an earlier one (6 + 9 + 7 = 22 and 6 + 3 * 7 = 27, both
-within 28). A shorter lead such as 8 lets a single action in the window start
-the stale job late, which leaves the lanes idle for up to seven cycles. The
-price of the lead is that a completion arriving in those 32 cycles waits
-behind the stale job, which adds at most 32 cycles (0.27 µs) to that user's
-latency. The longest bursts of the latency table above, 97.6 µs and 97.5 µs,
+within 28). Which stale job goes is worked out from state that the quiet rule
+holds steady, and only the lane state reaches the issue in a single register
+stage, so the stale order takes none of these cycles. A shorter lead such as 8
+lets a single action in the window start the stale job late, which leaves the
+lanes idle for up to seven cycles. The price of the lead is that a completion
+arriving in those 32 cycles waits behind the stale job, which adds at most 32
+cycles (0.27 µs) to that user's latency. The longest bursts of the latency table above, 97.6 µs and 97.5 µs,
 keep that margin.
 
 A completion and the start of the same user's waiting job are separate
