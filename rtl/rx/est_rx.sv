@@ -39,8 +39,14 @@ module est_rx #(
   output logic        link_up,
   output logic        link_lost,
   output logic        link_lost_pulse,
-  output logic        rx_trained
+  output logic        rx_trained,
+  output logic [32*9-1:0] lane_status,
+  output logic [31:0] training_count
 );
+
+  // Placeholder until the receiver drives the training results.
+  assign lane_status    = '0;
+  assign training_count = '0;
 
   // clocking
   logic eclk, eclk_stop, div_rst, iddr_rst;
