@@ -1,13 +1,14 @@
 // Register reads and counter clears in one domain, through a request and a reply crossing
 //
-// The reg side sends an address with a write flag, and the domain side answers in the cycle
-// the request arrives with its register at that address, or zero. A write clears the
-// counter there instead. A domain in reset is answered with zero at once on the reg side,
+// The reg side sends an address with a write flag and write data, and the domain side
+// answers in the cycle the request arrives with its register at that address, or zero. A
+// write strobes the clear of a clearable register there instead, with the data beside it. A domain in reset is answered with zero at once on the reg side,
 // also when it enters reset while a request is in flight, because the crossings then drop it.
 module reg_domain_port #(
   parameter int                     NUM_REGS  = 1,
   parameter logic [7*NUM_REGS-1:0]  ADDRESSES = '0,
-  parameter logic [NUM_REGS-1:0]    CLEARABLE = '0
+  parameter logic [NUM_REGS-1:0]    CLEARABLE = '0,
+  parameter int                     DATA_W    = 1
 ) (
   input  logic                      reg_clk,
   input  logic                      reg_rst,
@@ -15,19 +16,21 @@ module reg_domain_port #(
   input  logic                      start,
   input  logic                      write,
   input  logic [6:0]                address,
+  input  logic [DATA_W-1:0]         write_data,
   output logic                      busy,
   output logic [31:0]               value,
 
   input  logic                      domain_clk,
   input  logic                      domain_rst,
   input  logic [32*NUM_REGS-1:0]    domain_values,
-  output logic [NUM_REGS-1:0]       domain_clear
+  output logic [NUM_REGS-1:0]       domain_clear,
+  output logic [DATA_W-1:0]         domain_data
 );
 
   typedef enum logic [1:0] {IDLE, SEND, WAIT} state_t;
 
   state_t      state;
-  logic [7:0]  request_word;
+  logic [7+DATA_W:0] request_word;
   logic        request_ready, reply_valid;
   logic [31:0] reply_word;
 
@@ -43,7 +46,7 @@ module reg_domain_port #(
         IDLE:
           if (start) begin
             value        <= '0;
-            request_word <= {write, address};
+            request_word <= {write, address, write_data};
             if (!domain_down) state <= SEND;
           end
 
@@ -63,20 +66,21 @@ module reg_domain_port #(
 
   // domain side
   logic        request_valid, answer_ready;
-  logic [7:0]  request_at_domain;
-  logic        request_write;
-  logic [6:0]  request_address;
+  logic [7+DATA_W:0]   request_at_domain;
+  logic                request_write;
+  logic [6:0]          request_address;
+  logic [DATA_W-1:0]   request_data;
   logic [31:0] answer;
   logic [NUM_REGS-1:0] hit;
 
-  cdc_bus #(.WIDTH(8)) request (
+  cdc_bus #(.WIDTH(8 + DATA_W)) request (
     .clk_a(reg_clk), .rst_a(reg_rst), .a_valid(state == SEND), .a_ready(request_ready),
     .a_data(request_word),
     .clk_b(domain_clk), .rst_b(domain_rst), .b_valid(request_valid), .b_ready(answer_ready),
     .b_data(request_at_domain)
   );
 
-  assign {request_write, request_address} = request_at_domain;
+  assign {request_write, request_address, request_data} = request_at_domain;
 
   always_comb begin
     answer = '0;
@@ -92,6 +96,9 @@ module reg_domain_port #(
     else
       domain_clear <= {NUM_REGS{request_valid && answer_ready && request_write}}
                     & hit & CLEARABLE;
+
+  always_ff @(posedge domain_clk)
+    if (request_valid && answer_ready && request_write) domain_data <= request_data;
 
   cdc_bus #(.WIDTH(32)) reply (
     .clk_a(domain_clk), .rst_a(domain_rst), .a_valid(request_valid), .a_ready(answer_ready),

@@ -14,6 +14,7 @@ package reg_pkg;
   localparam logic [6:0] ADDR_REPORT_DST_HI  = 7'h0A;
   localparam logic [6:0] ADDR_REPORT_DST_LO  = 7'h0B;
   localparam logic [6:0] ADDR_PERIOD         = 7'h0C;
+  localparam logic [6:0] ADDR_EXPIRE         = 7'h0E;
   localparam logic [6:0] ADDR_RX_GOOD        = 7'h10;
   localparam logic [6:0] ADDR_RX_CRC_ERR     = 7'h11;
   localparam logic [6:0] ADDR_RX_DROPPED     = 7'h12;
@@ -25,8 +26,11 @@ package reg_pkg;
   localparam logic [6:0] ADDR_ETH_RX         = 7'h18;
   localparam logic [6:0] ADDR_ETH_RX_ERR     = 7'h19;
   localparam logic [6:0] ADDR_UPLOAD_REFUSED = 7'h1A;
+  localparam logic [6:0] ADDR_RX_TRAININGS   = 7'h1B;
+  localparam logic [6:0] ADDR_RX_LANE_0      = 7'h20;
+  localparam int         RX_LANES            = 9;
 
-  localparam int VERSION = 2;
+  localparam int VERSION = 3;
 
   // IRQ_STATUS bits
   localparam int IRQ_LINK_LOST  = 0;

@@ -31,6 +31,9 @@ module reg_top
   input  logic                rx_link_up,
   input  logic [31:0]         rx_good,
   input  logic [31:0]         rx_crc_err,
+  input  logic                rx_trained,
+  input  logic [31:0]         rx_training_count,
+  input  logic [32*RX_LANES-1:0] rx_lane_status,
   output logic [1:0]          rx_counter_clear,
 
   // coef
@@ -55,6 +58,9 @@ module reg_top
   input  logic [31:0]         ws_rx_dropped,
   input  logic [31:0]         ws_upload_refused,
   output logic [4:0]          ws_counter_clear,
+  output logic                ws_expire,
+  output logic                ws_expire_all,
+  output logic [4:0]          ws_expire_user,
 
   // tx
   input  logic                tx_clk,
@@ -332,15 +338,21 @@ module reg_top
   logic        remote, remote_start;
   logic        queued, queued_write, collecting, collect_read, just_started;
   logic [6:0]  queued_address, collect_address;
+  logic [5:0]  queued_data;
   logic [4:0]  port_busy;
   logic [31:0] rx_value, ws_value, tx_value, eth_value, ref_value;
   logic        collected;
 
+  // EXPIRE is a write to ws only, and the training registers are read only.
   always_comb begin
     remote = 1'b0;
     case (access_address)
-      ADDR_STATUS, ADDR_PERIOD: remote = !access_write;
-      default: remote = access_address >= ADDR_RX_GOOD && access_address <= ADDR_UPLOAD_REFUSED;
+      ADDR_STATUS, ADDR_PERIOD, ADDR_RX_TRAININGS: remote = !access_write;
+      ADDR_EXPIRE: remote = access_write;
+      default:
+        remote = (access_address >= ADDR_RX_GOOD && access_address <= ADDR_UPLOAD_REFUSED)
+                 || (!access_write && access_address >= ADDR_RX_LANE_0
+                     && access_address < ADDR_RX_LANE_0 + 7'(RX_LANES));
     endcase
   end
 
@@ -359,6 +371,7 @@ module reg_top
         queued         <= 1'b1;
         queued_write   <= access_write;
         queued_address <= access_address;
+        queued_data    <= {access_data[8], access_data[4:0]};
       end else if (remote_start) begin
         queued <= 1'b0;
       end
@@ -372,49 +385,67 @@ module reg_top
       end
     end
 
-  logic [2:0] rx_clear;
-  logic [6:0] ws_clear;
-  logic [1:0] ref_clear;
+  logic [3+RX_LANES:0] rx_clear;
+  logic [7:0]          ws_clear;
+  logic [1:0]          ref_clear;
+  logic                rx_data_unused, tx_data_unused, eth_data_unused, ref_data_unused;
+
+  // STATUS, RX_GOOD, RX_CRC_ERR, RX_TRAININGS, then the lanes from 0x20
+  function automatic logic [7*(4+RX_LANES)-1:0] rx_addresses();
+    logic [7*(4+RX_LANES)-1:0] list;
+    list        = '0;
+    list[27:0]  = {ADDR_RX_TRAININGS, ADDR_RX_CRC_ERR, ADDR_RX_GOOD, ADDR_STATUS};
+    for (int n = 0; n < RX_LANES; n++) list[7*(4+n) +: 7] = ADDR_RX_LANE_0 + 7'(n);
+    return list;
+  endfunction
 
   reg_domain_port #(
-    .NUM_REGS(3),
-    .ADDRESSES({ADDR_RX_CRC_ERR, ADDR_RX_GOOD, ADDR_STATUS}),
-    .CLEARABLE(3'b110)
+    .NUM_REGS(4 + RX_LANES),
+    .ADDRESSES(rx_addresses()),
+    .CLEARABLE((4 + RX_LANES)'('b0110))
   ) rx_port (
     .reg_clk, .reg_rst, .domain_down(rx_down), .start(remote_start), .write(queued_write),
-    .address(queued_address), .busy(port_busy[0]), .value(rx_value),
+    .address(queued_address), .write_data(1'b0), .busy(port_busy[0]), .value(rx_value),
     .domain_clk(rx_clk), .domain_rst(rx_rst),
-    .domain_values({rx_crc_err, rx_good, 31'd0, rx_link_up}),
-    .domain_clear(rx_clear)
+    .domain_values({rx_lane_status, rx_training_count, rx_crc_err, rx_good,
+                    24'd0, rx_trained, 6'd0, rx_link_up}),
+    .domain_clear(rx_clear), .domain_data(rx_data_unused)
   );
 
   assign rx_counter_clear = rx_clear[2:1];
 
+  // EXPIRE carries its data to ws as bit 5 (every user) and bits 4:0 (the user), and its
+  // clear bit is the strobe.
+  logic [5:0] ws_data;
+
   reg_domain_port #(
-    .NUM_REGS(7),
-    .ADDRESSES({ADDR_UPLOAD_REFUSED, ADDR_STALE_DROPPED,
+    .NUM_REGS(8),
+    .ADDRESSES({ADDR_EXPIRE, ADDR_UPLOAD_REFUSED, ADDR_STALE_DROPPED,
                 ADDR_STALE_JOBS, ADDR_FRESH_JOBS, ADDR_RX_DROPPED,
                 ADDR_PERIOD, ADDR_STATUS}),
-    .CLEARABLE(7'b1111100)
+    .CLEARABLE(8'b11111100),
+    .DATA_W(6)
   ) ws_port (
     .reg_clk, .reg_rst, .domain_down(ws_down), .start(remote_start), .write(queued_write),
-    .address(queued_address), .busy(port_busy[1]), .value(ws_value),
+    .address(queued_address), .write_data(queued_data), .busy(port_busy[1]), .value(ws_value),
     .domain_clk(ws_clk), .domain_rst(ws_rst),
-    .domain_values({ws_upload_refused, ws_stale_dropped, ws_stale_jobs, ws_fresh_jobs,
+    .domain_values({32'd0, ws_upload_refused, ws_stale_dropped, ws_stale_jobs, ws_fresh_jobs,
                     ws_rx_dropped, 16'd0, ws_period,
                     15'd0, ws_bank_open, 13'd0, ws_wt_open, ws_period_in_step, 1'b0}),
-    .domain_clear(ws_clear)
+    .domain_clear(ws_clear), .domain_data(ws_data)
   );
 
   assign ws_counter_clear = {ws_clear[6], ws_clear[2], ws_clear[5], ws_clear[4], ws_clear[3]};
+  assign ws_expire        = ws_clear[7];
+  assign {ws_expire_all, ws_expire_user} = ws_data;
 
   reg_domain_port #(
     .NUM_REGS(1), .ADDRESSES(ADDR_TX_FRAMES), .CLEARABLE(1'b1)
   ) tx_port (
     .reg_clk, .reg_rst, .domain_down(tx_down), .start(remote_start), .write(queued_write),
-    .address(queued_address), .busy(port_busy[2]), .value(tx_value),
+    .address(queued_address), .write_data(1'b0), .busy(port_busy[2]), .value(tx_value),
     .domain_clk(tx_clk), .domain_rst(tx_rst),
-    .domain_values(tx_frames), .domain_clear(tx_counter_clear)
+    .domain_values(tx_frames), .domain_clear(tx_counter_clear), .domain_data(tx_data_unused)
   );
 
   reg_domain_port #(
@@ -422,9 +453,10 @@ module reg_top
     .CLEARABLE(2'b11)
   ) eth_port (
     .reg_clk, .reg_rst, .domain_down(eth_rx_down), .start(remote_start), .write(queued_write),
-    .address(queued_address), .busy(port_busy[3]), .value(eth_value),
+    .address(queued_address), .write_data(1'b0), .busy(port_busy[3]), .value(eth_value),
     .domain_clk(eth_rx_clk), .domain_rst(eth_rx_rst),
-    .domain_values({eth_rx_errors, eth_rx_frames}), .domain_clear(eth_rx_counter_clear)
+    .domain_values({eth_rx_errors, eth_rx_frames}), .domain_clear(eth_rx_counter_clear),
+    .domain_data(eth_data_unused)
   );
 
   reg_domain_port #(
@@ -432,12 +464,12 @@ module reg_top
     .CLEARABLE(2'b10)
   ) ref_port (
     .reg_clk, .reg_rst, .domain_down(ref_down), .start(remote_start), .write(queued_write),
-    .address(queued_address), .busy(port_busy[4]), .value(ref_value),
+    .address(queued_address), .write_data(1'b0), .busy(port_busy[4]), .value(ref_value),
     .domain_clk(ref_clk), .domain_rst(ref_rst),
     .domain_values({ref_link_loss,
                     19'd0, ref_in_reset, 1'b0, ref_eth_lock, ref_tx_lock, ref_core_lock,
                     ref_rxc_present, 3'd0}),
-    .domain_clear(ref_clear)
+    .domain_clear(ref_clear), .domain_data(ref_data_unused)
   );
 
   assign ref_link_loss_clear = ref_clear[1];
@@ -471,6 +503,7 @@ module reg_top
                  + (collect_address == ADDR_UPLOAD_REFUSED ? refused_here : 32'd0);
 
   logic unused;
-  assign unused = ^{rx_clear[0], ws_clear[1:0], ref_clear[0]};
+  assign unused = ^{rx_clear[0], rx_clear[3+RX_LANES:3], ws_clear[1:0], ref_clear[0],
+                    rx_data_unused, tx_data_unused, eth_data_unused, ref_data_unused};
 
 endmodule

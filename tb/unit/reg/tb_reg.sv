@@ -104,6 +104,11 @@ module tb_reg;
   logic        ref_eth_lock = 1'b0;
   logic [4:0]  ref_in_reset = '0;
   bit          same_cycle = 1'b0;
+  logic        rx_trained = 1'b0;
+  logic [31:0] rx_training_count = '0;
+  logic [32*RX_LANES-1:0] rx_lane_status = '0;
+  logic        ws_expire, ws_expire_all;
+  logic [4:0]  ws_expire_user;
 
   logic [31:0] rx_good, rx_crc_err, ws_fresh, ws_stale, ws_dropped, ws_rx_dropped, ws_refused;
   logic [31:0] tx_frames, eth_frames, eth_errors, link_loss;
@@ -135,12 +140,14 @@ module tb_reg;
     .spi_sck(sck_pad), .spi_cs_n(cs_n_pad), .spi_mosi(mosi_pad), .spi_miso_data(miso_data),
     .spi_miso_enable(miso_enable),
     .host_irq_n, .domain_reset_request,
-    .rx_clk, .rx_rst, .rx_link_up, .rx_good, .rx_crc_err, .rx_counter_clear(rx_clear),
+    .rx_clk, .rx_rst, .rx_link_up, .rx_good, .rx_crc_err, .rx_trained, .rx_training_count,
+    .rx_lane_status, .rx_counter_clear(rx_clear),
     .coef_clk, .coef_rst, .coef_por, .coef_rank_threshold,
     .ws_clk, .ws_rst, .ws_por, .ws_out_shift, .ws_period, .ws_period_in_step, .ws_wt_open,
     .ws_bank_open, .ws_stale_job,
     .ws_fresh_jobs(ws_fresh), .ws_stale_jobs(ws_stale), .ws_stale_dropped(ws_dropped),
     .ws_rx_dropped, .ws_upload_refused(ws_refused), .ws_counter_clear(ws_clear),
+    .ws_expire, .ws_expire_all, .ws_expire_user,
     .tx_clk, .tx_rst, .tx_frames, .tx_counter_clear(tx_clear),
     .eth_rx_clk, .eth_rx_rst, .eth_rx_por, .eth_rx_mac_addr,
     .eth_rx_frames(eth_frames), .eth_rx_errors(eth_errors), .eth_rx_counter_clear(eth_clear),
@@ -267,7 +274,40 @@ module tb_reg;
                                  ADDR_FRESH_JOBS, ADDR_STALE_JOBS, ADDR_STALE_DROPPED,
                                  ADDR_TX_FRAMES, ADDR_ETH_RX, ADDR_ETH_RX_ERR,
                                  ADDR_UPLOAD_REFUSED};
-  logic [6:0] unassigned [7] = '{7'h0D, 7'h0E, 7'h0F, 7'h1B, 7'h1F, 7'h20, 7'h7F};
+  logic [6:0] unassigned [7] = '{7'h0D, 7'h0F, 7'h1C, 7'h1F, 7'h29, 7'h3F, 7'h7F};
+
+  // EXPIRE strobes at the ws side of the register file
+  int          expire_strobes = 0;
+  logic        expire_all_seen;
+  logic [4:0]  expire_user_seen;
+  real         expire_time;
+
+  always @(posedge ws_clk)
+    if (ws_expire === 1'b1) begin
+      expire_strobes++;
+      expire_all_seen  = ws_expire_all;
+      expire_user_seen = ws_expire_user;
+      expire_time      = $realtime;
+    end
+
+  // The write's last rising SCK edge samples its 32nd data bit.
+  task automatic expect_expiry(input logic [31:0] data, input bit all, input logic [4:0] user);
+    int      strobes_before;
+    real     write_end;
+    strobes_before = expire_strobes;
+    write_reg(ADDR_EXPIRE, data);
+    write_end = last_rise;
+    wait_reg(20);
+    check(expire_strobes == strobes_before + 1,
+          $sformatf("EXPIRE write of %h gives one ws strobe, got %0d", data,
+                    expire_strobes - strobes_before));
+    check(expire_all_seen == all && (all || expire_user_seen == user),
+          $sformatf("EXPIRE write of %h carries every user %0b, user %0d", data,
+                    expire_all_seen, expire_user_seen));
+    $display("EXPIRE write of %h reached ws %0.1f ns after its 32nd data bit", data,
+             expire_time - write_end);
+    check(expire_time - write_end < 1000.0, "EXPIRE reaches ws within 1 us");
+  endtask
 
   task automatic write_reg(input logic [6:0] address, input logic [31:0] data);
     logic [31:0] unused;
@@ -302,7 +342,7 @@ module tb_reg;
 
     // reset values
     expect_reg(ADDR_ID, 32'h4246_5743, "ID");
-    expect_reg(ADDR_VERSION, {16'd0, 8'(NUM_SUBBANDS), 8'd2}, "VERSION");
+    expect_reg(ADDR_VERSION, {16'd0, 8'(NUM_SUBBANDS), 8'd3}, "VERSION");
     expect_reg(ADDR_CONTROL, 32'd0, "CONTROL");
     expect_reg(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS");
     expect_reg(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE");
@@ -314,6 +354,9 @@ module tb_reg;
     expect_reg(ADDR_REPORT_DST_LO, 32'hFFFF_FFFF, "REPORT_DST_LO");
     expect_reg(ADDR_PERIOD, 32'h0000_BEEF, "PERIOD");
     expect_reg(ADDR_STATUS, 32'd0, "STATUS");
+    expect_reg(ADDR_EXPIRE, 32'd0, "EXPIRE");
+    expect_reg(ADDR_RX_TRAININGS, 32'd0, "RX_TRAININGS");
+    for (int n = 0; n < RX_LANES; n++) expect_reg(ADDR_RX_LANE_0 + 7'(n), 32'd0, "RX_LANE_n");
     check(coef_rank_threshold == 8'd26 && ws_out_shift == 5'd25 &&
           eth_rx_mac_addr == 48'h0200_0000_0001 && eth_tx_mac_addr == 48'h0200_0000_0001 &&
           eth_tx_report_dst == 48'hFFFF_FFFF_FFFF && !eth_tx_report_en,
@@ -577,6 +620,52 @@ module tb_reg;
     expect_reg(ADDR_RX_GOOD, 6, "RX_GOOD after the resets");
     expect_reg(ADDR_STALE_JOBS, 8, "STALE_JOBS after the resets");
     expect_reg(ADDR_ETH_RX, 9, "ETH_RX after the resets");
+    write_reg(ADDR_IRQ_STATUS, 32'h3F);
+
+    // coefficient expiry: one strobe in ws per write with its data, none for a write while ws
+    // is in reset, and no counter cleared
+    expect_expiry(32'hFFFF_FE0C, 1'b0, 5'd12);
+    expect_expiry(32'h0000_0100, 1'b1, 5'd0);
+    expect_expiry(32'h0000_011F, 1'b1, 5'd31);
+    expect_expiry(32'h0000_0000, 1'b0, 5'd0);
+    expect_reg(ADDR_EXPIRE, 32'd0, "EXPIRE reads zero after writes");
+    expect_reg(ADDR_STALE_JOBS, 8, "STALE_JOBS kept through EXPIRE writes");
+    begin : expire_in_reset
+      int strobes_before;
+      strobes_before = expire_strobes;
+      hold[2] = 1'b1;
+      #200;
+      write_reg(ADDR_EXPIRE, 32'd5);
+      wait_reg(20);
+      hold[2] = 1'b0;
+      #2000;
+      check(expire_strobes == strobes_before, "EXPIRE write while ws is in reset gives no strobe");
+    end
+    expect_expiry(32'd7, 1'b0, 5'd7);
+
+    // training results from rx
+    rx_trained        = 1'b1;
+    rx_training_count = 32'hC001_0003;
+    for (int n = 0; n < RX_LANES; n++)
+      rx_lane_status[32*n +: 32] = 32'h8100_2000 | (32'(n) << 16) | (32'(n + 3) << 8) | 32'(n);
+    wait_reg(10);
+    expect_reg(ADDR_STATUS, 32'h0001_00FF, "STATUS with lanes trained");
+    expect_reg(ADDR_RX_TRAININGS, 32'hC001_0003, "RX_TRAININGS");
+    for (int n = 0; n < RX_LANES; n++)
+      expect_reg(ADDR_RX_LANE_0 + 7'(n), rx_lane_status[32*n +: 32], $sformatf("RX_LANE_%0d", n));
+    write_reg(ADDR_RX_TRAININGS, 32'd0);
+    write_reg(ADDR_RX_LANE_0 + 7'd4, 32'd0);
+    expect_reg(ADDR_RX_TRAININGS, 32'hC001_0003, "RX_TRAININGS ignores writes");
+    expect_reg(ADDR_RX_LANE_0 + 7'd4, rx_lane_status[32*4 +: 32], "RX_LANE_4 ignores writes");
+    hold[0] = 1'b1;
+    #100;
+    expect_reg(ADDR_RX_TRAININGS, 32'd0, "RX_TRAININGS with rx in reset");
+    expect_reg(ADDR_RX_LANE_0 + 7'd8, 32'd0, "RX_LANE_8 with rx in reset");
+    expect_reg(ADDR_STATUS, 32'h0001_007E, "STATUS with rx in reset");
+    hold[0] = 1'b0;
+    #100;
+    expect_reg(ADDR_RX_LANE_0 + 7'd8, rx_lane_status[32*8 +: 32], "RX_LANE_8 after the rx reset");
+    rx_trained = 1'b0;
     write_reg(ADDR_IRQ_STATUS, 32'h3F);
 
     // reg reset: a transaction during it is ignored with MISO released, so is one that it
