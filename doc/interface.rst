@@ -448,11 +448,14 @@ The other bits are ignored, so a write of zero expires user 0. Expiring a
 user that holds no good coefficients, or only expired ones, changes nothing.
 
 Coefficients expired by the write are treated exactly as those that aged out.
-The card makes no stale job for the user and sends nothing for it, nothing of
-it counts in ``STALE_DROPPED``, and the report shows bit 3 clear. A job of the
-user that is waiting or running when the expiry takes effect is kept. It runs,
-its frames leave as they were made, fresh or stale, and it counts in
-``FRESH_JOBS`` or ``STALE_JOBS``. The user's next accepted completion makes a
+The user's decisions make no stale job and count nothing in
+``STALE_DROPPED``, and the report shows bit 3 clear. A job of the user that
+is waiting or running when the expiry takes effect is kept. It runs, its
+frames leave as they were made, fresh or stale, and it counts in
+``FRESH_JOBS`` or ``STALE_JOBS``. After it the card sends nothing for the
+user. A waiting stale job is dropped only if the user's next accepted
+completion replaces it before it starts, and it then counts in
+``STALE_DROPPED`` as any replaced stale job does. The user's next accepted completion makes a
 fresh job and renews the coefficients, with their age at zero. An expiry
 stays in force through a ws reset, which only abandons the user's jobs, and
 ends only with that completion or a power-on reset.
@@ -490,10 +493,10 @@ that the eye width, lane skew and delay drift assumed in *Estimate link in*
 can be measured on a board. Lane ``n`` is ``est_data[n]`` for ``n`` from 0
 to 7, and lane 8 is ``est_frame``.
 
-``RX_TRAININGS`` counts the trainings started since power-on, including one
-that starts again after a sweep that left a lane without an eye. A training
-counts once, however many passes of the sweep it takes. The count is not
-cleared by a write or an rx reset.
+``RX_TRAININGS`` counts the trainings started since power-on. Every sweep
+from tap 0 adds one, so a training that starts again after a sweep that left
+a lane without an eye counts again. The count is not cleared by a write or an
+rx reset.
 
 =======  ==================================================================
 Bits     ``RX_LANE_n`` field
@@ -510,38 +513,68 @@ Bits     ``RX_LANE_n`` field
 Other bits read zero.
 
 The lane's eye is the eye that the last completed training placed the lane
-on. Its first and last taps are those of its first and last stable steps,
-the tap of a step being the tap the sweep set for it. The true edges of the
-eye lie between a stable step and the unstable step next to it, so the eye
-is at least ``last - first`` taps wide and less than that plus two steps. Bit
-15 is set when the first stable step is the first of the sweep or the last
-stable step its last, so that the edge on that side was not found. When a
-training sweeps a lane more than once, the eye is the one its placement
-used.
+on, in one of the forms of *Lane training*. The tap of a step is the tap the
+sweep set for it, and the steps are 8 taps apart. The first and last taps
+hold these steps, and they bound the width of the eye as follows:
+
+==================================  ====================  ==========================================
+The eye in the sweep                First and last taps   Width of the eye
+==================================  ====================  ==========================================
+Stable steps, both edges seen       first and last        at least ``last - first``, less than
+                                    stable steps          ``last - first + 16``
+Stable steps, one edge beyond       first and last        at least ``last - first``, less than
+unknown steps                       stable steps          ``last - first + 48``
+Stable steps, no edge seen          first and last        at least ``last - first``
+                                    stable steps
+Up to four unknown steps between    first and last        less than ``last - first + 16``
+two unstable steps                  unknown steps
+==================================  ====================  ==========================================
+
+An edge that the sweep saw lies less than one step beyond the step next to
+it. An edge beyond unknown steps lies less than one step beyond them, and a
+run of unknown steps is at most four steps long. Bit 15 is set when the first
+tap is 0 or the last is 96, whatever the form, and the edge on that side was
+then not found. The fields do not say which form the eye had, so a host that
+measures eye widths can rely on the upper bounds only for lanes whose eye it
+knows to be bounded by unstable steps, for example on a board whose skews it
+has measured.
 
 The tap in use is the setting of the lane's delay line at the moment the read
 reaches rx. It follows the sweep during a training and the placement after
 it, and then stays where the placement set it.
 
 The bit offset is how many bits the data lane lags the frame lane, as the
-last alignment found it: ``2'b11`` for one bit earlier, ``2'b00`` for the same
-bit and ``2'b01`` for one bit later. ``2'b10`` does not occur.
+alignment on the delays in use found it: ``2'b11`` for one bit earlier,
+``2'b00`` for the same bit and ``2'b01`` for one bit later. ``2'b10`` does not
+occur.
 
 Bits 15:0 and 31 of all nine lanes change together, in one rx cycle, when a
-training has found an eye on every lane and starts to place them. A sweep that
-starts again leaves them as they are, so during a training they hold the
-result of the last completed one. Bits 25:24 change when alignment brings the
-link up. These fields, like ``RX_TRAININGS``, are cleared only at power-on,
-and read zero until the first training places the lanes or the first link-up.
+training has found an eye on every lane and starts to place them, and bits
+25:24 are cleared in that cycle. A sweep that starts again leaves them as
+they are, so during a training they hold the result of the last completed
+one. Bits 25:24 are written when alignment brings the link up. These fields,
+like ``RX_TRAININGS``, are cleared only at power-on and read zero until the
+first training places the lanes. Bits 25:24 read ``2'b00`` from a placement
+until the link comes up, which looks like an offset of zero, so they hold a
+result only while ``STATUS`` bit 0 is set.
 
 Like every rx register, ``RX_TRAININGS`` and ``RX_LANE_n`` read zero while rx
 is in reset, although they keep their values through it. ``STATUS`` bit 7
 also reads zero then, even during an rx reset from the register bus, which
-keeps the trained delays. A set of results read across the nine lanes comes
-from one training when ``RX_TRAININGS`` reads the same before and after them
-and ``STATUS`` bit 7, read between the first count and the lanes, is set.
-Bit 7 is clear for as long as a training runs, and every training that starts
-later moves the count.
+keeps the trained delays. Bit 7 is clear for as long as a training runs, and
+every training that starts later moves the count. A host therefore reads a
+consistent set of results in this order:
+
+#. ``RX_TRAININGS``, then ``STATUS``.
+#. ``RX_LANE_0`` to ``RX_LANE_8``.
+#. ``STATUS``, then ``RX_TRAININGS`` again.
+
+The set comes from one training when both counts are equal, bit 7 is set in
+both ``STATUS`` reads, and bit 31 is set in all nine lanes. Its bit offsets
+come from that training's alignment when bit 0 is also set in both
+``STATUS`` reads. A lane that read zero because rx was reset during the
+lanes fails the bit 31 test, even though such a reset starts no training and
+leaves the count as it was.
 
 For example, ``RX_LANE_3`` reading ``0x8124_3810`` holds a result (bit 31)
 of an eye from tap 16 (``0x10``) to tap 56 (``0x38``), not cut off. The lane
@@ -592,7 +625,9 @@ order                                          running at the expiry starts, run
                                                until its last beam-table read.
 ``EXPIRE`` write and a stale decision of the   Order free. A stale job made first is kept and
 same user                                      runs. A (period, user) decided after the
-                                               expiry gets no job, and nothing counts.
+                                               expiry gets no job, leaves a waiting stale
+                                               job of the user in place, and nothing
+                                               counts.
 ``EXPIRE`` write and an upload open of a bank  An open that the scheduler takes in the ws
 the user's coefficients refer to               cycle the expiry takes effect, or later, is
                                                decided on the expired coefficients: ``OK``
@@ -642,10 +677,12 @@ reset
 SPI read of a domain in reset                  Zero, answered at once by the register domain.
 Read of ``RX_LANE_n`` during a training        Bits 15:0 and 31 hold the last completed
                                                training's result, bits 25:24 the last
-                                               alignment's offset, and bits 22:16 the tap in
-                                               use when the read reaches rx.
+                                               alignment's offset until the placement starts
+                                               and zero from then on, and bits 22:16 the tap
+                                               in use when the read reaches rx.
 Read of ``RX_LANE_n`` and the start of a       Order free. The register reads whole, with the
-placement, in one rx cycle                     eye of either training.
+placement, in one rx cycle                     eye and offset of the earlier training or the
+                                               eye of the new one and a zero offset.
 SPI transaction while reg is in reset, or      Ignored until ``spi_cs_n`` rises, MISO high
 under way when reg leaves reset                impedance.
 Estimate frame whose sync word arrives in      Lost, and its user is stale for the period. A

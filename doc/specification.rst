@@ -549,14 +549,37 @@ lanes or running:
 
 The next job is the oldest waiting fresh job, and only if there is none the
 waiting stale job of the oldest period and, within it, of the lowest user. A
-stale job still waiting when its user's next period is decided is dropped, and
-those decisions come in the same order, users left to the backstop aside, so
-the stale jobs are served by their deadlines. A stale job is offered only when
-the lanes are idle or hold one job with at most 32 cycles left, so a
-completion that arrives while a job runs still goes ahead of it. The lanes
-take the next job in the last issue cycle of the current one, so jobs run back
-to back. A stale job for an older period can therefore never follow the
-user's first fresh job.
+waiting stale job is dropped only when a new job of its user replaces it. For
+a user with good coefficients that happens when its next period is decided,
+and those decisions come in the same order, users left to the backstop aside,
+so the stale jobs are served by their deadlines. A decision that makes no
+job, because the user's coefficients have expired, leaves the waiting job,
+and it runs.
+
+The scheduler forms a waiting stale job's age from the low two bits of the
+period it stands in for and of the counter's period, and sorts the jobs into
+those two or more periods old, one period old and of the current period. A
+user with good coefficients has its waiting job served or replaced within two
+periods, so for these jobs the two bits tell the periods apart. A job that an
+expired user leaves waiting for four periods or more would count as newer
+than it is, which only moves it among the stale jobs. A resync loads the
+counter with the receiver card's new numbering, and the jobs still waiting
+from before it get ages that say nothing of their deadlines. For example,
+when a good event of period 0 arrives while the counter stands at 5,000, the
+resync decides users 0 to 2 of period 0 lost. The waiting jobs of 5,000, for
+users 3 and up, count as jobs of the current period like those of period 0,
+and go after them by user number, although their deadlines have passed. Every
+job from before the resync still runs, or is replaced by its user's next job
+and counted in ``STALE_DROPPED``, as at any other time, so each user still
+gets a stale precoder for its newest decided period. Only the order of the
+jobs around the resync is off, and a resync already closes its previous
+period without jobs, so we accept it (*Known issues*, W19).
+
+A stale job is offered only when the lanes are idle or hold one job with at
+most 32 cycles left, so a completion that arrives while a job runs still goes
+ahead of it. The lanes take the next job in the last issue cycle of the
+current one, so jobs run back to back. A stale job for an older period can
+therefore never follow the user's first fresh job.
 
 The 32 cycles are the stale-job lead (``STALE_LEAD_CYCLES``). An issue chosen
 in the first cycle of the lead is presented three cycles later, and it must
@@ -669,11 +692,13 @@ since its last accepted completion. Every accepted completion sets it to
 zero, and the coefficients expire when it reaches 65. Ages and the expired
 flags are retained state.
 
-Expired coefficients count as none for jobs, reports and bank references.
-No stale job is made for the user, nothing of it counts in
-``STALE_DROPPED``, and the report shows it without good coefficients. A
-stale job already waiting when the coefficients expire still runs, and its
-bank stays referenced until its ``job_done``. The stored codes and their
+Expired coefficients count as none for jobs, reports and bank references. The
+user's decisions make no stale job and count nothing in ``STALE_DROPPED``,
+and the report shows it without good coefficients. A stale job already
+waiting when the coefficients expire is left by those decisions and runs, and
+its bank stays referenced until its ``job_done``. It is dropped only if the
+user's next accepted completion replaces it before it starts, which counts in
+``STALE_DROPPED`` as for any replaced stale job. The stored codes and their
 half are kept, so the grant for the user's next completion still spares that
 half. The next accepted completion makes a fresh job and restarts the age at
 zero. A completion that names no committed bank is dropped as before and
