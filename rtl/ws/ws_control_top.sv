@@ -42,6 +42,11 @@ module ws_control_top
   input  logic [1:0]                done_rank,
   input  logic [NUM_SEL*BEAM_W-1:0] done_beams,
 
+  // coefficient expiry from the register file
+  input  logic                      expire_valid = 1'b0,
+  input  logic                      expire_all = 1'b0,
+  input  logic [USER_W-1:0]         expire_user = '0,
+
   // jobs
   output logic                      job_valid,
   input  logic                      job_ready,
@@ -226,6 +231,7 @@ module ws_control_top
     .half_gnt_valid, .half_gnt_ready, .half_gnt_half,
     .done_valid, .done_ready, .done_user, .done_period, .done_set, .done_gen, .done_half,
     .done_rank, .done_beams,
+    .expire_valid, .expire_all, .expire_user,
     .job_valid, .job_ready, .job_period, .job_user, .job_half, .job_rank, .job_stale,
     .job_set, .job_gen, .job_bank, .job_beams, .job_started, .job_done,
     .bank_committed, .bank_gen, .bank_lock, .bank_ref,

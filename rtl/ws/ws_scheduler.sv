@@ -3,11 +3,11 @@
 // A period counter follows the first good header of each period and free-runs in between,
 // and every (period, user) of the current and previous period is decided once: fresh on an
 // accepted completion, stale on a known loss, at the backstop or at an outage deadline.
-// Events, completions, decisions, half grants and job issue are actions; each candidate is
-// worked out in registers, and one is chosen after four cycles without a write and executes
-// in the next. A user holds at most one waiting job. Fresh jobs go first in the order they
-// were made, stale jobs oldest period first and lowest user first within a period, and a
-// stale job is offered only when the lanes are about to need one.
+// Host expiries, events, completions, decisions, half grants and job issue are actions;
+// each candidate is worked out in registers, and one is chosen after four cycles without a
+// write and executes in the next. A user holds at most one waiting job. Fresh jobs go first
+// in the order they were made, stale jobs oldest period first and lowest user first within
+// a period, and a stale job is offered only when the lanes are about to need one.
 module ws_scheduler
   import bfw_pkg::NUM_USERS, bfw_pkg::NUM_SEL, bfw_pkg::NUM_SETS, bfw_pkg::MIN_IDLE_WORDS,
          bfw_pkg::PERIOD_W, bfw_pkg::USER_W, bfw_pkg::BEAM_W, bfw_pkg::SET_W, bfw_pkg::GEN_W;
@@ -60,6 +60,11 @@ module ws_scheduler
   input  logic                        done_half,
   input  logic [1:0]                  done_rank,
   input  logic [NUM_SEL*BEAM_W-1:0]   done_beams,
+
+  // coefficient expiry from the host, one user or every user
+  input  logic                        expire_valid = 1'b0,
+  input  logic                        expire_all = 1'b0,
+  input  logic [USER_W-1:0]           expire_user = '0,
 
   // jobs
   output logic                        job_valid,
@@ -120,7 +125,7 @@ module ws_scheduler
   localparam logic [SILENCE_W-1:0] SILENCE_LIMIT = SILENCE_W'(SILENCE_CYCLES);
 
   typedef enum logic [2:0] {
-    ACT_NONE, ACT_EVENT, ACT_DONE, ACT_DECIDE, ACT_GRANT, ACT_ISSUE
+    ACT_NONE, ACT_EVENT, ACT_DONE, ACT_DECIDE, ACT_GRANT, ACT_ISSUE, ACT_EXPIRE
   } action_t;
 
   // value > bound as a bit chain, which maps to a few LUTs instead of a carry chain
@@ -234,6 +239,27 @@ module ws_scheduler
       event_user   <= evt_user;
       event_period <= evt_period;
     end
+
+  // The expiry is taken in the cycle it is chosen. A second expiry that arrives while one is
+  // held is merged into its mask, and one that arrives as it is taken waits for an action of
+  // its own. SPI writes come microseconds apart, so neither happens in practice.
+  logic                 expire_held, expire_held_q, expire_take;
+  logic [NUM_USERS-1:0] expire_mask;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      expire_held   <= 1'b0;
+      expire_held_q <= 1'b0;
+    end else begin
+      if (expire_valid)     expire_held <= 1'b1;
+      else if (expire_take) expire_held <= 1'b0;
+      expire_held_q <= expire_held && !expire_take;
+    end
+
+  always_ff @(posedge clk)
+    if (expire_valid)
+      expire_mask <= (expire_held && !expire_take ? expire_mask : '0)
+                   | (expire_all ? '1 : NUM_USERS'(1) << expire_user);
 
   logic                      done_held, done_held_q;
   logic [USER_W-1:0]         done_user_q;
@@ -642,13 +668,19 @@ module ws_scheduler
   always_comb begin
     action = ACT_NONE;
     if (quiet) begin
-      if (event_held_qq)                                    action = ACT_EVENT;
+      if (expire_held_q)                                    action = ACT_EXPIRE;
+      else if (event_held_qq)                               action = ACT_EVENT;
       else if (done_held_q && !bank_lock && !lock_seen)     action = ACT_DONE;
       else if (pick_valid)                                  action = ACT_DECIDE;
       else if (grant_possible)                              action = ACT_GRANT;
       else if (issue_possible)                              action = ACT_ISSUE;
     end
   end
+
+  // The expiry is first in priority, so it is taken whenever it is held and the engine is
+  // quiet. Taken from those two flags, it leaves the other candidates' decode out of the
+  // hold and mask enables.
+  assign expire_take = quiet && expire_held_q;
 
   logic executed;
 
@@ -1076,9 +1108,9 @@ module ws_scheduler
   // any length ages nobody. Each user keeps the count of such periods at its last accepted
   // completion, and expires at the period end that takes the count AGE_LIMIT_PERIODS + 1
   // past it. Expired coefficients name no bank and make no stale job until the next accepted
-  // completion, while a job already waiting keeps its bank named until it issues. Expiry
-  // moves only at a period end or in an action, both writes to the quiet rule, so no
-  // candidate is worked out from an old value.
+  // completion, while a job already waiting keeps its bank named until it issues. The host's
+  // expiry action sets the flags as aging does. Expiry moves only at a period end or in an
+  // action, both writes to the quiet rule, so no candidate is worked out from an old value.
   localparam int AGE_W = $clog2(AGE_LIMIT_PERIODS + 2);
 
   logic                            heard, period_closed, forward_counted, age_step;
@@ -1103,6 +1135,13 @@ module ws_scheduler
 
   assign age_step = (wrap_now && heard) || forward_counted;
 
+  // The host's expiry reaches the flags through a register of its own, so neither the action
+  // decode nor the mask sits in front of their enables.
+  logic [NUM_USERS-1:0] expire_set;
+
+  always_ff @(posedge clk)
+    expire_set <= expire_take ? expire_mask : '0;
+
   always_ff @(posedge clk)
     if (por) begin
       periods_counted <= '0;
@@ -1114,7 +1153,7 @@ module ws_scheduler
         if (accept_user[u]) begin
           good_stamp[u]   <= periods_counted;
           good_expired[u] <= 1'b0;
-        end else if (age_step && good_stamp[u] == expiry_stamp) begin
+        end else if ((age_step && good_stamp[u] == expiry_stamp) || expire_set[u]) begin
           good_expired[u] <= 1'b1;
         end
     end
