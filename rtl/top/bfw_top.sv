@@ -114,6 +114,10 @@ module bfw_top
   logic [1:0]          rx_counter_clear;
   logic [4:0]          ws_counter_clear;
   logic [31:0]         link_loss_count;
+  logic [32*9-1:0]     lane_status;
+  logic [31:0]         training_count;
+  logic                expire_valid, expire_all;
+  logic [USER_W-1:0]   expire_user;
 
   est_rx #(.NUM_SUBBANDS(NUM_SUBBANDS)) receiver (
     .est_clk, .est_frame, .est_data,
@@ -121,7 +125,7 @@ module bfw_top
     .rx_clk, .rx_rst, .rx_por,
     .frm_start, .frm_period, .frm_user, .frm_set, .frm_gen,
     .frm_word_valid, .frm_word, .frm_end, .frm_good, .frm_abort,
-    .link_up, .link_lost, .link_lost_pulse, .rx_trained
+    .link_up, .link_lost, .link_lost_pulse, .rx_trained, .lane_status, .training_count
   );
 
   // ---------------------------------------------------------------- estimate buffer
@@ -243,6 +247,7 @@ module bfw_top
     .half_gnt_valid, .half_gnt_ready, .half_gnt_half,
     .done_valid, .done_ready, .done_user, .done_period, .done_set, .done_gen, .done_half,
     .done_rank, .done_beams,
+    .expire_valid, .expire_all, .expire_user,
     .job_valid, .job_ready, .job_period, .job_user, .job_half, .job_rank, .job_stale,
     .job_set, .job_gen, .job_bank, .job_beams, .job_started, .job_done,
     .bt_wr_en, .bt_wr_lane, .bt_wr_addr, .bt_wr_data,
@@ -338,6 +343,7 @@ module bfw_top
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso_data, .spi_miso_enable, .host_irq_n,
     .domain_reset_request(reset_request),
     .rx_clk, .rx_rst, .rx_link_up(link_up), .rx_good(rx_good_count), .rx_crc_err(rx_crc_err_count),
+    .rx_trained, .rx_training_count(training_count), .rx_lane_status(lane_status),
     .rx_counter_clear,
     .coef_clk, .coef_rst, .coef_por, .coef_rank_threshold,
     .ws_clk, .ws_rst(ws_rst_copy[4]), .ws_por, .ws_out_shift, .ws_period(period),
@@ -345,6 +351,7 @@ module bfw_top
     .ws_stale_job(ws_stale_job),
     .ws_fresh_jobs(fresh_jobs), .ws_stale_jobs(stale_jobs), .ws_stale_dropped(stale_dropped),
     .ws_rx_dropped(rx_dropped), .ws_upload_refused(upload_refused), .ws_counter_clear,
+    .ws_expire(expire_valid), .ws_expire_all(expire_all), .ws_expire_user(expire_user),
     .tx_clk, .tx_rst, .tx_frames, .tx_counter_clear(tx_frames_clear),
     .eth_rx_clk, .eth_rx_rst(eth_rx_rst_copy[2]), .eth_rx_por, .eth_rx_mac_addr, .eth_rx_frames, .eth_rx_errors,
     .eth_rx_counter_clear, .eth_rx_bad_arg(eth_bad_arg),
@@ -362,6 +369,6 @@ module bfw_top
   // The receiver's loss events are counted in LINK_LOSS, and the ref events
   // are not interrupt sources of the register file.
   logic unused;
-  assign unused = ^{link_lost, link_lost_pulse, rx_trained, tx_por, lock_lost, rxc_lost};
+  assign unused = ^{link_lost, link_lost_pulse, tx_por, lock_lost, rxc_lost};
 
 endmodule

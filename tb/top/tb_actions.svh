@@ -430,10 +430,10 @@ task automatic spi_sweep();
   for (int address = 0; address < 32; address++) begin
     spi_read(address[6:0], value);
     if ((address == REG_ID && value != CARD_ID)
-        || (address == REG_VERSION && value != {16'h0, 8'(NUM_SUBBANDS), 8'd2})
+        || (address == REG_VERSION && value != {16'h0, 8'(NUM_SUBBANDS), 8'd3})
         || (address == REG_CONTROL && value != control_value)
         || (address == REG_STATUS && (value[6:2] != 5'h1F || value[0] != 1'b1 || value[12:8] != 5'h0))
-        || (((address >= 'h0D && address <= 'h0F) || address >= 'h1B) && value != 32'h0)) begin
+        || (((address >= 'h0D && address <= 'h0F) || address >= 'h1C) && value != 32'h0)) begin
       errors++;
       if (errors <= 4)
         note($sformatf("register %02h reads %08h", address, value));

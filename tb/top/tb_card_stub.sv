@@ -375,7 +375,7 @@ module tb_card_stub #(
   function automatic logic [31:0] register_value(input logic [6:0] address);
     case (address)
       REG_ID:      return CARD_ID;
-      REG_VERSION: return {16'h0, 8'(NUM_SUBBANDS), 8'd2};
+      REG_VERSION: return {16'h0, 8'(NUM_SUBBANDS), 8'd3};
       REG_CONTROL: return {19'h0, 5'h0, registers[REG_CONTROL][7:0]};
       REG_STATUS:  return {27'h0, 4'hF, est_rx.locked};
       default:     return address >= 7'h10 && address <= 7'h1A ? counter_value[address]

@@ -410,7 +410,7 @@ module tb_top;
     reg_read(REG_ID, value);
     check("ID register", value == CARD_ID, $sformatf("%08h", value));
     reg_read(REG_VERSION, value);
-    check("VERSION register", value[15:8] == NUM_SUBBANDS && value[7:0] == 8'd2, $sformatf("%08h", value));
+    check("VERSION register", value[15:8] == NUM_SUBBANDS && value[7:0] == 8'd3, $sformatf("%08h", value));
   endtask
 
   // Register writes of the case, read back, and the estimate link up.
