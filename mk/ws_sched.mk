@@ -11,7 +11,7 @@ WS_SCHED_TOP ?= ws_control_top
 WS_SCHED_FREQ ?= 160
 WS_SCHED_SEED ?= 1
 
-.PHONY: lint-ws_sched unit-ws_sched unit-ws_sched-full ooc-ws_sched
+.PHONY: lint-ws_sched unit-ws_sched unit-ws_sched-full unit-ws_expire ooc-ws_sched
 
 lint-ws_sched:
 	mkdir -p $(WS_SCHED_BUILD)
@@ -66,3 +66,13 @@ ooc-ws_sched:
 		--json $(WS_SCHED_RUN).json --freq $(WS_SCHED_FREQ) \
 		--placer static --seed $(WS_SCHED_SEED) \
 		--report $(WS_SCHED_RUN)_report.json -l $(WS_SCHED_RUN)_pnr.log --timing-allow-fail
+
+# The host's coefficient expiry against a completion, a waiting fresh or stale job, every
+# user and a ws reset, on the scheduler alone. The run must end on its summary line.
+unit-ws_expire:
+	mkdir -p $(WS_SCHED_BUILD)
+	iverilog -g2012 -o $(WS_SCHED_BUILD)/tb_ws_expire.vvp rtl/bfw_pkg.sv rtl/ws/ws_sched_counter.sv \
+		rtl/ws/ws_scheduler.sv tb/unit/ws_sched/tb_ws_expire.sv
+	vvp -n $(WS_SCHED_BUILD)/tb_ws_expire.vvp > $(WS_SCHED_BUILD)/expire.log
+	cat $(WS_SCHED_BUILD)/expire.log
+	tail -n 1 $(WS_SCHED_BUILD)/expire.log | grep -Eq '^[0-9]+ passed, 0 failed$$'
