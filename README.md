@@ -65,6 +65,7 @@ with NumPy, pytest and docutils come from Debian's packages.
 | `make model` | the Murphi models of the beam-set upload (rumur) |
 | `make model-stats` | quantization loss, rank and selection statistics of the model |
 | `make unit-coef-full`, `unit-rx-full`, `unit-ws_sched-full` | unit testbenches at full size (`unit-coef-full` at 24 and 26 subbands, the others at `NUM_SUBBANDS`) |
+| `make unit-ws_expire` | the scheduler's `EXPIRE` action against completions, waiting jobs, every user and a ws reset (not yet part of `make ci`) |
 | `make ooc-rx`, `ooc-ws_sched`, `ooc-coef`, `ooc-eth`, `ooc-reg`, `ooc-ws_dp`, `ooc-top` | units placed and routed out of context |
 
 The 26-subband build is the product and the default. `NUM_SUBBANDS=24` selects
