@@ -503,7 +503,7 @@ Bits     ``RX_LANE_n`` field
 =======  ==================================================================
 6:0      first tap of the lane's eye
 14:8     last tap of the lane's eye
-15       the eye is cut off by an end of the sweep
+15       the sweep did not see both edges of the eye
 22:16    tap in use now
 25:24    bit offset against the frame lane, two's complement, from −1 to +1
          (data lanes only, zero on lane 8)
@@ -514,30 +514,19 @@ Other bits read zero.
 
 The lane's eye is the eye that the last completed training placed the lane
 on, in one of the forms of *Lane training*. The tap of a step is the tap the
-sweep set for it, and the steps are 8 taps apart. The first and last taps
-hold these steps, and they bound the width of the eye as follows:
+sweep set for it, and the steps are 8 taps apart. The first and last taps are
+those of the eye's first and last stable steps, or of its first and last
+unknown steps for an eye of unknown steps only.
 
-==================================  ====================  ==========================================
-The eye in the sweep                First and last taps   Width of the eye
-==================================  ====================  ==========================================
-Stable steps, both edges seen       first and last        at least ``last - first``, less than
-                                    stable steps          ``last - first + 16``
-Stable steps, one edge beyond       first and last        at least ``last - first``, less than
-unknown steps                       stable steps          ``last - first + 48``
-Stable steps, no edge seen          first and last        at least ``last - first``
-                                    stable steps
-Up to four unknown steps between    first and last        less than ``last - first + 16``
-two unstable steps                  unknown steps
-==================================  ====================  ==========================================
-
-An edge that the sweep saw lies less than one step beyond the step next to
-it. An edge beyond unknown steps lies less than one step beyond them, and a
-run of unknown steps is at most four steps long. Bit 15 is set when the first
-tap is 0 or the last is 96, whatever the form, and the edge on that side was
-then not found. The fields do not say which form the eye had, so a host that
-measures eye widths can rely on the upper bounds only for lanes whose eye it
-knows to be bounded by unstable steps, for example on a board whose skews it
-has measured.
+Bit 15 is set when the sweep did not see both edges of the eye: when the eye
+starts at tap 0 or ends at tap 96, when unknown steps lie next to it on either
+side, and for an eye of unknown steps only. With bit 15 clear, both edges lie
+less than one step beyond the first and last taps, so the eye is at least
+``last - first`` taps wide and less than ``last - first + 16``. With bit 15
+set, the first and last taps only bound where the eye was seen, not its
+width. For example, a lane with one stable step at tap 0, four unknown steps
+and an unstable step at tap 40 reads 0 for both taps, with bit 15 set, and is
+placed at tap 4.
 
 The tap in use is the setting of the lane's delay line at the moment the read
 reaches rx. It follows the sweep during a training and the placement after
@@ -576,10 +565,10 @@ come from that training's alignment when bit 0 is also set in both
 lanes fails the bit 31 test, even though such a reset starts no training and
 leaves the count as it was.
 
-For example, ``RX_LANE_3`` reading ``0x8124_3810`` holds a result (bit 31)
-of an eye from tap 16 (``0x10``) to tap 56 (``0x38``), not cut off. The lane
-sits at tap 36 (``0x24``), halfway between the two, and runs one bit later
-than the frame lane (``2'b01``).
+For example, ``RX_LANE_3`` reading ``0x8124_3810`` holds a result (bit 31) of
+an eye from tap 16 (``0x10``) to tap 56 (``0x38``) with both edges seen (bit
+15 clear). The lane sits at tap 36 (``0x24``), halfway between the two, and
+runs one bit later than the frame lane (``2'b01``).
 
 Where requests meet
 -------------------
