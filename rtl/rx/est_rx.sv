@@ -44,10 +44,6 @@ module est_rx #(
   output logic [31:0] training_count
 );
 
-  // Placeholder until the receiver drives the training results.
-  assign lane_status    = '0;
-  assign training_count = '0;
-
   // clocking
   logic eclk, eclk_stop, div_rst, iddr_rst;
 
@@ -83,7 +79,8 @@ module est_rx #(
     .rx_clk, .rx_rst, .rx_por, .lane_raw, .delay_loadn, .delay_move, .delay_direction,
     .frm_start, .frm_period, .frm_user, .frm_set, .frm_gen,
     .frm_word_valid, .frm_word, .frm_end, .frm_good, .frm_abort,
-    .link_up, .link_lost, .link_lost_pulse, .rx_trained
+    .link_up, .link_lost, .link_lost_pulse, .rx_trained,
+    .lane_status, .training_count
   );
 
 endmodule

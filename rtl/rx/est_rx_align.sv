@@ -49,7 +49,9 @@ module est_rx_align #(
   output logic        word_valid,
   output logic        link_lost,
   output logic        link_lost_pulse,
-  output logic        trained
+  output logic        trained,
+  output logic [32*9-1:0] lane_status,
+  output logic [31:0] training_count
 );
 
   localparam int FRAME_LANE = 8;
@@ -264,8 +266,8 @@ module est_rx_align #(
 
   // eye search per lane
   logic       eye_clear, eye_step, eye_finish;
-  wire  [8:0]  eye_found;
-  wire  [62:0] eye_center;
+  wire  [8:0]  eye_found, eye_open_ended;
+  wire  [62:0] eye_center, eye_first, eye_last;
 
   // The eye search takes its step while the observations of the tap are held.
   assign eye_step   = state == NEXT_TAP;
@@ -285,7 +287,10 @@ module est_rx_align #(
       .finish(eye_finish),
       .target(7'(TARGET_TAP)),
       .found(eye_found[l]),
-      .center(eye_center[7*l +: 7])
+      .center(eye_center[7*l +: 7]),
+      .eye_first(eye_first[7*l +: 7]),
+      .eye_last(eye_last[7*l +: 7]),
+      .eye_open_ended(eye_open_ended[l])
     );
   end
 
@@ -595,5 +600,44 @@ module est_rx_align #(
         default: state <= START;
       endcase
     end
+
+  // training results for the register file, cleared by power-on only
+  logic [6:0] result_first [9], result_last [9];
+  logic [8:0] result_open_ended;
+  logic       result_valid;
+  logic [1:0] result_offset [9];
+
+  always_ff @(posedge clk)
+    if (por) begin
+      training_count    <= '0;
+      result_valid      <= 1'b0;
+      result_open_ended <= '0;
+      for (int i = 0; i < 9; i++) begin
+        result_first[i] <= '0;
+        result_last[i]  <= '0;
+      end
+      for (int i = 0; i < 9; i++) result_offset[i] <= '0;
+    end else if (!rst) begin
+      if (state == LOAD && count == 3)
+        training_count <= training_count + 1'b1;
+
+      if (state == SWEEP_CHECK && count == 8 && sweep_found) begin
+        result_valid      <= 1'b1;
+        result_open_ended <= eye_open_ended;
+        for (int i = 0; i < 9; i++) begin
+          result_first[i] <= eye_first[7*i +: 7];
+          result_last[i]  <= eye_last[7*i +: 7];
+        end
+        for (int i = 0; i < 8; i++) result_offset[i] <= '0;
+      end
+
+      if (state == ALIGN_DATA && idle_word && offsets_same && run != '0)
+        for (int i = 0; i < 8; i++) result_offset[i] <= 2'(lane_index[i]) - 2'd1;
+    end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 9; i++)
+      lane_status[32*i +: 32] <= {result_valid, 5'd0, result_offset[i], 1'b0, tap[i],
+                                  result_open_ended[i], result_last[i], 1'b0, result_first[i]};
 
 endmodule

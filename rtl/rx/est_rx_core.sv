@@ -37,7 +37,9 @@ module est_rx_core #(
   output logic        link_up,
   output logic        link_lost,
   output logic        link_lost_pulse,
-  output logic        rx_trained
+  output logic        rx_trained,
+  output logic [32*9-1:0] lane_status,
+  output logic [31:0] training_count
 );
 
   // edge clock start, ref domain
@@ -69,7 +71,8 @@ module est_rx_core #(
     .clk(rx_clk), .rst(link_rst), .por(link_por), .clock_restart(link_restart),
     .lane_raw, .idle_broken, .frame_good(frm_good),
     .delay_loadn, .delay_move, .delay_direction,
-    .word, .word_valid, .link_lost, .link_lost_pulse, .trained(rx_trained)
+    .word, .word_valid, .link_lost, .link_lost_pulse, .trained(rx_trained),
+    .lane_status, .training_count
   );
 
   assign link_up = word_valid;

@@ -26,7 +26,10 @@ module est_rx_eye #(
   input  logic       finish,
   input  logic [6:0] target,
   output logic       found,
-  output logic [6:0] center
+  output logic [6:0] center,
+  output logic [6:0] eye_first,
+  output logic [6:0] eye_last,
+  output logic       eye_open_ended
 );
 
   // inputs, registered
@@ -49,6 +52,7 @@ module est_rx_eye #(
   logic [6:0] run_start, run_end;
   logic       closed;
   logic [6:0] closed_start, closed_end;
+  logic       after_unknown, run_blind, closed_blind;
 
   always_ff @(posedge clk)
     if (rst || clear) begin
@@ -59,10 +63,20 @@ module est_rx_eye #(
       closed       <= 1'b0;
       closed_start <= '0;
       closed_end   <= '0;
+      after_unknown <= 1'b0;
+      run_blind     <= 1'b0;
+      closed_blind  <= 1'b0;
     end else begin
       closed       <= run_open && (finish_in || (step_in && !unknown_in && !(stable_in && rotation_in == run_rotation)));
       closed_start <= run_start;
       closed_end   <= run_end;
+      closed_blind <= run_blind;
+
+      // an unknown step next to a run hides that edge
+      if (step_in)
+        after_unknown <= unknown_in;
+      if (step_in && unknown_in && run_open)
+        run_blind <= 1'b1;
 
       if (finish_in)
         run_open <= 1'b0;
@@ -74,12 +88,13 @@ module est_rx_eye #(
           run_rotation <= rotation_in;
           run_start    <= tap_in;
           run_end      <= tap_in;
+          run_blind    <= after_unknown;
         end
       end
     end
 
   // distance of a closed run from the target, over two cycles
-  logic       judged, candidate;
+  logic       judged, candidate, judged_blind, candidate_blind, best_blind;
   logic [6:0] target_in, judged_start, judged_end, below_by, above_by;
   logic       below, above;
   logic [6:0] candidate_start, candidate_end, distance;
@@ -97,6 +112,7 @@ module est_rx_eye #(
       judged       <= closed && closed_end - closed_start >= 7'(MIN_EYE_TAPS - 1);
       judged_start <= closed_start;
       judged_end   <= closed_end;
+      judged_blind <= closed_blind;
       below        <= target_in < closed_start;
       above        <= target_in > closed_end;
       below_by     <= closed_start - target_in;
@@ -105,6 +121,7 @@ module est_rx_eye #(
       candidate       <= judged;
       candidate_start <= judged_start;
       candidate_end   <= judged_end;
+      candidate_blind <= judged_blind;
       distance        <= below ? below_by : above ? above_by : '0;
     end
 
@@ -114,12 +131,18 @@ module est_rx_eye #(
       best_start    <= '0;
       best_end      <= '0;
       best_distance <= '0;
+      best_blind    <= 1'b0;
     end else if (candidate && (!found || distance < best_distance)) begin
       found         <= 1'b1;
       best_start    <= candidate_start;
       best_end      <= candidate_end;
       best_distance <= distance;
+      best_blind    <= candidate_blind;
     end
+
+  assign eye_first      = best_start;
+  assign eye_last       = best_end;
+  assign eye_open_ended = best_blind || best_start == '0 || best_end == 7'(LAST_TAP);
 
   // centre of the kept eye: the candidates, then the choice, both registered
   logic [6:0] midpoint, inner_low, inner_high;
