@@ -524,9 +524,9 @@ side, and for an eye of unknown steps only. With bit 15 clear, both edges lie
 less than one step beyond the first and last taps, so the eye is at least
 ``last - first`` taps wide and less than ``last - first + 16``. With bit 15
 set, the first and last taps only bound where the eye was seen, not its
-width. For example, a lane with one stable step at tap 0, four unknown steps
-and an unstable step at tap 40 reads 0 for both taps, with bit 15 set, and is
-placed at tap 4.
+width. For example, a lane whose stable steps run from tap 0 to tap 24, with
+an unstable step at tap 32, reads 0 and 24 with bit 15 set, since the sweep
+began inside the eye.
 
 The tap in use is the setting of the lane's delay line at the moment the read
 reaches rx. It follows the sweep during a training and the placement after
