@@ -532,6 +532,22 @@ module tb_rx;
     check(worst >= 0.0, $sformatf("%s: link budget %0.3f ns on the worst lane", when, worst));
   endtask
 
+  // power-on, then the clock reported good and rx released
+  task automatic release_resets();
+    #100;
+    por_hold  = 1'b0;
+    coef_hold = 1'b0;
+    ws_hold   = 1'b0;
+    clock_good_later();
+  endtask
+
+  // the top level reports a returned clock good 2 us later and releases rx
+  task automatic clock_good_later();
+    #2000;
+    set_clock_ok(1'b1);
+    rx_hold = 1'b0;
+  endtask
+
   task automatic set_clock_ok(input bit ok);
     @(negedge ref_clk);
     rx_clock_ok = ok;
@@ -562,9 +578,7 @@ module tb_rx;
     rx_hold = 1'b1;
     #1500;
     link_stopped = 1'b0;
-    #2000;
-    set_clock_ok(1'b1);
-    rx_hold = 1'b0;
+    clock_good_later();
     wait_link("after clock stop");
   endtask
 
@@ -668,19 +682,299 @@ module tb_rx;
     link_trouble = 1'b0;
   endtask
 
+  // ------------------------------------------------------------ lane skews at a clock return
+
+  // With +skew_case=<name> one of these cases runs alone. The lanes train
+  // from power-on on the skews above with the IDDRX2F model's sampling window
+  // off. Then the clock stops for 50 us, the lanes take the case's skews, the
+  // window goes on, and the lanes train again from tap 0 when the clock
+  // returns. The link must be up within 1 ms of the return, with every lane
+  // inside its eye at the IDDRX2F, and then carry every frame. A name ending
+  // in _dense sends frames four idle words apart from the return on, one
+  // ending in _idle sends idle words until the link is up and then frames
+  // with long idle stretches between them.
+  import iddrx2f_window::window_ns;
+
+  localparam real SKEW_WINDOW_NS  = 0.394;
+  localparam real RETURN_LIMIT_NS = 1_000_000.0;
+
+  string skew_case      = "";
+  real   skew_window_ns = SKEW_WINDOW_NS;
+  int    unknown_steps  = 0;
+
+  always @(posedge rx.core.align.unknown) unknown_steps++;
+
+  // The rx domain stops with the clock and holds link_up until the clock is
+  // back, so the link-up after a return is the first rise after it.
+  realtime first_rise = 0.0;
+
+  always @(posedge link_up)
+    if (first_rise == 0.0) first_rise = $realtime;
+
+  // Data lanes UI/8 apart over the assumed +-1.0 ns, in lane order or with
+  // each half of the lanes on every other position, at two phases against
+  // the clock; all on one skew within +-25 ps; or in two clusters half a UI
+  // apart. The frame lane lies inside each spread.
+  real case_skew [8];
+  real case_clock;
+  bit  case_dense;
+
+  function automatic bit case_skews(input string name);
+    string base;
+    int    position [8];
+    real   near [8];
+
+    if (name.len() > 6 && name.substr(name.len() - 6, name.len() - 1) == "_dense") begin
+      case_dense = 1'b1;
+      base       = name.substr(0, name.len() - 7);
+    end else if (name.len() > 5 && name.substr(name.len() - 5, name.len() - 1) == "_idle") begin
+      case_dense = 1'b0;
+      base       = name.substr(0, name.len() - 6);
+    end else
+      return 1'b0;
+
+    position = '{0, 2, 4, 6, 1, 3, 5, 7};
+    near     = '{0.000, 0.018, -0.012, 0.025, -0.025, 0.007, -0.019, 0.011};
+    case_clock = 0.40;
+    if (base == "spread")
+      for (int i = 0; i < 8; i++)
+        case_skew[i] = (i - 3.5) * BIT_NS / 8.0;
+    else if (base == "spread_shifted") begin
+      case_clock = 0.40 + BIT_NS / 16.0;
+      for (int i = 0; i < 8; i++)
+        case_skew[i] = (position[i] - 3.5) * BIT_NS / 8.0;
+    end else if (base == "matched")
+      for (int i = 0; i < 8; i++)
+        case_skew[i] = case_clock - 40 * STEP_NS + near[i];
+    else if (base == "cluster_5_3" || base == "cluster_6_2" || base == "cluster_4_4")
+      for (int i = 0; i < 8; i++) begin
+        case_skew[i] = -0.45;
+        if ((base == "cluster_5_3" && (i == 3 || i == 6 || i == 7)) || (base == "cluster_6_2" && (i == 5 || i == 7))
+            || (base == "cluster_4_4" && i >= 4))
+          case_skew[i] += BIT_NS / 2.0;
+      end
+    else
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Time from a lane's transitions at the IDDRX2F to its sampling edge, within
+  // one bit: half a bit is the eye centre.
+  function automatic real sample_offset(input int lane, input int tap);
+    real offset;
+    offset = clock_skew - (lane == 8 ? 0.0 : data_skew[lane]) - tap * STEP_NS;
+    return offset - BIT_NS * $floor(offset / BIT_NS);
+  endfunction
+
+  // data lanes whose transitions, with the testbench's jitter, come within
+  // the window of their sampling edge at a tap
+  function automatic int lanes_in_band(input int tap);
+    real offset;
+    int  count;
+    count = 0;
+    for (int i = 0; i < 8; i++) begin
+      offset = sample_offset(i, tap);
+      if (offset < window_ns + JITTER_NS || offset > BIT_NS - window_ns - JITTER_NS)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // A lane reads cleanly where its transitions stay more than the window
+  // and the testbench's jitter from the sampling edge, so its eye is
+  // UI - 2 (W + J) wide around the centre.
+  task automatic check_eyes(input string when);
+    int  tap;
+    real error, distance, half, worst;
+    real centre;
+
+    half  = BIT_NS / 2.0 - window_ns - JITTER_NS;
+    worst = 0.0;
+    for (int i = 0; i < 9; i++) begin
+      tap    = rx.core.align.tap[i];
+      error    = sample_offset(i, tap) - BIT_NS / 2.0;
+      distance = error < 0.0 ? -error : error;
+      centre   = tap + error / STEP_NS;
+      $display("%t %s: lane %0d tap %0d, eye taps %0.1f to %0.1f, %0.1f taps (%0.3f ns) from its centre", $realtime,
+               when, i, tap, centre - half / STEP_NS, centre + half / STEP_NS, distance / STEP_NS, distance);
+      check(distance <= half, $sformatf("%s: lane %0d tap %0d outside its eye, %0.3f ns from the centre, %0.3f ns at most",
+                                        when, i, tap, distance, half));
+      if (distance > worst) worst = distance;
+    end
+    $display("%t %s: worst lane %0.3f ns from its eye centre, %0.3f ns allowed", $realtime, when, worst, half);
+  endtask
+
+  // The window shown on the raw words with rx held in reset, which keeps
+  // the trained taps. Lane 0 is moved so that its transitions come 0.2 ns
+  // before its sampling edge, inside the window, and lane 1 so that they
+  // come 0.55 ns before it, outside. On idle words lane 0 then has two random
+  // bits in every nibble, and every other lane repeats its nibble.
+  localparam int WORDS_SEEN = 2000;
+
+  task automatic window_case();
+    real         target;
+    int          changes [9], seen [16], kinds;
+    logic [3:0]  nibble, previous [9];
+
+    rx_hold   = 1'b1;
+    window_ns = skew_window_ns;
+    for (int lane = 0; lane < 2; lane++) begin
+      target = clock_skew - rx.core.align.tap[lane] * STEP_NS - (lane == 0 ? 0.2 : 0.55);
+      data_skew[lane] = target - BIT_NS * $floor((target - data_skew[lane]) / BIT_NS + 0.5);
+    end
+    #2000;
+    for (int i = 0; i < 9; i++) changes[i] = 0;
+    for (int n = 0; n < 16; n++) seen[n] = 0;
+    @(posedge rx_clk);
+    for (int i = 0; i < 9; i++) previous[i] = rx.lane_raw[4*i +: 4];
+    repeat (WORDS_SEEN) begin
+      @(posedge rx_clk);
+      for (int i = 0; i < 9; i++) begin
+        nibble = rx.lane_raw[4*i +: 4];
+        if (nibble != previous[i]) changes[i]++;
+        if (i == 0) seen[nibble]++;
+        previous[i] = nibble;
+      end
+    end
+    kinds = 0;
+    for (int n = 0; n < 16; n++)
+      if (seen[n] != 0) kinds++;
+    $display("%t window %0.3f ns: lane 0 (0.2 ns) changed its nibble on %0d of %0d words, %0d nibble values; lane 1 (0.55 ns) on %0d",
+             $realtime, window_ns, changes[0], WORDS_SEEN, kinds, changes[1]);
+    check(changes[0] >= WORDS_SEEN / 2 && changes[0] <= WORDS_SEEN * 9 / 10 && kinds == 4,
+          $sformatf("lane 0 within the window reads random bits: %0d of %0d words changed (3/4 expected), %0d values (4 expected)",
+                    changes[0], WORDS_SEEN, kinds));
+    for (int i = 1; i < 9; i++)
+      check(changes[i] == 0, $sformatf("lane %0d outside the window reads its bits cleanly: %0d of %0d words changed",
+                                       i, changes[i], WORDS_SEEN));
+  endtask
+
+  task automatic finish_skew_case();
+    $display("skew case %s: %0d passed, %0d failed", skew_case, passed, failed);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "skew case %s failed", skew_case);
+    $finish;
+  endtask
+
+  task automatic run_skew_case();
+    real    returned, up_us;
+    bit     known;
+    int     seq, base_trainings, base_unknown, base_ups, base_losses, base_good, base_failed, sent;
+    int     ps;
+    string  bands;
+
+    if ($value$plusargs("iddr_window_ps=%d", ps))
+      skew_window_ns = ps / 1000.0;
+    known = case_skews(skew_case);
+    if (!known && skew_case != "window") begin
+      check(1'b0, {"skew case ", skew_case, " is not defined"});
+      finish_skew_case();
+    end
+
+    // power-on training on the default skews, window off
+    window_ns = 0.0;
+    release_resets();
+    wait_link("after power-on");
+    #3000;
+    expect_frame(0, 1'b0, 0, 20);
+    expect_frame(1, 1'b0, 0, 20);
+    wait_sent();
+    wait_drained();
+
+    if (skew_case == "window") begin
+      window_case();
+      finish_skew_case();
+    end
+
+    // clock stop, new skews and the window on
+    link_trouble = 1'b1;
+    link_stopped = 1'b1;
+    word_queue.delete();
+    #400;
+    set_clock_ok(1'b0);
+    rx_hold = 1'b1;
+    for (int i = 0; i < 8; i++)
+      data_skew[i] = case_skew[i];
+    clock_skew = case_clock;
+    window_ns  = skew_window_ns;
+    $display("%t %s: clock %0.3f ns, data lanes %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f ns, frame lane 0, window %0.3f ns",
+             $realtime, skew_case, clock_skew, data_skew[0], data_skew[1], data_skew[2], data_skew[3], data_skew[4],
+             data_skew[5], data_skew[6], data_skew[7], window_ns);
+    bands = "";
+    for (int tap = 0; tap <= 96; tap += 8)
+      bands = {bands, $sformatf(" %0d", lanes_in_band(tap))};
+    $display("%t %s: data lanes in the transition band at taps 0 to 96 in steps of 8:%s", $realtime, skew_case, bands);
+    #50_000;
+
+    base_trainings = trainings;
+    base_unknown   = unknown_steps;
+    base_ups       = link_ups;
+    link_stopped   = 1'b0;
+    returned       = $realtime;
+    first_rise     = 0.0;
+    fork
+      clock_good_later();
+      if (case_dense)
+        for (int f = 0; link_ups == base_ups && $realtime < returned + RETURN_LIMIT_NS; f++) begin
+          send_frame(2 + f % (case_frames - 2), 1'b0, 1'b1, 4, seq);
+          while (word_queue.size() > WORDS) #10;
+        end
+      else
+        while (link_ups == base_ups && $realtime < returned + RETURN_LIMIT_NS) #100;
+    join
+    up_us = first_rise == 0.0 ? -1.0 : (first_rise - returned) / 1000.0;
+    $display("%t %s: %0d trainings, %0d unknown steps, link up %0.1f us after the clock's return (-1: not up)",
+             $realtime, skew_case, trainings - base_trainings, unknown_steps - base_unknown, up_us);
+    check(first_rise != 0.0 && first_rise - returned <= RETURN_LIMIT_NS,
+          $sformatf("%s: link up within 1 ms of the clock's return, %0d trainings and %0d unknown steps by %0.1f us",
+                    skew_case, trainings - base_trainings, unknown_steps - base_unknown, ($realtime - returned) / 1000.0));
+    if (first_rise == 0.0)
+      finish_skew_case();
+    check_eyes(skew_case);
+
+    // the frames sent while the lanes trained may or may not arrive
+    wait_sent();
+    #20_000;
+    wait_drained();
+    link_trouble   = 1'b0;
+    check(link_up, $sformatf("%s: link still up when the frames start", skew_case));
+    base_trainings = trainings;
+    base_losses    = losses;
+    base_good      = count_good;
+    base_failed    = failed;
+    sent           = 0;
+
+    // Bursts of four frames four idle words apart, or frames 3 x WORDS idle
+    // words apart. The frames stop at the first failed one, to spare the
+    // drain time-out of the rest.
+    for (int burst = 0; burst < (case_dense ? 2 : 8) && failed == base_failed; burst++) begin
+      for (int f = 0; f < (case_dense ? 4 : 1); f++) begin
+        expect_frame(2 + sent, 1'b0, 0, case_dense ? 4 : 3 * WORDS);
+        sent++;
+      end
+      wait_sent();
+      wait_drained();
+    end
+    $display("%t %s: %0d frames sent, %0d good, %0d link losses and %0d trainings meanwhile", $realtime, skew_case,
+             sent, count_good - base_good, losses - base_losses, trainings - base_trainings);
+    check(count_good - base_good == 8, $sformatf("%s: every frame after link-up good, %0d of %0d sent, 8 planned",
+                                                 skew_case, count_good - base_good, sent));
+    check(losses == base_losses && trainings == base_trainings,
+          $sformatf("%s: no link loss or training while the frames were sent, %0d and %0d", skew_case,
+                    losses - base_losses, trainings - base_trainings));
+    finish_skew_case();
+  endtask
+
   // ------------------------------------------------------------ sequence
 
   initial begin
     int seq, base_losses, base_trainings, base_ups, cf;
     real restart_time;
 
-    #100;
-    por_hold  = 1'b0;
-    coef_hold = 1'b0;
-    ws_hold   = 1'b0;
-    #2000;
-    set_clock_ok(1'b1);
-    rx_hold = 1'b0;
+    if ($value$plusargs("skew_case=%s", skew_case))
+      run_skew_case();
+
+    release_resets();
 
     // training, with a burst of frames partway through the sweep
     wait (rx.core.align.sweep_tap >= 7'd40);
@@ -741,11 +1035,7 @@ module tb_rx;
     base_ups       = link_ups;
     link_stopped   = 1'b0;
     fork
-      begin
-        #2000;
-        set_clock_ok(1'b1);
-        rx_hold = 1'b0;
-      end
+      clock_good_later();
       for (int f = 0; link_ups == base_ups && $realtime < restart_time + 400_000.0; f++) begin
         send_frame(24 + f % 4, 1'b0, 1'b1, 4, seq);
         while (word_queue.size() > WORDS) #10;
@@ -900,9 +1190,7 @@ module tb_rx;
       #50_000;
       link_stopped = 1'b0;
       restart_time = $realtime;
-      #2000;
-      set_clock_ok(1'b1);
-      rx_hold = 1'b0;
+      clock_good_later();
       wait_link("after the card refit");
       $display("%t card refit: link up %0.1f us after the clock came back", $realtime,
                ($realtime - restart_time) / 1000.0);
