@@ -705,11 +705,31 @@ module tb_rx;
   always @(posedge rx.core.align.unknown) unknown_steps++;
 
   // The rx domain stops with the clock and holds link_up until the clock is
-  // back, so the link-up after a return is the first rise after it.
-  realtime first_rise = 0.0;
+  // back, so the link-up after a return is a rise after it. The link is
+  // steady once up for 20 us, longer than the 13.7 us alignment time-out, by
+  // when a training that left a lane on its transitions has broken an idle
+  // word and dropped its delays.
+  localparam real STEADY_NS = 20_000.0;
+
+  realtime first_rise = 0.0, last_rise = 0.0, returned = 0.0;
+
+  always @(posedge link_up) begin
+    if (first_rise == 0.0) first_rise = $realtime;
+    last_rise = $realtime;
+  end
+
+  function automatic bit link_steady();
+    return link_up && last_rise > returned && $realtime - last_rise >= STEADY_NS;
+  endfunction
+
+  // each training after the return, checked at its first link-up
+  int eyes_from = -1, eyes_checked = -1;
 
   always @(posedge link_up)
-    if (first_rise == 0.0) first_rise = $realtime;
+    if (eyes_from >= 0 && trainings > eyes_from && trainings != eyes_checked) begin
+      eyes_checked = trainings;
+      check_eyes($sformatf("%s, training %0d after the return", skew_case, trainings - eyes_from));
+    end
 
   // Data lanes UI/8 apart over the assumed +-1.0 ns, in lane order or with
   // each half of the lanes on every other position, at two phases against
@@ -857,9 +877,8 @@ module tb_rx;
   endtask
 
   task automatic run_skew_case();
-    real    returned, up_us;
-    bit     known;
-    int     seq, base_trainings, base_unknown, base_ups, base_losses, base_good, base_failed, sent;
+    bit     known, steady;
+    int     seq, base_trainings, base_unknown, base_losses, base_good, base_failed, sent;
     int     ps;
     string  bands;
 
@@ -908,33 +927,32 @@ module tb_rx;
 
     base_trainings = trainings;
     base_unknown   = unknown_steps;
-    base_ups       = link_ups;
     link_stopped   = 1'b0;
     returned       = $realtime;
     first_rise     = 0.0;
+    eyes_from      = trainings;
     fork
       clock_good_later();
-      if (case_dense)
-        for (int f = 0; link_ups == base_ups && $realtime < returned + RETURN_LIMIT_NS; f++) begin
+      for (int f = 0; !link_steady() && $realtime < returned + RETURN_LIMIT_NS + STEADY_NS; f++)
+        if (case_dense) begin
           send_frame(2 + f % (case_frames - 2), 1'b0, 1'b1, 4, seq);
           while (word_queue.size() > WORDS) #10;
-        end
-      else
-        while (link_ups == base_ups && $realtime < returned + RETURN_LIMIT_NS) #100;
+        end else
+          #100;
     join
-    up_us = first_rise == 0.0 ? -1.0 : (first_rise - returned) / 1000.0;
-    $display("%t %s: %0d trainings, %0d unknown steps, link up %0.1f us after the clock's return (-1: not up)",
-             $realtime, skew_case, trainings - base_trainings, unknown_steps - base_unknown, up_us);
-    check(first_rise != 0.0 && first_rise - returned <= RETURN_LIMIT_NS,
-          $sformatf("%s: link up within 1 ms of the clock's return, %0d trainings and %0d unknown steps by %0.1f us",
-                    skew_case, trainings - base_trainings, unknown_steps - base_unknown, ($realtime - returned) / 1000.0));
-    if (first_rise == 0.0)
+    steady = link_steady() && last_rise - returned <= RETURN_LIMIT_NS;
+    $display("%t %s: %0d trainings, %0d unknown steps, link up first %0.1f us and for good %0.1f us after the clock's return (-1: not up)",
+             $realtime, skew_case, trainings - base_trainings, unknown_steps - base_unknown,
+             first_rise == 0.0 ? -1.0 : (first_rise - returned) / 1000.0,
+             steady ? (last_rise - returned) / 1000.0 : -1.0);
+    check(steady, $sformatf("%s: link up within 1 ms of the clock's return and steady for 20 us, %0d trainings and %0d unknown steps by %0.1f us",
+                            skew_case, trainings - base_trainings, unknown_steps - base_unknown,
+                            ($realtime - returned) / 1000.0));
+    if (!steady)
       finish_skew_case();
-    check_eyes(skew_case);
 
     // the frames sent while the lanes trained may or may not arrive
     wait_sent();
-    #20_000;
     wait_drained();
     link_trouble   = 1'b0;
     check(link_up, $sformatf("%s: link still up when the frames start", skew_case));
