@@ -27,6 +27,7 @@ string  actions_file = "";
 
 real    skew_setting  [9];
 bit     skew_given    [9];
+bit     return_fresh  = 1'b0;
 real    drift_setting [3];
 bit     drift_given   = 1'b0;
 
@@ -58,7 +59,7 @@ function automatic bit load_actions();
   int fd, word, lane, period, user, first_bit;
   longint low, high;
   string keyword, kind, arg, line;
-  real a, b, c;
+  real a, b, c, lanes [9];
 
   for (int i = 0; i < 9; i++)
     skew_given[i] = 1'b0;
@@ -90,6 +91,8 @@ function automatic bit load_actions();
       if ($sscanf(line, "outage_mode %s", kind) != 1 || (kind != "clock_stop" && kind != "lanes_dead"))
         return 1'b0;
       est_link.outage_lanes_only = kind == "lanes_dead";
+    end else if (keyword == "return_fresh") begin
+      return_fresh = 1'b1;
     end else if (keyword == "spi_stall") begin
       if ($sscanf(line, "spi_stall %d %f", first_bit, a) != 2)
         return 1'b0;
@@ -106,6 +109,11 @@ function automatic bit load_actions();
           && $sscanf(line, "at %d %s %s %d %d", word, kind, arg, period, user) != 5)
         return 1'b0;
       if (kind == "retrain" && $sscanf(line, "at %d %s %d", word, kind, period) != 3)
+        return 1'b0;
+      if (kind == "skews" && $sscanf(arg, "%f,%f,%f,%f,%f,%f,%f,%f,%f", lanes[0], lanes[1], lanes[2], lanes[3],
+                                     lanes[4], lanes[5], lanes[6], lanes[7], lanes[8]) != 9)
+        return 1'b0;
+      if (kind == "window" && (arg.atoreal() < 0.0 || arg.atoreal() >= 0.8))
         return 1'b0;
       action_period[action_count] = period;
       action_user[action_count]   = user;
@@ -617,6 +625,10 @@ task automatic run_action(input int index);
 `endif
   end else if (kind == "step") begin
     run_step(action_arg[index]);
+  end else if (kind == "skews") begin
+    set_skews(action_arg[index]);
+  end else if (kind == "window") begin
+    set_window(action_value[index]);
   end else
     note({"unknown action ", kind});
   actions_done++;
@@ -742,6 +754,8 @@ task automatic report_actions();
     check_sent_by();
   if (bank_busy_commit > 0.0)
     check_after_commit();
+  if (return_fresh)
+    check_return_fresh();
   if (tx_relock > 0.0) begin
     relocked = 0.0;
     for (int i = 0; i < wt_link.receiver.locks && i < 64; i++)
@@ -751,6 +765,82 @@ task automatic report_actions();
           $sformatf("aligned again %0.1f us after the lock returned (0: never)",
                     relocked > 0.0 ? (relocked - tx_relock) / 1000.0 : 0.0));
   end
+endtask
+
+// ---------------------------------------------------------------- lane skews and sampling window
+
+// all nine skews at once, data lanes 0 to 7 and the frame lane
+task automatic set_skews(input string list);
+  real skew [9];
+
+  void'($sscanf(list, "%f,%f,%f,%f,%f,%f,%f,%f,%f", skew[0], skew[1], skew[2], skew[3], skew[4], skew[5],
+                skew[6], skew[7], skew[8]));
+  for (int i = 0; i < 9; i++)
+    est_link.skew_ns[i] = skew[i];
+endtask
+
+// The IDDRX2F model's sampling window. The Icarus build lists the testbench
+// ahead of the models, and Icarus takes a package neither before its
+// declaration nor by scoped name, so the window is set in Verilator only.
+task automatic set_window(input real window_ns);
+`ifdef TB_LOOPBACK
+  note("the card stand-in has no IDDRX2F, so the sampling window is not set");
+`elsif VERILATOR
+  iddrx2f_window::window_ns = window_ns;
+`else
+  check("IDDRX2F sampling window set", 1'b0, "the window is set in the Verilator builds only");
+`endif
+endtask
+
+// The estimate link up again after the last return, and every user's first
+// fresh precoder after it within 1 ms.
+realtime link_rise [16];
+int      link_rises = 0;
+
+`ifndef TB_LOOPBACK
+always @(posedge card.link_up) begin
+  if (link_rises < 16)
+    link_rise[link_rises] = $realtime;
+  link_rises++;
+end
+`endif
+
+task automatic check_return_fresh();
+  realtime returned, up, first, worst;
+  int      late, worst_user;
+
+  returned = est_link.outages > 0 ? est_link.outage_return[est_link.outages - 1] : 0.0;
+  up       = 0.0;
+  for (int i = 0; i < link_rises && i < 16; i++)
+    if (up == 0.0 && returned > 0.0 && link_rise[i] > returned)
+      up = link_rise[i];
+  check("estimate link up again after the return", up > 0.0,
+        $sformatf("return at %0.1f us, link up %0.1f us after it (-1: never)", returned / 1000.0,
+                  up > 0.0 ? (up - returned) / 1000.0 : -1.0));
+
+  late       = 0;
+  worst      = 0.0;
+  worst_user = -1;
+  for (int u = 0; u < num_users; u++) begin
+    first = 0.0;
+    for (int f = 0; f < wt_link.log_frames; f++)
+      if (first == 0.0 && wt_link.log_good[f] && wt_link.log_user[f] == u && wt_link.log_layer[f] == 1
+          && wt_link.log_stale[f] == 0 && wt_link.log_end[f] > returned)
+        first = wt_link.log_end[f];
+    if (first == 0.0)
+      note($sformatf("user %0d: no fresh precoder after the return", u));
+    else
+      note($sformatf("user %0d: first fresh precoder %0.1f us after the return", u, (first - returned) / 1000.0));
+    if (returned == 0.0 || first == 0.0 || first - returned > 1.0e6)
+      late++;
+    else if (first - returned > worst) begin
+      worst      = first - returned;
+      worst_user = u;
+    end
+  end
+  check("every user's first fresh precoder within 1 ms of the clock's return", returned > 0.0 && late == 0,
+        $sformatf("%0d users, %0d late or without one, worst of the others user %0d at %0.1f us", num_users, late,
+                  worst_user, worst / 1000.0));
 endtask
 
 // Both frames of each (period, user) named on a sent_by line must have ended

@@ -10,6 +10,15 @@ words otherwise, and the case's outages stop the clock, frame and data pairs
 while the word count runs on. The board reference is an exact 25 MHz, and the
 PHY's receive clock runs 50 ppm slow against it.
 
+The project's IDDRX2F model (`sim/ecp5/IDDRX2F.v`) can add a sampling window:
+a bit whose input changed within the window either side of its edge reads 0
+or 1 at random. Each instance draws from its own generator, seeded from a run
+seed and its instance name, so a run repeats exactly. The window is off unless
+a case sets it with `at <word> window <ns>`, or the run is given
+`+iddr_window_ps=<ps>` (and `+iddr_seed=<n>`) from the start. The cases that
+set it use 0.394 ns, the data sheet's 0.344 ns and half of the receiver card's
+100 ps of jitter, and so do the rx unit cases of `make unit-rx-skews`.
+
 The weight link is received the same way the card sends it. Every lane is
 sampled a quarter clock period after each edge of `wt_clk`, words are aligned
 on the frame lane with a rising clock edge at their first bit, and each frame
@@ -81,6 +90,7 @@ the steps after the stream run.
 | upload across a tx reset | a request of the upload not answered `OK`, or the tx reset not inside the upload |
 | precoders after the commit | no stale and no fresh frame equal to the model after `bank_busy`'s commit |
 | retrain inside a burst, fresh after it, 1 ms | the kept delays not dropped or the link not up again within the period's run of frames, a user whose frame starts after the link is up not fresh in that period, a user without a fresh precoder within 1 ms of the return |
+| link up again and every user fresh within 1 ms of the return (`return_fresh`) | the estimate link not up after the case's last return, or a user without a fresh layer-1 precoder within 1 ms of it; each user's time is listed |
 
 ## Directed actions
 
@@ -105,6 +115,8 @@ JSON, and `make tb-cases` has the model write them into `build/tb/cases/`.
 | `at <word> first_cycle tx` | a tx reset whose release should meet a weight frame at the crossing |
 | `at <word> first_cycle eth_tx` | an eth reset timed to be in force when the next period's report is made |
 | `at <word> retrain <period>` | the frame lane held low until the receiver drops its kept delays, at most 3,000 words, then the retrain watched through that period's frames |
+| `at <word> skews <ns>,...` | all nine skews at once, data lanes 0 to 7 and then the frame lane, comma-separated |
+| `at <word> window <ns>` | the IDDRX2F model's sampling window, either side of the edge (Verilator builds only, since Icarus cannot reach the model's package from the testbench) |
 | `at <word> step <step>` | a step during the stream |
 | `before <step>`, `after <step>` | a step before or after the stream |
 | `either <period> <user>` | the fresh frames or stale stand-ins made from the period before are accepted |
@@ -112,6 +124,7 @@ JSON, and `make tb-cases` has the model write them into `build/tb/cases/`.
 | `absent <period> <user>` | no frame may arrive |
 | `may_miss <period> <user>` | the frames may be absent |
 | `sent_by <period> <user> <word>` | both frames must have ended when the link reaches that word |
+| `return_fresh` | the checks of link-up and every user's first fresh precoder after the last return |
 | `counter <name> <value>`, `<low> <high>` or `skip` | a changed expectation of a counter |
 
 The steps are `spi_sweep` (every register address read at 10 MHz, and a
@@ -152,6 +165,8 @@ domain.
 | `full_tx_pll` | full size, 32 users: the tx PLL lock lost for 600 µs, more than a period |
 | `drift_return` | 4 subbands, 9,600-cycle period: the estimate clock 200 ppm slow against the counter and stopped for 200 periods, so the counter returns 4 % of a period early and the first good event after the return sets its phase, then a silence outage with the counter in step whose last event sets the phase late |
 | `dense_24`, `dense_26` | full size: the return 108.1 µs (74.6 µs) into a period of the densest traffic of the contract, users 9 (6) to 31 without coefficients before it, every user's next frame as late as the contract allows |
+| `spread_return_26` | the return of `dense_26` with the data lanes UI/8 apart over the assumed ±1.0 ns and the sampling window on, both from the clock stop, so every lane trains again on them; the link up and every user fresh within 1 ms of the return |
+| `cluster_return_26` | the same with six data lanes on one skew and two half a UI away |
 
 In the 2,400-cycle build a frame is longer than a slot, so it always ends
 after its user's outage deadline, and the frame that ends an outage can find
