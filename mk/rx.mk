@@ -32,10 +32,11 @@ unit-rx: $(RX_CASE)/case.txt
 # Lane skews at a clock return, outside CI. Each case of tb_rx.sv runs alone
 # (+skew_case), training again on its skews from a clock return with the
 # IDDRX2F model's sampling window at 0.394 ns. The window case shows random
-# bits on a lane inside the window, and its two planted runs must fail
-# their own check: no window, and one wide enough to reach the lane that
-# lies outside it. RX_SKEW_JOBS cases run at a time, each with its own log
-# in a folder named by the model's seed (RX_SKEW_SEED).
+# bits on a lane inside the window, and its planted runs must fail their own
+# check: no window, one wide enough to reach the lane that lies outside it,
+# and one reaching the next ECLK edge, which the model refuses. RX_SKEW_JOBS
+# cases run at a time, each with its own log in a folder named by the
+# model's seed (RX_SKEW_SEED).
 RX_SKEW_BUILD := $(RX_BUILD)/skews
 RX_SKEW_SEED ?= 1
 RX_SKEW_LOGS := $(RX_SKEW_BUILD)/seed-$(RX_SKEW_SEED)
@@ -43,11 +44,11 @@ RX_SKEW_CASES := window \
   $(foreach skews,spread spread_shifted matched cluster_5_3 cluster_6_2 cluster_4_4,$(skews)_dense $(skews)_idle)
 RX_SKEW_JOBS ?= 3
 
-.PHONY: unit-rx-skews rx-skew-window_off rx-skew-window_wide
+.PHONY: unit-rx-skews rx-skew-window_off rx-skew-window_wide rx-skew-window_edge
 
 unit-rx-skews: $(RX_SKEW_BUILD)/tb_rx.vvp
 	@$(MAKE) --no-print-directory -k -j $(RX_SKEW_JOBS) \
-	  $(addprefix rx-skew-,$(RX_SKEW_CASES) window_off window_wide)
+	  $(addprefix rx-skew-,$(RX_SKEW_CASES) window_off window_wide window_edge)
 
 $(RX_SKEW_BUILD)/tb_rx.vvp: $(RX_CASE)/case.txt $(RX_RTL) $(RX_MODELS) tb/unit/rx/tb_rx.sv
 	mkdir -p $(@D)
@@ -61,19 +62,20 @@ rx-skew-%: $(RX_SKEW_BUILD)/tb_rx.vvp
 	grep 'FAIL' $(RX_SKEW_LOGS)/$*.log; \
 	grep -q '^[0-9]* passed, 0 failed$$' $(RX_SKEW_LOGS)/$*.log
 
-# a planted run: its name, the window in ps and the check it must fail
+# a planted run: its name, the window in ps and the failure it must show
 define rx_skew_plant
 rx-skew-$(1): $$(RX_SKEW_BUILD)/tb_rx.vvp
 	@mkdir -p $$(RX_SKEW_LOGS); vvp -n $$< +skew_case=window +iddr_window_ps=$(2) +iddr_seed=$$(RX_SKEW_SEED) \
 	  > $$(RX_SKEW_LOGS)/$(1).log 2>&1; \
 	grep 'FAIL' $$(RX_SKEW_LOGS)/$(1).log; \
-	grep -q 'FAIL $(3)' $$(RX_SKEW_LOGS)/$(1).log \
+	grep -q '$(3)' $$(RX_SKEW_LOGS)/$(1).log \
 	  && ! grep -q '^[0-9]* passed, 0 failed$$$$' $$(RX_SKEW_LOGS)/$(1).log \
-	  && echo "== $(1): planted, failed its check as it must"
+	  && echo "== $(1): planted, failed as it must"
 endef
 
-$(eval $(call rx_skew_plant,window_off,0,lane 0 within the window reads random bits))
-$(eval $(call rx_skew_plant,window_wide,600,lane 1 outside the window reads its bits cleanly))
+$(eval $(call rx_skew_plant,window_off,0,FAIL lane 0 within the window reads random bits))
+$(eval $(call rx_skew_plant,window_wide,600,FAIL lane 1 outside the window reads its bits cleanly))
+$(eval $(call rx_skew_plant,window_edge,1700,sampling window 1.700 ns reaches the next ECLK edge))
 
 # Full size, outside CI: the same test at NUM_SUBBANDS, on vectors that the
 # model writes from a definition made here.

@@ -113,7 +113,7 @@ function automatic bit load_actions();
       if (kind == "skews" && $sscanf(arg, "%f,%f,%f,%f,%f,%f,%f,%f,%f", lanes[0], lanes[1], lanes[2], lanes[3],
                                      lanes[4], lanes[5], lanes[6], lanes[7], lanes[8]) != 9)
         return 1'b0;
-      if (kind == "window" && (arg.atoreal() < 0.0 || arg.atoreal() >= 0.8))
+      if (kind == "window" && arg.atoreal() < 0.0)
         return 1'b0;
       action_period[action_count] = period;
       action_user[action_count]   = user;

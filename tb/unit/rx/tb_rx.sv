@@ -890,8 +890,8 @@ module tb_rx;
       finish_skew_case();
     end
 
-    // power-on training on the default skews, window off
-    window_ns = 0.0;
+    // power-on training on the default skews, with the window off unless
+    // +iddr_window_ps set it from the start
     release_resets();
     wait_link("after power-on");
     #3000;
