@@ -65,7 +65,7 @@ rx-skew-%: $(RX_SKEW_BUILD)/tb_rx.vvp
 # a planted run: its name, the window in ps and the failure it must show
 define rx_skew_plant
 rx-skew-$(1): $$(RX_SKEW_BUILD)/tb_rx.vvp
-	@mkdir -p $$(RX_SKEW_LOGS); vvp -n $$< +skew_case=window +iddr_window_ps=$(2) +iddr_seed=$$(RX_SKEW_SEED) \
+	@mkdir -p $$(RX_SKEW_LOGS); vvp -n $$< +skew_case=window +skew_window_ps=$(2) +iddr_seed=$$(RX_SKEW_SEED) \
 	  > $$(RX_SKEW_LOGS)/$(1).log 2>&1; \
 	grep 'FAIL' $$(RX_SKEW_LOGS)/$(1).log; \
 	grep -q '$(3)' $$(RX_SKEW_LOGS)/$(1).log \

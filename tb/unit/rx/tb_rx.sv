@@ -687,12 +687,12 @@ module tb_rx;
   // With +skew_case=<name> one of these cases runs alone. The lanes train
   // from power-on on the skews above with the IDDRX2F model's sampling window
   // off. Then the clock stops for 50 us, the lanes take the case's skews, the
-  // window goes on, and the lanes train again from tap 0 when the clock
-  // returns. The link must be up within 1 ms of the return, with every lane
-  // inside its eye at the IDDRX2F, and then carry every frame. A name ending
-  // in _dense sends frames four idle words apart from the return on, one
-  // ending in _idle sends idle words until the link is up and then frames
-  // with long idle stretches between them.
+  // window goes on (0.394 ns, or +skew_window_ps), and the lanes train again
+  // from tap 0 when the clock returns. The link must be up within 1 ms of
+  // the return, with every lane inside its eye at the IDDRX2F, and then
+  // carry every frame. A name ending in _dense sends frames four idle words
+  // apart from the return on, one ending in _idle sends idle words until the
+  // link is up and then frames with long idle stretches between them.
   import iddrx2f_window::window_ns;
 
   localparam real SKEW_WINDOW_NS  = 0.394;
@@ -882,7 +882,7 @@ module tb_rx;
     int     ps;
     string  bands;
 
-    if ($value$plusargs("iddr_window_ps=%d", ps))
+    if ($value$plusargs("skew_window_ps=%d", ps))
       skew_window_ns = ps / 1000.0;
     known = case_skews(skew_case);
     if (!known && skew_case != "window") begin
@@ -890,8 +890,7 @@ module tb_rx;
       finish_skew_case();
     end
 
-    // power-on training on the default skews, with the window off unless
-    // +iddr_window_ps set it from the start
+    // power-on training on the default skews, window off
     release_resets();
     wait_link("after power-on");
     #3000;
