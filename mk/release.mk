@@ -3,7 +3,7 @@
 RELEASE_BUILD := $(BUILD)/release
 
 .PHONY: crossing-check crossing-selftest crossing-delays clock-check clock-selftest sim-netlist sim-netlist-build \
-  release release-run
+  sim-netlist-lint release release-run
 
 # ---------------------------------------------------------------- crossing list
 
@@ -88,16 +88,26 @@ $(NETLIST_BUILD)/bfw_top.v: $(NETLIST_BUILD)/bfw_top_synth.v tools/netlist_top.p
 	$(PYTHON) tools/netlist_top.py $< $@ \
 	  --parameter NUM_SUBBANDS=$(NETLIST_SUBBANDS) --parameter PERIOD_CYCLES=$(NETLIST_PERIOD)
 
+# TB_NETLIST leaves out the testbench's watchers of nets inside the card,
+# which the flattened netlist does not keep.
+NETLIST_TB := -DTB_NETLIST -I$(YOSYS_ECP5) $(call tb_parameters,$(NETLIST_SUBBANDS)-$(NETLIST_PERIOD)) \
+  $(NETLIST_BUILD)/bfw_top.v $(TB_ECP5) $(NETLIST_CELLS) $(TB_SOURCES)
+
 # The model is compiled without optimization: at -Os the compiler ran over 40
 # minutes on its 216 MB of fast-path code, at -O0 it takes about 13.
 $(NETLIST_BUILD)/vl/tb_top: $(NETLIST_BUILD)/bfw_top.v $(TB_SOURCES) $(TB_HEADERS) $(TB_SNAPSHOT)/.done
 	rm -rf $(@D)
-	$(TB_VERILATOR) -MAKEFLAGS OPT_FAST=-O0 -I$(YOSYS_ECP5) $(call tb_parameters,$(NETLIST_SUBBANDS)-$(NETLIST_PERIOD)) \
-	  --Mdir $(@D) -o tb_top \
-	  $(NETLIST_BUILD)/bfw_top.v $(TB_ECP5) $(NETLIST_CELLS) $(TB_SOURCES) \
+	$(TB_VERILATOR) -MAKEFLAGS OPT_FAST=-O0 --Mdir $(@D) -o tb_top $(NETLIST_TB) \
 	  > $(@D).build.log 2>&1 || { tail -40 $(@D).build.log; exit 1; }
 
 sim-netlist-build: $(NETLIST_BUILD)/vl/tb_top
+
+# The netlist testbench elaborated without the C++ build, for CI, so that a
+# testbench change cannot break make sim-netlist unseen.
+sim-netlist-lint: $(NETLIST_BUILD)/bfw_top.v $(TB_SOURCES) $(TB_HEADERS) $(TB_SNAPSHOT)/.done
+	verilator --lint-only $(TB_VERILATOR_FLAGS) $(NETLIST_TB) > $(NETLIST_BUILD)/lint.log 2>&1 \
+	  || { grep '%Error' $(NETLIST_BUILD)/lint.log | head -40; tail -n 3 $(NETLIST_BUILD)/lint.log; exit 1; }
+	@echo "sim-netlist-lint: the netlist testbench elaborates ($(NETLIST_BUILD)/lint.log)"
 
 NETLIST_WALL_SECONDS ?= 21600
 

@@ -30,8 +30,8 @@ $(TB_SNAPSHOT)/.done:
 	touch $@
 
 TB_JOBS ?= 2
-TB_VERILATOR := verilator --binary --timing -j $(TB_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                -Itb/top --top-module tb_top
+TB_VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb/top --top-module tb_top
+TB_VERILATOR := verilator --binary -j $(TB_JOBS) $(TB_VERILATOR_FLAGS)
 TB_ICARUS := iverilog -g2012 -Itb/top -s tb_top
 
 # A build is named by its subband count and period in ws cycles, as in

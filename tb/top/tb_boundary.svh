@@ -106,7 +106,10 @@ function automatic int frame_of(input int period, input int user);
   return -1;
 endfunction
 
-`ifndef TB_LOOPBACK
+// The watchers below read nets inside the card, which only the RTL builds
+// have (TB_RTL). Yosys's netlist is flattened and renamed, and the card
+// stand-in has no resets, so their first-cycle actions fail.
+`ifdef TB_RTL
 
 // ---------------------------------------------------------------- reset nets and clocks
 
@@ -527,11 +530,18 @@ endtask
 
 `else
 
+// A transfer that cannot be placed fails its checks.
+localparam string UNWATCHED = "no reset nets in this build, the RTL builds only";
+
 task automatic first_cycle_frame(input int d, input int period, input int user, input int word);
+  boundary_result($sformatf("%s release, sync word of period %0d user %0d", boundary_domain(d), period, user),
+                  1'b0, 1'b0, UNWATCHED);
 endtask
 task automatic first_cycle_tx();
+  boundary_result("tx release, weight frame at the crossing's first open cycle", 1'b0, 1'b0, UNWATCHED);
 endtask
 task automatic first_cycle_eth_tx();
+  boundary_result("eth tx release, report held on the ws side", 1'b0, 1'b0, UNWATCHED);
 endtask
 task automatic finish_first_cycle_tx();
 endtask
@@ -549,50 +559,39 @@ endtask
 // the interface serves it. The ws release is predicted from the assertion
 // and the frame sent to end there, and a try that misses the cycle is
 // repeated with a newer generation.
+`ifdef TB_RTL
 task automatic first_cycle_request(input string domain);
   bit replied, seen, placed;
   int set, tries;
   realtime start, offset;
 
   find_beams();
-  set    = (eth_rx_bytes[request_offset[0] + 24] + 2) & 7;
-  seen   = 1'b1;
-  placed = 1'b1;
-  offset = 0.0;
+  set = (eth_rx_bytes[request_offset[0] + 24] + 2) & 7;
   if (domain == "eth") begin
     start = $realtime;
     reset_in_background("eth");
-`ifndef TB_LOOPBACK
     wait_reset_fall(ETH_RX_DOMAIN, start, seen);
     repeat (boundary_shift) @(posedge rgmii_rxc);
-`endif
     upload_request(1, set, 1, 60, 0, 0, 1'b0, replied);
-`ifndef TB_LOOPBACK
     offset = phy_rx.first_edge - reset_fall[ETH_RX_DOMAIN];
     placed = seen && offset > 0.0 && offset <= clock_period[ETH_RX_DOMAIN] + 0.01;
-`endif
     boundary_result("eth rx release, first byte of a request", placed, replied && last_reply_matched,
                     $sformatf("first byte at the pins %0.2f ns after the release edge, answered OK %0d", offset,
                               last_reply_matched));
   end else begin
     placed = 1'b0;
     tries  = 0;
+    offset = 0.0;
     while (tries < 6 && !placed) begin
       start = $realtime;
       reset_in_background("ws");
-`ifndef TB_LOOPBACK
       wait_reset_rise(WS_DOMAIN, start, seen);
       request_last_edge = predicted_release(WS_DOMAIN, reset_rise[WS_DOMAIN])
                           + real'(boundary_shift + 1) * clock_period[WS_DOMAIN] - 0.05;
-`endif
       upload_request(1, set, 0, 70 + tries, 0, 0, 1'b1, replied);
-`ifndef TB_LOOPBACK
       offset = phy_rx.last_edge - reset_fall[WS_DOMAIN];
       placed = seen && reset_fall[WS_DOMAIN] > start && offset > 0.0
                && offset <= clock_period[WS_DOMAIN] + 0.01;
-`else
-      placed = 1'b1;
-`endif
       tries++;
     end
     boundary_result("ws release, last byte of a request", placed, replied && last_reply_matched,
@@ -601,6 +600,30 @@ task automatic first_cycle_request(input string domain);
   end
   eth_counts_unknown = 1'b1;
 endtask
+`else
+// Without the reset nets the first cycle cannot be found, so the request
+// follows the end of the reset, read from CONTROL, and only its answer is
+// checked.
+task automatic first_cycle_request(input string domain);
+  logic [31:0] value;
+  bit replied;
+  int set;
+  realtime start;
+
+  find_beams();
+  set = (eth_rx_bytes[request_offset[0] + 24] + 2) & 7;
+  domain_reset(domain);
+  start = $realtime;
+  value = '1;
+  while (value[12:8] != 5'h0 && $realtime - start < 20_000.0)
+    spi_read(REG_CONTROL, value);
+  upload_request(1, set, domain == "eth", domain == "eth" ? 60 : 70, 0, 0, 1'b0, replied);
+  check({"request after the end of an ", domain, " reset answered OK"}, value[12:8] == 5'h0 && last_reply_matched,
+        $sformatf("reset over %0.1f us after its write, replied %0d, OK %0d (not placed in the first cycle: %s)",
+                  ($realtime - start) / 1000.0, replied, last_reply_matched, UNWATCHED));
+  eth_counts_unknown = 1'b1;
+endtask
+`endif
 
 // ---------------------------------------------------------------- a tx reset during an upload
 
@@ -632,11 +655,11 @@ task automatic upload_tx_reset();
   end
   upload_request(3, set, 0, generation, 0, 0, 1'b0, replied);
   failures += !last_reply_matched;
-`ifndef TB_LOOPBACK
+`ifdef TB_RTL
   spanned = reset_rise[TX_DOMAIN] > start && reset_fall[TX_DOMAIN] > reset_rise[TX_DOMAIN]
             && reset_fall[TX_DOMAIN] < $realtime;
 `else
-  spanned = 1'b1;
+  spanned = 1'b0;
 `endif
   check_outcome("upload across a tx reset answered OK throughout and committed", failures == 0 && spanned,
                 $sformatf("%0d of 34 requests unanswered or not OK, tx reset within the upload %0d", failures, spanned));
@@ -660,7 +683,7 @@ task automatic retrain_lanes(input int period);
   realtime start;
 
   retrain_period = period;
-`ifndef TB_LOOPBACK
+`ifdef TB_RTL
   start = $realtime;
   est_link.lane_stuck[8] = 1'b1;
   while (retrain_dropped == 0.0 && $realtime - start < 3_000.0 * 20.0 / 3.0)
@@ -675,7 +698,7 @@ task automatic retrain_lanes(input int period);
 `endif
 endtask
 
-`ifndef TB_LOOPBACK
+`ifdef TB_RTL
 always @(negedge card.receiver.delay_loadn)
   if (retrain_period >= 0 && retrain_dropped == 0.0)
     retrain_dropped = $realtime;
@@ -765,6 +788,7 @@ endtask
 
 // ---------------------------------------------------------------- results
 
+
 task automatic report_boundaries();
   int total;
 
@@ -777,7 +801,7 @@ task automatic report_boundaries();
           boundary_detail[i]);
   end
   check_retrain();
-`ifndef TB_LOOPBACK
+`ifdef TB_RTL
   total = 0;
   for (int d = 0; d < 7; d++)
     total += taken_in_reset[d];
@@ -788,5 +812,8 @@ task automatic report_boundaries();
         $sformatf("rx %0d, coef %0d, ws %0d, tx pins %0d, eth rx %0d, eth tx %0d, reg %0d",
                   taken_in_reset[0], taken_in_reset[1], taken_in_reset[2], taken_in_reset[3], taken_in_reset[4],
                   taken_in_reset[5], taken_in_reset[6]));
+`else
+  note({"reset boundaries not watched: ", UNWATCHED, ". The in-reset check, the first-cycle placements and the ",
+        "reg read at the power-on release are left out"});
 `endif
 endtask

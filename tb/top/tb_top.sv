@@ -1,5 +1,15 @@
 `timescale 1ns / 1ps
 // Self-checking top-level testbench: one model case at the pins
+
+// Only the RTL builds reach the nets inside the card. The netlist build
+// defines TB_NETLIST and the stand-in TB_LOOPBACK, and every other build is
+// an RTL build, so a missing define cannot drop the reset-boundary watchers.
+`ifndef TB_NETLIST
+`ifndef TB_LOOPBACK
+`define TB_RTL
+`endif
+`endif
+
 module tb_top;
 
   import tb_pkg::*;
@@ -368,7 +378,7 @@ module tb_top;
     xcheck_from   = reset_release + 60_000.0;
     phy_tx.check_from = xcheck_from;
 
-`ifndef TB_LOOPBACK
+`ifdef TB_RTL
     // A read whose chip select reaches the card in the first reg cycle after
     // power-on reset. The host's select falls at the release edge and the
     // pad delay puts it inside the cycle that follows.
