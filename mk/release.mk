@@ -106,7 +106,7 @@ sim-netlist-build: $(NETLIST_BUILD)/vl/tb_top
 # testbench change cannot break make sim-netlist unseen.
 sim-netlist-lint: $(NETLIST_BUILD)/bfw_top.v $(TB_SOURCES) $(TB_HEADERS) $(TB_SNAPSHOT)/.done
 	verilator --lint-only $(TB_VERILATOR_FLAGS) $(NETLIST_TB) > $(NETLIST_BUILD)/lint.log 2>&1 \
-	  || { grep '%Error' $(NETLIST_BUILD)/lint.log | head -40; tail -n 3 $(NETLIST_BUILD)/lint.log; exit 1; }
+	  || { grep '^%Error' $(NETLIST_BUILD)/lint.log | head -40 | cut -c 1-300; exit 1; }
 	@echo "sim-netlist-lint: the netlist testbench elaborates ($(NETLIST_BUILD)/lint.log)"
 
 NETLIST_WALL_SECONDS ?= 21600

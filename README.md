@@ -23,7 +23,8 @@ each logged under `build/ci/`: the generated-table check, the model's unit
 tests, the document check, the constraint check, the self-tests of the
 crossing, clock-network and unit-resource checks, lint with Verilator, Icarus
 and Yosys at 24 and 26 subbands, the elaboration of the four-state testbench
-build, every unit testbench (the coefficient path and the lanes also at 26
+build and of the netlist testbench on Yosys's 4-subband netlist (`make
+sim-netlist-lint`), every unit testbench (the coefficient path and the lanes also at 26
 subbands), synthesis of the 26-subband product with `synth_ecp5`,
 `nextpnr-ecp5 --pack-only` and the check of the netlist's clock crossings
 against the crossing list, the same synthesis and crossing check of the
