@@ -51,7 +51,8 @@ def tracked_rtl():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("info", type=pathlib.Path, help="lcov file from verilator_coverage --write-info")
-    parser.add_argument("--runs", nargs="*", default=[], type=pathlib.Path, help="coverage files of the runs")
+    parser.add_argument("--data", type=pathlib.Path, required=True, help="folder of the runs' coverage files")
+    parser.add_argument("--cases", nargs="+", required=True, help="every case expected, each leaving <case>.dat")
     parser.add_argument("--require", type=float, default=90.0, help="required line coverage in percent")
     parser.add_argument("--uncovered", type=pathlib.Path,
                         help="file for the text of every uncovered line (default: uncovered.txt beside the info file)")
@@ -59,9 +60,12 @@ def main():
 
     verdict = Tally()
 
-    missing = [str(run) for run in args.runs if not run.is_file() or run.stat().st_size == 0]
-    verdict(not missing and args.runs != [], f"coverage data from every run: {len(args.runs) - len(missing)} of "
-            f"{len(args.runs)}{', missing ' + ' '.join(missing) if missing else ''}")
+    # A case that failed to build or run leaves no file, and its lines must
+    # not silently drop out of the figure.
+    expected = [args.data / f"{case}.dat" for case in args.cases]
+    missing = [path.stem for path in expected if not path.is_file() or path.stat().st_size == 0]
+    verdict(not missing, f"coverage data from every case: {len(expected) - len(missing)} of {len(expected)}"
+            f"{', missing ' + ' '.join(missing) if missing else ''}")
 
     if not args.info.is_file():
         verdict(False, f"merged coverage file {args.info} not found")

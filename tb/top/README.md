@@ -31,7 +31,7 @@ runs mode 0 at 10 MHz and samples MISO on the rising edge, as a host does.
 | `make sim-drift` | `drift_return` with `tb_return_probe.sv` bound in | Verilator, 4 subbands, 9,600 | outside CI, the period counter's loads and every user's first fresh precoder after the return |
 | `make sim-dense` | `dense_24` and `dense_26` with `tb_return_probe.sv` and `tb/unit/rx/tb_resync_probe.sv` bound in | Verilator, 24 and 26 subbands, 60,000 | outside CI, a full retrain in the densest traffic of the contract |
 | `make tb-case-<name>` | one case of `cases/` | as its `# build` line says | writes `build/tb/logs/<name>.log` and `.out` |
-| `make coverage` | all of the above | Verilator `--coverage-line` | line coverage of `rtl/`, 90 % required |
+| `make coverage` | all of the above | Verilator `--coverage-line` | line coverage of `rtl/`, 90 % required; a case that cannot be built or run to its end, or leaves no coverage data, fails it |
 | `make sim-loopback` | `ci_short` | Verilator, card stand-in | drivers and monitors against each other |
 | `make sim-selftest` | `ci_short` | Verilator, card stand-in | every check fails on its planted fault |
 | `make sim-selftest-4state` | `ci_short` | Icarus, card stand-in | an unknown weight output fails the four-state check |
@@ -212,7 +212,12 @@ already reports the periods of its free-running counter, whose numbers can
 equal the case's.
 
 The stand-in does not model resets, so the actions and the reset-boundary
-checks are only run against the RTL. The tx and eth tx boundaries are found
+checks are only run against the RTL. Yosys's netlist keeps none of the nets
+that the boundary watchers read, so `make sim-netlist` builds the testbench
+with `TB_NETLIST` and leaves them out, as its log says. There a `first_cycle`
+action fails, and the `first_cycle_eth` and `first_cycle_ws` steps send their
+request once `CONTROL` shows the reset over and check only the answer. Every
+other build is an RTL build. The tx and eth tx boundaries are found
 rather than placed. The case's action word is chosen so that the release
 meets a weight frame or a report, and a change in the RTL's timing can move
 it off, which the placement check then reports. Verilator is two-state, so
