@@ -384,8 +384,10 @@ module wt_tx
       crc <= crc_state_term(crc) ^ crc_data;
 
   // The pins are held low while tx is in reset, and carry idle words while
-  // only the ws side is.
-  always_ff @(posedge tx_clk)
+  // only the ws side is. The reset is asynchronous, since tx_clk stops before
+  // tx_rst asserts: a word held over the stop would reach the pins at the
+  // restart, while tx is still in reset.
+  always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
       tx_enable <= 1'b0;
       tx_word   <= '0;
