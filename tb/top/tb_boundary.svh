@@ -214,14 +214,144 @@ always @(posedge card.eth_tx_clk)
       && ((card.ack_valid === 1'b1 && card.ack_ready === 1'b1) || (card.rpt_valid === 1'b1 && card.rpt_ready === 1'b1)))
     taken(ETH_TX_DOMAIN);
 
+// ---------------------------------------------------------------- weight-link pins and the tx edge clock
+
+// The ODDRX2F outputs change only just after an edge of the tx edge clock.
+// While that clock is stopped every weight-link pin must hold its level and
+// never be unknown. A tx PLL loss stops the clock before the pins can clear,
+// so from the loss to the first edge of the returning clock they may hold
+// any level. Once the edge clock has started again in a reset, frame and
+// data must be low until tx leaves it, while the clock pair may still carry
+// a serializer's last clock bits. Otherwise every pin must be low in reset.
+// The levels are checked at every change and on the reference clock, since
+// a word lasts only 6.7 ns. The +plant_wt_toggle plusarg flips wt_data[0]
+// for 100 ns once the edge clock has been stopped for 2 us after tx first
+// ran, to show that the check can fail.
+localparam real WT_PIN_LAG_NS = 0.5;
+localparam real ECLK_GAP_NS   = 2.0;
+
+logic [13:0] wt_pins;
+bit          wt_flip = 1'b0;
+
+assign wt_pins = {wt_clk, wt_frame, wt_data[11:1], wt_data[0] ^ wt_flip};
+
+realtime eclk_last    = 0.0;
+realtime eclk_resumed = 0.0;
+realtime tx_unlock    = 0.0;
+int      wt_changes_stopped = 0;
+int      wt_unknown         = 0;
+int      wt_not_low         = 0;
+
+// stops of the edge clock after it first ran, with the pins they held
+int          eclk_stops = 0;
+realtime     eclk_stop_from    [4];
+realtime     eclk_stop_to      [4];
+logic [13:0] eclk_stop_pins    [4];
+int          eclk_stop_changes [4];
+int          changes_before_stop = 0;
+int          wt_clk_edges_in_reset    = 0;
+int          wt_clk_edges_frame_low   = 0;
+realtime     wt_clk_first_after_reset = 0.0;
+
+always @(card.tx_eclk) begin
+  if (eclk_last > 0.0 && $realtime - eclk_last > 100.0) begin
+    eclk_resumed = $realtime;
+    wt_clk_first_after_reset = 0.0;
+    if (eclk_stops < 4) begin
+      eclk_stop_from[eclk_stops]    = eclk_last;
+      eclk_stop_to[eclk_stops]      = $realtime;
+      eclk_stop_pins[eclk_stops]    = wt_pins;
+      eclk_stop_changes[eclk_stops] = wt_changes_stopped - changes_before_stop;
+      eclk_stops++;
+    end
+  end
+  changes_before_stop = wt_changes_stopped;
+  eclk_last = $realtime;
+end
+
+always @(negedge card.tx_lock)
+  tx_unlock = $realtime;
+
+// the pins that must be low now, tx being in reset
+function automatic logic [13:0] wt_low_mask();
+  if ($realtime - eclk_last > ECLK_GAP_NS && tx_unlock > 0.0 && tx_unlock > eclk_last - ECLK_GAP_NS)
+    return 14'h0000;
+  else if (eclk_resumed > reset_rise[TX_DOMAIN])
+    return 14'h1FFF;
+  else
+    return 14'h3FFF;
+endfunction
+
+always @(wt_pins) begin
+  if ($realtime > 0.0 && $realtime - eclk_last > WT_PIN_LAG_NS) begin
+    wt_changes_stopped++;
+    taken(TX_DOMAIN);
+  end
+  if ($realtime > 0.0 && $isunknown(wt_pins)) begin
+    wt_unknown++;
+    taken(TX_DOMAIN);
+  end
+  if (domain_held(TX_DOMAIN, card.tx_rst) && $realtime - reset_rise[TX_DOMAIN] > 40.0
+      && (|(wt_pins & wt_low_mask())) !== 1'b0) begin
+    wt_not_low++;
+    taken(TX_DOMAIN);
+  end
+end
+
+always @(wt_clk)
+  if (eclk_stops > 0 && card.tx_rst === 1'b1) begin
+    wt_clk_edges_in_reset++;
+    if (wt_frame !== 1'b1)
+      wt_clk_edges_frame_low++;
+  end else if (eclk_stops > 0 && wt_clk_first_after_reset == 0.0)
+    wt_clk_first_after_reset = $realtime;
+
+// Idle words from the release to the first frame's sync word, counted by
+// the first bit of each word a little after its rising clock edge. An idle
+// word has 1 there on every data lane, and the sync word does not.
+int wt_idle_words   = -1;
+int wt_idle_counted = 0;
+bit wt_idle_armed   = 1'b0;
+
+always @(negedge card.tx_rst)
+  if (eclk_stops > 0) begin
+    wt_idle_armed   = 1'b1;
+    wt_idle_counted = 0;
+  end
+
+always @(posedge wt_clk)
+  if (wt_idle_armed) begin
+    #(0.8);
+    if (wt_frame === 1'b1 && wt_data === 12'hFFF)
+      wt_idle_counted++;
+    else if (wt_frame === 1'b1) begin
+      wt_idle_words = wt_idle_counted;
+      wt_idle_armed = 1'b0;
+    end
+  end
+
+initial
+  if ($test$plusargs("plant_wt_toggle"))
+    forever begin
+      #(1_000.0);
+      if (reset_fall[TX_DOMAIN] > 0.0 && $realtime - eclk_last > 2_000.0) begin
+        wt_flip = 1'b1;
+        #(100.0);
+        wt_flip = 1'b0;
+        break;
+      end
+    end
+
 // Output levels in reset, sampled on the reference clock once the reset has
 // been on for a whole reference cycle, since the pins follow it through
 // their output registers.
 logic [2:0] held_before = '0;
 
 always @(posedge ref_clk_25) begin
-  if (held_before[0] && domain_held(TX_DOMAIN, card.tx_rst) && (|{wt_clk, wt_frame, wt_data}) === 1'b1)
+  if (held_before[0] && domain_held(TX_DOMAIN, card.tx_rst) && (|(wt_pins & wt_low_mask())) !== 1'b0) begin
+    wt_not_low++;
     taken(TX_DOMAIN);
+  end
   if (held_before[1] && domain_held(ETH_TX_DOMAIN, card.eth_tx_rst)
       && (|{rgmii_txc, rgmii_tx_ctl, rgmii_txd}) === 1'b1)
     taken(ETH_TX_DOMAIN);
@@ -788,6 +918,25 @@ endtask
 
 // ---------------------------------------------------------------- results
 
+`ifdef TB_RTL
+// The weight-link pins in reset and through each stop of the edge clock
+function automatic string tx_pins_detail();
+  string text;
+
+  text = $sformatf("tx pins: %0d samples or changes not low in reset where they must be, %0d changes with the edge clock stopped, %0d unknown",
+                   wt_not_low, wt_changes_stopped, wt_unknown);
+  for (int i = 0; i < eclk_stops; i++)
+    text = {text, $sformatf("; edge clock stopped %0.3f to %0.3f us, pins held clk %b frame %b data %03h, %0d changes",
+                            eclk_stop_from[i] / 1000.0, eclk_stop_to[i] / 1000.0, eclk_stop_pins[i][13],
+                            eclk_stop_pins[i][12], eclk_stop_pins[i][11:0], eclk_stop_changes[i])};
+  if (eclk_stops > 0) begin
+    text = {text, $sformatf("; tx released at %0.3f us, wt_clk edges in reset after a stop %0d (%0d with wt_frame low), first wt_clk edge out of reset at %0.3f us, %0d idle words before the next sync word",
+                            reset_fall[TX_DOMAIN] / 1000.0, wt_clk_edges_in_reset, wt_clk_edges_frame_low,
+                            wt_clk_first_after_reset / 1000.0, wt_idle_words)};
+  end
+  return text;
+endfunction
+`endif
 
 task automatic report_boundaries();
   int total;
@@ -808,6 +957,8 @@ task automatic report_boundaries();
   for (int d = 0; d < 7; d++)
     if (taken_in_reset[d] > 0)
       note($sformatf("%s: first at %0.3f us", boundary_domain(d), first_taken[d] / 1000.0));
+  if (taken_in_reset[TX_DOMAIN] > 0 || eclk_stops > 0)
+    note(tx_pins_detail());
   check("no port takes a transfer while its domain is in reset", total == 0,
         $sformatf("rx %0d, coef %0d, ws %0d, tx pins %0d, eth rx %0d, eth tx %0d, reg %0d",
                   taken_in_reset[0], taken_in_reset[1], taken_in_reset[2], taken_in_reset[3], taken_in_reset[4],

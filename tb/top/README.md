@@ -75,7 +75,7 @@ the steps after the stream run.
 | `host_irq_n` released | asserted while no interrupt is enabled |
 | first fresh precoder after an outage | none within 1 ms of the estimate link's return |
 | frames sent by their stated stream words | a frame of a `sent_by` line not ended when the link reaches its word |
-| no port takes a transfer while its domain is in reset | an estimate word or frame end stored by the estimate buffer, or a buffer descriptor, upload request, frame event, completion, reply or report taken, at an edge where the taking domain's reset net is asserted, or the weight link, the RGMII transmit pins or MISO driven while their domain is in reset |
+| no port takes a transfer while its domain is in reset | an estimate word or frame end stored by the estimate buffer, or a buffer descriptor, upload request, frame event, completion, reply or report taken, at an edge where the taking domain's reset net is asserted, the RGMII transmit pins or MISO driven while their domain is in reset, a weight-link pin changing while the tx edge clock is stopped, or unknown, or a weight-link pin not low while tx is in reset (checked at every change and on the reference clock): from a tx PLL loss to the first edge of the returning edge clock any level is allowed, and once the edge clock has started again in the reset only frame and data must be low |
 | transfer placed in the first cycle after a release | a `first_cycle` access not on the pins in the first cycle of its domain after the reset net releases, or no frame or report waiting at the crossing when it opens again |
 | outcome of the interface for a release | that access not carried out, or not refused, as the interface states |
 | upload across a tx reset | a request of the upload not answered `OK`, or the tx reset not inside the upload |
@@ -185,11 +185,12 @@ later. The tx and eth tx releases are seen at their crossings.
 | tx | the lanes' frame at the weight crossing's first open cycle | a frame begun before it discarded, the next whole frame sent |
 | eth tx | a report made while eth is in reset | held, taken by the crossing in its first open cycle, on the line no sooner than 12 byte times after the release |
 
-Three plusargs show that these checks can fail. `+boundary_shift=<n>` moves
+Four plusargs show that these checks can fail. `+boundary_shift=<n>` moves
 every placed access by n cycles of its domain, `+boundary_expect_wrong`
-expects the opposite of every outcome, and `+plant_late_reset_ns=<ns>` makes
+expects the opposite of every outcome, `+plant_late_reset_ns=<ns>` makes
 the in-reset check count each domain as in reset for that long after its
-release.
+release, and `+plant_wt_toggle` flips `wt_data[0]` for 100 ns once the tx edge
+clock has been stopped for 2 µs after tx first ran, as in a tx PLL loss.
 
 ## Loopback and planted faults
 
