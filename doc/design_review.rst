@@ -8,8 +8,9 @@ M9 from the Murphi models of the beam-set upload (``model/murphi``, run by
 ``make model``), rows D1 to D6 from a review of the estimate receiver
 without the DLL (*Known issues*, P1), given the requirements and the
 receiver's text of the specification only, and rows E1 to E6 from a review
-of the changed receiver and clock text of release 2.0, given the same. The fixes are in the specification
-and the interface.
+of the changed receiver and clock text of release 2.0, given the same, and
+row E7 from the tx PLL loss case after release 2.0. The fixes are in the
+specification and the interface, and for E7 in the RTL too.
 
 The last column names the tests and runs that check each case: unit
 testbenches by their target and scenario or case, top-level cases of
@@ -489,3 +490,27 @@ it ran on.
      - * ``make clock-selftest`` (a listed entry passes, an unlisted one and
          a listed one with register pins fail)
        * ``make pin-probe`` (in CI)
+   * - E7
+     - ``tx_pll_loss`` failed its in-reset check on the release 2.0 RTL: the
+       weight-link pins held the level of their last bit through the 20 µs
+       of the tx PLL loss, where the interface gave them low, since the loss
+       stops the serializers' clock before their reset reaches the pins.
+       Checked at every pin change, every tx reset and PLL loss also sent
+       one word while tx was still in reset, 0.2 µs before the release (the
+       cut frame's last word after the loss, an idle word after a
+       ``CONTROL`` reset), which the check on the reference clock had
+       missed.
+     - minor
+     - The interface states the levels held through a PLL loss, the low
+       pins after it and the clock cycles a serializer can repeat at the
+       restart (*Weight link through a tx reset*). ``tx_enable`` and
+       ``tx_word`` clear asynchronously on the tx reset, so the restart
+       takes no word from before it. The in-reset check follows the edge
+       clock and looks at every change.
+     - * ``tx_pll_loss`` (34 passed, the pins static and never unknown
+         through the loss, low from the lock's return until the release,
+         259 idle words before the next frame)
+       * ``tx_pll_loss`` with ``+plant_wt_toggle`` (a toggle during the loss
+         fails the check)
+       * ``reset_boundaries``, ``reset_boundaries_26`` and ``make sim-short``
+         (tx resets, frame and data low until the release)

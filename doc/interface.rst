@@ -46,8 +46,9 @@ reset, and never float or go unknown:
 ==================================  ==============================================
 Outputs                             Level in reset
 ==================================  ==============================================
-``wt_clk``, ``wt_frame``,           low (true pin low), while tx is in reset
-``wt_data``
+``wt_clk``, ``wt_frame``,           low (true pin low), while tx is in reset,
+``wt_data``                         except as *Weight link through a tx reset*
+                                    states
 ``rgmii_txc``, ``rgmii_tx_ctl``,    low, while eth is in reset
 ``rgmii_txd``
 ``phy_reset_n``                     low during power-on reset and 10 ms after it
@@ -141,6 +142,56 @@ is not fixed. A frame is sent whole or not at all.
 Frames that the weighted sum starts while the link's crossing is closed (tx in
 reset) are discarded. After the tx domain leaves reset the link sends idle
 words until the next whole frame.
+
+Weight link through a tx reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weight-link pins are driven by ODDRX2F serializers, which change their
+outputs only on edges of the tx edge clock. A tx reset stops that clock,
+holds the serializers in reset, and starts the clock again about 0.2 µs
+before tx leaves reset. The pins are low while tx is in reset, with two
+exceptions:
+
+* A tx PLL loss stops the edge clock with the PLL, before the serializers'
+  reset can reach the pins. Until the PLL locks again the clock pair has no
+  edges, and the frame and data pins hold the level of the last bit they
+  sent. The pins are driven throughout and never float or go unknown. Their
+  levels depend on where the loss cut the word, and the device's serializer
+  may clear them instead, which no documentation we found settles, so the
+  card must take no meaning from them.
+* When the edge clock starts again, a serializer that saw no rising edge of
+  it while in reset sends the second half of its last nibble once more. The
+  clock pair can then carry up to two clock cycles while tx is still in
+  reset, with frame and data low (known issue W17 for a reset that cuts a
+  frame).
+
+The 20 µs loss of ``tx_pll_loss`` shows the sequence (``make
+tb-case-tx_pll_loss`` at ``8073755``):
+
+==============================  =========  ==============================================
+Event                           Time (µs)  Weight-link pins
+==============================  =========  ==============================================
+Lock lost, edge clock stops     465.995    no edge on any pin for 20.0 µs, ``wt_clk`` 0,
+                                           ``wt_frame`` 1 and ``wt_data`` ``12'h228`` held
+Lock back                       485.996    every pin low at the returning clock's first
+                                           edge
+Edge clock starts again         496.424    every pin low, no edge on the clock pair
+tx leaves reset                 496.638    every pin low
+First forwarded clock edge      496.651    frame clock ``1100`` and idle words
+First frame's sync word                    after 259 idle words (1.73 µs)
+==============================  =========  ==============================================
+
+The receiving card can rely on this, because a source-synchronous receiver
+samples only on edges of the forwarded clock. Pins without edges deliver no
+bits, however long the loss lasts and whatever level they hold. Clock edges
+before tx leaves reset come with frame and data low, so no word there
+carries the frame clock. The first words after the release carry the frame
+clock and idle words, never part of a frame, so the card aligns again on the
+frame clock before the next whole frame begins. In ``tx_pll_loss`` the
+testbench's receiver was aligned again 10.7 µs after the lock returned. After
+the ``CONTROL`` reset of tx in ``ci_short`` the clock pair carried the two
+cycles at the restart, 0.21 µs before the release, with frame and data low
+(``make sim-short`` at ``8073755``).
 
 Ethernet
 --------

@@ -163,6 +163,22 @@ W16    Data-lane skews spread evenly over the assumed ±1.0 ns can      The idle
                                                                        and is not built. Lanes in clusters give three to five
                                                                        unknown steps, which the recovery bound of A4 covers. No test
                                                                        has these skews.
+W17    A tx reset that cuts a frame can send each data lane's last     The ODDRX2F model clears its word only at a rising edge of
+       two bits once more when the edge clock starts again, while tx   the edge clock in reset, and a ``CONTROL`` reset of tx stops
+       is still in reset                                               the clock at its next falling edge, so depending on the phase
+                                                                       a serializer keeps its last word over the stop and sends that
+                                                                       word's second half again at the restart. On the clock pair
+                                                                       these are the up to two cycles that the interface allows
+                                                                       (*Weight link through a tx reset*). On a data lane they are
+                                                                       bits 1 and 0 of its last nibble, low after an idle word.
+                                                                       ``ci_short``, ``domain_resets`` and ``upload_resets`` showed
+                                                                       the two clock cycles with every frame and data pin low
+                                                                       (``make sim-short`` and ``make tb-case-<name>`` at
+                                                                       ``8073755``). No case has cut a frame this way, and the
+                                                                       in-reset check would then fail. Whether the device's ODDRX2F
+                                                                       does the same is not known. Asserting the serializer reset a
+                                                                       reference cycle before the edge clock stops would clear every
+                                                                       serializer in the model, and is not built.
 =====  ==============================================================  =============================================================
 
 Tests missing or failing
@@ -216,15 +232,4 @@ V17    The testbench's ws clock runs about 80 ppm slow                 The EHXPL
                                                                        slow to get the specification's 200 ppm against the counter,
                                                                        outside the contract's figure measured against a nominal
                                                                        clock.
-V18    ``tx_pll_loss`` fails its in-reset check: the weight-link pins  The interface gives the weight-link pins low while tx is in
-       keep their last bit while the tx PLL is unlocked                reset. The edge clock stops with the tx PLL, and the
-                                                                       project's ODDRX2F model acts on RST only at ECLK edges, so
-                                                                       the pins hold the level of their last bit through the loss
-                                                                       (494 samples not low while tx is in reset in a 20 µs loss,
-                                                                       ``make sim-directed`` at ``d4a5456``, run record *Resets at
-                                                                       the pins*). Whether the device's ODDRX2F clears without its
-                                                                       clock is not known here, so either the RTL must hold the pins
-                                                                       low another way or the interface must say that they hold. The
-                                                                       case stays failing and listed. The outputs never float or go
-                                                                       unknown.
 =====  ==============================================================  =============================================================

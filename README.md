@@ -123,7 +123,7 @@ tests and documents. The pinout and the clocks are those of release 1.0.
 
 | Item | Best figure and what limits it | Run |
 |---|---|---|
-| tx PLL loss | `tx_pll_loss` fails its in-reset check: the weight-link pins hold their last bit, not low, while the tx edge clock is stopped | `make sim-directed`, known issue V18 |
+| tx PLL loss | `tx_pll_loss` fails its in-reset check: the weight-link pins hold their last bit, not low, while the tx edge clock is stopped | `make sim-directed`, known issue V18, closed after the release by the interface's *Weight link through a tx reset* and the RTL's clear of the word sent at the edge clock's restart (design review E7) |
 | Evenly spread lane skews | training can find every step unknown and never bring the link up; not fixed | known issue W16 |
 | Reference clock entry | over general routing from its frozen pin to its buffer | known issue T6 |
 | Hold and port timing | hold is checked without clock skew (smallest margin 0.317 ns), and no port is timed; the I/O budgets rest on data-sheet figures | known issue A3 |
