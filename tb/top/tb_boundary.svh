@@ -748,7 +748,7 @@ task automatic first_cycle_request(input string domain);
   while (value[12:8] != 5'h0 && $realtime - start < 20_000.0)
     spi_read(REG_CONTROL, value);
   upload_request(1, set, domain == "eth", domain == "eth" ? 60 : 70, 0, 0, 1'b0, replied);
-  check({"request after the end of an ", domain, " reset answered OK"}, value[12:8] == 5'h0 && last_reply_matched,
+  check({"request after the end of the ", domain, " reset answered OK"}, value[12:8] == 5'h0 && last_reply_matched,
         $sformatf("reset over %0.1f us after its write, replied %0d, OK %0d (not placed in the first cycle: %s)",
                   ($realtime - start) / 1000.0, replied, last_reply_matched, UNWATCHED));
   eth_counts_unknown = 1'b1;
