@@ -106,7 +106,10 @@ function automatic int frame_of(input int period, input int user);
   return -1;
 endfunction
 
-`ifndef TB_LOOPBACK
+// The watchers below read nets inside the card, which only the RTL builds
+// have (TB_RTL). Yosys's netlist is flattened and renamed, and the card
+// stand-in has no resets, so their first-cycle actions fail.
+`ifdef TB_RTL
 
 // ---------------------------------------------------------------- reset nets and clocks
 
@@ -211,14 +214,144 @@ always @(posedge card.eth_tx_clk)
       && ((card.ack_valid === 1'b1 && card.ack_ready === 1'b1) || (card.rpt_valid === 1'b1 && card.rpt_ready === 1'b1)))
     taken(ETH_TX_DOMAIN);
 
+// ---------------------------------------------------------------- weight-link pins and the tx edge clock
+
+// The ODDRX2F outputs change only just after an edge of the tx edge clock.
+// While that clock is stopped every weight-link pin must hold its level and
+// never be unknown. A tx PLL loss stops the clock before the pins can clear,
+// so from the loss to the first edge of the returning clock they may hold
+// any level. Once the edge clock has started again in a reset, frame and
+// data must be low until tx leaves it, while the clock pair may still carry
+// a serializer's last clock bits. Otherwise every pin must be low in reset.
+// The levels are checked at every change and on the reference clock, since
+// a word lasts only 6.7 ns. The +plant_wt_toggle plusarg flips wt_data[0]
+// for 100 ns once the edge clock has been stopped for 2 us after tx first
+// ran, to show that the check can fail.
+localparam real WT_PIN_LAG_NS = 0.5;
+localparam real ECLK_GAP_NS   = 2.0;
+
+logic [13:0] wt_pins;
+bit          wt_flip = 1'b0;
+
+assign wt_pins = {wt_clk, wt_frame, wt_data[11:1], wt_data[0] ^ wt_flip};
+
+realtime eclk_last    = 0.0;
+realtime eclk_resumed = 0.0;
+realtime tx_unlock    = 0.0;
+int      wt_changes_stopped = 0;
+int      wt_unknown         = 0;
+int      wt_not_low         = 0;
+
+// stops of the edge clock after it first ran, with the pins they held
+int          eclk_stops = 0;
+realtime     eclk_stop_from    [4];
+realtime     eclk_stop_to      [4];
+logic [13:0] eclk_stop_pins    [4];
+int          eclk_stop_changes [4];
+int          changes_before_stop = 0;
+int          wt_clk_edges_in_reset    = 0;
+int          wt_clk_edges_frame_low   = 0;
+realtime     wt_clk_first_after_reset = 0.0;
+
+always @(card.tx_eclk) begin
+  if (eclk_last > 0.0 && $realtime - eclk_last > 100.0) begin
+    eclk_resumed = $realtime;
+    wt_clk_first_after_reset = 0.0;
+    if (eclk_stops < 4) begin
+      eclk_stop_from[eclk_stops]    = eclk_last;
+      eclk_stop_to[eclk_stops]      = $realtime;
+      eclk_stop_pins[eclk_stops]    = wt_pins;
+      eclk_stop_changes[eclk_stops] = wt_changes_stopped - changes_before_stop;
+      eclk_stops++;
+    end
+  end
+  changes_before_stop = wt_changes_stopped;
+  eclk_last = $realtime;
+end
+
+always @(negedge card.tx_lock)
+  tx_unlock = $realtime;
+
+// the pins that must be low now, tx being in reset
+function automatic logic [13:0] wt_low_mask();
+  if ($realtime - eclk_last > ECLK_GAP_NS && tx_unlock > 0.0 && tx_unlock > eclk_last - ECLK_GAP_NS)
+    return 14'h0000;
+  else if (eclk_resumed > reset_rise[TX_DOMAIN])
+    return 14'h1FFF;
+  else
+    return 14'h3FFF;
+endfunction
+
+always @(wt_pins) begin
+  if ($realtime > 0.0 && $realtime - eclk_last > WT_PIN_LAG_NS) begin
+    wt_changes_stopped++;
+    taken(TX_DOMAIN);
+  end
+  if ($realtime > 0.0 && $isunknown(wt_pins)) begin
+    wt_unknown++;
+    taken(TX_DOMAIN);
+  end
+  if (domain_held(TX_DOMAIN, card.tx_rst) && $realtime - reset_rise[TX_DOMAIN] > 40.0
+      && (|(wt_pins & wt_low_mask())) !== 1'b0) begin
+    wt_not_low++;
+    taken(TX_DOMAIN);
+  end
+end
+
+always @(wt_clk)
+  if (eclk_stops > 0 && card.tx_rst === 1'b1) begin
+    wt_clk_edges_in_reset++;
+    if (wt_frame !== 1'b1)
+      wt_clk_edges_frame_low++;
+  end else if (eclk_stops > 0 && wt_clk_first_after_reset == 0.0)
+    wt_clk_first_after_reset = $realtime;
+
+// Idle words from the release to the first frame's sync word, counted by
+// the first bit of each word a little after its rising clock edge. An idle
+// word has 1 there on every data lane, and the sync word does not.
+int wt_idle_words   = -1;
+int wt_idle_counted = 0;
+bit wt_idle_armed   = 1'b0;
+
+always @(negedge card.tx_rst)
+  if (eclk_stops > 0) begin
+    wt_idle_armed   = 1'b1;
+    wt_idle_counted = 0;
+  end
+
+always @(posedge wt_clk)
+  if (wt_idle_armed) begin
+    #(0.8);
+    if (wt_frame === 1'b1 && wt_data === 12'hFFF)
+      wt_idle_counted++;
+    else if (wt_frame === 1'b1) begin
+      wt_idle_words = wt_idle_counted;
+      wt_idle_armed = 1'b0;
+    end
+  end
+
+initial
+  if ($test$plusargs("plant_wt_toggle"))
+    forever begin
+      #(1_000.0);
+      if (reset_fall[TX_DOMAIN] > 0.0 && $realtime - eclk_last > 2_000.0) begin
+        wt_flip = 1'b1;
+        #(100.0);
+        wt_flip = 1'b0;
+        break;
+      end
+    end
+
 // Output levels in reset, sampled on the reference clock once the reset has
 // been on for a whole reference cycle, since the pins follow it through
 // their output registers.
 logic [2:0] held_before = '0;
 
 always @(posedge ref_clk_25) begin
-  if (held_before[0] && domain_held(TX_DOMAIN, card.tx_rst) && (|{wt_clk, wt_frame, wt_data}) === 1'b1)
+  if (held_before[0] && domain_held(TX_DOMAIN, card.tx_rst) && (|(wt_pins & wt_low_mask())) !== 1'b0) begin
+    wt_not_low++;
     taken(TX_DOMAIN);
+  end
   if (held_before[1] && domain_held(ETH_TX_DOMAIN, card.eth_tx_rst)
       && (|{rgmii_txc, rgmii_tx_ctl, rgmii_txd}) === 1'b1)
     taken(ETH_TX_DOMAIN);
@@ -527,11 +660,18 @@ endtask
 
 `else
 
+// A transfer that cannot be placed fails its checks.
+localparam string UNWATCHED = "no reset nets in this build, the RTL builds only";
+
 task automatic first_cycle_frame(input int d, input int period, input int user, input int word);
+  boundary_result($sformatf("%s release, sync word of period %0d user %0d", boundary_domain(d), period, user),
+                  1'b0, 1'b0, UNWATCHED);
 endtask
 task automatic first_cycle_tx();
+  boundary_result("tx release, weight frame at the crossing's first open cycle", 1'b0, 1'b0, UNWATCHED);
 endtask
 task automatic first_cycle_eth_tx();
+  boundary_result("eth tx release, report held on the ws side", 1'b0, 1'b0, UNWATCHED);
 endtask
 task automatic finish_first_cycle_tx();
 endtask
@@ -549,50 +689,39 @@ endtask
 // the interface serves it. The ws release is predicted from the assertion
 // and the frame sent to end there, and a try that misses the cycle is
 // repeated with a newer generation.
+`ifdef TB_RTL
 task automatic first_cycle_request(input string domain);
   bit replied, seen, placed;
   int set, tries;
   realtime start, offset;
 
   find_beams();
-  set    = (eth_rx_bytes[request_offset[0] + 24] + 2) & 7;
-  seen   = 1'b1;
-  placed = 1'b1;
-  offset = 0.0;
+  set = (eth_rx_bytes[request_offset[0] + 24] + 2) & 7;
   if (domain == "eth") begin
     start = $realtime;
     reset_in_background("eth");
-`ifndef TB_LOOPBACK
     wait_reset_fall(ETH_RX_DOMAIN, start, seen);
     repeat (boundary_shift) @(posedge rgmii_rxc);
-`endif
     upload_request(1, set, 1, 60, 0, 0, 1'b0, replied);
-`ifndef TB_LOOPBACK
     offset = phy_rx.first_edge - reset_fall[ETH_RX_DOMAIN];
     placed = seen && offset > 0.0 && offset <= clock_period[ETH_RX_DOMAIN] + 0.01;
-`endif
     boundary_result("eth rx release, first byte of a request", placed, replied && last_reply_matched,
                     $sformatf("first byte at the pins %0.2f ns after the release edge, answered OK %0d", offset,
                               last_reply_matched));
   end else begin
     placed = 1'b0;
     tries  = 0;
+    offset = 0.0;
     while (tries < 6 && !placed) begin
       start = $realtime;
       reset_in_background("ws");
-`ifndef TB_LOOPBACK
       wait_reset_rise(WS_DOMAIN, start, seen);
       request_last_edge = predicted_release(WS_DOMAIN, reset_rise[WS_DOMAIN])
                           + real'(boundary_shift + 1) * clock_period[WS_DOMAIN] - 0.05;
-`endif
       upload_request(1, set, 0, 70 + tries, 0, 0, 1'b1, replied);
-`ifndef TB_LOOPBACK
       offset = phy_rx.last_edge - reset_fall[WS_DOMAIN];
       placed = seen && reset_fall[WS_DOMAIN] > start && offset > 0.0
                && offset <= clock_period[WS_DOMAIN] + 0.01;
-`else
-      placed = 1'b1;
-`endif
       tries++;
     end
     boundary_result("ws release, last byte of a request", placed, replied && last_reply_matched,
@@ -601,6 +730,30 @@ task automatic first_cycle_request(input string domain);
   end
   eth_counts_unknown = 1'b1;
 endtask
+`else
+// Without the reset nets the first cycle cannot be found, so the request
+// follows the end of the reset, read from CONTROL, and only its answer is
+// checked.
+task automatic first_cycle_request(input string domain);
+  logic [31:0] value;
+  bit replied;
+  int set;
+  realtime start;
+
+  find_beams();
+  set = (eth_rx_bytes[request_offset[0] + 24] + 2) & 7;
+  domain_reset(domain);
+  start = $realtime;
+  value = '1;
+  while (value[12:8] != 5'h0 && $realtime - start < 20_000.0)
+    spi_read(REG_CONTROL, value);
+  upload_request(1, set, domain == "eth", domain == "eth" ? 60 : 70, 0, 0, 1'b0, replied);
+  check({"request after the end of the ", domain, " reset answered OK"}, value[12:8] == 5'h0 && last_reply_matched,
+        $sformatf("reset over %0.1f us after its write, replied %0d, OK %0d (not placed in the first cycle: %s)",
+                  ($realtime - start) / 1000.0, replied, last_reply_matched, UNWATCHED));
+  eth_counts_unknown = 1'b1;
+endtask
+`endif
 
 // ---------------------------------------------------------------- a tx reset during an upload
 
@@ -632,11 +785,11 @@ task automatic upload_tx_reset();
   end
   upload_request(3, set, 0, generation, 0, 0, 1'b0, replied);
   failures += !last_reply_matched;
-`ifndef TB_LOOPBACK
+`ifdef TB_RTL
   spanned = reset_rise[TX_DOMAIN] > start && reset_fall[TX_DOMAIN] > reset_rise[TX_DOMAIN]
             && reset_fall[TX_DOMAIN] < $realtime;
 `else
-  spanned = 1'b1;
+  spanned = 1'b0;
 `endif
   check_outcome("upload across a tx reset answered OK throughout and committed", failures == 0 && spanned,
                 $sformatf("%0d of 34 requests unanswered or not OK, tx reset within the upload %0d", failures, spanned));
@@ -660,7 +813,7 @@ task automatic retrain_lanes(input int period);
   realtime start;
 
   retrain_period = period;
-`ifndef TB_LOOPBACK
+`ifdef TB_RTL
   start = $realtime;
   est_link.lane_stuck[8] = 1'b1;
   while (retrain_dropped == 0.0 && $realtime - start < 3_000.0 * 20.0 / 3.0)
@@ -675,7 +828,7 @@ task automatic retrain_lanes(input int period);
 `endif
 endtask
 
-`ifndef TB_LOOPBACK
+`ifdef TB_RTL
 always @(negedge card.receiver.delay_loadn)
   if (retrain_period >= 0 && retrain_dropped == 0.0)
     retrain_dropped = $realtime;
@@ -765,6 +918,26 @@ endtask
 
 // ---------------------------------------------------------------- results
 
+`ifdef TB_RTL
+// The weight-link pins in reset and through each stop of the edge clock
+function automatic string tx_pins_detail();
+  string text;
+
+  text = $sformatf("tx pins: %0d samples or changes not low in reset where they must be, %0d changes with the edge clock stopped, %0d unknown",
+                   wt_not_low, wt_changes_stopped, wt_unknown);
+  for (int i = 0; i < eclk_stops; i++)
+    text = {text, $sformatf("; edge clock stopped %0.3f to %0.3f us, pins held clk %b frame %b data %03h, %0d changes",
+                            eclk_stop_from[i] / 1000.0, eclk_stop_to[i] / 1000.0, eclk_stop_pins[i][13],
+                            eclk_stop_pins[i][12], eclk_stop_pins[i][11:0], eclk_stop_changes[i])};
+  if (eclk_stops > 0) begin
+    text = {text, $sformatf("; tx released at %0.3f us, wt_clk edges in reset after a stop %0d (%0d with wt_frame low), first wt_clk edge out of reset at %0.3f us, %0d idle words before the next sync word",
+                            reset_fall[TX_DOMAIN] / 1000.0, wt_clk_edges_in_reset, wt_clk_edges_frame_low,
+                            wt_clk_first_after_reset / 1000.0, wt_idle_words)};
+  end
+  return text;
+endfunction
+`endif
+
 task automatic report_boundaries();
   int total;
 
@@ -777,16 +950,21 @@ task automatic report_boundaries();
           boundary_detail[i]);
   end
   check_retrain();
-`ifndef TB_LOOPBACK
+`ifdef TB_RTL
   total = 0;
   for (int d = 0; d < 7; d++)
     total += taken_in_reset[d];
   for (int d = 0; d < 7; d++)
     if (taken_in_reset[d] > 0)
       note($sformatf("%s: first at %0.3f us", boundary_domain(d), first_taken[d] / 1000.0));
+  if (taken_in_reset[TX_DOMAIN] > 0 || eclk_stops > 0)
+    note(tx_pins_detail());
   check("no port takes a transfer while its domain is in reset", total == 0,
         $sformatf("rx %0d, coef %0d, ws %0d, tx pins %0d, eth rx %0d, eth tx %0d, reg %0d",
                   taken_in_reset[0], taken_in_reset[1], taken_in_reset[2], taken_in_reset[3], taken_in_reset[4],
                   taken_in_reset[5], taken_in_reset[6]));
+`else
+  note({"reset boundaries not watched: ", UNWATCHED, ". The in-reset check, the first-cycle placements and the ",
+        "reg read at the power-on release are left out"});
 `endif
 endtask

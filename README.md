@@ -23,7 +23,8 @@ each logged under `build/ci/`: the generated-table check, the model's unit
 tests, the document check, the constraint check, the self-tests of the
 crossing, clock-network and unit-resource checks, lint with Verilator, Icarus
 and Yosys at 24 and 26 subbands, the elaboration of the four-state testbench
-build, every unit testbench (the coefficient path and the lanes also at 26
+build and of the netlist testbench on Yosys's 4-subband netlist (`make
+sim-netlist-lint`), every unit testbench (the coefficient path and the lanes also at 26
 subbands), synthesis of the 26-subband product with `synth_ecp5`,
 `nextpnr-ecp5 --pack-only` and the check of the netlist's clock crossings
 against the crossing list, the same synthesis and crossing check of the
@@ -123,7 +124,7 @@ tests and documents. The pinout and the clocks are those of release 1.0.
 
 | Item | Best figure and what limits it | Run |
 |---|---|---|
-| tx PLL loss | `tx_pll_loss` fails its in-reset check: the weight-link pins hold their last bit, not low, while the tx edge clock is stopped | `make sim-directed`, known issue V18 |
+| tx PLL loss | `tx_pll_loss` fails its in-reset check: the weight-link pins hold their last bit, not low, while the tx edge clock is stopped | `make sim-directed`, known issue V18, closed after the release by the interface's *Weight link through a tx reset* and the RTL's clear of the word sent at the edge clock's restart (design review E7) |
 | Evenly spread lane skews | training can find every step unknown and never bring the link up; not fixed | known issue W16 |
 | Reference clock entry | over general routing from its frozen pin to its buffer | known issue T6 |
 | Hold and port timing | hold is checked without clock skew (smallest margin 0.317 ns), and no port is timed; the I/O budgets rest on data-sheet figures | known issue A3 |
