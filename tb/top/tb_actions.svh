@@ -797,7 +797,7 @@ endtask
 realtime link_rise [16];
 int      link_rises = 0;
 
-`ifndef TB_LOOPBACK
+`ifdef TB_RTL
 always @(posedge card.link_up) begin
   if (link_rises < 16)
     link_rise[link_rises] = $realtime;

@@ -25,7 +25,7 @@ crossing, clock-network and unit-resource checks, lint with Verilator, Icarus
 and Yosys at 24 and 26 subbands, the elaboration of the four-state testbench
 build and of the netlist testbench on Yosys's 4-subband netlist (`make
 sim-netlist-lint`), every unit testbench (the coefficient path and the lanes also at 26
-subbands), synthesis of the 26-subband product with `synth_ecp5`,
+subbands, and the scheduler's expiry action), synthesis of the 26-subband product with `synth_ecp5`,
 `nextpnr-ecp5 --pack-only` and the check of the netlist's clock crossings
 against the crossing list, the same synthesis and crossing check of the
 24-subband build, the pinout probe placed and routed with a load on every
@@ -66,7 +66,7 @@ with NumPy, pytest and docutils come from Debian's packages.
 | `make model` | the Murphi models of the beam-set upload (rumur) |
 | `make model-stats` | quantization loss, rank and selection statistics of the model |
 | `make unit-coef-full`, `unit-rx-full`, `unit-ws_sched-full` | unit testbenches at full size (`unit-coef-full` at 24 and 26 subbands, the others at `NUM_SUBBANDS`) |
-| `make unit-ws_expire` | the scheduler's `EXPIRE` action against completions, waiting jobs, every user and a ws reset (not yet part of `make ci`) |
+| `make unit-ws_expire` | the scheduler's `EXPIRE` action against completions, waiting jobs, every user and a ws reset |
 | `make ooc-rx`, `ooc-ws_sched`, `ooc-coef`, `ooc-eth`, `ooc-reg`, `ooc-ws_dp`, `ooc-top` | units placed and routed out of context |
 
 The 26-subband build is the product and the default. `NUM_SUBBANDS=24` selects
