@@ -32,8 +32,10 @@ and check only the answer. The log says so:
 
 That run is `make sim-netlist` at `8073755` (35 passed, 0 failed, 65.8
 minutes of wall time on a machine loaded to 35, 21 of them building). Release
-2.0 had 36 checks, the one left out being the read placed in the first reg
-cycle after power-on. `9a321b7` changes only the wording of the two request
+2.0's netlist run had 36 checks, but its request checks were the older ones
+from before the reset watchers, so the counts are not of the same checks. The
+check this build leaves out is the read placed in the first reg cycle after
+power-on. `9a321b7` changes only the wording of the two request
 checks, and its netlist testbench elaborates.
 
 `make ci` now runs `make sim-netlist-lint` last in its first group: the
@@ -93,7 +95,7 @@ A serializer that had no rising edge of its clock in reset also repeats the
 second half of its last nibble at the restart. On the clock pair that is up
 to two cycles, with frame and data low after an idle word, and the interface
 allows it. On a data lane after a reset that cuts a frame it would be two
-bits of the cut word, which no case has produced (known issue W17).
+bits of the cut word, which no case has produced (known issue W20).
 
 The final check, on the release 2.0 RTL and with the fix:
 
@@ -149,4 +151,4 @@ else had failed. It is no result.
   bridges are one group of three pins where they were two groups.
 - What the device's ODDRX2F, ECLKSYNCB and EHXPLLL do at a loss of lock.
   Every figure above comes from the project's own models (known issues V8
-  and W17).
+  and W20).
