@@ -989,8 +989,9 @@ ws           Abandons the running and waiting jobs (the transmitter discards
              again with the next period.
 tx           Cuts short the frame being sent and holds the weight link pins
              low. The weighted sum runs on at its normal rate and its
-             weights are discarded while the crossing is closed. On release
-             the edge clock restarts, idle words are sent, and sending
+             weights are discarded while the crossing is closed. The edge
+             clock starts again about 0.2 µs before the release (four ref
+             cycles after the divider), idle words are sent, and sending
              starts with the next whole frame that begins after the crossing
              reopens. Clears ``TX_FRAMES``.
 eth          Resets eth rx and eth tx together. Abandons frames being received
