@@ -26,7 +26,10 @@ lint-ws_sched:
 # read-back latency of 8 and 6 us of coefficient time. The verdict line is printed last; a
 # run without one counts as failed. WS_SCHED_ARGS goes to the run, for example
 # +hold_lanes_in_outage, the planted fault that the outage checks must fail on, or
-# +trace_decisions, which logs every decision and job start.
+# +trace_decisions, which logs every decision and job start. The expiry cases have planted
+# faults of their own: +plant_no_expiry, +plant_expire_other, +plant_lanes_free,
+# +plant_watch_other_bank, +plant_expire_after_done, +plant_expire_after_reset and
+# +plant_expire_all_early.
 WS_SCHED_ARGS ?=
 WS_SCHED_VERILATE := verilator --binary --timing -j 2 --unroll-count 4 -Wno-fatal -Wno-lint \
 	-Wno-style --top-module tb_ws_sched

@@ -111,6 +111,8 @@ module tb_ws_sched;
   logic [4:0]  counter_clear = 0;
   logic        period_in_step, bank_open, stale_job;
   logic [31:0] fresh_jobs, stale_jobs, stale_dropped, rx_dropped, upload_refused;
+  logic        expire_valid = 0, expire_all = 0;
+  logic [4:0]  expire_user = 0;
 
   ws_control_top #(
     .NUM_SUBBANDS  (NSB),
@@ -121,7 +123,7 @@ module tb_ws_sched;
     .evt_valid, .evt_ready, .evt_kind, .evt_user, .evt_period,
     .half_req_valid, .half_req_ready, .half_req_user, .half_gnt_valid, .half_gnt_ready,
     .half_gnt_half, .done_valid, .done_ready, .done_user, .done_period, .done_set, .done_gen,
-    .done_half, .done_rank, .done_beams,
+    .done_half, .done_rank, .done_beams, .expire_valid, .expire_all, .expire_user,
     .job_valid, .job_ready, .job_period, .job_user, .job_half, .job_rank, .job_stale,
     .job_set, .job_gen, .job_bank, .job_beams, .job_started, .job_done,
     .bt_wr_en, .bt_wr_lane, .bt_wr_addr, .bt_wr_data, .bt_rd_en, .bt_rd_lane, .bt_rd_addr,
@@ -986,6 +988,75 @@ module tb_ws_sched;
     @(posedge clk);
   endtask
 
+  // ---------------------------------------------------------------------------------------
+  // host expiry at the scheduler's ports
+
+  // Planted fault: +plant_no_expiry drops every expiry before it reaches the scheduler.
+  bit no_expiry = 0;
+  initial no_expiry = $test$plusargs("plant_no_expiry");
+
+  task automatic expire(input int user, input bit all);
+    @(posedge clk);
+    expire_valid <= !no_expiry;
+    expire_all   <= all;
+    expire_user  <= 5'(user);
+    @(posedge clk);
+    expire_valid <= 0;
+  endtask
+
+  // With expire_with_done set, the expiry of expire_target is driven into the cycle in which
+  // that user's completion is taken, or expire_after_done cycles after it.
+  bit expire_with_done = 0;
+  int expire_target = 0, expire_after_done = 0, expire_done_cycle = -1;
+
+  always @(negedge clk)
+    if (expire_with_done && done_valid && done_ready && done_user == 5'(expire_target)) begin
+      expire_with_done  = 0;
+      expire_done_cycle = cyc;
+      fork
+        begin
+          automatic int target = expire_target, delay = expire_after_done;
+          repeat (delay) @(negedge clk);
+          expire_valid = !no_expiry;
+          expire_all   = 0;
+          expire_user  = 5'(target);
+          @(negedge clk);
+          expire_valid = 0;
+        end
+      join_none
+    end
+
+  // the cycle in which one bank stops being referenced, and the cycles of one job in the
+  // lanes, where the datapath reads its beam tables, that found it unreferenced
+  int   watch_bank = 0, bank_free_cycle = -1;
+  logic watch_ref_q = 0;
+  int   watch_user = -1, watch_job_period = -1, watch_cycles = 0, watch_unreferenced = 0;
+  bit   watch_in_job = 0;
+
+  always @(posedge clk) begin
+    watch_ref_q <= dut.scheduler.bank_ref[watch_bank];
+    if (watch_ref_q && !dut.scheduler.bank_ref[watch_bank] && bank_free_cycle < 0) bank_free_cycle <= cyc;
+    if (take && job_user == 5'(watch_user) && job_period == 16'(watch_job_period)) watch_in_job <= 1;
+    else if (watch_in_job && dp_active && dp_left == 1) watch_in_job <= 0;
+    if (watch_in_job) begin
+      watch_cycles++;
+      if (!dut.scheduler.bank_ref[watch_bank]) watch_unreferenced++;
+    end
+  end
+
+  // a user's outcome over periods: stale once in each, or no job in any
+  function automatic bit stale_each(input int user, input int first, input int last);
+    for (int q = first; q <= last; q++)
+      if (jobs_of(q, user, 1) != 1 || jobs_of(q, user, -1) != 1) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit no_job(input int user, input int first, input int last);
+    for (int q = first; q <= last; q++)
+      if (jobs_of(q, user, -1) != 0) return 0;
+    return 1;
+  endfunction
+
   `include "tb/unit/ws_sched/upload_cases.svh"
 
   // ---------------------------------------------------------------------------------------
@@ -1731,6 +1802,168 @@ module tb_ws_sched;
     check(fresh_once(p + 9) && fresh_once(p + 10),
           "bad CRCs: every user fresh once in the two periods after the return");
     check_monitors("outage after bad CRCs");
+
+    // -------------------------------------------------------------------------------------
+    // Host expiry. Users 5 and 6 take banks of their own, set 5 and set 6 bank 0, the other
+    // users stay on set 2. The cases run from period p + 13, after two periods without headers.
+    begin : expiry
+      int q, start, released;
+      bit reset_outcome;
+
+      q = p + 13;
+      simple(1, 5, 0, 1, 0, OK, "expiry: open set 5 bank 0 gen 1");
+      simple(3, 5, 0, 1, memory_crc(5, 0), OK, "expiry: commit set 5 bank 0 gen 1");
+      simple(1, 6, 0, 1, 0, OK, "expiry: open set 6 bank 0 gen 1");
+      simple(3, 6, 0, 1, memory_crc(6, 0), OK, "expiry: commit set 6 bank 0 gen 1");
+      check(cyc < period_start(q), "expiry: banks committed before the first period");
+
+      // traffic of periods q to q + 13: users 5 and 6 depart and come back at q + 5, users
+      // 10 and 11 are lost from q + 4 to q + 8, users 12 and 13 in the two periods after the
+      // ws reset, and the link is down over q + 10 and q + 11
+      for (int r = q; r < q + 14; r++) begin
+        if (r == q + 10 || r == q + 11) continue;
+        for (int u = 0; u < 32; u++) begin
+          int at, set, gen;
+          bit lost;
+          at   = period_start(r) + u * SLOT + FE;
+          set  = 2;
+          gen  = 4;
+          lost = 0;
+          if (u == 5 || u == 6) begin
+            if (r < q + 5) begin set = u; gen = 1; end
+            lost = (u == 5 && r > q && r < q + 5) || (u == 6 && r > q + 1 && r < q + 5);
+          end
+          if ((u == 10 || u == 11) && r > q + 3 && r < q + 9) lost = 1;
+          if (u > 10 && u < 14 && (r == q + 7 || r == q + 8)) lost = 1;
+          if (!lost) begin
+            add_event(at, 0, u, r);
+            add_completion(at + COEF_DELAY, u, r, set, gen);
+          end
+        end
+      end
+      fork
+        begin
+          wait_until(period_start(q + 10) - 50);
+          link_up = 0;
+          wait_until(period_start(q + 12) - 50);
+          link_up = 1;
+        end
+      join_none
+
+      // one user with no job: its bank is free within 1 us and opens
+      watch_bank = 5 * 2;
+      wait_until(period_start(q + 1) + 12 * SLOT);
+      check(jobs_of(q + 1, 5, 1) == 1, "expiry: departed user 5 stale in its first lost period");
+      simple(1, 5, 0, 2, 0, BUSY, "expiry: open of user 5's bank refused before the expiry");
+      bank_free_cycle = -1;
+      start = cyc + 1;
+      expire($test$plusargs("plant_expire_other") ? 4 : 5, 0);
+      repeat (200) @(posedge clk);
+      released = bank_free_cycle < 0 ? -1 : bank_free_cycle - start;
+      $display("  expiry of user 5: bank released %0d cycles after the expiry", released);
+      check(released >= 0 && real'(released) * 25.0 / 3.0 <= 1000.0,
+            $sformatf("expiry: user 5's bank released %0d cycles after the expiry (-1: not), 1 us bound", released));
+      simple(1, 5, 0, 2, 0, OK, "expiry: open of the released bank accepted");
+      simple(3, 5, 0, 2, memory_crc(5, 0), OK, "expiry: commit of the released bank");
+
+      // a waiting stale job: it runs, and its bank stays referenced until its last read
+      watch_bank       = $test$plusargs("plant_watch_other_bank") ? 6 * 2 + 1 : 6 * 2;
+      watch_user       = 6;
+      watch_job_period = q + 2;
+      wait_until(period_start(q + 2) + 7 * SLOT);
+      if (!$test$plusargs("plant_lanes_free")) dp_hold = 1;
+      wait_until(period_start(q + 2) + 7 * SLOT + FE + 50);
+      check(job_index(q + 2, 6) < 0 && jobs_of(q + 2, 5, -1) == 0,
+            "expiry: user 6's stale job waits at the expiry, expired user 5 has none");
+      if ($test$plusargs("plant_lanes_free")) repeat (2 * JOB) @(posedge clk);
+      expire(6, 0);
+      repeat (200) @(posedge clk);
+      check(dut.scheduler.bank_ref[6 * 2], "expiry: a waiting stale job of an expired user keeps its bank referenced");
+      dp_hold = 0;
+      wait_until(period_start(q + 2) + 16 * SLOT);
+      check(jobs_of(q + 2, 6, 1) == 1 && watch_cycles == JOB && watch_unreferenced == 0,
+            $sformatf("expiry: the waiting stale job ran, its bank referenced in each of its %0d cycles in the lanes (%0d not)",
+                      watch_cycles, watch_unreferenced));
+      simple(1, 6, 0, 2, 0, OK, "expiry: the bank opens once the kept job has run");
+      simple(3, 6, 0, 2, memory_crc(6, 0), OK, "expiry: commit of set 6 bank 0 gen 2");
+
+      // expiry and completion in one cycle (user 10), completion first (user 11)
+      wait_until(period_start(q + 3));
+      expire_target     = 10;
+      expire_after_done = $test$plusargs("plant_expire_after_done") ? 100 : 0;
+      expire_with_done  = 1;
+      while (expire_with_done && cyc < period_start(q + 3) + 20 * SLOT) @(posedge clk);
+      check(expire_done_cycle > 0, "expiry: user 10's expiry met its completion");
+      expire_done_cycle = -1;
+      expire_target     = 11;
+      expire_after_done = 100;
+      expire_with_done  = 1;
+      while (expire_with_done && cyc < period_start(q + 3) + 24 * SLOT) @(posedge clk);
+      check(expire_done_cycle > 0, "expiry: user 11's expiry followed its completion");
+
+      // an expiry held as ws enters reset (user 12), one written during the reset (user
+      // 13), and user 11's, which took effect earlier
+      wait_until(period_start(q + 6) + 20 * SLOT);
+      if ($test$plusargs("plant_expire_after_reset")) begin
+        ws_reset(10);
+        expire(13, 0);
+        expire(12, 0);
+      end else begin
+        @(posedge clk);
+        expire_valid <= !no_expiry;
+        expire_user  <= 5'd12;
+        @(posedge clk);
+        expire_valid <= 0;
+        rst          <= 1;
+        repeat (4) @(posedge clk);
+        expire_valid <= !no_expiry;
+        expire_user  <= 5'd13;
+        @(posedge clk);
+        expire_valid <= 0;
+        repeat (5) @(posedge clk);
+        rst <= 0;
+        @(posedge clk);
+      end
+
+      // every user, in the outage of q + 10 and q + 11, after user 15's outage deadline
+      wait_until($test$plusargs("plant_expire_all_early") ? period_start(q + 10) + 100
+                                                          : outage_deadline(q + 10, 15) + 300);
+      start = cyc;
+      expire(0, 1);
+
+      wait_until(period_start(q + 14) + 2 * DEADLINE + JOB);
+      check(no_job(5, q + 2, q + 4), "expiry: no job of user 5 once expired");
+      check(jobs_of(q + 5, 5, 0) == 1 && jobs_of(q + 5, 6, 0) == 1 && no_job(6, q + 3, q + 4),
+            "expiry: users 5 and 6 renewed by their next completions, nothing between");
+      check(jobs_of(q + 3, 10, 0) == 1 && stale_each(10, q + 4, q + 5),
+            "expiry: a completion taken with the expiry leaves user 10 good, stale in its lost periods");
+      check(jobs_of(q + 3, 11, 0) == 1 && no_job(11, q + 4, q + 5),
+            "expiry: a completion taken before the expiry runs, then user 11 gets no stale job");
+      check(no_job(11, q + 6, q + 8) && jobs_of(q + 9, 11, 0) == 1,
+            "expiry: an expiry that took effect stays through a ws reset, until the next completion");
+      check(stale_each(13, q + 7, q + 8), "expiry: an expiry written during a ws reset has no effect");
+      reset_outcome = stale_each(12, q + 7, q + 8);
+      check(reset_outcome || no_job(12, q + 7, q + 8),
+            "expiry: an expiry held as ws enters reset either took effect or was lost");
+      if (reset_outcome) $display("  expiry held at the ws reset: lost");
+      else               $display("  expiry held at the ws reset: took effect");
+      ok = 1;
+      for (int u = 0; u < 32; u++)
+        if (u != 5 && u != 6 && u != 10 && u != 11 && u != 12 && u != 13)
+          for (int r = q; r < q + 10; r++)
+            if (r != q + 6 && (jobs_of(r, u, 0) != 1 || jobs_of(r, u, -1) != 1)) ok = 0;
+      check(ok, "expiry: the other users fresh once in every period with frames, the reset's aside");
+      ok = 1;
+      for (int u = 0; u < 15; u++) if (!stale_each(u, q + 10, q + 10)) ok = 0;
+      check(ok, "expiry of every user: stale jobs decided before it run");
+      ok = 1;
+      for (int u = 16; u < 32; u++) if (!no_job(u, q + 10, q + 10)) ok = 0;
+      for (int u = 0; u < 32; u++) if (!no_job(u, q + 11, q + 11)) ok = 0;
+      check(ok, "expiry of every user: no job decided after it in the outage");
+      check(fresh_once(q + 12) && fresh_once(q + 13),
+            "expiry of every user: every user fresh once in the two periods after the return");
+      check_monitors("expiry");
+    end
 
     $display("  slowest reply %0d ws cycles", slowest_reply);
     check(slowest_reply < 12000,
