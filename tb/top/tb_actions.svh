@@ -115,6 +115,8 @@ function automatic bit load_actions();
         return 1'b0;
       if (kind == "window" && arg.atoreal() < 0.0)
         return 1'b0;
+      if (kind == "expire_after" && $sscanf(arg, "%d,%d,%d", period, user, first_bit) != 3)
+        return 1'b0;
       action_period[action_count] = period;
       action_user[action_count]   = user;
       action_word[action_count]  = word;
@@ -423,6 +425,10 @@ task automatic run_step(input string step);
     upload_abort(step == "upload_abort_ws" ? "ws" : "eth");
   else if (step == "first_cycle_eth" || step == "first_cycle_ws")
     first_cycle_request(step == "first_cycle_eth" ? "eth" : "ws");
+  else if (step == "expire_bank")
+    expire_bank();
+  else if (step == "training_registers")
+    training_registers();
   else
     check({"step ", step}, 1'b0, "not known to the testbench");
 endtask
@@ -552,6 +558,210 @@ task automatic upload_abort(input string domain);
   eth_counts_unknown = 1'b1;
 endtask
 
+// ---------------------------------------------------------------- field registers
+
+localparam logic [6:0] REG_EXPIRE       = 7'h0E;
+localparam logic [6:0] REG_RX_TRAININGS = 7'h1B;
+localparam logic [6:0] REG_RX_LANE_0    = 7'h20;
+
+// A register read compared with its expected value under a mask.
+task automatic spi_expect(input string name, input logic [6:0] address, input logic [31:0] mask,
+                          input logic [31:0] expected);
+  logic [31:0] value;
+
+  spi_read(address, value);
+  check(name, (value & mask) == (expected & mask),
+        $sformatf("register %02h reads %08h, expected %08h under mask %08h", address, value, expected, mask));
+endtask
+
+// After the stream no frames arrive, so the users' last good coefficients
+// keep bank 0 referenced for good. The open of that bank is refused, the
+// every-user expiry is written, and the open is then accepted. The second
+// open waits 20 us after the write, longer than the kept jobs can take.
+task automatic expire_bank();
+  bit replied;
+  int set, bank, generation;
+
+  find_beams();
+  if (!beams_found) begin
+    check("open refused while departed users reference the bank", 1'b0, "the case has no complete upload to copy");
+    return;
+  end
+  set        = eth_rx_bytes[request_offset[0] + 24] & 7;
+  bank       = eth_rx_bytes[request_offset[0] + 24] >> 3 & 1;
+  generation = eth_rx_bytes[request_offset[0] + 25];
+  #(50_000.0);
+  upload_request(1, set, bank, (generation + 5) & 8'hFF, 0, 1, 1'b0, replied);
+  check("open refused while departed users reference the bank", last_reply_matched,
+        $sformatf("open of set %0d bank %0d after the last frame: replied %0d, BUSY %0d", set, bank, replied,
+                  last_reply_matched));
+  if (!$test$plusargs("plant_no_expire_write"))
+    spi_write(REG_EXPIRE, $test$plusargs("plant_expire_user") ? 32'h0000_0001 : 32'h0000_0100);
+  spi_expect("EXPIRE reads zero", REG_EXPIRE, 32'hFFFF_FFFF, 32'h0);
+  #(20_000.0);
+  upload_request(1, set, bank, (generation + 5) & 8'hFF, 0, 0, 1'b0, replied);
+  check("open accepted after the expiry write", last_reply_matched,
+        $sformatf("open of set %0d bank %0d 20 us after EXPIRE 0x100: replied %0d, OK %0d", set, bank, replied,
+                  last_reply_matched));
+  eth_counts_unknown = 1'b1;
+endtask
+
+// The training registers against the skews the testbench applied. Lane n's
+// delay is its skew plus its tap at 25 ps, and a lane that lags the frame
+// lane by k bits is k UI later in that sum, so the sums of a data lane and
+// the frame lane differ by its bit offset in UI up to the placement error,
+// taken as 0.3 ns for the pair. For an eye whose two edges the sweep saw
+// (bit 15 clear), the first and last taps must hold the tap in use and the
+// eye must be no wider than a UI (67 taps) and at least 50 taps, as the
+// IDDRX2F model without a sampling window loses only the link's jitter and
+// drift. Trainings: the one after power-on, one for every clock return of
+// the case, and one after the clock stop here.
+localparam real UI_NS     = 1.0 / 0.6;
+localparam real TAP_NS    = 0.025;
+localparam int  EYE_MOST  = 67;
+localparam int  EYE_LEAST = 50;
+
+task automatic read_training(output logic [31:0] trainings, output logic [31:0] status, output logic [31:0] lane [9]);
+  spi_read(REG_RX_TRAININGS, trainings);
+  spi_read(REG_STATUS, status);
+  for (int n = 0; n < 9; n++)
+    spi_read(REG_RX_LANE_0 + 7'(n), lane[n]);
+endtask
+
+task automatic training_registers();
+  logic [31:0] trainings, trainings_after, status, status_after, lane [9];
+  int first, last, tap, offset, outside, valid, both_edges, off_offset, expected_count;
+  real sum_frame, sum, error, worst;
+
+  expected_count = 1 + est_link.outages;
+  read_training(trainings, status, lane);
+  spi_read(REG_STATUS, status_after);
+  spi_read(REG_RX_TRAININGS, trainings_after);
+  check("RX_TRAININGS counts the trainings done", trainings == expected_count && trainings_after == trainings,
+        $sformatf("%0d and %0d, expected %0d (power-on and %0d clock returns)", trainings, trainings_after,
+                  expected_count, est_link.outages));
+  check("STATUS bit 7 and bit 0 set around the lane reads", status[7] && status_after[7] && status[0] && status_after[0],
+        $sformatf("STATUS %08h then %08h", status, status_after));
+
+  outside = 0;
+  valid   = 0;
+  both_edges = 0;
+  for (int n = 0; n < 9; n++) begin
+    first = lane[n][6:0];
+    last  = lane[n][14:8];
+    tap   = lane[n][22:16];
+    valid += lane[n][31];
+    both_edges += !lane[n][15];
+    note($sformatf("RX_LANE_%0d %08h: eye %0d to %0d%s, tap %0d, offset %0d, skew %0.3f ns", n, lane[n], first, last,
+                   lane[n][15] ? " (an edge not seen)" : "", tap, $signed(lane[n][25:24]), est_link.skew_ns[n]));
+    if (!lane[n][31] || (n == 8 && lane[n][25:24] != 2'b00)
+        || (!lane[n][15] && (tap < first || tap > last || last - first > EYE_MOST || last - first + 16 < EYE_LEAST)))
+      outside++;
+  end
+  check("RX_LANE_0..8 hold a result, the tap in use inside an eye of a UI's width", valid == 9 && outside == 0,
+        $sformatf("%0d lanes with bit 31, %0d with both edges seen, %0d without a result, with the tap outside the eye or its width off",
+                  valid, both_edges, outside));
+
+  off_offset = 0;
+  worst      = 0.0;
+  sum_frame  = est_link.skew_ns[8] + TAP_NS * real'(lane[8][22:16]);
+  for (int n = 0; n < 8; n++) begin
+    offset = $signed(lane[n][25:24]);
+    sum    = est_link.skew_ns[n] + TAP_NS * real'(lane[n][22:16]);
+    error  = sum - sum_frame - real'(offset) * UI_NS;
+    if (error < 0.0)
+      error = -error;
+    if (error > worst)
+      worst = error;
+    if (error > 0.3 || lane[n][25:24] == 2'b10)
+      off_offset++;
+  end
+  check("data lanes' taps and bit offsets follow the skews against the frame lane", valid == 9 && off_offset == 0,
+        $sformatf("%0d of 8 lanes off, worst skew-plus-tap difference from its offset %0.3f ns", off_offset, worst));
+
+  // rx held in reset by a stopped estimate clock
+  est_link.clock_stopped = 1'b1;
+  #(20_000.0);
+  spi_read(REG_STATUS, status);
+  read_training(trainings, status_after, lane);
+  valid = 0;
+  for (int n = 0; n < 9; n++)
+    valid += lane[n] != 32'h0;
+  check("training registers read zero while rx is in reset", status[8] && trainings == 0 && status_after[7] == 1'b0
+        && valid == 0, $sformatf("STATUS %08h, RX_TRAININGS %0d, %0d lanes not zero", status, trainings, valid));
+  est_link.clock_stopped = 1'b0;
+  #(1_500_000.0);
+  spi_read(REG_STATUS, status);
+  spi_read(REG_RX_TRAININGS, trainings);
+  check("a training after the clock's return counts one more", status[7] && trainings == expected_count + 1,
+        $sformatf("STATUS %08h, RX_TRAININGS %0d, expected %0d", status, trainings, expected_count + 1));
+endtask
+
+// An EXPIRE write of one user whose last data bit lands a set number of
+// words after the end of that user's frame of a period, near the time its
+// completion reaches ws. Either order is an outcome the interface allows:
+// a completion taken first runs and is followed by no stale precoder, one
+// taken after the expiry renews the user, whose stale precoders follow. The
+// frame of the period itself must be sent fresh either way, and the later
+// periods without a fresh precoder must all have a stale one or none.
+int meet_period = -1, meet_user = -1;
+
+task automatic expire_after(input string arg);
+  int period, user, delay, end_word;
+
+  void'($sscanf(arg, "%d,%d,%d", period, user, delay));
+  end_word = -1;
+  for (int f = 0; f < est_link.frames; f++)
+    if (est_link.frame_period[f] == period && est_link.frame_user[f] == user)
+      end_word = est_link.frame_start[f] + est_link.frame_words;
+  if (end_word < 0) begin
+    check("EXPIRE write near a completion", 1'b0, $sformatf("no frame of period %0d user %0d", period, user));
+    return;
+  end
+  while (est_link.word_index < end_word + delay - spi_write_words())
+    @(est_link.word_done);
+  meet_period = period;
+  meet_user   = user;
+  spi_write(REG_EXPIRE, 32'(user));
+endtask
+
+task automatic check_expire_meet();
+  int present, absent, fresh;
+  bit seen;
+
+  fresh = 0;
+  for (int f = 0; f < wt_link.log_frames; f++)
+    if (wt_link.log_good[f] && wt_link.log_user[f] == meet_user && wt_link.log_period[f] == meet_period
+        && wt_link.log_stale[f] == 0)
+      fresh++;
+  present = 0;
+  absent  = 0;
+  for (int p = meet_period + 1; p < first_period + num_periods; p++) begin
+    seen = 1'b0;
+    for (int f = 0; f < wt_link.log_frames; f++)
+      if (wt_link.log_good[f] && wt_link.log_user[f] == meet_user && wt_link.log_period[f] == p
+          && wt_link.log_layer[f] == 1 && wt_link.log_stale[f] == 0)
+        seen = 1'b1;
+    if (seen)
+      continue;
+    for (int f = 0; f < wt_link.log_frames; f++)
+      if (wt_link.log_good[f] && wt_link.log_user[f] == meet_user && wt_link.log_period[f] == p
+          && wt_link.log_layer[f] == 1)
+        seen = 1'b1;
+    if (seen)
+      present++;
+    else
+      absent++;
+  end
+  note($sformatf("user %0d after the EXPIRE write: %0d periods with a stale precoder, %0d without (%s)", meet_user,
+                 present, absent, absent == 0 ? "expiry first, the completion renewed the user"
+                                              : "completion first, then expired"));
+  check("expiry meeting a completion: the fresh precoder sent, then a stale one in every later period or in none",
+        fresh == 2 && (present == 0 || absent == 0),
+        $sformatf("%0d fresh frames of period %0d user %0d, then %0d periods with a stale precoder and %0d without",
+                  fresh, meet_period, meet_user, present, absent));
+endtask
+
 // ---------------------------------------------------------------- stream actions
 
 int actions_done = 0;
@@ -629,6 +839,8 @@ task automatic run_action(input int index);
     set_skews(action_arg[index]);
   end else if (kind == "window") begin
     set_window(action_value[index]);
+  end else if (kind == "expire_after") begin
+    expire_after(action_arg[index]);
   end else
     note({"unknown action ", kind});
   actions_done++;
@@ -756,6 +968,8 @@ task automatic report_actions();
     check_after_commit();
   if (return_fresh)
     check_return_fresh();
+  if (meet_user >= 0)
+    check_expire_meet();
   if (tx_relock > 0.0) begin
     relocked = 0.0;
     for (int i = 0; i < wt_link.receiver.locks && i < 64; i++)
@@ -797,6 +1011,7 @@ endtask
 realtime link_rise [16];
 int      link_rises = 0;
 
+// card.link_up is a net of the RTL, absent from the netlist and the stand-in
 `ifdef TB_RTL
 always @(posedge card.link_up) begin
   if (link_rises < 16)
