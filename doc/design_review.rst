@@ -9,9 +9,12 @@ M9 from the Murphi models of the beam-set upload (``model/murphi``, run by
 without the DLL (*Known issues*, P1), given the requirements and the
 receiver's text of the specification only, and rows E1 to E6 from a review
 of the changed receiver and clock text of release 2.0, given the same. Row F1
-comes from the scheduler's unit test at 26 subbands, and row E7 from the tx
-PLL loss case after release 2.0. The fixes are in the specification and the
-interface, and for E7 in the RTL too.
+comes from the scheduler's unit test at 26 subbands, row E7 from the tx PLL
+loss case after release 2.0, and rows G5 to G9 from a review of the field
+registers, the expiry write and the new stale order, given the requirements
+and the changed text of the specification and the interface before the RTL
+was written. The fixes are in the specification and the interface, and for
+E7 in the RTL too.
 
 The last column names the tests and runs that check each case: unit
 testbenches by their target and scenario or case, top-level cases of
@@ -538,3 +541,51 @@ it ran on.
        * ``make unit-ws_sched`` and ``unit-ws_sched-full``, issue monitor
          (every issue is the next job in this order; failed on the
          decision-order scheduler)
+   * - G5
+     - The ``RX_LANE_n`` eye fields were undefined for some eyes the sweep
+       reports, and the stated width bound failed next to unknown steps: a
+       lane with one stable step at tap 0 read 0 and 0 and a bound under 16
+       taps for an eye about 35 taps wide.
+     - minor
+     - The interface defines the fields for each form of eye and gives bit
+       15 to an eye whose two edges the sweep did not both see. The width
+       bound holds with bit 15 clear.
+     - * ``training_registers`` (every lane holds a result, the tap in use
+         inside its eye, 50 to 67 taps where both edges were seen)
+   * - G6
+     - ``RX_TRAININGS`` counted a restarted sweep once in one sentence and
+       again in another.
+     - minor
+     - One rule: every sweep from tap 0 adds one.
+     - * ``training_registers`` (the count after power-on and after a clock
+         return)
+   * - G7
+     - The read recipe for the nine lanes passed with bit offsets left from
+       the previous alignment, and with lanes read as zero during an rx
+       reset from the register bus.
+     - minor
+     - Bits 25:24 are cleared when a placement starts and hold a result only
+       while the link is up. The recipe reads ``STATUS`` before and after
+       the lanes and asks for bit 31 on all nine.
+     - * ``training_registers`` (the recipe's order, zero reads while rx is
+         in reset)
+   * - G8
+     - *Jobs* dropped a waiting stale job when its user's next period was
+       decided, and the expiry text kept it, so for an expired user a test
+       could not tell which was right.
+     - minor
+     - One rule: a waiting stale job is dropped only when a new job of its
+       user replaces it. An expired user's decisions make no job and leave
+       it to run.
+     - * ``make unit-ws_expire`` (a waiting stale job at the expiry runs)
+       * ``make unit-ws_sched`` expiry case of user 6 (the job runs, its bank
+         referenced throughout)
+   * - G9
+     - The new stale order was not stated across a resync to an older period
+       number, and the text did not say how a waiting job's age is formed.
+     - minor
+     - *Jobs* states the age from the low two bits of the period against the
+       counter's, and that jobs of the old numbering sort arbitrarily after a
+       resync and are still served or replaced (*Known issues*, W19).
+     - * none (text; the unit test's issue monitor saw no such order at 4, 24
+         and 26 subbands)
