@@ -621,20 +621,26 @@ localparam real TAP_NS    = 0.025;
 localparam int  EYE_MOST  = 67;
 localparam int  EYE_LEAST = 50;
 
-task automatic read_training(output logic [31:0] trainings, output logic [31:0] status, output logic [31:0] lane [9]);
+task automatic read_training(output logic [31:0] trainings, output logic [31:0] status, output logic [9*32-1:0] lanes);
+  logic [31:0] word;
+
   spi_read(REG_RX_TRAININGS, trainings);
   spi_read(REG_STATUS, status);
-  for (int n = 0; n < 9; n++)
-    spi_read(REG_RX_LANE_0 + 7'(n), lane[n]);
+  for (int n = 0; n < 9; n++) begin
+    spi_read(REG_RX_LANE_0 + 7'(n), word);
+    lanes[32*n +: 32] = word;
+  end
 endtask
 
 task automatic training_registers();
-  logic [31:0] trainings, trainings_after, status, status_after, lane [9];
+  logic [31:0] trainings, trainings_after, status, status_after;
+  logic [9*32-1:0] lanes;
+  logic [31:0] lane;
   int first, last, tap, offset, outside, valid, both_edges, off_offset, expected_count;
   real sum_frame, sum, error, worst;
 
   expected_count = 1 + est_link.outages;
-  read_training(trainings, status, lane);
+  read_training(trainings, status, lanes);
   spi_read(REG_STATUS, status_after);
   spi_read(REG_RX_TRAININGS, trainings_after);
   check("RX_TRAININGS counts the trainings done", trainings == expected_count && trainings_after == trainings,
@@ -647,15 +653,16 @@ task automatic training_registers();
   valid   = 0;
   both_edges = 0;
   for (int n = 0; n < 9; n++) begin
-    first = lane[n][6:0];
-    last  = lane[n][14:8];
-    tap   = lane[n][22:16];
-    valid += lane[n][31];
-    both_edges += !lane[n][15];
-    note($sformatf("RX_LANE_%0d %08h: eye %0d to %0d%s, tap %0d, offset %0d, skew %0.3f ns", n, lane[n], first, last,
-                   lane[n][15] ? " (an edge not seen)" : "", tap, $signed(lane[n][25:24]), est_link.skew_ns[n]));
-    if (!lane[n][31] || (n == 8 && lane[n][25:24] != 2'b00)
-        || (!lane[n][15] && (tap < first || tap > last || last - first > EYE_MOST || last - first + 16 < EYE_LEAST)))
+    lane  = lanes[32*n +: 32];
+    first = lane[6:0];
+    last  = lane[14:8];
+    tap   = lane[22:16];
+    valid += lane[31];
+    both_edges += !lane[15];
+    note($sformatf("RX_LANE_%0d %08h: eye %0d to %0d%s, tap %0d, offset %0d, skew %0.3f ns", n, lane, first, last,
+                   lane[15] ? " (an edge not seen)" : "", tap, $signed(lane[25:24]), est_link.skew_ns[n]));
+    if (!lane[31] || (n == 8 && lane[25:24] != 2'b00)
+        || (!lane[15] && (tap < first || tap > last || last - first > EYE_MOST || last - first + 16 < EYE_LEAST)))
       outside++;
   end
   check("RX_LANE_0..8 hold a result, the tap in use inside an eye of a UI's width", valid == 9 && outside == 0,
@@ -664,16 +671,17 @@ task automatic training_registers();
 
   off_offset = 0;
   worst      = 0.0;
-  sum_frame  = est_link.skew_ns[8] + TAP_NS * real'(lane[8][22:16]);
+  sum_frame  = est_link.skew_ns[8] + TAP_NS * real'(lanes[8*32+16 +: 7]);
   for (int n = 0; n < 8; n++) begin
-    offset = $signed(lane[n][25:24]);
-    sum    = est_link.skew_ns[n] + TAP_NS * real'(lane[n][22:16]);
+    lane   = lanes[32*n +: 32];
+    offset = $signed(lane[25:24]);
+    sum    = est_link.skew_ns[n] + TAP_NS * real'(lane[22:16]);
     error  = sum - sum_frame - real'(offset) * UI_NS;
     if (error < 0.0)
       error = -error;
     if (error > worst)
       worst = error;
-    if (error > 0.3 || lane[n][25:24] == 2'b10)
+    if (error > 0.3 || lane[25:24] == 2'b10)
       off_offset++;
   end
   check("data lanes' taps and bit offsets follow the skews against the frame lane", valid == 9 && off_offset == 0,
@@ -683,10 +691,10 @@ task automatic training_registers();
   est_link.clock_stopped = 1'b1;
   #(20_000.0);
   spi_read(REG_STATUS, status);
-  read_training(trainings, status_after, lane);
+  read_training(trainings, status_after, lanes);
   valid = 0;
   for (int n = 0; n < 9; n++)
-    valid += lane[n] != 32'h0;
+    valid += lanes[32*n +: 32] != 32'h0;
   check("training registers read zero while rx is in reset", status[8] && trainings == 0 && status_after[7] == 1'b0
         && valid == 0, $sformatf("STATUS %08h, RX_TRAININGS %0d, %0d lanes not zero", status, trainings, valid));
   est_link.clock_stopped = 1'b0;
