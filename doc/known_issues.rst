@@ -30,6 +30,18 @@ T6     The 25 MHz reference reaches its global buffer over general     Its froze
                                                                        output has no route to a DCC in nextpnr (tried on the probe).
                                                                        ``make clock-check`` and ``make pin-probe`` list this pad
                                                                        entry by name and fail any other general routing on a clock.
+T7     rx_clk and ws_clk miss their targets at 26 subbands after the   A ``make release`` at ``6cd4ee0`` gave rx 136.26, 136.05,
+       field registers, and the request crossing from reg_clk into     126.06 and 120.89 MHz on seeds 1 to 4 against 150, ws 113.47
+       rx exceeds its routed bound                                     MHz on seed 1 against 120, and the reg_clk to rx_clk request
+                                                                       crossing at 6.92 to 6.93 ns against 6.67 ns on every seed
+                                                                       (run record *Release 2.1, first try*). The rx register port
+                                                                       answers in the cycle a request arrives, so the address
+                                                                       compare of its 13 registers and their answer mux sit between
+                                                                       the crossing and the reply register, and ws's expiry mask
+                                                                       takes its data through the reset copy. The fix registers the
+                                                                       port's decode and answer and the expiry write. It is not on
+                                                                       this commit and has not been placed and routed, so the
+                                                                       figures above stand for the current RTL.
 =====  ==============================================================  =============================================================
 
 Parts departing from the plan
@@ -259,4 +271,13 @@ V17    The testbench's ws clock runs about 80 ppm slow                 The EHXPL
                                                                        slow to get the specification's 200 ppm against the counter,
                                                                        outside the contract's figure measured against a nominal
                                                                        clock.
+V20    The four-state run fails its in-reset check on the weight-link  ``make sim-short-4state`` at ``567bf33``: 40 passed, 1 failed,
+       pins at power-on                                                "tx pins 7", all of them unknown values and none a level or
+                                                                       change outside what the interface allows. The first is at
+                                                                       52.504 µs, when the edge clock first starts with tx still in
+                                                                       reset. The serializers' registers hold no value before that
+                                                                       first edge in the four-state model, and the check counts an
+                                                                       unknown pin anywhere after time zero. Whether the pins settle
+                                                                       low within the serializer's first edges, as they do in
+                                                                       Verilator, was not read out of the log, and no fix is made.
 =====  ==============================================================  =============================================================

@@ -87,6 +87,28 @@ release commit:
 outside it are `make sim-directed`, `sim-outages`, `sim-resync`, `sim-dense`,
 `sim-drift` and `sim-arrival`.
 
+## Since release 2.0 (not released)
+
+main carries the field registers (`EXPIRE`, `RX_TRAININGS`, `RX_LANE_0` to
+`RX_LANE_8`, `STATUS` bit 7, `VERSION` 3), the scheduler's deadline order for
+stale jobs, which closes the stale-precoder miss at 26 subbands, the
+weight link's behaviour through a tx reset stated in `doc/interface.rst`, the
+period-start cases at the receiver card contract's limits, and the netlist
+testbench's build in CI. No release has been made from it. What is met and
+open at `567bf33`:
+
+| item | state | run |
+|---|---|---|
+| `make ci` from a clean clone | 31 passed, 0 failed, 25 minutes | `567bf33` |
+| `make sim-short-4state` | 40 passed, 1 failed, unknown weight-link pins at power-on (known issue V20) | `567bf33` |
+| closure at 26 subbands | rx_clk fails on all four seeds (120.89 to 136.26 MHz), ws_clk on seed 1 (113.47 MHz), reg to rx crossing over its bound (known issue T7) | `6cd4ee0`, run record *Release 2.1, first try* |
+| lane training for every skew within ±1.0 ns | open (known issue W16); the new training is not on main | |
+| `make sim-full`, `sim-periods` | 32 passed, 0 failed each | `6cd4ee0` |
+| 24-subband place and route | ws_clk 117.10 MHz against 120, the other clocks met | `6cd4ee0` |
+
+The release 2.0 image below stays the one to build, at 26 subbands and at
+24.
+
 ## Release 2.0
 
 Release 2.0 is commit `cc07273`, the 26-subband image, the product from this
