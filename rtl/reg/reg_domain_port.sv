@@ -1,9 +1,12 @@
 // Register reads and counter clears in one domain, through a request and a reply crossing
 //
-// The reg side sends an address with a write flag and write data, and the domain side
-// answers in the cycle the request arrives with its register at that address, or zero. A
-// write strobes the clear of a clearable register there instead, with the data beside it. A domain in reset is answered with zero at once on the reg side,
-// also when it enters reset while a request is in flight, because the crossings then drop it.
+// The reg side sends an address with a write flag and write data, and the domain side answers
+// with its register at that address, or zero. The domain side is pipelined: the cycle the
+// request arrives only registers the address compare, the next registers the answer or the
+// clear strobe of a clearable register with the write data beside it, and the registered
+// answer is then offered to the reply crossing, whose take acknowledges the request. A domain
+// in reset is answered with zero at once on the reg side, also when it enters reset while a
+// request is in flight, because the crossings then drop it.
 module reg_domain_port #(
   parameter int                     NUM_REGS  = 1,
   parameter logic [7*NUM_REGS-1:0]  ADDRESSES = '0,
@@ -65,44 +68,69 @@ module reg_domain_port #(
     end
 
   // domain side
-  logic        request_valid, answer_ready;
+  typedef enum logic [1:0] {READY, DECODED, ANSWERED} step_t;
+
+  step_t               step;
+  logic                request_valid, answer_ready, answer_taken;
   logic [7+DATA_W:0]   request_at_domain;
   logic                request_write;
   logic [6:0]          request_address;
   logic [DATA_W-1:0]   request_data;
-  logic [31:0] answer;
-  logic [NUM_REGS-1:0] hit;
+  logic [NUM_REGS-1:0] read_hit, clear_hit;
+  logic [31:0]         answer;
 
   cdc_bus #(.WIDTH(8 + DATA_W)) request (
     .clk_a(reg_clk), .rst_a(reg_rst), .a_valid(state == SEND), .a_ready(request_ready),
     .a_data(request_word),
-    .clk_b(domain_clk), .rst_b(domain_rst), .b_valid(request_valid), .b_ready(answer_ready),
+    .clk_b(domain_clk), .rst_b(domain_rst), .b_valid(request_valid), .b_ready(answer_taken),
     .b_data(request_at_domain)
   );
 
   assign {request_write, request_address, request_data} = request_at_domain;
 
-  always_comb begin
-    answer = '0;
-    for (int i = 0; i < NUM_REGS; i++) begin
-      hit[i] = request_address == ADDRESSES[7*i +: 7];
-      if (hit[i] && !request_write) answer |= domain_values[32*i +: 32];
+  // The request is dropped only by a joint reset of the crossings, and the steps then start
+  // over, so a late answer never meets the next request.
+  always_ff @(posedge domain_clk)
+    if (domain_rst || !request_valid)
+      step <= READY;
+    else
+      case (step)
+        READY:    step <= DECODED;
+        DECODED:  step <= ANSWERED;
+        default:  if (answer_taken) step <= READY;
+      endcase
+
+  // address compare
+  always_ff @(posedge domain_clk)
+    if (step == READY)
+      for (int i = 0; i < NUM_REGS; i++) begin
+        read_hit[i]  <= request_address == ADDRESSES[7*i +: 7] && !request_write;
+        clear_hit[i] <= request_address == ADDRESSES[7*i +: 7] && request_write && CLEARABLE[i];
+      end
+
+  always_ff @(posedge domain_clk)
+    if (step == READY && request_write) domain_data <= request_data;
+
+  // answer and clear strobe
+  always_ff @(posedge domain_clk)
+    if (step == DECODED) begin
+      logic [31:0] selected;
+      selected = '0;
+      for (int i = 0; i < NUM_REGS; i++) selected |= domain_values[32*i +: 32] & {32{read_hit[i]}};
+      answer <= selected;
     end
-  end
 
   always_ff @(posedge domain_clk)
     if (domain_rst)
       domain_clear <= '0;
     else
-      domain_clear <= {NUM_REGS{request_valid && answer_ready && request_write}}
-                    & hit & CLEARABLE;
+      domain_clear <= {NUM_REGS{request_valid && step == DECODED}} & clear_hit;
 
-  always_ff @(posedge domain_clk)
-    if (request_valid && answer_ready && request_write) domain_data <= request_data;
+  assign answer_taken = request_valid && step == ANSWERED && answer_ready;
 
   cdc_bus #(.WIDTH(32)) reply (
-    .clk_a(domain_clk), .rst_a(domain_rst), .a_valid(request_valid), .a_ready(answer_ready),
-    .a_data(answer),
+    .clk_a(domain_clk), .rst_a(domain_rst), .a_valid(request_valid && step == ANSWERED),
+    .a_ready(answer_ready), .a_data(answer),
     .clk_b(reg_clk), .rst_b(reg_rst), .b_valid(reply_valid), .b_ready(state == WAIT),
     .b_data(reply_word)
   );

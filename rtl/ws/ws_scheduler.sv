@@ -243,8 +243,11 @@ module ws_scheduler
   // The expiry is taken in the cycle it is chosen. A second expiry that arrives while one is
   // held is merged into its mask, and one that arrives as it is taken waits for an action of
   // its own. SPI writes come microseconds apart, so neither happens in practice.
-  logic                 expire_held, expire_held_q, expire_take;
-  logic [NUM_USERS-1:0] expire_mask;
+  // The mask never sees the take. Every write is merged into it, and the cycle after a take
+  // removes the bits taken, which the delayed copy still holds. A bit written again as it is
+  // taken is removed with them, and that user was just expired anyway.
+  logic                 expire_held, expire_held_q, expire_take, expire_taken;
+  logic [NUM_USERS-1:0] expire_mask, expire_mask_q, expire_new;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -256,10 +259,19 @@ module ws_scheduler
       expire_held_q <= expire_held && !expire_take;
     end
 
+  assign expire_new = expire_all ? '1 : NUM_USERS'(1) << expire_user;
+
   always_ff @(posedge clk)
-    if (expire_valid)
-      expire_mask <= (expire_held && !expire_take ? expire_mask : '0)
-                   | (expire_all ? '1 : NUM_USERS'(1) << expire_user);
+    if (rst)
+      expire_mask <= '0;
+    else
+      expire_mask <= (expire_mask & ~(expire_taken ? expire_mask_q : '0))
+                   | (expire_valid ? expire_new : '0);
+
+  always_ff @(posedge clk) begin
+    expire_taken  <= expire_take;
+    expire_mask_q <= expire_mask;
+  end
 
   logic                      done_held, done_held_q;
   logic [USER_W-1:0]         done_user_q;
@@ -1135,12 +1147,11 @@ module ws_scheduler
 
   assign age_step = (wrap_now && heard) || forward_counted;
 
-  // The host's expiry reaches the flags through a register of its own, so neither the action
-  // decode nor the mask sits in front of their enables.
+  // The host's expiry reaches the flags a cycle after its take, from the registered take and
+  // the delayed mask, so neither the action decode nor the mask sits in front of their enables.
   logic [NUM_USERS-1:0] expire_set;
 
-  always_ff @(posedge clk)
-    expire_set <= expire_take ? expire_mask : '0;
+  assign expire_set = expire_taken ? expire_mask_q : '0;
 
   always_ff @(posedge clk)
     if (por) begin
