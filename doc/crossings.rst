@@ -198,15 +198,23 @@ ref events                        ref, reg        ``cdc_pulse``       ``IRQ_STAT
 ================================  ==============  ==================  ==================================
 
 The register file reaches the counters and status of every domain through
-one request and reply pair per domain. A write of ``EXPIRE`` goes to ws in
-the same request as a counter clear, and the request word of the ws port
-carries its six bits (8 and 4:0) besides the write flag and the address, 14
-bits in all. The expiry strobe and its bits are registered on the ws side
-from the request and go to the scheduler from there, so the expiry is a
-``cdc_bus`` word and needs no row of its own in the crossing list. The
-training registers and ``STATUS`` bit 7 are read through the reply of the rx
-port like ``RX_GOOD``, from the receiver's registered outputs in rx, and add
-no crossing either.
+one request and reply pair per domain. On the domain side the request word
+only feeds registers. In the cycle it arrives, its address is compared with
+each register's and the hits are registered, with the write data beside
+them. The next cycle registers the answer, the OR of the hit registers'
+values, and the reply crossing takes its word from that register. Neither
+word therefore passes through the address decode or the answer
+multiplexer, which on the rx port (13 registers) had put the request word
+over its bound and limited rx_clk.
+
+A write of ``EXPIRE`` goes to ws in the same request as a counter clear, and
+the request word of the ws port carries its six bits (8 and 4:0) besides the
+write flag and the address, 14 bits in all. The expiry strobe is the
+registered clear of ``EXPIRE`` and its bits the registered write data, both
+taken from the request on the ws side, so the expiry is a ``cdc_bus`` word
+and needs no row of its own in the crossing list. The training registers and
+``STATUS`` bit 7 are read through the reply of the rx port like ``RX_GOOD``,
+from the receiver's registered outputs in rx, and add no crossing either.
 
 The monitor counts are sampled every reference cycle, and any value is valid,
 because a Gray count read one step early or late only moves an edge from one

@@ -372,8 +372,8 @@ A write takes effect when its 32nd data bit has been received. A transaction
 that ends early with ``spi_cs_n`` rising is abandoned, and a write then changes
 nothing. A transaction already under way when reg leaves reset is ignored
 until ``spi_cs_n`` rises. Bits after the last data bit are ignored, and MISO then reads zero.
-A read returns the register's value at the moment the request reaches the
-register's own domain, during the turnaround byte. Addresses without a
+A read returns the register's value one cycle of its own domain after the
+request reaches that domain, during the turnaround byte. Addresses without a
 register read zero and ignore writes.
 
 Registers are 32 bits. Configuration registers are held in the register

@@ -1483,6 +1483,6 @@ it until the falling edge 50 ns after. At 12.5 MHz the setup margin would be
 negative, which is why SCK is bounded at 10 MHz.
 
 A read carries one turnaround byte, 800 ns at 10 MHz, between the command and
-the data. The register's domain answers through its crossing in a few of its
-own cycles plus a few reg cycles, about 200 ns for the slowest (ref at 25 MHz),
-so the data is always ready before its first bit.
+the data. The register's domain answers through its crossing in about five of
+its own cycles plus a few reg cycles, about 280 ns for the slowest (ref at
+25 MHz), so the data is always ready before its first bit.
