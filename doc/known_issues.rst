@@ -30,18 +30,17 @@ T6     The 25 MHz reference reaches its global buffer over general     Its froze
                                                                        output has no route to a DCC in nextpnr (tried on the probe).
                                                                        ``make clock-check`` and ``make pin-probe`` list this pad
                                                                        entry by name and fail any other general routing on a clock.
-T7     rx_clk and ws_clk miss their targets at 26 subbands after the   A ``make release`` at ``6cd4ee0`` gave rx 136.26, 136.05,
-       field registers, and the request crossing from reg_clk into     126.06 and 120.89 MHz on seeds 1 to 4 against 150, ws 113.47
-       rx exceeds its routed bound                                     MHz on seed 1 against 120, and the reg_clk to rx_clk request
-                                                                       crossing at 6.92 to 6.93 ns against 6.67 ns on every seed
-                                                                       (run record *Release 2.1, first try*). The rx register port
-                                                                       answers in the cycle a request arrives, so the address
-                                                                       compare of its 13 registers and their answer mux sit between
-                                                                       the crossing and the reply register, and ws's expiry mask
-                                                                       takes its data through the reset copy. The fix registers the
-                                                                       port's decode and answer and the expiry write. It is not on
-                                                                       this commit and has not been placed and routed, so the
-                                                                       figures above stand for the current RTL.
+T7     rx_clk and ws_clk missed their targets at 26 subbands after     A ``make release`` at ``6cd4ee0`` gave rx 136.26, 136.05,
+       the field registers, and the request crossing from reg_clk      126.06 and 120.89 MHz on seeds 1 to 4 against 150, ws 113.47
+       into rx exceeded its routed bound. Fixed on seeds 1 and 4,      MHz on seed 1 against 120, and the reg_clk to rx_clk request
+       seeds 2 and 3 not run                                           crossing at 6.92 to 6.93 ns against 6.67 ns (run record
+                                                                       *Release 2.1, first try*). ``2d9e856`` registers the register
+                                                                       ports' decode and answer and takes the expiry write off the
+                                                                       reset copy. Seeds 1 and 4 at ``2d9e856`` meet every clock
+                                                                       (rx 179.66 and 168.01, ws 147.43 and 137.91 MHz), the crossing
+                                                                       is 3.67 and 3.11 ns, 165 crossings within bounds, hold margin
+                                                                       0.263 and 0.317 ns (run record *rx and ws clocks after the
+                                                                       field registers*). The four-seed release run is still to do.
 =====  ==============================================================  =============================================================
 
 Parts departing from the plan

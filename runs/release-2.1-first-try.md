@@ -44,7 +44,8 @@ reset copy into the data input of the expiry mask (8.81 ns).
 
 The fix is to register the port's decode and answer in the domain before the reply
 crossing, and to take the expiry write into a register of its own before the mask. It
-is not on main yet and has not been placed and routed (known issue T7).
+is `2d9e856`, whose seeds 1 and 4 are in the run record *rx and ws clocks after the field
+registers* (known issue T7).
 
 ## 24-subband build at the same commit
 
