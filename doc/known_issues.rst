@@ -111,10 +111,12 @@ No.    Issue                                                           Reason an
 =====  ==============================================================  =============================================================
 W1     While no user sends a good frame and the link stays up, the     Coefficients expire 65 counted periods after their
        last good coefficients keep their banks referenced, and an      completion, and a period without a good frame counts for
-       open of such a bank answers BUSY until a frame arrives or       nobody, so that an outage expires no user. No register drops
-       power-on reset                                                  one user's coefficients, and the limit is a build parameter.
-                                                                       Both would need new ports from the register file to the
-                                                                       scheduler.
+       open of such a bank answers BUSY until a frame arrives, the     nobody, so that an outage expires no user. The host frees a
+       host writes EXPIRE or a power-on reset                          departed user's bank with a write of EXPIRE (one user, or
+                                                                       every user with bit 8). ``make tb-case-expire_busy`` at
+                                                                       ``2d9e856`` shows the open refused BUSY, EXPIRE 0x100 and the
+                                                                       open accepted (37 passed, 0 failed). The card itself still
+                                                                       holds the bank without that write.
 W2     Two hosts uploading at once abort each other and can livelock   Only one bank is open on the card at a time. The interface
                                                                        asks hosts to upload one bank at a time. The message model
                                                                        has one set.
