@@ -671,7 +671,8 @@ task automatic training_registers();
 
   off_offset = 0;
   worst      = 0.0;
-  sum_frame  = est_link.skew_ns[8] + TAP_NS * real'(lanes[8*32+16 +: 7]);
+  lane       = lanes[32*8 +: 32];
+  sum_frame  = est_link.skew_ns[8] + TAP_NS * real'(lane[22:16]);
   for (int n = 0; n < 8; n++) begin
     lane   = lanes[32*n +: 32];
     offset = $signed(lane[25:24]);
