@@ -30,8 +30,10 @@ module wt_tx
   // tx domain
   input  logic                tx_clk,
   input  logic                tx_rst,
-  output logic [47:0]         tx_word,
-  output logic                tx_enable,
+  /* verilator lint_off PROCASSINIT */
+  output logic [47:0]         tx_word   = '0,
+  output logic                tx_enable = 1'b0,
+  /* verilator lint_on PROCASSINIT */
   input  logic                tx_frames_clear,
   output logic [31:0]         tx_frames
 );
@@ -386,7 +388,11 @@ module wt_tx
   // The pins are held low while tx is in reset, and carry idle words while
   // only the ws side is. The reset is asynchronous, since tx_clk stops before
   // tx_rst asserts: a word held over the stop would reach the pins at the
-  // restart, while tx is still in reset.
+  // restart, while tx is still in reset. Both also start at their reset
+  // value, as the device's registers do at configuration. In a four-state
+  // simulation tx_rst is unknown until the first tx_clk edge, which is also
+  // the serializers' first capture, so without a starting value they would
+  // take an unknown word to the pins.
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
       tx_enable <= 1'b0;
