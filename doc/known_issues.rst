@@ -258,7 +258,8 @@ V10    The netlist smoke test maps memories wider than 18 bits to      The DP16K
                                                                        result at 4 subbands, and the case passes on it (36 passed at
                                                                        ``cc07273``).
 V11    The four-state run takes 20 to 31 minutes                       ``make sim-short-4state``: 37 passed, 0 failed in 20.1
-                                                                       minutes at ``cc07273`` and 30.6 minutes at ``78a2c39``. The
+                                                                       minutes at ``cc07273`` and 30.6 minutes at ``78a2c39``, 41
+                                                                       passed, 0 failed in 25.4 minutes at ``664345a``. The
                                                                        uploads and the power-on take 420 of its 900 µs, so a shorter
                                                                        run needs a case of its own.
 V12    The 2,400-cycle CI build cannot run the outage rules as the     Its frames are longer than a slot and end after their users'
@@ -272,13 +273,4 @@ V17    The testbench's ws clock runs about 80 ppm slow                 The EHXPL
                                                                        slow to get the specification's 200 ppm against the counter,
                                                                        outside the contract's figure measured against a nominal
                                                                        clock.
-V20    The four-state run fails its in-reset check on the weight-link  ``make sim-short-4state`` at ``567bf33``: 40 passed, 1 failed,
-       pins at power-on                                                "tx pins 7", all of them unknown values and none a level or
-                                                                       change outside what the interface allows. The first is at
-                                                                       52.504 µs, when the edge clock first starts with tx still in
-                                                                       reset. The serializers' registers hold no value before that
-                                                                       first edge in the four-state model, and the check counts an
-                                                                       unknown pin anywhere after time zero. Whether the pins settle
-                                                                       low within the serializer's first edges, as they do in
-                                                                       Verilator, was not read out of the log, and no fix is made.
 =====  ==============================================================  =============================================================
