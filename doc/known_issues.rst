@@ -32,15 +32,21 @@ T6     The 25 MHz reference reaches its global buffer over general     Its froze
                                                                        entry by name and fail any other general routing on a clock.
 T7     rx_clk and ws_clk missed their targets at 26 subbands after     A ``make release`` at ``6cd4ee0`` gave rx 136.26, 136.05,
        the field registers, and the request crossing from reg_clk      126.06 and 120.89 MHz on seeds 1 to 4 against 150, ws 113.47
-       into rx exceeded its routed bound. Fixed on seeds 1 and 4,      MHz on seed 1 against 120, and the reg_clk to rx_clk request
-       seeds 2 and 3 not run                                           crossing at 6.92 to 6.93 ns against 6.67 ns (run record
+       into rx exceeded its routed bound. Fixed on all four seeds,     MHz on seed 1 against 120, and the reg_clk to rx_clk request
+       not yet in a release run                                        crossing at 6.92 to 6.93 ns against 6.67 ns (run record
                                                                        *Release 2.1, first try*). ``2d9e856`` registers the register
                                                                        ports' decode and answer and takes the expiry write off the
                                                                        reset copy. Seeds 1 and 4 at ``2d9e856`` meet every clock
                                                                        (rx 179.66 and 168.01, ws 147.43 and 137.91 MHz), the crossing
                                                                        is 3.67 and 3.11 ns, 165 crossings within bounds, hold margin
                                                                        0.263 and 0.317 ns (run record *rx and ws clocks after the
-                                                                       field registers*). The four-seed release run is still to do.
+                                                                       field registers*). Seeds 2 and 3 at ``664345a`` meet every
+                                                                       clock too (rx 152.56 and 157.26, ws 147.86 and 140.47 MHz),
+                                                                       165 crossings within bounds, hold margin 0.317 ns, and so
+                                                                       does the 24-subband build (ws 142.78 MHz, run record *Seeds
+                                                                       2 and 3 at 26 subbands and the 24-subband build*). rx on seed
+                                                                       2 has 1.7 % to spare, behind the aligner's word hop into the
+                                                                       framer. The release run is still to do.
 =====  ==============================================================  =============================================================
 
 Parts departing from the plan

@@ -1,0 +1,61 @@
+# Seeds 2 and 3 at 26 subbands and the 24-subband build at `664345a`
+
+nextpnr-0.11.1, Yosys 0.69, static placer. In a clean worktree of `664345a`:
+
+    make synth
+    make synth NUM_SUBBANDS=24 BUILD=build/build-24
+    make pnr-seed-2 crossing-delays-seed-2 clock-check-seed-2    # beside the next two
+    make pnr-seed-3 crossing-delays-seed-3 clock-check-seed-3
+    make pnr crossing-delays clock-check NUM_SUBBANDS=24 BUILD=build/build-24
+    make crossing-check NUM_SUBBANDS=24 BUILD=build/build-24
+
+`664345a` is the register-port and expiry-mask fix of `2d9e856` (run record *rx and ws
+clocks after the field registers*, seeds 1 and 4) with the weight link's `tx_word` and
+`tx_enable` given starting values, so the four seeds together cover the RTL that closes
+known issue T7. Seeds 1 and 4 were not run again at `664345a`.
+
+## Results
+
+Every run ends `0 clocks below target, 0 crossings over their bound, 0 hold violations`
+and packed its bitstream (not committed).
+
+| Clock | Target MHz | 26, seed 2 | 26, seed 3 | 24, seed 1 |
+|---|---|---|---|---|
+| coef_clk | 90 | 104.74 | 105.71 | 109.93 |
+| est_clk | 300 | 460.83 | 479.85 | 458.93 |
+| ref_clk_25 | 25 | 119.32 | 118.47 | 121.77 |
+| rgmii_rxc | 125 | 141.58 | 145.41 | 144.20 |
+| rx_clk | 150 | 152.56 | 157.26 | 183.62 |
+| tx_clk | 150 | 183.52 | 177.05 | 180.54 |
+| ws_clk | 120 | 147.86 | 140.47 | 142.78 |
+| eth_tx_clk | 125 | 154.63 | 147.34 | 150.69 |
+| eth_tx_clk90 | 125 | 920.81 | 1069.52 | 867.30 |
+| reg_clk | 50 | 154.42 | 147.06 | 156.62 |
+
+| Check | 26, seed 2 | 26, seed 3 | 24, seed 1 |
+|---|---|---|---|
+| `crossing-delays` | 165 routed, 0 over their bound | 165 routed, 0 over | 165 routed, 0 over |
+| `clock-check` | 27 clock nets, 26 on the clock network, 1 listed pad entry, 0 failed | the same | the same |
+| smallest hold margin without skew | 0.317 ns, tx_clk | 0.317 ns, tx_clk | 0.317 ns, ws_clk |
+| LUTs, EBRs after placement | 43,221, 119 | 43,221, 119 | 43,037, 116 |
+
+The listed pad entry is the reference pin (known issue T6). `make crossing-check` lists 244
+crossings at 26 subbands (in `make ci`) and 241 at 24, none unlisted.
+
+The 24-subband build at `6cd4ee0` had missed ws_clk (117.10 MHz). Its worst ws path then
+was the expiry mask that `2d9e856` rebuilt, and it now reaches 142.78 MHz.
+
+## rx margin on seed 2
+
+rx_clk met with 1.7 % to spare on seed 2 and 4.8 % on seed 3. Both worst paths start at the
+aligner's word register by the estimate-link pins:
+
+    seed 2  6.55 ns  receiver.core.align.word[29] (10,66) -> framer byte_share (20,55), 1.81 ns hop, 7 LUTs
+    seed 3  6.36 ns  receiver.core.align.word[18] -> framer frm_abort -> framer state (CE), 2.1 ns hop, 7 LUTs
+
+Seed 4 at `2d9e856` had the same start (`align.word[2]` to `framer.state`, 5.95 ns). The
+framer's CRC shares and state logic are placed with the estimate buffer, away from the
+pins, so the hop comes in front of the framer's whole depth. The fix that follows this run
+is a register for the word and its valid flag at the framer's input, which costs one rx
+cycle per frame (`make unit-rx` 3580 passed, 0 failed with it). It has not been placed and
+routed yet.
