@@ -57,5 +57,25 @@ Seed 4 at `2d9e856` had the same start (`align.word[2]` to `framer.state`, 5.95 
 framer's CRC shares and state logic are placed with the estimate buffer, away from the
 pins, so the hop comes in front of the framer's whole depth. The fix that follows this run
 is a register for the word and its valid flag at the framer's input, which costs one rx
-cycle per frame (`make unit-rx` 3580 passed, 0 failed with it). It has not been placed and
-routed yet.
+cycle per frame (`make unit-rx` 3580 passed, 0 failed with it).
+
+## Seed 2 with the framer's input register
+
+The same commands on seed 2 with the register (`make pnr-seed-2 crossing-delays-seed-2
+clock-check-seed-2`, branch head before its merge) end `0 clocks below target, 0 crossings
+over their bound, 0 hold violations`, with 166 routed crossings within bounds, the same clock
+check and 0.317 ns of hold margin. `make crossing-check` lists 245 crossings on this
+netlist, one more `rgmii_rxc` to `reg_clk` bit than on `664345a`'s, none unlisted.
+
+| Clock | Target MHz | Seed 2 before | Seed 2 after |
+|---|---|---|---|
+| rx_clk | 150 | 152.56 | 177.53 |
+| ws_clk | 120 | 147.86 | 140.49 |
+| coef_clk | 90 | 104.74 | 96.71 |
+| tx_clk | 150 | 183.52 | 166.22 |
+| eth_tx_clk | 125 | 154.63 | 160.67 |
+| reg_clk | 50 | 154.42 | 139.76 |
+
+rx's worst path now starts in the estimate buffer (`has_slot`, 5.63 ns), no longer at the
+aligner. The other clocks moved with the new placement and all stay above target. Seeds
+1, 3 and 4 were not run with the register.
