@@ -45,10 +45,8 @@ T7     rx_clk and ws_clk missed their targets at 26 subbands after     A ``make 
                                                                        165 crossings within bounds, hold margin 0.317 ns, and so
                                                                        does the 24-subband build (ws 142.78 MHz, run record *Seeds
                                                                        2 and 3 at 26 subbands and the 24-subband build*). rx on seed
-                                                                       2 had 1.7 % to spare, behind the aligner's word hop into the
-                                                                       framer. A register at the framer's input, merged at
-                                                                       ``61896bd``, gives 177.53 MHz on seed 2. The release run is
-                                                                       still to do.
+                                                                       2 has 1.7 % to spare, behind the aligner's word hop into the
+                                                                       framer. The release run is still to do.
 =====  ==============================================================  =============================================================
 
 Parts departing from the plan

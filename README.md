@@ -104,7 +104,6 @@ open (CI at `567bf33`, the rest as the table says):
 | closure at 26 subbands | rx_clk failed on all four seeds (120.89 to 136.26 MHz), ws_clk on seed 1 (113.47 MHz), reg to rx crossing over its bound | `6cd4ee0`, run record *Release 2.1, first try* |
 | closure after the register-port fix | every clock met on seeds 1 and 4 (rx 179.66 and 168.01, ws 147.43 and 137.91 MHz), 165 crossings within bounds, hold margin 0.263 ns | `2d9e856`, run record *rx and ws clocks after the field registers* |
 | closure, seeds 2 and 3 | every clock met (rx 152.56 and 157.26, ws 147.86 and 140.47 MHz), 165 crossings within bounds, hold margin 0.317 ns | `664345a`, run record *Seeds 2 and 3 at 26 subbands and the 24-subband build* |
-| rx margin on seed 2 | a register at the framer's input takes rx_clk from 152.56 to 177.53 MHz, every clock met | merged at `61896bd`, same run record |
 | lane training for every skew within ±1.0 ns | open (known issue W16); the new training is not on main | |
 | `make sim-full`, `sim-periods` | 32 passed, 0 failed each | `6cd4ee0` |
 | 24-subband place and route | every clock met (ws 142.78, rx 183.62 MHz), 165 crossings within bounds, clock check passed, hold margin 0.317 ns; at `6cd4ee0` ws_clk had missed (117.10 MHz) | `664345a`, same run record |
