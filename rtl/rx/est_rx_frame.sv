@@ -27,16 +27,6 @@ module est_rx_frame #(
 
   import bfw_pkg::*;
 
-  // The aligner sits by the estimate-link pins, far from the CRC and the
-  // state logic, so its word is registered here before any logic.
-  logic [31:0] word_held;
-  logic        word_held_valid;
-
-  always_ff @(posedge clk) begin
-    word_held       <= word;
-    word_held_valid <= !rst && word_valid;
-  end
-
   localparam int WORDS = NUM_SUBBANDS * 64;
 
   typedef enum logic [1:0] {HUNT, HEADER, ESTIMATES, CHECK} state_t;
@@ -53,7 +43,7 @@ module est_rx_frame #(
 
   // reported a cycle late, off the supervisor's state logic
   always_ff @(posedge clk)
-    idle_broken <= !rst && word_held_valid && state == HUNT && word_held != EST_IDLE && word_held != EST_SYNC;
+    idle_broken <= !rst && word_valid && state == HUNT && word != EST_IDLE && word != EST_SYNC;
 
   // The CRC is linear, so each word's share is worked out ahead, from its
   // four bytes over two cycles, and folded in after that. The check lands two
@@ -67,9 +57,9 @@ module est_rx_frame #(
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++)
-      byte_share[b] <= crc_step('0, word_held & (32'hFF << (8 * b)));
+      byte_share[b] <= crc_step('0, word & (32'hFF << (8 * b)));
     word_share    <= byte_share[0] ^ byte_share[1] ^ byte_share[2] ^ byte_share[3];
-    crc_word      <= word_held;
+    crc_word      <= word;
     crc_word_late <= crc_word;
     if (absorb[1])
       crc <= crc_next;
@@ -126,13 +116,13 @@ module est_rx_frame #(
       frm_end        <= checking[1];
       frm_good       <= checking[1] && crc == crc_word_late;
 
-      if (!word_held_valid) begin
+      if (!word_valid) begin
         frm_abort <= state != HUNT;
         state     <= HUNT;
       end else
         case (state)
           HUNT:
-            if (word_held == EST_SYNC) state <= HEADER;
+            if (word == EST_SYNC) state <= HEADER;
 
           HEADER: begin
             frm_start       <= 1'b1;
@@ -159,9 +149,9 @@ module est_rx_frame #(
 
   // header fields and estimates, held until the next ones
   always_ff @(posedge clk) begin
-    frm_word <= word_held;
+    frm_word <= word;
     if (state == HEADER)
-      {frm_period, frm_user, frm_set, frm_gen} <= word_held;
+      {frm_period, frm_user, frm_set, frm_gen} <= word;
   end
 
 endmodule
