@@ -46,7 +46,9 @@ T7     rx_clk and ws_clk missed their targets at 26 subbands after     A ``make 
                                                                        does the 24-subband build (ws 142.78 MHz, run record *Seeds
                                                                        2 and 3 at 26 subbands and the 24-subband build*). rx on seed
                                                                        2 has 1.7 % to spare, behind the aligner's word hop into the
-                                                                       framer. The release run is still to do.
+                                                                       framer. A register at the framer's input gave 177.53 MHz on
+                                                                       seed 2 but moved the coef-release boundary of the interface
+                                                                       and was taken out. The release run is still to do.
 =====  ==============================================================  =============================================================
 
 Parts departing from the plan

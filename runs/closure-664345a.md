@@ -79,3 +79,16 @@ netlist, one more `rgmii_rxc` to `reg_clk` bit than on `664345a`'s, none unliste
 rx's worst path now starts in the estimate buffer (`has_slot`, 5.63 ns), no longer at the
 aligner. The other clocks moved with the new placement and all stay above target. Seeds
 1, 3 and 4 were not run with the register.
+
+The register was then taken out again. `make ci` in a clean clone with it failed
+`ci-reset-boundaries` (43 passed, 2 failed):
+
+    RX_DROPPED reads 0, expected 1
+    FRESH_JOBS reads 27, expected 26
+    FAIL weight frames match the model bit for bit: 52 of 54 received frames equal
+
+The case puts a sync word on the pins in the first coef cycle after a coef reset, and the
+interface gives that frame no buffer slot (*Where requests meet*). One more rx cycle
+brings its start to the buffer after the slot is lent, so the frame is received. The
+register needs that row of the interface worked out again, with the case, and waits for
+it. Every clock meets its target without it on all four seeds.
