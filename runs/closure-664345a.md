@@ -62,7 +62,7 @@ cycle per frame (`make unit-rx` 3580 passed, 0 failed with it).
 ## Seed 2 with the framer's input register
 
 The same commands on seed 2 with the register (`make pnr-seed-2 crossing-delays-seed-2
-clock-check-seed-2`, branch head before its merge) end `0 clocks below target, 0 crossings
+clock-check-seed-2`) end `0 clocks below target, 0 crossings
 over their bound, 0 hold violations`, with 166 routed crossings within bounds, the same clock
 check and 0.317 ns of hold margin. `make crossing-check` lists 245 crossings on this
 netlist, one more `rgmii_rxc` to `reg_clk` bit than on `664345a`'s, none unlisted.
