@@ -41,7 +41,7 @@ RX_SKEW_BUILD := $(RX_BUILD)/skews
 RX_SKEW_SEED ?= 1
 RX_SKEW_LOGS := $(RX_SKEW_BUILD)/seed-$(RX_SKEW_SEED)
 RX_SKEW_CASES := window \
-  $(foreach skews,spread spread_shifted matched cluster_5_3 cluster_6_2 cluster_4_4,$(skews)_dense $(skews)_idle)
+  $(foreach skews,spread spread_shifted matched cluster_5_3 cluster_6_2 cluster_4_4 cluster_7_1,$(skews)_dense $(skews)_idle)
 RX_SKEW_JOBS ?= 3
 
 .PHONY: unit-rx-skews rx-skew-window_off rx-skew-window_wide rx-skew-window_edge

@@ -22,14 +22,18 @@
 // delays then differ by less than 1.6 ns, and with the skew bound their word
 // offsets differ by at most one bit.
 module est_rx_align #(
-  parameter int SETTLE_WORDS    = 6,
+  parameter int SETTLE_WORDS    = 8,
   parameter int OBSERVE_WORDS   = 3,
+  // gap words without an idle word that make a step unknown in a long gap
+  parameter int BLANK_WORDS     = 4,
   parameter int SWEEP_STEP      = 8,
   parameter int SWEEP_LAST_TAP  = 96,
   parameter int TARGET_TAP      = 24,
-  // half an eye of 1.5 ns in nominal 25 ps steps, used only for eyes cut off
-  // by either end of the sweep
-  parameter int HALF_EYE_TAPS   = 30,
+  // For eyes cut off by either end of the sweep only: 0.6 ns in nominal
+  // 25 ps steps, between half the narrowest eye that the sampling window
+  // leaves (0.44 ns) and half an eye without window (0.83 ns), so that a
+  // lane stays inside either.
+  parameter int HALF_EYE_TAPS   = 24,
   parameter int MIN_EYE_TAPS    = 16,
   // longer than the longest frame and its gap at 26 subbands (1,671 words)
   parameter int ALIGN_TIMEOUT   = 2048,
@@ -196,6 +200,8 @@ module est_rx_align #(
   logic [$clog2(OBSERVE_WORDS+SETTLE_WORDS+4)-1:0] count;
   logic [$clog2(STEP_TIMEOUT+1)-1:0] stall;
   logic       unknown;
+  logic [$clog2(BLANK_WORDS+1)-1:0] blank;
+  logic       gap_late;
 
   // lane words for the sweep, a cycle behind with their rotation checks
   logic [3:0] sampled [9];
@@ -207,50 +213,75 @@ module est_rx_align #(
       sampled_rotation[i] <= is_rotation(raw[i]);
     end
 
-  // A lane is steady on a word when it shows a rotation of 1100 that repeats
-  // the word before. A word counts as idle when at least six of the eight
-  // data lanes are steady on it, so two lanes may sit on an eye edge. Random
-  // estimate words pass with a probability of about 4e-10, against 5e-8 for
-  // five of eight. The count runs over two registered stages, each half of
-  // the lanes first.
-  logic [3:0] earlier [9];
+  // A lane is steady on a word when its last three raw nibbles are one
+  // rotation of 1100, on this word or the one before. The one-word hold lets
+  // lanes that straddle a nibble boundary, up to two bits apart, be steady on
+  // a common word of every gap of four idle words. A lane inside its
+  // transition band reads two bits of every idle nibble at random, but the
+  // other pair of alternate bits stays that of the idle nibble, so every lane
+  // at any tap is half steady on idle words: one pair of alternate bits,
+  // complementary, held over three nibbles. A word is a gap word when all
+  // eight data lanes are half steady on it, and idle when in addition at
+  // least two are steady. Random estimate words pass as idle with a
+  // probability of about 1.4e-10. The vote runs over two registered stages,
+  // each half of the lanes first.
+  logic [3:0] earlier [9], earliest [9];
+  logic [8:0] three, three_before;
+  logic [7:0] half, half_before, half_steady;
   logic [3:0] judged [9], judged_late [9], judged_in [9];
   logic [8:0] steady, steady_late, steady_in;
-  logic [2:0] low_at_least, high_at_least;
-  logic       qualified, joined, restart;
+  logic [1:0] low_steady, high_steady;
+  logic       low_half, high_half;
+  logic       qualified, gap_word, joined, restart;
 
-  // at least two, three and four of four
-  function automatic logic [2:0] at_least(input logic [3:0] b);
-    return {&b,
-            (b[0] & b[1] & b[2]) | (b[0] & b[1] & b[3]) | (b[0] & b[2] & b[3]) | (b[1] & b[2] & b[3]),
-            (b[0] & b[1]) | (b[0] & b[2]) | (b[0] & b[3]) | (b[1] & b[2]) | (b[1] & b[3]) | (b[2] & b[3])};
+  function automatic logic pair_held(input logic [3:0] a, input logic [3:0] b, input logic [3:0] c,
+                                     input logic [3:0] mask);
+    return (a & mask) == (b & mask) && (b & mask) == (c & mask) && ^(a & mask);
+  endfunction
+
+  // one and two of four
+  function automatic logic [1:0] some_of(input logic [3:0] b);
+    return {(b[0] & b[1]) | (b[0] & b[2]) | (b[0] & b[3]) | (b[1] & b[2]) | (b[1] & b[3]) | (b[2] & b[3]),
+            |b};
   endfunction
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 9; i++) begin
-      earlier[i]     <= sampled[i];
-      steady[i]      <= sampled_rotation[i] && sampled[i] == earlier[i];
-      judged[i]      <= sampled[i];
-      judged_late[i] <= judged[i];
-      judged_in[i]   <= judged_late[i];
+      earlier[i]      <= sampled[i];
+      earliest[i]     <= earlier[i];
+      three[i]        <= sampled_rotation[i] && sampled[i] == earlier[i] && earlier[i] == earliest[i];
+      three_before[i] <= three[i];
+      steady[i]       <= three[i] || three_before[i];
+      judged[i]       <= earliest[i];
+      judged_late[i]  <= judged[i];
+      judged_in[i]    <= judged_late[i];
     end
-    steady_late   <= steady;
-    steady_in     <= steady_late;
-    low_at_least  <= at_least(steady[3:0]);
-    high_at_least <= at_least(steady[7:4]);
-    qualified     <= (low_at_least[2] && high_at_least[0]) || (low_at_least[1] && high_at_least[1])
-                     || (low_at_least[0] && high_at_least[2]);
+    for (int i = 0; i < 8; i++) begin
+      half[i]        <= pair_held(sampled[i], earlier[i], earliest[i], 4'b1010)
+                        || pair_held(sampled[i], earlier[i], earliest[i], 4'b0101);
+      half_before[i] <= half[i];
+      half_steady[i] <= half[i] || half_before[i];
+    end
+    steady_late <= steady;
+    steady_in   <= steady_late;
+    low_steady  <= some_of(steady[3:0]);
+    high_steady <= some_of(steady[7:4]);
+    low_half    <= &half_steady[3:0];
+    high_half   <= &half_steady[7:4];
+    gap_word    <= low_half && high_half;
+    qualified   <= low_half && high_half
+                   && (low_steady[1] || high_steady[1] || (low_steady[0] && high_steady[0]));
   end
 
   assign observing = state == OBSERVE && qualified;
 
-  // Lanes with other bit offsets reach the idle nibble a word earlier or
-  // later at the edges of a gap, so a lane is stable at a step when it is
-  // steady on any of the step's idle words, always with one rotation. A lane
-  // on an eye edge can pass by chance, which the placement budget allows for.
+  // A lane is stable at a step when it is steady on any of the step's idle
+  // words, always with one rotation. Every lane inside its eye is steady on
+  // the gap's common word, so a lane that is not is inside its band. A lane
+  // inside its band can still pass by chance, on about one step in eleven.
   // A step that joined a run of idle words late and saw it end within
-  // OBSERVE_WORDS may have missed the one word where every lane is steady, so
-  // it starts again on the next run.
+  // OBSERVE_WORDS may have missed the common word, so it starts again on the
+  // next run.
   always_ff @(posedge clk)
     for (int i = 0; i < 9; i++)
       if (state != OBSERVE || restart) begin
@@ -433,6 +464,8 @@ module est_rx_align #(
       joined          <= 1'b0;
       restart         <= 1'b0;
       unknown         <= 1'b0;
+      blank           <= '0;
+      gap_late        <= 1'b0;
       move_go         <= 1'b0;
       eye_clear       <= 1'b0;
       word_valid      <= 1'b0;
@@ -470,10 +503,12 @@ module est_rx_align #(
         end
 
         SETTLE: begin
-          count   <= count + 1'b1;
-          stall   <= '0;
-          unknown <= 1'b0;
-          joined <= qualified;
+          count    <= count + 1'b1;
+          stall    <= '0;
+          blank    <= '0;
+          unknown  <= 1'b0;
+          joined   <= qualified;
+          gap_late <= gap_word;
           if (count == $bits(count)'(SETTLE_WORDS - 1)) begin
             count <= '0;
             state <= OBSERVE;
@@ -481,13 +516,16 @@ module est_rx_align #(
         end
 
         // A step takes the idle words of one gap, at most OBSERVE_WORDS of
-        // them. When most data lanes sit on a common transition, idle words
-        // qualify only by chance, so a step that has not finished within
-        // STEP_TIMEOUT words is marked unknown for every lane and the sweep
-        // goes on. A link without idle gaps finds no eye and starts over.
+        // them. A gap whose words never pass as idle has at most one data
+        // lane inside its eye, so the step is unknown for every lane at the
+        // end of that gap, or after BLANK_WORDS of a long one. A step that
+        // joined a gap late waits for the next. STEP_TIMEOUT words without a
+        // gap also make the step unknown, so a link without idle gaps finds
+        // no eye and starts over.
         OBSERVE: begin
           stall <= stall + 1'b1;
-          if (stall_timeout) begin
+          if (stall_timeout || (gap_word && !observing && count == '0
+                                && blank == $bits(blank)'(BLANK_WORDS - 1))) begin
             count   <= '0;
             unknown <= 1'b1;
             state   <= NEXT_TAP;
@@ -499,10 +537,20 @@ module est_rx_align #(
             end
           end else if (count != '0) begin
             count   <= '0;
+            blank   <= '0;
             joined  <= 1'b0;
             restart <= joined;
             if (!joined)
               state <= NEXT_TAP;
+          end else if (gap_word)
+            blank <= blank + 1'b1;
+          else begin
+            blank    <= '0;
+            gap_late <= 1'b0;
+            if (blank != '0 && !gap_late) begin
+              unknown <= 1'b1;
+              state   <= NEXT_TAP;
+            end
           end
         end
 
@@ -528,7 +576,7 @@ module est_rx_align #(
           state <= SWEEP_CHECK;
         end
 
-        // the eye searches settle seven cycles after the finish
+        // the eye searches settle eight cycles after the finish
         SWEEP_CHECK: begin
           count <= count + 1'b1;
           for (int i = 0; i < 9; i++)

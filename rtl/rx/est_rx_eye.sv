@@ -1,15 +1,17 @@
 // Eye search for one lane during a delay sweep
 //
 // The sweep reports, step by step, whether the lane showed one steady
-// rotation of the idle nibble at the step's tap and which one. A run of steps
-// with the same rotation is an eye. We keep the eye nearest the target tap,
-// ignoring runs shorter than MIN_EYE_TAPS, and place the lane at its centre.
-// An eye cut off by tap 0 or LAST_TAP, the ends of the sweep, is centred
-// HALF_EYE_TAPS from its inner edge instead, but no further out than that
-// end. A step is registered on the way in, a closed run is judged over the
-// next three cycles and the centre worked out over two more, so the result
-// settles seven cycles after the finish. A step marked unknown neither extends
-// nor closes a run, so the step after it decides.
+// rotation of the idle nibble at the step's tap and which one, or that the
+// step is unknown. A run of stable steps with the same rotation is an eye,
+// and an unknown step closes it, so that a chance read in the transition
+// band beyond cannot stretch it. A lane that has no such eye takes a run of
+// unknown and stable steps between two unstable ones instead, which is how
+// its eye shows when the other seven lanes sit in their bands there. We keep the
+// eye nearest the target tap, ignoring runs shorter than MIN_EYE_TAPS, and
+// place the lane at its centre. An eye cut off by tap 0 or LAST_TAP, the
+// ends of the sweep, is centred HALF_EYE_TAPS from its inner edge instead,
+// but no further out than that end. The result settles eight cycles after
+// the finish.
 module est_rx_eye #(
   parameter int HALF_EYE_TAPS = 30,
   parameter int MIN_EYE_TAPS  = 16,
@@ -46,7 +48,7 @@ module est_rx_eye #(
     tap_in      <= tap;
   end
 
-  // runs of equal rotation
+  // runs of stable steps with equal rotation, closed by an unknown step
   logic       run_open;
   logic [1:0] run_rotation;
   logic [6:0] run_start, run_end;
@@ -56,31 +58,31 @@ module est_rx_eye #(
 
   always_ff @(posedge clk)
     if (rst || clear) begin
-      run_open     <= 1'b0;
-      run_rotation <= '0;
-      run_start    <= '0;
-      run_end      <= '0;
-      closed       <= 1'b0;
-      closed_start <= '0;
-      closed_end   <= '0;
+      run_open      <= 1'b0;
+      run_rotation  <= '0;
+      run_start     <= '0;
+      run_end       <= '0;
+      closed        <= 1'b0;
+      closed_start  <= '0;
+      closed_end    <= '0;
       after_unknown <= 1'b0;
       run_blind     <= 1'b0;
       closed_blind  <= 1'b0;
     end else begin
-      closed       <= run_open && (finish_in || (step_in && !unknown_in && !(stable_in && rotation_in == run_rotation)));
+      closed       <= run_open && (finish_in || (step_in && (unknown_in || !stable_in
+                                                             || rotation_in != run_rotation)));
       closed_start <= run_start;
       closed_end   <= run_end;
-      closed_blind <= run_blind;
+      closed_blind <= run_blind || (step_in && unknown_in);
 
-      // an unknown step next to a run hides that edge
       if (step_in)
         after_unknown <= unknown_in;
-      if (step_in && unknown_in && run_open)
-        run_blind <= 1'b1;
 
       if (finish_in)
         run_open <= 1'b0;
-      else if (step_in && !unknown_in) begin
+      else if (step_in && unknown_in)
+        run_open <= 1'b0;
+      else if (step_in) begin
         if (stable_in && run_open && rotation_in == run_rotation)
           run_end <= tap_in;
         else begin
@@ -93,51 +95,87 @@ module est_rx_eye #(
       end
     end
 
-  // distance of a closed run from the target, over two cycles
-  logic       judged, candidate, judged_blind, candidate_blind, best_blind;
-  logic [6:0] target_in, judged_start, judged_end, below_by, above_by;
-  logic       below, above;
-  logic [6:0] candidate_start, candidate_end, distance;
-  logic [6:0] best_start, best_end, best_distance;
+  // Hidden runs: unknown and stable steps between unstable ones, with at
+  // least one unknown step. Their rotation is not compared, because a chance
+  // read next to the eye would spoil the run half the time.
+  logic       hidden_open, hidden_unknown, hidden_first_unknown, hidden_last_unknown;
+  logic [6:0] hidden_start, hidden_end;
+  logic       hidden_closed, hidden_closed_blind;
+  logic [6:0] hidden_closed_start, hidden_closed_end;
 
   always_ff @(posedge clk)
     if (rst || clear) begin
-      judged          <= 1'b0;
-      candidate       <= 1'b0;
-      candidate_start <= '0;
-      candidate_end   <= '0;
-      distance        <= '0;
+      hidden_open          <= 1'b0;
+      hidden_unknown       <= 1'b0;
+      hidden_first_unknown <= 1'b0;
+      hidden_last_unknown  <= 1'b0;
+      hidden_start         <= '0;
+      hidden_end           <= '0;
+      hidden_closed        <= 1'b0;
+      hidden_closed_blind  <= 1'b0;
+      hidden_closed_start  <= '0;
+      hidden_closed_end    <= '0;
     end else begin
-      target_in    <= target;
-      judged       <= closed && closed_end - closed_start >= 7'(MIN_EYE_TAPS - 1);
-      judged_start <= closed_start;
-      judged_end   <= closed_end;
-      judged_blind <= closed_blind;
-      below        <= target_in < closed_start;
-      above        <= target_in > closed_end;
-      below_by     <= closed_start - target_in;
-      above_by     <= target_in - closed_end;
+      hidden_closed       <= hidden_open && hidden_unknown
+                             && (finish_in || (step_in && !unknown_in && !stable_in));
+      hidden_closed_start <= hidden_start;
+      hidden_closed_end   <= hidden_end;
+      hidden_closed_blind <= hidden_first_unknown || hidden_last_unknown;
 
-      candidate       <= judged;
-      candidate_start <= judged_start;
-      candidate_end   <= judged_end;
-      candidate_blind <= judged_blind;
-      distance        <= below ? below_by : above ? above_by : '0;
+      if (finish_in)
+        hidden_open <= 1'b0;
+      else if (step_in && (unknown_in || stable_in)) begin
+        hidden_end          <= tap_in;
+        hidden_last_unknown <= unknown_in;
+        if (!hidden_open) begin
+          hidden_open          <= 1'b1;
+          hidden_start         <= tap_in;
+          hidden_first_unknown <= unknown_in;
+          hidden_unknown       <= unknown_in;
+        end else if (unknown_in)
+          hidden_unknown <= 1'b1;
+      end else if (step_in)
+        hidden_open <= 1'b0;
     end
 
+  // distance of a closed run from the target, over two cycles
+  logic [6:0] target_in;
+
+  always_ff @(posedge clk)
+    target_in <= target;
+
+  logic       found_stable, found_hidden;
+  logic [6:0] stable_first, stable_last, hidden_first, hidden_last;
+  logic       stable_blind, hidden_blind;
+
+  est_rx_eye_nearest #(.MIN_EYE_TAPS(MIN_EYE_TAPS)) nearest_stable (
+    .clk, .clear(rst || clear), .target(target_in),
+    .closed, .closed_start, .closed_end, .closed_blind,
+    .found(found_stable), .best_start(stable_first), .best_end(stable_last), .best_blind(stable_blind)
+  );
+
+  est_rx_eye_nearest #(.MIN_EYE_TAPS(MIN_EYE_TAPS)) nearest_hidden (
+    .clk, .clear(rst || clear), .target(target_in),
+    .closed(hidden_closed), .closed_start(hidden_closed_start), .closed_end(hidden_closed_end),
+    .closed_blind(hidden_closed_blind),
+    .found(found_hidden), .best_start(hidden_first), .best_end(hidden_last), .best_blind(hidden_blind)
+  );
+
+  // a stable eye wherever one was found, a hidden one otherwise
+  logic [6:0] best_start, best_end;
+  logic       best_blind;
+
   always_ff @(posedge clk)
     if (rst || clear) begin
-      found         <= 1'b0;
-      best_start    <= '0;
-      best_end      <= '0;
-      best_distance <= '0;
-      best_blind    <= 1'b0;
-    end else if (candidate && (!found || distance < best_distance)) begin
-      found         <= 1'b1;
-      best_start    <= candidate_start;
-      best_end      <= candidate_end;
-      best_distance <= distance;
-      best_blind    <= candidate_blind;
+      found      <= 1'b0;
+      best_start <= '0;
+      best_end   <= '0;
+      best_blind <= 1'b0;
+    end else begin
+      found      <= found_stable || found_hidden;
+      best_start <= found_stable ? stable_first : hidden_first;
+      best_end   <= found_stable ? stable_last : hidden_last;
+      best_blind <= found_stable ? stable_blind : hidden_blind;
     end
 
   assign eye_first      = best_start;

@@ -7,10 +7,11 @@ prints the worst user. The frames of a period come with a fixed idle gap,
 every gap from --gap-min to --gap-max words in turn, until the burst bound
 holds them off. The kept delays are dropped at the first loss after the
 alignment time-out, which is the end of a frame when the link was up through
-it. With --unknown N, every placement of up to N sweep steps on the data
-lanes' common transitions takes the step time-out instead of a gap. The
-figures are those of the specification (Link loss and recovery); the
-receiver is modelled by its step counts, not simulated.
+it. With --unknown N, every placement of up to N unknown sweep steps is
+tried. An unknown step ends at the first word after its gap, one word later
+than a step whose gap passed as idle. The figures are those of the
+specification (Link loss and recovery); the receiver is modelled by its step
+counts, not simulated.
 """
 
 import argparse
@@ -93,11 +94,10 @@ def scan(nsb, gap, args):
         for edges in itertools.combinations(range(steps), count):
             t = start.copy()
             for step in range(steps):
+                for _ in range(args.observe):
+                    t = free_from[t] + 1
                 if step in edges:
-                    t += args.step_timeout
-                else:
-                    for _ in range(args.observe):
-                        t = free_from[t] + 1
+                    t += 1
                 if step < steps - 1:
                     t += 1 + args.step * args.move_cycles + 4 + args.settle
             t += 10 + args.last_tap * args.move_cycles + 4
@@ -128,7 +128,7 @@ def main():
     parser.add_argument("--step", type=int, default=8, help="sweep step in taps")
     parser.add_argument("--last-tap", type=int, default=96, help="last tap of the sweep")
     parser.add_argument("--observe", type=int, default=2, help="idle words a step needs")
-    parser.add_argument("--settle", type=int, default=6, help="words settled after each move")
+    parser.add_argument("--settle", type=int, default=8, help="words settled after each move")
     parser.add_argument("--move-cycles", type=int, default=4, help="rx cycles per tap moved")
     parser.add_argument("--load-cycles", type=int, default=4, help="return of the delays to tap 0")
     parser.add_argument("--align-timeout", type=int, default=2048, help="words")
@@ -138,9 +138,7 @@ def main():
     parser.add_argument("--grid", type=int, default=5, help="words between the returns scanned")
     parser.add_argument("--gap-min", type=int, default=4, help="shortest idle gap between frames, words")
     parser.add_argument("--gap-max", type=int, default=48, help="longest idle gap between frames, words")
-    parser.add_argument("--unknown", type=int, default=0,
-                        help="most sweep steps on the data lanes' common transitions")
-    parser.add_argument("--step-timeout", type=int, default=2048, help="words before a step is unknown")
+    parser.add_argument("--unknown", type=int, default=0, help="most unknown sweep steps")
     args = parser.parse_args()
     if args.gap_min < 4 or args.gap_max < args.gap_min:
         parser.error("the gaps must run from at least 4 words upwards")

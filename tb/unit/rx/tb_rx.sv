@@ -734,7 +734,9 @@ module tb_rx;
   // Data lanes UI/8 apart over the assumed +-1.0 ns, in lane order or with
   // each half of the lanes on every other position, at two phases against
   // the clock; all on one skew within +-25 ps; or in two clusters half a UI
-  // apart. The frame lane lies inside each spread.
+  // apart. The frame lane lies inside each spread. In cluster_7_1 the lone
+  // lane's eye lies where the other seven sit in their band, so no word
+  // there passes as idle unless by chance.
   real case_skew [8];
   real case_clock;
   bit  case_dense;
@@ -766,11 +768,11 @@ module tb_rx;
     end else if (base == "matched")
       for (int i = 0; i < 8; i++)
         case_skew[i] = case_clock - 40 * STEP_NS + near[i];
-    else if (base == "cluster_5_3" || base == "cluster_6_2" || base == "cluster_4_4")
+    else if (base == "cluster_5_3" || base == "cluster_6_2" || base == "cluster_4_4" || base == "cluster_7_1")
       for (int i = 0; i < 8; i++) begin
         case_skew[i] = -0.45;
         if ((base == "cluster_5_3" && (i == 3 || i == 6 || i == 7)) || (base == "cluster_6_2" && (i == 5 || i == 7))
-            || (base == "cluster_4_4" && i >= 4))
+            || (base == "cluster_4_4" && i >= 4) || (base == "cluster_7_1" && i == 2))
           case_skew[i] += BIT_NS / 2.0;
       end
     else
