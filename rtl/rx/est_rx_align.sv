@@ -195,7 +195,9 @@ module est_rx_align #(
   state_t     state;
   logic [6:0] sweep_tap;
   logic [3:0] observed [9];
-  logic [8:0] seen, mixed;
+  logic [7:0] seen, mixed;
+  logic       frame_steady;
+  logic [8:0] lane_stable, lane_unknown;
   logic       observing, sweep_found;
   logic [$clog2(OBSERVE_WORDS+SETTLE_WORDS+4)-1:0] count;
   logic [$clog2(STEP_TIMEOUT+1)-1:0] stall;
@@ -283,7 +285,7 @@ module est_rx_align #(
   // OBSERVE_WORDS may have missed the common word, so it starts again on the
   // next run.
   always_ff @(posedge clk)
-    for (int i = 0; i < 9; i++)
+    for (int i = 0; i < 8; i++)
       if (state != OBSERVE || restart) begin
         observed[i] <= judged_in[i];
         seen[i]     <= observing && steady_in[i];
@@ -294,6 +296,26 @@ module est_rx_align #(
         if (seen[i] && judged_in[i] != observed[i])
           mixed[i] <= 1'b1;
       end
+
+  // The frame lane carries the idle nibble in every word, frames included,
+  // so it is judged on every word of the step instead and is never unknown.
+  // Otherwise the unknown steps of data lanes on a common transition would
+  // cut its eye short.
+  always_ff @(posedge clk)
+    if (state != OBSERVE) begin
+      observed[FRAME_LANE] <= judged_in[FRAME_LANE];
+      frame_steady         <= 1'b1;
+    end else if (!steady_in[FRAME_LANE] || judged_in[FRAME_LANE] != observed[FRAME_LANE])
+      frame_steady <= 1'b0;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      lane_stable[i]  = seen[i] && !mixed[i];
+      lane_unknown[i] = unknown;
+    end
+    lane_stable[FRAME_LANE]  = frame_steady;
+    lane_unknown[FRAME_LANE] = 1'b0;
+  end
 
   // eye search per lane
   logic       eye_clear, eye_step, eye_finish;
@@ -311,9 +333,9 @@ module est_rx_align #(
       .clk, .rst,
       .clear(eye_clear),
       .step(eye_step),
-      .unknown(unknown),
+      .unknown(lane_unknown[l]),
       .tap(sweep_tap),
-      .stable(seen[l] && !mixed[l]),
+      .stable(lane_stable[l]),
       .rotation(rotation_of(observed[l])),
       .finish(eye_finish),
       .target(7'(TARGET_TAP)),
@@ -576,13 +598,13 @@ module est_rx_align #(
           state <= SWEEP_CHECK;
         end
 
-        // the eye searches settle eight cycles after the finish
+        // the eye searches settle nine cycles after the finish
         SWEEP_CHECK: begin
           count <= count + 1'b1;
           for (int i = 0; i < 9; i++)
             move_target[i] <= eye_center[7*i +: 7];
           sweep_found <= &eye_found;
-          if (count == 8) begin
+          if (count == 9) begin
             count <= '0;
             if (sweep_found) begin
               move_go <= 1'b1;
@@ -669,7 +691,7 @@ module est_rx_align #(
       if (state == LOAD && count == 3)
         training_count <= training_count + 1'b1;
 
-      if (state == SWEEP_CHECK && count == 8 && sweep_found) begin
+      if (state == SWEEP_CHECK && count == 9 && sweep_found) begin
         result_valid      <= 1'b1;
         result_open_ended <= eye_open_ended;
         for (int i = 0; i < 9; i++) begin

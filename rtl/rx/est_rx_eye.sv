@@ -10,7 +10,7 @@
 // eye nearest the target tap, ignoring runs shorter than MIN_EYE_TAPS, and
 // place the lane at its centre. An eye cut off by tap 0 or LAST_TAP, the
 // ends of the sweep, is centred HALF_EYE_TAPS from its inner edge instead,
-// but no further out than that end. The result settles eight cycles after
+// but no further out than that end. The result settles nine cycles after
 // the finish.
 module est_rx_eye #(
   parameter int HALF_EYE_TAPS = 30,

@@ -1,5 +1,6 @@
 // Closed runs of at least MIN_EYE_TAPS, the one nearest the target kept.
-// A run is judged over two cycles and compared in the third.
+// A run is registered on the way in, judged over two cycles and compared in
+// the fourth.
 module est_rx_eye_nearest #(
   parameter int MIN_EYE_TAPS = 16
 ) (
@@ -16,10 +17,19 @@ module est_rx_eye_nearest #(
   output logic       best_blind
 );
 
+  logic       closed_in, blind_in;
+  logic [6:0] start_in, end_in;
   logic       judged, candidate, judged_blind, candidate_blind;
   logic [6:0] judged_start, judged_end, below_by, above_by;
   logic       below, above;
   logic [6:0] candidate_start, candidate_end, distance, best_distance;
+
+  always_ff @(posedge clk) begin
+    closed_in <= !clear && closed;
+    start_in  <= closed_start;
+    end_in    <= closed_end;
+    blind_in  <= closed_blind;
+  end
 
   always_ff @(posedge clk)
     if (clear) begin
@@ -29,14 +39,14 @@ module est_rx_eye_nearest #(
       candidate_end   <= '0;
       distance        <= '0;
     end else begin
-      judged       <= closed && closed_end - closed_start >= 7'(MIN_EYE_TAPS - 1);
-      judged_start <= closed_start;
-      judged_end   <= closed_end;
-      judged_blind <= closed_blind;
-      below        <= target < closed_start;
-      above        <= target > closed_end;
-      below_by     <= closed_start - target;
-      above_by     <= target - closed_end;
+      judged       <= closed_in && end_in - start_in >= 7'(MIN_EYE_TAPS - 1);
+      judged_start <= start_in;
+      judged_end   <= end_in;
+      judged_blind <= blind_in;
+      below        <= target < start_in;
+      above        <= target > end_in;
+      below_by     <= start_in - target;
+      above_by     <= target - end_in;
 
       candidate       <= judged;
       candidate_start <= judged_start;
