@@ -677,6 +677,17 @@ module est_rx_align #(
   logic       result_valid;
   logic [1:0] result_offset [9];
 
+  // Each write is decided in a register of its own, off the state logic's path.
+  logic       result_take, offset_take;
+  logic [1:0] offset_found [8];
+
+  always_ff @(posedge clk) begin
+    result_take <= state == SWEEP_CHECK && count == 8 && sweep_found;
+    offset_take <= state == ALIGN_DATA && idle_word && offsets_same && run != '0;
+    for (int i = 0; i < 8; i++)
+      offset_found[i] <= 2'(lane_index[i]) - 2'd1;
+  end
+
   always_ff @(posedge clk)
     if (por) begin
       training_count    <= '0;
@@ -691,7 +702,7 @@ module est_rx_align #(
       if (state == LOAD && count == 3)
         training_count <= training_count + 1'b1;
 
-      if (state == SWEEP_CHECK && count == 9 && sweep_found) begin
+      if (result_take) begin
         result_valid      <= 1'b1;
         result_open_ended <= eye_open_ended;
         for (int i = 0; i < 9; i++) begin
@@ -701,8 +712,8 @@ module est_rx_align #(
         for (int i = 0; i < 8; i++) result_offset[i] <= '0;
       end
 
-      if (state == ALIGN_DATA && idle_word && offsets_same && run != '0)
-        for (int i = 0; i < 8; i++) result_offset[i] <= 2'(lane_index[i]) - 2'd1;
+      if (offset_take)
+        for (int i = 0; i < 8; i++) result_offset[i] <= offset_found[i];
     end
 
   always_ff @(posedge clk)
