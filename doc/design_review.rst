@@ -455,12 +455,22 @@ it ran on.
        sweep step can be unknown, no eye is found and training starts again
        without end.
      - serious
-     - Not fixed. A sweep of two groups of four lanes in turn, the other
-       group held on a steady tap, would remove the dependence on six lanes
-       (*Known issues*, W16). With lanes in clusters, three to five steps are
-       unknown and the recovery bound holds (E4).
-     - * planned: a training unit case with these skews and random bits in
-         the transition band, after the fix
+     - Fixed in the receiver. A lane is steady on three equal rotations of
+       ``1100``, and a word is idle when every data lane is half steady (one
+       pair of alternate bits held, which a lane inside its band keeps) and
+       two are steady, so a step needs only two lanes inside their eyes
+       (random words 1.4·10\ :sup:`-10`). A step without an idle word is
+       unknown at the end of its gap, costs no time, and closes a run. A lane
+       left without an eye takes a hidden eye of unknown steps. The frame lane
+       is judged on every word. Cut-off eyes are set 24 taps in (*Known
+       issues*, W16). Chance steps in the band remain (W21).
+     - * ``make unit-rx-skews`` at seeds 1 to 3, every case (failed on the
+         old RTL at ``664345a``: spread_dense, lane 3 at tap 36, 0.438 ns from
+         its eye centre against 0.419 ns, and cluster_6_2_idle, lane 3, 0.433 ns),
+         with cluster_7_1 for the hidden eye
+       * ``make rx-idle-model`` (the idle test on a bit-level lane model)
+       * ``spread_return_26``, ``cluster_return_26`` (link up and every user
+         fresh within 1 ms at the pins)
    * - E3
      - The text never stated that the end of a training restarts the
        kept-delay time-out, which other text assumes.

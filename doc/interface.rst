@@ -566,18 +566,20 @@ Other bits read zero.
 The lane's eye is the eye that the last completed training placed the lane
 on, in one of the forms of *Lane training*. The tap of a step is the tap the
 sweep set for it, and the steps are 8 taps apart. The first and last taps are
-those of the eye's first and last stable steps, or of its first and last
-unknown steps for an eye of unknown steps only.
+those of the eye's first and last stable steps, or of the first and last
+steps of a hidden eye, which takes in unknown steps.
 
 Bit 15 is set when the sweep did not see both edges of the eye: when the eye
 starts at tap 0 or ends at tap 96, when unknown steps lie next to it on either
-side, and for an eye of unknown steps only. With bit 15 clear, both edges lie
-less than one step beyond the first and last taps, so the eye is at least
-``last - first`` taps wide and less than ``last - first + 16``. With bit 15
-set, the first and last taps only bound where the eye was seen, not its
-width. For example, a lane whose stable steps run from tap 0 to tap 24, with
-an unstable step at tap 32, reads 0 and 24 with bit 15 set, since the sweep
-began inside the eye.
+side, and for a hidden eye that starts or ends with an unknown step. With
+bit 15 clear, both edges lie less than one step beyond the first and last
+taps, so the eye is at least ``last - first`` taps wide and less than
+``last - first + 16``, unless a step inside the band next to the eye passed
+as stable by chance, in which case it can be a step narrower for each such
+step. With bit 15 set, the first and last taps only bound where the eye was
+seen, not its width. For example, a lane whose stable steps run from tap 0
+to tap 24, with an unstable step at tap 32, reads 0 and 24 with bit 15 set,
+since the sweep began inside the eye.
 
 The tap in use is the setting of the lane's delay line at the moment the read
 reaches rx. It follows the sweep during a training and the placement after

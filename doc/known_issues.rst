@@ -74,12 +74,15 @@ Unchecked figures and assumptions
 =====  ==============================================================  =============================================================
 No.    Issue                                                           Reason and state
 =====  ==============================================================  =============================================================
-A1     The estimate-link budget leaves 39 ps at its worst lane and     Without the DLL the assumed 15% drift of the delay in use is
-       rests on assumed figures                                        not compensated. Training sets no lane above 1.60 ns (tap
-                                                                       64), where 49 ps are left. The lowest margin is a lane on an
-                                                                       eye that tap 0 cuts off 16 taps in, placed by the assumed 1.5
-                                                                       ns eye width; 75 ps more width leaves nothing. No data-sheet
-                                                                       drift figure was found, and the eye width is not measured.
+A1     The estimate-link budget leaves 37 ps at its worst lane, less   Without the DLL the assumed 15% drift of the delay in use is
+       than nothing after a chance step, and rests on assumed figures  not compensated. Training sets no lane above 1.60 ns (tap
+                                                                       64), where 49 ps are left, and a band step next to the eye
+                                                                       that passes as stable by chance (about one eye edge in 22)
+                                                                       takes 100 ps more, leaving -51 ps. The lowest margin without
+                                                                       chance steps is a lane on the narrowest eye (879 ps) cut off
+                                                                       by tap 0, set 24 taps from its inner edge: 37 ps. No
+                                                                       data-sheet drift figure was found, and the eye width is not
+                                                                       measured.
 A2     Assumed board and device figures: lane skew within ±1.0 ns of   Marked as assumed in the specification. None is checked
        the frame lane, DELAYF step 25 ps, IDDRX2F oldest bit on Q0,    against hardware; the primitive models encode the same
        IDDRX1F rising-edge sample on Q0, RGMII capture window, SPI     assumptions, so the testbench cannot catch a wrong one.
@@ -92,13 +95,16 @@ A3     Hold is checked without clock skew, and nextpnr reports no      nextpnr g
                                                                        for the primary clock network could not be read for this
                                                                        document, so the margin is not compared with it. The I/O
                                                                        budgets stand on data-sheet figures only.
-A4     Every user's first fresh precoder after a return with a full    ``tb/unit/rx/recovery_scan.py --unknown 5`` at ``f003a5b``
-       retrain is derived at 892.5 µs (865.0 µs at 26 subbands) for    steps the training through idle gaps of 4 to 48 words with up
-       the contract's traffic, and simulated at one return in its      to five unknown sweep steps (*Design review*, E4), 7.5 µs
-       densest back-to-back traffic                                    under the 900 µs design target. ``make sim-dense`` runs one
-                                                                       return at the pins in 25 (22) back-to-back frames. A drift
-                                                                       above about 180 µs, 0.9 s of outage at 0.1 µs per period, is
-                                                                       derived by hand only.
+A4     Every user's first fresh precoder after a return with a full    ``tb/unit/rx/recovery_scan.py --unknown 8`` at ``fdd9bb3``
+       retrain is derived at 863.8 µs (841.4 µs at 26 subbands) for    steps the training through idle gaps of 4 to 48 words with up
+       the contract's traffic, and simulated at one return in its      to eight unknown sweep steps (*Design review*, E4), which end
+       densest back-to-back traffic                                    with their gap and give the same figure, 36.2 µs under the
+                                                                       900 µs design target. ``make sim-dense`` runs one return at
+                                                                       the pins in 25 (22) back-to-back frames on the release 2.0
+                                                                       training, and ``spread_return_26`` and ``cluster_return_26``
+                                                                       run one on spread and clustered skews. A drift above about
+                                                                       180 µs, 0.9 s of outage at 0.1 µs per period, is derived by
+                                                                       hand only.
 A5     nextpnr treats the multipliers' internal registers as free of   Not checked against the data sheet.
        delay
 =====  ==============================================================  =============================================================
@@ -120,17 +126,14 @@ W1     While no user sends a good frame and the link stays up, the     Coefficie
 W2     Two hosts uploading at once abort each other and can livelock   Only one bank is open on the card at a time. The interface
                                                                        asks hosts to upload one bank at a time. The message model
                                                                        has one set.
-W3     Training judges a step only on words where at least six of the  Length-matched lanes reach their eye edges at the same step,
-       eight data lanes repeat a rotation of the idle nibble           where idle words pass only by chance. Such a step is marked
-                                                                       unknown after 2,048 words and costs up to 13.7 µs. Within the
-                                                                       assumed lane skew up to five steps can be unknown (*Design
-                                                                       review*, E4), and with skews spread evenly every step can be
-                                                                       (W16). An unknown step at the border of a lane's own eye,
-                                                                       away from the common edge, shortens that lane's eye by one
-                                                                       step and moves its centre by up to four taps, which the
-                                                                       placement term does not cover. The rx unit test covers
-                                                                       matched lanes with a step on their transition in back-to-back
-                                                                       frames only.
+W3     Training cannot judge a step where seven or eight data lanes    A word is idle when every data lane is half steady and two
+       sit in their transition band, and such an unknown step cuts     are steady, so a step is unknown only with at most one data
+       the eye of a lane that is inside its eye there                  lane inside its eye. The unknown step ends with its gap and
+                                                                       costs no time. It closes a run, so a lone lane inside its eye
+                                                                       there can lose up to two steps of it (centre up to 8 taps
+                                                                       further off) or fall back to a hidden eye (up to 12 taps
+                                                                       off). ``make unit-rx-skews`` covers this with the cases
+                                                                       matched and cluster_7_1 at ``60389a2``.
 W4     A frame descriptor is lost if rx resets within about 0.1 µs of  The frame event is sent before the descriptor crosses; the
        a frame end; an aborted frame produces no event; an event is    scheduler's backstop makes the user stale.
        lost when its queue holds 16 or ws is in reset
@@ -168,14 +171,16 @@ W14    After a silence outage with the counter in step, the next good  The first
                                                                        outage's last event set the phase 1,543 cycles late on a
                                                                        counter in step, every later user was fresh, and the next
                                                                        user-0 event put the phase back within 9 cycles.
-W16    Data-lane skews spread evenly over the assumed ±1.0 ns can      The idle test asks for six of eight data lanes steady on a
-       leave every training step unknown, so the link never comes up   word, and the sweep moves all lanes together. With the lanes
-                                                                       UI/8 apart, three or four of them sit in the budget's 0.788
-                                                                       ns transition band at every tap (*Design review*, E2).
-                                                                       Sweeping two groups of four lanes in turn would remove this
-                                                                       and is not built. Lanes in clusters give three to five
-                                                                       unknown steps, which the recovery bound of A4 covers. No test
-                                                                       has these skews.
+W16    Data-lane skews spread evenly over the assumed ±1.0 ns left     Release 2.0 asks six of eight data lanes steady on a word,
+       every training step unknown or placed lanes outside their eyes  and three or four lanes sit in the 0.788 ns band at every tap
+                                                                       (*Design review*, E2). ``make unit-rx-skews`` at ``664345a``
+                                                                       failed spread_dense (lane 3 at tap 36, 0.438 ns from its eye
+                                                                       centre, 0.419 ns allowed) and cluster_6_2_idle (lane 3, 0.433
+                                                                       ns). Fixed at ``60389a2`` by an idle test of two steady lanes
+                                                                       with every data lane half steady, and by unknown steps that
+                                                                       end with their gap and close a run (specification, *Lane
+                                                                       training*). Every skew case passes at seeds 1 to 3. Release
+                                                                       2.0 stays as built.
 W17    rx's worst routed path in release 2.0 is the framer's           The framer sits with the receiver by the estimate-link pins,
        frame-good flag into the estimate buffer's frame-end decision,  and ``est_buf`` used ``frm_good`` unregistered, so a 2.0 to
        on five of six runs                                             2.5 ns hop came before three or four LUTs and the load of the
@@ -227,6 +232,16 @@ W20    A tx reset that cuts a frame can send each data lane's last     The ODDRX
                                                                        does the same is not known. Asserting the serializer reset a
                                                                        reference cycle before the edge clock stops would clear every
                                                                        serializer in the model, and is not built.
+W21    A lane inside its band reads as stable by chance on about one   Each sweep step in back-to-back frames sees a single gap,
+       sweep step in eleven, which can move its placement by one step  where a lane inside its band repeats a rotation by chance
+                                                                       (bit-level model: 0.06 to 0.09 of steps). Half of these show
+                                                                       the rotation of the eye next to it and stretch the eye by a
+                                                                       step, moving its centre 4 taps (100 ps). Four such steps in a
+                                                                       row at one end, about 4e-6 per eye edge, would put a lane
+                                                                       outside its eye. One is within the testbench eye check but
+                                                                       not the budget term of *Estimate link in* at the highest
+                                                                       delay (A1). Observing a second gap per step would make it rarer
+                                                                       and costs a second sweep time.
 =====  ==============================================================  =============================================================
 
 Tests missing or failing

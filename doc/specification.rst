@@ -1060,48 +1060,129 @@ Lane training
 ~~~~~~~~~~~~~
 
 Training sweeps the DELAYF of all nine lanes together from tap 0 to tap 96 in
-13 steps of eight taps. A lane is steady on a word when it shows a rotation of
-``1100`` that repeats its nibble of the word before, and a word counts as idle
-when at least six of the eight data lanes are steady on it. After each move
-the lanes settle for six words, and the step then takes the idle words of
-one gap, at most three. A lane is stable at the step when it is steady on any
-of them, with one and the same rotation. The sweep therefore pauses while a
-frame passes and resumes in the next gap. Six lanes let two data lanes sit on
-an eye edge at one step. The number is set by the estimate words, which pass
-the idle test at random with a probability of 4.0·10\ :sup:`-10` each, where
-five of eight would pass 5.0·10\ :sup:`-8` of them.
+13 steps of eight taps. At each step every lane is found stable, with one
+rotation of ``1100``, or unstable, or the step is unknown. At the end each lane
+is placed at the centre of its eye nearest tap 24.
 
-On a length-matched board every data lane reaches its eye edge at the same
-step, because the sweep moves all lanes together. A step on the common
-transition sees each lane steady on only some of the idle words, and a word
-then passes the idle test only by chance. A step that has not finished
-within 2,048 words (13.7 µs) is therefore marked unknown for every lane, and
-the sweep goes on. The eye search neither closes nor extends a run on an
-unknown step, so the next step decides. On a length-matched board the sweep
-crosses at most two transitions, one unit interval apart, so at most two steps
-are unknown. With skewed lanes a step can be unknown wherever three or more
-data lanes sit on a transition, because six steady lanes make an idle word.
-Each lane crosses at most two transitions in the 2.4 ns of the sweep, and
-each transition falls on one step as long as the 100 ps of jitter is
-narrower than a step (200 ps). The 16 lane transitions then make at most five
-unknown steps.
+What a lane reads depends on where its transitions fall. A lane whose
+transitions come within the sampling window and jitter of its sampling edge,
+0.394 ns either side or a band of 0.788 ns in every unit interval, is inside
+its transition band and reads those bits at random. On idle words a lane
+has a transition every two bits, so inside its band it reads two bits of
+every idle nibble at random, the two next to its transitions, and the other
+two as they were sent. Outside its band the lane is inside its eye and reads
+every bit as sent. The eye is therefore at least a unit interval less the
+band wide, 0.879 ns or 35 taps (33.6 taps with the ±20 ps of edge jitter
+that the rx unit testbench adds).
 
-A lane whose bit offset differs from the others' sees the idle nibble a raw
-word earlier or later at the edges of a gap, which is why a lane counts as
-stable when it is steady on any of the step's idle words. A step that joins a
-run of idle words after its start and sees it end within three words may have
-missed the one word on which every lane is steady, so it starts again on the
-next run.
+The sweep makes three tests on every raw word, each on a lane's last three
+raw nibbles, on this word or on the word before:
 
-A run of stable steps with one rotation, spanning at least 16 taps, is an eye.
-Each lane is set to the centre of its eye nearest tap 24, halfway between the
-first and the last stable step. An eye cut off by either end of the sweep is
-centred 30 taps from its inner edge, half of an eye assumed 1.5 ns wide, but
+* A lane is steady when the three nibbles are one and the same rotation of
+  ``1100``.
+* A lane is half steady when one pair of alternate bits is complementary and
+  the same in all three nibbles, as it is in every rotation of ``1100``.
+* A word is a gap word when all eight data lanes are half steady on it, and
+  an idle word when at least two of them are steady as well.
+
+Every lane is half steady on idle words at any tap, inside its band too,
+because the pair of bits away from its transitions reads as sent. The hold
+over two words lets lanes whose bit offsets differ pass on a common word. At
+one tap the data lanes lie within 2.0 ns of each other (the skew bound of
+*Estimate link in*), 1.2 unit intervals, so their bit offsets take at most
+three neighbouring values, and then every gap of four or more idle words has
+at least one word on which all of them hold idle nibbles in all three places.
+That word is a gap word, and every lane inside its eye is steady on it. At a
+step where at least two data lanes are inside their eyes, every gap
+therefore brings an idle word, whatever the other six lanes read. A
+bit-level model of the sampler and the tests (``make rx-idle-model``) found
+no exception over random offsets within three values, random lanes in their
+bands and gaps of four to eight idle words. Without the hold it finds many.
+
+Estimate words pass the tests by chance. For random words:
+
+===================================================  ======================
+Event, per word                                      Probability
+===================================================  ======================
+One lane steady                                      1.9·10\ :sup:`-3`
+One lane half steady                                 0.106
+Gap word                                             1.6·10\ :sup:`-8`
+Idle word                                            1.4·10\ :sup:`-10`
+Idle word of the former test (six of eight steady)   4.0·10\ :sup:`-10`
+===================================================  ======================
+
+After each move the lanes settle for eight words. The step then takes the
+idle words of one gap, at most three, and a data lane is stable when it is
+steady on any of them, always with one rotation, and unstable otherwise. So
+every lane inside its eye is stable, and an unstable lane is always inside
+its band. A lane inside its band is still stable on about one step in
+eleven, with the rotation of either neighbouring eye. The frame lane carries
+the idle nibble in every word, so it is judged on every word of the step
+instead, frames included, and is never unknown. The sweep pauses while a
+frame passes and resumes in the next gap.
+
+A step whose gap passes without an idle word is unknown for every lane, and
+so is a step that sees four gap words running without one. This needs seven
+or eight data lanes inside their bands at once, as on a length-matched board
+at its common transition. An unknown step ends with its gap like any other
+step, so it costs no time. A step that joins a gap late waits for the next
+one. A step that sees no gap within 2,048 words (13.7 µs) is unknown as
+well, which happens only on a link without idle gaps. Within the skew bound
+each lane is inside its band at no more than eight of the 13 steps, and an
+unknown step takes seven lanes, so at most nine steps are unknown.
+
+A run of stable steps with one rotation that spans at least 16 taps is an
+eye. Unstable and unknown steps both end a run, so that a step read by
+chance beyond an unknown step cannot stretch it. A lane without such an eye
+takes a hidden eye instead, a run of unknown and stable steps between two
+unstable steps or the ends of the sweep that contains an unknown step and
+spans at least 16 taps. That is how the eye of a lane shows when the other
+seven data lanes sit inside their bands across it. Each lane is set halfway
+between the first and last step of its eye nearest tap 24. An eye cut off
+by either end of the sweep is set 24 taps (0.6 ns) from its inner edge, but
 no further out than the end. A sweep that finds no eye on some lane starts
-training again. This is also what happens when the link carries no idle
-gaps, because every step is then unknown. Lane delays are trained at the
-first link-up and whenever the clock returns, and are kept otherwise, because
-the board skew does not change while the clock runs.
+training again, which is also what happens when the link carries no idle
+gaps. Lane delays are trained at the first link-up and whenever the clock
+returns, and are kept otherwise, because the board skew does not change
+while the clock runs.
+
+These rules place every lane inside its eye for any data-lane skews within
+±1.0 ns of the frame lane, as follows.
+
+* Every lane has an eye. An eye of at least 35 taps holds at least four
+  steps, and the 96 taps of the sweep always hold at least three
+  consecutive steps of one eye of every lane, an eye cut off by either end
+  included. Each of them is stable or unknown, never unstable. If all are
+  stable the lane has an eye. If some are unknown, the lane's stable eye may
+  be cut short, but the run of stable and unknown steps around them ends at
+  unstable steps inside the lane's own band or at an end of the sweep, and
+  is a hidden eye.
+* The first and last stable step of a whole eye lie inside it, so its
+  centre is found to within half a step (4 taps). A step read by chance at
+  one end moves it by another 4 taps. The lane leaves its eye only beyond
+  half the eye width from its centre, 17.6 taps (16.8 taps in the
+  testbench), so three chance steps at one end still leave it inside, and
+  four in a row, about 4·10\ :sup:`-6` per eye edge, would be needed. Unknown
+  steps end a run, so chance steps cannot join it across them.
+* An eye cut off by an end of the sweep sets the lane 24 to 32 taps from the
+  eye's inner edge, inside any eye from 35 taps to a whole unit interval. A
+  chance step at the inner edge moves the lane 8 taps towards that edge,
+  still 16 taps inside it.
+* Unknown steps cut a stable eye short by at most two steps, because the
+  seven lanes in their bands span at most four steps (a band of 0.788 ns
+  holds four), and the eye keeps at least three stable ones. That moves the
+  centre by at most 8 taps more. A hidden eye holds the lane's eye and at
+  most two unknown steps of its band, so before chance steps its centre
+  lies at most 12 taps off.
+* A chance run of three stable steps in a band, which would make an eye of
+  its own, has a probability of about 2·10\ :sup:`-4` per band and is taken
+  only when it lies nearer tap 24 than the lane's real eye.
+
+The rx unit testbench runs these rules against the sampler model on lanes
+spread evenly over ±1.0 ns, on one skew, and in clusters of 4 and 4, 5 and 3,
+6 and 2, and 7 and 1 half a unit interval apart, with frames four idle
+words apart and with long idle stretches, and fails any training that
+leaves a lane outside its eye (``make unit-rx-skews``).
 
 The delays aim low because their drift grows with the delay in use (*Estimate
 link in*). The lane is set at most 40 taps above tap 24 (half a unit interval,
@@ -1171,14 +1252,13 @@ the bound can do, time out again, and the lanes train every 2,048 words and a
 sweep (about 20 µs in idle time) with the link down until the lane comes
 back.
 
-A step takes 46 rx cycles when it meets no frame: one to start the move, 36
-to move the delays by eight taps, six to settle and three to observe. The
-sweep takes about 570 cycles (3.8 µs) in idle time, and the placement moves a
-lane back by at most 96 taps in 390 cycles (2.6 µs). Between back-to-back
-frames only the four idle words of the gap are seen. Lanes whose bit offsets
-straddle a nibble boundary see the idle nibble in different raw words, but at
-least two raw words of every gap are idle on every lane, so each gap takes
-the sweep one step on.
+A step takes 48 rx cycles when it meets no frame: one to start the move, 36
+to move the delays by eight taps, eight to settle and three to observe. The
+sweep takes about 590 cycles (3.9 µs) in idle time, and the placement moves
+a lane back by at most 96 taps in 390 cycles (2.6 µs). Between back-to-back
+frames only the four idle words of the gap are seen. Every such gap has a gap
+word, so each gap takes the sweep one step on, whether the step turns out
+known or unknown.
 
 Worst case to the first fresh precoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1191,8 +1271,8 @@ time to be up again, and a user whose frame passes before that must wait for
 its next frame.
 
 The receiver takes longest when the kept delays no longer fit, so that they
-time out and every lane is trained again, and when five sweep steps are
-unknown:
+time out and every lane is trained again. Unknown sweep steps end with their
+gap like any other step (*Lane training*), so they add no row:
 
 =============================================================  ===========  ===========
 Step                                                           24           26
@@ -1202,23 +1282,22 @@ Edge-clock start                                               0.7 µs       0.7
 Kept delays time out, 2,048 words                              13.7 µs      13.7 µs
 Link up by chance through a frame, dropped at its end          10.3 µs      11.1 µs
 Sweep of 13 steps, one gap each in back-to-back frames         133.8 µs     144.8 µs
-Five unknown steps, 2,048 words each instead of a gap          68.3 µs      68.3 µs
 Placement                                                      2.6 µs       2.6 µs
 Alignment in the next gap, one frame spacing at most           10.3 µs      11.1 µs
-Link up again, back-to-back frames throughout                  251 µs       264 µs
+Link up again, back-to-back frames throughout                  183 µs       195 µs
 =============================================================  ===========  ===========
 
 No single return needs every row. A clock return trains at once, without the
 time-out and the chance link-up, and a loss with the clock running needs no
 clock qualification or edge-clock start. Adding both keeps one bound for
-either. Without frames the sweep takes 3.8 µs (72 µs with five unknown
-steps). A clock return then has the link up 18 µs (87 µs) after it, and a
-return with the clock running whose kept delays time out 20 µs (88 µs)
-after it. When the kept delays still fit, the usual case for a loss with the
-clock running, the link is up within one frame and gap of the return.
+either. Without frames the sweep takes 3.9 µs, unknown steps included. A
+clock return then has the link up 18 µs after it, and a return with the
+clock running whose kept delays time out 20 µs after it. When the kept
+delays still fit, the usual case for a loss with the clock running, the link
+is up within one frame and gap of the return.
 
 A lane two bits off on its kept delays takes the time-out path, because its
-alignment fails. With idle words only, the link is up 20 µs (88 µs) after
+alignment fails. With idle words only, the link is up 20 µs after
 the return with fresh delays, and every frame that starts after that is
 good. A user's first frame after the return is then its first good frame,
 wherever it falls in the period. When frames arrive during the retrain, the
@@ -1238,52 +1317,41 @@ when the return falls early in a long run of closely spaced frames.
 Back-to-back frames are not the worst traffic. Frames a little further apart
 still take the sweep only one step per gap, and the burst bound lets them
 run longer, so they reach further into the period. At 24 subbands the worst
-has 19 idle words between frames 0 to 25 (10.39 µs apart), frame 26 10.44 µs
-after frame 25 and the rest 12.8 µs apart. Suppose the link returns
-130.2 µs into such a period, the kept delays happen to hold the link up
-through the frame in progress at the time-out, and steps 0, 1, 2, 10 and 11
-are unknown. The link is up again 331.6 µs into the period, and users 0 to
-30 of the period are missed. User 30's next frame ends at most
-``501 - 130.2 + 31 * 15.625 = 855.2 µs`` after the return, and its precoder
-37.3 µs later:
+has 45 idle words between frames 0 to 27 (10.56 µs apart), frame 28
+10.59 µs after frame 27 and the rest 12.8 µs apart. Suppose the link returns
+143.2 µs into such a period and the kept delays happen to hold the link up
+through the frame in progress at the time-out. The link is up again
+318.8 µs into the period, and users 0 to 29 of the period are missed. User
+29's next frame ends at most ``501 - 143.2 + 30 * 15.625 = 826.5 µs`` after
+the return, and its precoder 37.3 µs later:
 
 =============================================================  ===========  ===========
 Worst case, densest traffic of the contract                    24           26
 =============================================================  ===========  ===========
-Idle words between the first frames of the period              19           39
-Frames at that spacing                                         26           24
-Return into the period                                         130.2 µs     145.0 µs
-Unknown sweep steps                                            0, 1, 2,     0, 8, 9,
-                                                               10, 11       11, 12
-Link up again, into the period                                 331.6 µs     353.6 µs
-Last user missed                                               30           29
-Its next frame ends, from the return                           855.2 µs     824.8 µs
-Its precoder leaves, from the return                           892.5 µs     865.0 µs
+Idle words between the first frames of the period              45           7
+Frames at that spacing                                         28           23
+Return into the period                                         143.2 µs     74.8 µs
+Link up again, into the period                                 318.8 µs     270.4 µs
+Last user missed                                               29           23
+Its next frame ends, from the return                           826.5 µs     801.2 µs
+Its precoder leaves, from the return                           863.8 µs     841.4 µs
 =============================================================  ===========  ===========
 
-These returns are the worst that ``tb/unit/rx/recovery_scan.py --unknown 5``
-finds (commit ``f003a5b``). It steps the training through the densest traffic
+These returns are the worst that ``tb/unit/rx/recovery_scan.py --unknown 8``
+finds (commit ``fdd9bb3``). It steps the training through the densest traffic
 for every idle gap from 4 to 48 words, with every frame inside its slot and
 the burst bound met, and for a return every five words (33 ns) of the period.
 It hides two words of every gap, which lanes that straddle a nibble boundary
-can spoil. The kept delays are dropped at the end of the frame in progress at
-the time-out, and every placement of up to five unknown steps is tried,
-whether or not lane skews can produce it. The worst by number of unknown
-steps:
+can spoil, and settles eight words after each move. The kept delays are
+dropped at the end of the frame in progress at the time-out, and every
+placement of up to eight unknown steps is tried, whether or not lane skews
+can produce it. An unknown step ends one word after its gap, so the worst
+case is the same for every count from none to eight.
 
-===============  ===========  ===========
-Unknown steps    24           26
-===============  ===========  ===========
-0                863.7 µs     841.4 µs
-1                874.2 µs     847.9 µs
-2                880.0 µs     852.1 µs
-3                888.2 µs     856.4 µs
-4                889.1 µs     860.7 µs
-5                892.5 µs     865.0 µs
-===============  ===========  ===========
-
-Every figure stays under the design target of 900 µs, with 7.5 µs to spare
-at 24 subbands, and under the 1 ms of the requirement.
+Every figure stays under the design target of 900 µs, with 36.2 µs to spare
+at 24 subbands, and under the 1 ms of the requirement. Before unknown steps
+ended with their gap, each took 2,048 words instead, and five of them brought
+the worst case to 892.5 µs (865.0 µs).
 
 The outage ends with the first good frame event after the return, so the
 scheduler's outage deadlines stale no user after that. That event also sets
@@ -1365,8 +1433,10 @@ of the device, all assumed:
 * Every data lane within ±1.0 ns of the frame lane at the pins. With delays
   that differ by less than 1.6 ns its word offset then stays within one bit
   either way of the frame lane's, which is the alignment window.
-* An eye cut off by either end of the sweep is 1.5 ns wide, so the lane is
-  set 30 taps from the eye's inner edge.
+* Every eye is at least 0.879 ns wide, a unit interval less the window and
+  the card's jitter on both sides, and at most a unit interval. A lane set
+  24 taps from the inner edge of an eye cut off by either end of the sweep
+  is then inside it.
 
 What is left after training, each side of the sampling point:
 
@@ -1380,19 +1450,26 @@ Delay drift after training, 15 % of 1.60 ns        assumed             ±240
 Margin at 1.60 ns of delay                                             ±49
 =================================================  ==================  ===========
 
-The placement term is half of an eight-tap step, 100 ps, plus half of the
-100 ps in which a step on an eye edge can pass as stable by chance. The drift
-grows with the delay in use, because the DELAYF runs without DLL compensation,
-and 1.60 ns (tap 64) is the most that training sets. For example, a measured
-eye of steps 48 to 80, whose lower neighbour ends just under tap 16 and is
-too short to count, is centred at tap 64. The
-lowest margin is elsewhere, on an eye that tap 0 cuts off 16 taps in, which
-the lane samples at tap 0. Its centre can then lie 16 taps below tap 0, and
-the margin is 489 - 50 - 400 = 39 ps at no delay. On an eye cut off further
-in, the lane is set at most 26 taps up and at most 10 taps, 250 ps, from the
-assumed centre, which leaves 91 ps. The cut-off eyes lean on the assumed
-width of 1.5 ns, and in the first case an eye more than 75 ps wider leaves no
-margin. This stays open until the width is measured on the board.
+The placement term is half of an eight-tap step, 100 ps, plus 50 ps for the
+edge jitter of a step. A step inside the band next to an eye that passes as
+stable by chance, at about one eye edge in 22 (*Lane training*), moves the
+centre by a further 100 ps, and at 1.60 ns of delay the margin is then
+−51 ps. The drift grows with the delay in use, because the DELAYF runs
+without DLL compensation, and 1.60 ns (tap 64) is the most that training
+sets. For example, a measured eye of steps 48 to 80, whose lower neighbour
+ends just under tap 16 and is too short to count, is centred at tap 64.
+
+An eye cut off by either end of the sweep sets the lane 24 taps (0.6 ns)
+from the eye's inner edge, so that its sampling point lies 600 to 800 ps
+inside that edge whatever the width of the eye. On the narrowest eye,
+879 ps, it then lies at least 79 ps inside the far edge, at most 11 taps
+(280 ps) up, which leaves 79 - 42 = 37 ps after drift. This is the lowest
+margin without chance steps. Wider eyes move the far edge out faster than
+the drift grows, and a lane held at tap 0 on an eye that tap 0 cuts off 16
+taps in keeps at least 280 ps. A chance step at the inner edge moves the
+lane 200 ps towards that edge, which leaves it at least 400 ps inside. The
+cut-off eyes therefore lean on the window of the data sheet only, and no
+longer on an assumed eye width.
 
 Weight link out
 ~~~~~~~~~~~~~~~

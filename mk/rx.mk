@@ -62,6 +62,16 @@ rx-skew-%: $(RX_SKEW_BUILD)/tb_rx.vvp
 	grep 'FAIL' $(RX_SKEW_LOGS)/$*.log; \
 	grep -q '^[0-9]* passed, 0 failed$$' $(RX_SKEW_LOGS)/$*.log
 
+# The sweep's idle test on a bit-level model of the lanes, outside CI: chance
+# rates on random words, and a gap word, an idle word and every clean lane
+# steady in every gap. Without the one-word hold the model must fail.
+.PHONY: rx-idle-model
+
+rx-idle-model:
+	$(PYTHON) tb/unit/rx/idle_test_model.py
+	! $(PYTHON) tb/unit/rx/idle_test_model.py --hold 0 > $(RX_BUILD)/idle_model_planted.log
+	@echo "rx-idle-model: without the hold the model fails as it must"
+
 # a planted run: its name, the window in ps and the failure it must show
 define rx_skew_plant
 rx-skew-$(1): $$(RX_SKEW_BUILD)/tb_rx.vvp

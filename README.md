@@ -103,7 +103,7 @@ open (CI and the four-state run at `567bf33`, the rest as the table says):
 | `make sim-short-4state` | 40 passed, 1 failed, unknown weight-link pins at power-on (known issue V20) | `567bf33` |
 | closure at 26 subbands | rx_clk failed on all four seeds (120.89 to 136.26 MHz), ws_clk on seed 1 (113.47 MHz), reg to rx crossing over its bound | `6cd4ee0`, run record *Release 2.1, first try* |
 | closure after the register-port fix | every clock met on seeds 1 and 4 (rx 179.66 and 168.01, ws 147.43 and 137.91 MHz), 165 crossings within bounds, hold margin 0.263 ns; seeds 2 and 3 not run (known issue T7) | `2d9e856`, run record *rx and ws clocks after the field registers* |
-| lane training for every skew within ±1.0 ns | open (known issue W16); the new training is not on main | |
+| lane training for every skew within ±1.0 ns | known issue W16 fixed: every `make unit-rx-skews` case at seeds 1 to 3, `make unit-rx` 3580 passed, rx core 203.29 MHz out of context, derived recovery bound 863.8 µs (841.4 µs at 26 subbands) | `60389a2`, run record *Lane training for every skew within ±1.0 ns* |
 | `make sim-full`, `sim-periods` | 32 passed, 0 failed each | `6cd4ee0` |
 | 24-subband place and route | ws_clk 117.10 MHz against 120, the other clocks met | `6cd4ee0` |
 
@@ -148,7 +148,7 @@ tests and documents. The pinout and the clocks are those of release 1.0.
 | Item | Best figure and what limits it | Run |
 |---|---|---|
 | tx PLL loss | `tx_pll_loss` fails its in-reset check: the weight-link pins hold their last bit, not low, while the tx edge clock is stopped | `make sim-directed`, known issue V18, closed after the release by the interface's *Weight link through a tx reset* and the RTL's clear of the word sent at the edge clock's restart (design review E7) |
-| Evenly spread lane skews | training can find every step unknown and never bring the link up; not fixed | known issue W16 |
+| Evenly spread lane skews | training can find every step unknown and never bring the link up | known issue W16, fixed after the release by the idle test of two steady lanes (design review E2) |
 | Reference clock entry | over general routing from its frozen pin to its buffer | known issue T6 |
 | Hold and port timing | hold is checked without clock skew (smallest margin 0.317 ns), and no port is timed; the I/O budgets rest on data-sheet figures | known issue A3 |
 | Scheduler test at 26 subbands | `make unit-ws_sched-full`: 226 passed, 1 failed, a check stricter than the specification; the corrected check then found user 0 of an outage period without a stale precoder, fixed after the release by serving stale jobs oldest period first (244 passed, 0 failed at `45275fa`) | known issue V16, closed |
