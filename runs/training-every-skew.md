@@ -58,7 +58,8 @@ as `make rx-idle-model` requires.
 Seed 1, before (`664345a`) and after (`60389a2`). The planted window runs
 failed as they must at every seed. A new case, cluster_7_1, puts seven lanes
 on one skew and lane 2 half a UI away, so the lone lane's eye lies where the
-other seven sit in their bands.
+other seven sit in their bands. Its before column is the new testbench on
+the RTL of `664345a`.
 
 | Case | Before: trainings, unknown steps, link up for good | After: trainings, unknown steps, link up | After: worst lane, ns from centre |
 |---|---|---|---|
@@ -74,16 +75,16 @@ other seven sit in their bands.
 | cluster_6_2_idle | 2, 0, 61.0 µs, **fail** | 1, 0, 9.4 µs | 0.067 |
 | cluster_4_4_dense | 1, 2, 94.7 µs | 1, 0, 28.1 µs | 0.067 |
 | cluster_4_4_idle | 1, 0, 10.3 µs | 1, 0, 9.4 µs | 0.067 |
-| cluster_7_1_dense | see below | 1, 3, 28.1 µs | 0.067 |
-| cluster_7_1_idle | see below | 1, 4, 9.4 µs | 0.067 |
+| cluster_7_1_dense | 11, 64, never up, **fail** | 1, 3, 28.1 µs | 0.067 |
+| cluster_7_1_idle | 1, 1, 65.9 µs | 1, 4, 9.4 µs | 0.067 |
 
 Seeds 2 and 3 at `60389a2`: every case passes with one training each, the
 worst lane at most 0.296 ns from its centre, and 3 to 6 unknown steps in
 cluster_7_1 and 4 in matched. With back-to-back frames every case has the
 link up 28.1 µs after the return, because each step takes exactly one gap.
 
-`make unit-rx`: 3580 passed, 0 failed at `6e826b2` (the RTL of `60389a2` less
-the registered result writes).
+`make unit-rx`: 3580 passed, 0 failed at `6e826b2` and again at `60389a2`,
+the same count as before the change.
 
 ## Timing
 
@@ -97,6 +98,20 @@ does not touch, gave rx 191.28 MHz against the 200 MHz target.
 `recovery_scan.py --unknown 8` at `fdd9bb3` (32 minutes): 863.8 µs at 24
 subbands and 841.4 µs at 26 for every count of unknown steps from 0 to 8,
 against 892.5 µs and 865.0 µs with five unknown steps of 2,048 words before.
+
+## Top level
+
+`spread_return_26` and `cluster_return_26` at seed 1, on the RTL of
+`6e826b2` (snapshot `c705601`), against the release 2.0 training in the run
+record *Training on spread, matched and clustered lane skews*:
+
+| Case | Link up after the return, before and after | Worst user's first fresh precoder, before and after | Checks after |
+|---|---|---|---|
+| `spread_return_26` | 209.6 µs, 159.3 µs | user 24, 843.1 µs; user 20, 780.6 µs | 36 passed, 0 failed |
+| `cluster_return_26` | 324.4 µs, 159.3 µs | user 31, 952.4 µs; user 20, 780.6 µs | 36 passed, 0 failed |
+
+Both now match the same return without the window (159.3 µs, user 20 at
+780.6 µs), because every sweep step takes one gap whatever the lanes read.
 
 ## Not checked
 
