@@ -101,8 +101,9 @@ A4     Every user's first fresh precoder after a return with a full    ``tb/unit
        densest back-to-back traffic                                    with their gap and give the same figure, 36.2 µs under the
                                                                        900 µs design target. ``make sim-dense`` runs one return at
                                                                        the pins in 25 (22) back-to-back frames on the release 2.0
-                                                                       training, and ``spread_return_26`` and ``cluster_return_26``
-                                                                       run one on spread and clustered skews. A drift above about
+                                                                       training. ``spread_return_26`` and ``cluster_return_26`` run
+                                                                       one on spread and clustered skews with the window on, worst
+                                                                       user 780.6 µs on both at ``60389a2``. A drift above about
                                                                        180 µs, 0.9 s of outage at 0.1 µs per period, is derived by
                                                                        hand only.
 A5     nextpnr treats the multipliers' internal registers as free of   Not checked against the data sheet.

@@ -103,7 +103,7 @@ open (CI and the four-state run at `567bf33`, the rest as the table says):
 | `make sim-short-4state` | 40 passed, 1 failed, unknown weight-link pins at power-on (known issue V20) | `567bf33` |
 | closure at 26 subbands | rx_clk failed on all four seeds (120.89 to 136.26 MHz), ws_clk on seed 1 (113.47 MHz), reg to rx crossing over its bound | `6cd4ee0`, run record *Release 2.1, first try* |
 | closure after the register-port fix | every clock met on seeds 1 and 4 (rx 179.66 and 168.01, ws 147.43 and 137.91 MHz), 165 crossings within bounds, hold margin 0.263 ns; seeds 2 and 3 not run (known issue T7) | `2d9e856`, run record *rx and ws clocks after the field registers* |
-| lane training for every skew within ±1.0 ns | known issue W16 fixed: every `make unit-rx-skews` case at seeds 1 to 3, `make unit-rx` 3580 passed, rx core 203.29 MHz out of context, derived recovery bound 863.8 µs (841.4 µs at 26 subbands) | `60389a2`, run record *Lane training for every skew within ±1.0 ns* |
+| lane training for every skew within ±1.0 ns | known issue W16 fixed: every `make unit-rx-skews` case at seeds 1 to 3, `make unit-rx` 3580 passed, rx core 203.29 MHz out of context, `spread_return_26` and `cluster_return_26` 36 passed each with the worst user at 780.6 µs, derived recovery bound 863.8 µs (841.4 µs at 26 subbands) | `60389a2`, run record *Lane training for every skew within ±1.0 ns* |
 | `make sim-full`, `sim-periods` | 32 passed, 0 failed each | `6cd4ee0` |
 | 24-subband place and route | ws_clk 117.10 MHz against 120, the other clocks met | `6cd4ee0` |
 

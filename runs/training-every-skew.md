@@ -90,7 +90,10 @@ the same count as before the change.
 
 `make ooc-rx`, seed 1, est_rx_core: rx 203.29 MHz at `60389a2` (173.28 MHz at
 `6e826b2`, whose worst path ran from the sweep's count into the write enable of
-the lane results, and 201.21 MHz at `fdd9bb3`). est_buf, which the change
+the lane results, and 201.21 MHz at `fdd9bb3`). Seed 2 at `60389a2`, in a
+build folder of its own, gave 202.92 MHz. The worst path of seed 1 runs from
+a closed run's registered edges through the 16-tap width check of the eye
+search, with 2.9 ns of its 4.9 ns in routing. est_buf, which the change
 does not touch, gave rx 191.28 MHz against the 200 MHz target.
 
 ## Recovery bound
@@ -102,7 +105,8 @@ against 892.5 µs and 865.0 µs with five unknown steps of 2,048 words before.
 ## Top level
 
 `spread_return_26` and `cluster_return_26` at seed 1, on the RTL of
-`6e826b2` (snapshot `c705601`), against the release 2.0 training in the run
+`6e826b2` (snapshot `c705601`) and again of `60389a2` (snapshot `c432124`,
+in the build folder's `tb-final`) with the same figures, against the release 2.0 training in the run
 record *Training on spread, matched and clustered lane skews*:
 
 | Case | Link up after the return, before and after | Worst user's first fresh precoder, before and after | Checks after |
