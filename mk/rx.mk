@@ -41,7 +41,7 @@ RX_SKEW_BUILD := $(RX_BUILD)/skews
 RX_SKEW_SEED ?= 1
 RX_SKEW_LOGS := $(RX_SKEW_BUILD)/seed-$(RX_SKEW_SEED)
 RX_SKEW_CASES := window \
-  $(foreach skews,spread spread_shifted matched cluster_5_3 cluster_6_2 cluster_4_4,$(skews)_dense $(skews)_idle)
+  $(foreach skews,spread spread_shifted matched cluster_5_3 cluster_6_2 cluster_4_4 cluster_7_1,$(skews)_dense $(skews)_idle)
 RX_SKEW_JOBS ?= 3
 
 .PHONY: unit-rx-skews rx-skew-window_off rx-skew-window_wide rx-skew-window_edge
@@ -61,6 +61,16 @@ rx-skew-%: $(RX_SKEW_BUILD)/tb_rx.vvp
 	echo "== $*: $$(grep '^skew case' $(RX_SKEW_LOGS)/$*.log || echo 'no summary')"; \
 	grep 'FAIL' $(RX_SKEW_LOGS)/$*.log; \
 	grep -q '^[0-9]* passed, 0 failed$$' $(RX_SKEW_LOGS)/$*.log
+
+# The sweep's idle test on a bit-level model of the lanes, outside CI: chance
+# rates on random words, and a gap word, an idle word and every clean lane
+# steady in every gap. Without the one-word hold the model must fail.
+.PHONY: rx-idle-model
+
+rx-idle-model:
+	$(PYTHON) tb/unit/rx/idle_test_model.py
+	! $(PYTHON) tb/unit/rx/idle_test_model.py --hold 0 > $(RX_BUILD)/idle_model_planted.log
+	@echo "rx-idle-model: without the hold the model fails as it must"
 
 # a planted run: its name, the window in ps and the failure it must show
 define rx_skew_plant

@@ -93,8 +93,9 @@ main carries the field registers (`EXPIRE`, `RX_TRAININGS`, `RX_LANE_0` to
 `RX_LANE_8`, `STATUS` bit 7, `VERSION` 3), the scheduler's deadline order for
 stale jobs, which closes the stale-precoder miss at 26 subbands, the
 weight link's behaviour through a tx reset stated in `doc/interface.rst`, the
-period-start cases at the receiver card contract's limits, and the netlist
-testbench's build in CI. No release has been made from it. What is met and
+period-start cases at the receiver card contract's limits, the netlist
+testbench's build in CI, and a lane training that places every lane inside its
+eye for any data-lane skew within ±1.0 ns. No release has been made from it. What is met and
 open (CI at `567bf33`, the rest as the table says):
 
 | item | state | run |
@@ -104,7 +105,7 @@ open (CI at `567bf33`, the rest as the table says):
 | closure at 26 subbands | rx_clk failed on all four seeds (120.89 to 136.26 MHz), ws_clk on seed 1 (113.47 MHz), reg to rx crossing over its bound | `6cd4ee0`, run record *Release 2.1, first try* |
 | closure after the register-port fix | every clock met on seeds 1 and 4 (rx 179.66 and 168.01, ws 147.43 and 137.91 MHz), 165 crossings within bounds, hold margin 0.263 ns | `2d9e856`, run record *rx and ws clocks after the field registers* |
 | closure, seeds 2 and 3 | every clock met (rx 152.56 and 157.26, ws 147.86 and 140.47 MHz), 165 crossings within bounds, hold margin 0.317 ns | `664345a`, run record *Seeds 2 and 3 at 26 subbands and the 24-subband build* |
-| lane training for every skew within ±1.0 ns | open (known issue W16); the new training is not on main | |
+| lane training for every skew within ±1.0 ns | known issue W16 fixed: every `make unit-rx-skews` case at seeds 1 to 3, `make unit-rx` 3580 passed, rx core 203.29 MHz out of context, `spread_return_26` and `cluster_return_26` 36 passed each with the worst user at 780.6 µs, derived recovery bound 863.8 µs (841.4 µs at 26 subbands) | `60389a2`, run record *Lane training for every skew within ±1.0 ns* |
 | `make sim-full`, `sim-periods` | 32 passed, 0 failed each | `6cd4ee0` |
 | 24-subband place and route | every clock met (ws 142.78, rx 183.62 MHz), 165 crossings within bounds, clock check passed, hold margin 0.317 ns; at `6cd4ee0` ws_clk had missed (117.10 MHz) | `664345a`, same run record |
 
@@ -149,7 +150,7 @@ tests and documents. The pinout and the clocks are those of release 1.0.
 | Item | Best figure and what limits it | Run |
 |---|---|---|
 | tx PLL loss | `tx_pll_loss` fails its in-reset check: the weight-link pins hold their last bit, not low, while the tx edge clock is stopped | `make sim-directed`, known issue V18, closed after the release by the interface's *Weight link through a tx reset* and the RTL's clear of the word sent at the edge clock's restart (design review E7) |
-| Evenly spread lane skews | training can find every step unknown and never bring the link up; not fixed | known issue W16 |
+| Evenly spread lane skews | training can find every step unknown and never bring the link up | known issue W16, fixed after the release by the idle test of two steady lanes (design review E2) |
 | Reference clock entry | over general routing from its frozen pin to its buffer | known issue T6 |
 | Hold and port timing | hold is checked without clock skew (smallest margin 0.317 ns), and no port is timed; the I/O budgets rest on data-sheet figures | known issue A3 |
 | Scheduler test at 26 subbands | `make unit-ws_sched-full`: 226 passed, 1 failed, a check stricter than the specification; the corrected check then found user 0 of an outage period without a stale precoder, fixed after the release by serving stale jobs oldest period first (244 passed, 0 failed at `45275fa`) | known issue V16, closed |
