@@ -134,11 +134,16 @@ release:
 	$(MAKE) -C $(RELEASE_SOURCE) release-run BUILD=$(RELEASE_OUT) PYTHON=$(PYTHON) SEED=$(SEED) \
 	  NUM_SUBBANDS=$(NUM_SUBBANDS)
 
-# Synthesis runs first, so that the runs beside each other find it done.
+# Synthesis runs first, so that the runs beside each other find it done. At most
+# RELEASE_GROUPS groups run at once, in the order given: with all nine side by side
+# the Verilator builds of make ci, the simulations and the netlist test took the
+# whole 47 GB of memory and the run stalled.
+RELEASE_GROUPS ?= 5
+
 release-run:
 	mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory synth > $(BUILD)/release-synth.log 2>&1 || { tail -n 20 $(BUILD)/release-synth.log; exit 1; }
-	$(PYTHON) tools/run_checks.py --log-dir $(BUILD)/release-logs \
+	$(PYTHON) tools/run_checks.py --log-dir $(BUILD)/release-logs --max-groups $(RELEASE_GROUPS) \
 	  --group model-test,ci \
 	  --group pnr,crossing-delays,clock-check \
 	  $(foreach seed,$(RELEASE_OTHER_SEEDS),--group pnr-seed-$(seed),crossing-delays-seed-$(seed),clock-check-seed-$(seed)) \

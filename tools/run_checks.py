@@ -32,6 +32,8 @@ def main():
     parser.add_argument("--log-dir", required=True)
     parser.add_argument("--group", action="append", required=True,
                         help="comma-separated targets run one after another")
+    parser.add_argument("--max-groups", type=int, default=0,
+                        help="groups running at once, the rest waiting in order (0: all)")
     parser.add_argument("--known-miss", action="append", default=[],
                         help="a target listed in the known issues as failing")
     parser.add_argument("make_args", nargs="*")
@@ -40,7 +42,8 @@ def main():
     log_dir = Path(args.log_dir)
     log_dir.mkdir(parents=True, exist_ok=True)
     groups = [g.split(",") for g in args.group]
-    with ThreadPoolExecutor(max_workers=len(groups)) as pool:
+    workers = min(args.max_groups, len(groups)) if args.max_groups > 0 else len(groups)
+    with ThreadPoolExecutor(max_workers=workers) as pool:
         results = [r for rs in pool.map(lambda g: run_group(g, log_dir, args.make_args), groups)
                    for r in rs]
 
