@@ -251,6 +251,21 @@ W21    A lane inside its band reads as stable by chance on about one   Each swee
                                                                        not the budget term of *Estimate link in* at the highest
                                                                        delay (A1). Observing a second gap per step would make it rarer
                                                                        and costs a second sweep time.
+W22    The estimate buffer times at 191.28 MHz out of context, under   ``make ooc-rx`` at ``60389a2`` (est_buf, seed 1). The unit was
+       the aim of a third above its 150 MHz clock                      not changed by the training, and no out-of-context figure of
+                                                                       it before that commit was taken, so whether it was ever above
+                                                                       200 MHz is not known. In the device rx meets its clock on
+                                                                       all four seeds (run records *rx and ws clocks after the field
+                                                                       registers* and *Seeds 2 and 3 at 26 subbands and the
+                                                                       24-subband build*). The receiver core reaches 203.29 MHz,
+                                                                       with about 3 MHz above the aim, on the eye search's width
+                                                                       check.
+W23    ``make ci`` takes about 33 minutes from a clean clone, over     The clean-clone run at ``03da30a`` took 33 minutes (31 passed,
+       the aim of 20, and a whole release needs most of the            0 failed). ``sim-short`` and the planted faults each build the
+       machine's memory                                                short Verilator model, 1,585 and 1,589 s. With every
+                                                                       group side by side, ``make release`` at ``03da30a`` used the
+                                                                       whole 47 GB and stalled (run record *Release 2.1, second
+                                                                       try*). It now starts five groups at a time.
 =====  ==============================================================  =============================================================
 
 Tests missing or failing

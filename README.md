@@ -96,11 +96,11 @@ weight link's behaviour through a tx reset stated in `doc/interface.rst`, the
 period-start cases at the receiver card contract's limits, the netlist
 testbench's build in CI, and a lane training that places every lane inside its
 eye for any data-lane skew within ±1.0 ns. No release has been made from it. What is met and
-open (CI at `567bf33`, the rest as the table says):
+open (CI at `03da30a`, the rest as the table says):
 
 | item | state | run |
 |---|---|---|
-| `make ci` from a clean clone | 31 passed, 0 failed, 25 minutes | `567bf33` |
+| `make ci` from a clean clone | 31 passed, 0 failed, 33 minutes (over the 20-minute aim, known issue W23) | `03da30a` |
 | `make sim-short-4state` | 41 passed, 0 failed; the unknown weight-link pins at power-on of `567bf33` (40 passed, 1 failed) are gone since `tx_word` and `tx_enable` start at their reset value | `664345a` |
 | closure at 26 subbands | rx_clk failed on all four seeds (120.89 to 136.26 MHz), ws_clk on seed 1 (113.47 MHz), reg to rx crossing over its bound | `6cd4ee0`, run record *Release 2.1, first try* |
 | closure after the register-port fix | every clock met on seeds 1 and 4 (rx 179.66 and 168.01, ws 147.43 and 137.91 MHz), 165 crossings within bounds, hold margin 0.263 ns | `2d9e856`, run record *rx and ws clocks after the field registers* |
