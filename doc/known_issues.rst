@@ -48,7 +48,11 @@ T7     rx_clk and ws_clk missed their targets at 26 subbands after     A ``make 
                                                                        2 has 1.7 % to spare, behind the aligner's word hop into the
                                                                        framer. A register at the framer's input gave 177.53 MHz on
                                                                        seed 2 but moved the coef-release boundary of the interface
-                                                                       and was taken out. The release run is still to do.
+                                                                       and was taken out. In the release run at ``1078f81``, with the
+                                                                       new lane training, all four seeds meet every clock (rx 164.10
+                                                                       to 175.41, ws 133.89 to 138.54 MHz, run record *Release 2.1,
+                                                                       third try*), but that run failed on the planted faults'
+                                                                       time-out (W23), so no release run has passed yet.
 =====  ==============================================================  =============================================================
 
 Parts departing from the plan

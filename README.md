@@ -95,8 +95,10 @@ stale jobs, which closes the stale-precoder miss at 26 subbands, the
 weight link's behaviour through a tx reset stated in `doc/interface.rst`, the
 period-start cases at the receiver card contract's limits, the netlist
 testbench's build in CI, and a lane training that places every lane inside its
-eye for any data-lane skew within ±1.0 ns. No release has been made from it. What is met and
-open (CI at `03da30a`, the rest as the table says):
+eye for any data-lane skew within ±1.0 ns. No release has been made from it. Release 2.1 still
+needs a release run that ends without a failure, the 24-subband build and the
+cases outside the release run, all at one commit with this RTL. What is met and
+open, with the commit and run of each figure:
 
 | item | state | run |
 |---|---|---|
@@ -106,7 +108,8 @@ open (CI at `03da30a`, the rest as the table says):
 | closure after the register-port fix | every clock met on seeds 1 and 4 (rx 179.66 and 168.01, ws 147.43 and 137.91 MHz), 165 crossings within bounds, hold margin 0.263 ns | `2d9e856`, run record *rx and ws clocks after the field registers* |
 | closure, seeds 2 and 3 | every clock met (rx 152.56 and 157.26, ws 147.86 and 140.47 MHz), 165 crossings within bounds, hold margin 0.317 ns | `664345a`, run record *Seeds 2 and 3 at 26 subbands and the 24-subband build* |
 | lane training for every skew within ±1.0 ns | known issue W16 fixed: every `make unit-rx-skews` case at seeds 1 to 3, `make unit-rx` 3580 passed, rx core 203.29 MHz out of context, `spread_return_26` and `cluster_return_26` 36 passed each with the worst user at 780.6 µs, derived recovery bound 863.8 µs (841.4 µs at 26 subbands) | `60389a2`, run record *Lane training for every skew within ±1.0 ns* |
-| `make sim-full`, `sim-periods` | 32 passed, 0 failed each | `6cd4ee0` |
+| release run | every clock met on all four seeds (rx 164.10 to 175.41, ws 133.89 to 138.54 MHz), 166 crossings within bounds on each, clock check passed, hold margin 0.263 ns or more; `sim-full` and `sim-periods` 32 passed each, worst latency 26.10 µs; four-state 41 passed; netlist smoke test 35 passed; its `make ci` 30 passed, 1 failed on the planted faults' 1,500 s limit (4 passed, 0 failed alone with 3,000 s at `17b1d6d`); coverage not finished when recorded | `1078f81`, run record *Release 2.1, third try* |
+| release run without a group limit | stalled with the whole memory in use, no figures | `03da30a`, run record *Release 2.1, second try* |
 | 24-subband place and route | every clock met (ws 142.78, rx 183.62 MHz), 165 crossings within bounds, clock check passed, hold margin 0.317 ns; at `6cd4ee0` ws_clk had missed (117.10 MHz) | `664345a`, same run record |
 
 The release 2.0 image below stays the one to build, at 26 subbands and at

@@ -53,3 +53,26 @@ Their builds of the short Verilator model ran beside four place-and-route runs, 
 same faults had taken 1,560 to 1,580 s in the clean-clone `make ci` at `03da30a`, so
 the 1,500 s limit was already thin. `17b1d6d` gives each 3,000 s. A time-out still
 counts as a miss.
+
+The same planted faults at `17b1d6d` (the 3,000 s limit, RTL of `03da30a`), run
+alone with `make mutants` in a clean clone beside the release's simulation groups:
+`mutants: 4 passed, 0 failed` in 1,447 s, the longest fault 1,445 s.
+
+## Simulations
+
+| Check | Result | Wall time |
+|---|---|---|
+| `make sim-full` | 32 passed, 0 failed | 1,354 s |
+| `make sim-periods` | 32 passed, 0 failed; 192 of 192 weight frames equal to the model, worst latency 26.10 µs of 100 µs | 198 s |
+| `make sim-short-4state` | 41 passed, 0 failed; no unknown control output from 61.0 µs on, no unknown weight-link pin | 1,714 s |
+| `make sim-netlist` | 35 passed, 0 failed | 2,843 s |
+| `make coverage` | still running when this record was written | |
+
+## Not done at this commit
+
+The run does not end `N passed, 0 failed`, because of the planted faults'
+time-out in its `make ci`, so this is not the release run of release 2.1. Still to
+run at a commit with the RTL of `03da30a`: the release run again with the longer
+limit, `make pnr NUM_SUBBANDS=24` with its crossing and clock checks, and the
+cases outside the release run (`make sim-directed`, `sim-outages`, `sim-resync`,
+`sim-dense`, `sim-drift`, `sim-arrival`, `unit-ws_sched-full` at 26 subbands).
