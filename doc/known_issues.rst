@@ -269,7 +269,9 @@ W23    ``make ci`` takes about 33 minutes from a clean clone, over     The clean
        machine's memory                                                short Verilator model, 1,585 and 1,589 s. With every
                                                                        group side by side, ``make release`` at ``03da30a`` used the
                                                                        whole 47 GB and stalled (run record *Release 2.1, second
-                                                                       try*). It now starts five groups at a time.
+                                                                       try*). It now starts five groups at a time, and each planted
+                                                                       fault has 3,000 s instead of 1,500 s, which ran out beside
+                                                                       the place and route (*Release 2.1, third try*).
 =====  ==============================================================  =============================================================
 
 Tests missing or failing
