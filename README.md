@@ -102,7 +102,7 @@ open, with the commit and run of each figure:
 
 | item | state | run |
 |---|---|---|
-| `make ci` from a clean clone | 31 passed, 0 failed, 33 minutes (over the 20-minute aim, known issue W23) | `03da30a` |
+| `make ci` from a clean clone | 31 passed, 0 failed, 28 minutes (33 at `03da30a`), over the 20-minute aim (known issue W23) | `9653574` |
 | `make sim-short-4state` | 41 passed, 0 failed; the unknown weight-link pins at power-on of `567bf33` (40 passed, 1 failed) are gone since `tx_word` and `tx_enable` start at their reset value | `664345a` |
 | closure at 26 subbands | rx_clk failed on all four seeds (120.89 to 136.26 MHz), ws_clk on seed 1 (113.47 MHz), reg to rx crossing over its bound | `6cd4ee0`, run record *Release 2.1, first try* |
 | closure after the register-port fix | every clock met on seeds 1 and 4 (rx 179.66 and 168.01, ws 147.43 and 137.91 MHz), 165 crossings within bounds, hold margin 0.263 ns | `2d9e856`, run record *rx and ws clocks after the field registers* |
