@@ -4,10 +4,6 @@ CI_BUILD := $(BUILD)/ci
 # targets that fail as listed in doc/known_issues.rst
 CI_KNOWN_MISSES :=
 MUTANT_JOBS ?= 4
-# Each planted fault builds and runs the short Verilator model, which took 1,560 to
-# 1,580 s beside the rest of make ci, and 1,500 s ran out beside the release's
-# place and route. A fault whose check runs out of time still counts as a miss.
-MUTANT_TIMEOUT ?= 3000
 
 .PHONY: ci check-constraints mutants mutants-check unit-26 synth-24 ci-reset-boundaries
 
@@ -34,7 +30,7 @@ mutants-check:
 
 # Every planted fault must make its check fail.
 mutants:
-	$(PYTHON) tools/mutants.py run --jobs $(MUTANT_JOBS) --timeout $(MUTANT_TIMEOUT)
+	$(PYTHON) tools/mutants.py run --jobs $(MUTANT_JOBS)
 
 # The 26-subband build's coefficient path and lanes at their full subband count. It runs
 # after unit-ws_dp in one group, since both write the lanes' model-vector log.

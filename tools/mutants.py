@@ -274,7 +274,10 @@ def main():
     r = sub.add_parser("run")
     r.add_argument("ids", nargs="*")
     r.add_argument("--jobs", type=int, default=4)
-    r.add_argument("--timeout", type=int, default=1500)
+    # Each fault builds and runs the short Verilator model, which took 1,560 to 1,580 s
+    # beside the rest of make ci, and 1,500 s ran out beside the release's place and
+    # route. A fault whose check runs out of time still counts as a miss.
+    r.add_argument("--timeout", type=int, default=3000)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args.rtl, args.lpf, args.seed)
