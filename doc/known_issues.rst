@@ -271,7 +271,10 @@ W23    ``make ci`` takes about 33 minutes from a clean clone, over     The clean
                                                                        whole 47 GB and stalled (run record *Release 2.1, second
                                                                        try*). It now starts five groups at a time, and each planted
                                                                        fault has 3,000 s instead of 1,500 s, which ran out beside
-                                                                       the place and route (*Release 2.1, third try*).
+                                                                       the place and route (*Release 2.1, third try*). In that
+                                                                       run ``make coverage`` built its six models and ran its 24
+                                                                       cases one after another and had not ended after 2 hours
+                                                                       10 minutes; it now runs four at a time.
 =====  ==============================================================  =============================================================
 
 Tests missing or failing

@@ -3,7 +3,8 @@
 RELEASE_BUILD := $(BUILD)/release
 
 .PHONY: crossing-check crossing-selftest crossing-delays clock-check clock-selftest sim-netlist sim-netlist-build \
-  sim-netlist-lint release release-run
+  sim-netlist-lint release release-run \
+  release-outside release-outside-run
 
 # ---------------------------------------------------------------- crossing list
 
@@ -137,7 +138,8 @@ release:
 # Synthesis runs first, so that the runs beside each other find it done. At most
 # RELEASE_GROUPS groups run at once, in the order given: with all nine side by side
 # the Verilator builds of make ci, the simulations and the netlist test took the
-# whole 47 GB of memory and the run stalled.
+# whole 47 GB of memory and the run stalled. Coverage, the longest group, starts
+# with the first.
 RELEASE_GROUPS ?= 5
 
 release-run:
@@ -145,10 +147,10 @@ release-run:
 	$(MAKE) --no-print-directory synth > $(BUILD)/release-synth.log 2>&1 || { tail -n 20 $(BUILD)/release-synth.log; exit 1; }
 	$(PYTHON) tools/run_checks.py --log-dir $(BUILD)/release-logs --max-groups $(RELEASE_GROUPS) \
 	  --group model-test,ci \
+	  --group coverage \
 	  --group pnr,crossing-delays,clock-check \
 	  $(foreach seed,$(RELEASE_OTHER_SEEDS),--group pnr-seed-$(seed),crossing-delays-seed-$(seed),clock-check-seed-$(seed)) \
 	  --group sim-full,sim-periods \
-	  --group coverage \
 	  --group sim-netlist \
 	  --group sim-short-4state \
 	  -- BUILD=$(BUILD) PYTHON=$(PYTHON) > $(BUILD)/release-logs.txt 2>&1; \
@@ -158,3 +160,22 @@ release-run:
 	  --seed $(SEED):$(FLOW_BUILD) $(foreach seed,$(RELEASE_OTHER_SEEDS),--seed $(seed):$(FLOW_BUILD)/seed-$(seed)) \
 	  --out $(BUILD)/release_summary.txt || status=1; \
 	exit $$status
+
+# The cases outside the release run, in the release's clone and build folder
+# after make release: the directed cases, the full-size outages, the arrival
+# contract, resynchronization, the densest traffic, counter drift and the
+# scheduler at full size. The cases are written first, once; sim-directed,
+# sim-outages and sim-arrival share builds and run one after another. The
+# summary ends with one "N passed, M failed" line.
+release-outside:
+	@test -d $(RELEASE_SOURCE) || { echo "release-outside: no release clone in $(RELEASE_SOURCE), run make release first"; exit 1; }
+	$(MAKE) -C $(RELEASE_SOURCE) release-outside-run BUILD=$(RELEASE_OUT) PYTHON=$(PYTHON) NUM_SUBBANDS=$(NUM_SUBBANDS)
+
+release-outside-run:
+	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory tb-cases > $(BUILD)/outside-cases.log 2>&1 || { tail -n 20 $(BUILD)/outside-cases.log; exit 1; }
+	$(PYTHON) tools/run_checks.py --log-dir $(BUILD)/outside-logs --max-groups $(RELEASE_GROUPS) \
+	  --group sim-directed,sim-outages,sim-arrival --group sim-resync --group sim-dense --group sim-drift \
+	  --group unit-ws_sched-full \
+	  -- BUILD=$(BUILD) PYTHON=$(PYTHON) NUM_SUBBANDS=$(NUM_SUBBANDS) > $(BUILD)/outside-logs.txt 2>&1; \
+	status=$$?; cat $(BUILD)/outside-logs.txt; exit $$status

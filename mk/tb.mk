@@ -163,44 +163,45 @@ sim-selftest: $(TB_BUILD)/loop-4-2400/tb_top $(TB_CASES)/ci_short/case.txt
 	  --log $(TB_BUILD)/logs/selftest
 
 # Line coverage of rtl/ over every case, each run in a --coverage-line
-# build. A run is name:build:case folder:actions file, the last three taken
-# from the actions file when empty. The runs' own verdicts are printed. The
-# target fails when a case cannot be built or does not run to its end, when
-# an expected case left no coverage data, or when rtl/ is covered below 90 %.
+# build. The model cases name their build and case folder here; a directed
+# case takes both from its actions file. The runs go TB_COVERAGE_PARALLEL at
+# a time, the builds they need side by side with them (run one after
+# another, the six builds and the 26-subband runs took more than two hours).
+# Each run prints its own verdict. The target fails when a case cannot be
+# built or does not run to its end, when an expected case left no coverage
+# data, or when rtl/ is covered below 90 %.
 TB_COVERAGE := $(TB_BUILD)/coverage
-TB_COVERAGE_RUNS := ci_short:4-2400:$(TB_CASES)/ci_short:tb/top/cases/ci_short.actions \
-                    full_period:24-60000:$(TB_CASES)/full_period: \
-                    three_periods:24-60000:$(TB_CASES)/three_periods: \
-                    $(foreach name,$(TB_DIRECTED_NAMES),$(name):::)
+TB_COVERAGE_PARALLEL ?= 4
+TB_COVERAGE_NAMES := ci_short full_period three_periods $(filter-out ci_short,$(TB_DIRECTED_NAMES))
+
+# $(1) name, $(2) build, $(3) case folder, empty for a directed case, which
+# takes it from its actions file, and $(4) actions file, if any
+define tb_coverage_rule
+.PHONY: coverage-run-$(1)
+coverage-run-$(1): $(TB_BUILD)/cov-$(2)/tb_top
+	@$(if $(3),case_dir=$(3),$$(call tb_case_dir,$(1))); \
+	$$(TB_RUN) --command $$< --case $$$$case_dir $(if $(4),--actions $(4)) \
+	  --log $(TB_COVERAGE)/$(1).log --wall-seconds 10800 \
+	  verilator+coverage+file+$(TB_COVERAGE)/$(1).dat > $(TB_COVERAGE)/$(1).out 2>&1; \
+	echo "== $(1): $$$$(tail -n 1 $(TB_COVERAGE)/$(1).out)"; \
+	! grep -E '^FAIL (simulation finished|simulator build|case files|directed actions):' $(TB_COVERAGE)/$(1).out
+endef
+
+$(eval $(call tb_coverage_rule,ci_short,4-2400,$(TB_CASES)/ci_short,tb/top/cases/ci_short.actions))
+$(foreach name,full_period three_periods,$(eval $(call tb_coverage_rule,$(name),24-60000,$(TB_CASES)/$(name),)))
+$(foreach name,$(filter-out ci_short,$(TB_DIRECTED_NAMES)),$(eval $(call tb_coverage_rule,$(name),$(call tb_build_of,$(name)),,tb/top/cases/$(name).actions)))
 
 coverage: tb-cases
 	@rm -rf $(TB_COVERAGE); mkdir -p $(TB_COVERAGE); \
 	status=0; \
-	for entry in $(TB_COVERAGE_RUNS); do \
-	  name=$$(echo $$entry | cut -d: -f1); build=$$(echo $$entry | cut -d: -f2); \
-	  case_dir=$$(echo $$entry | cut -d: -f3); actions=$$(echo $$entry | cut -d: -f4); \
-	  if [ -z "$$build" ]; then \
-	    $(call tb_case_dir,$$name); \
-	    actions=tb/top/cases/$$name.actions; build=$$(sed -n 's/^# build //p' $$actions); \
-	  fi; \
-	  if ! $(MAKE) --no-print-directory $(TB_BUILD)/cov-$$build/tb_top; then \
-	    echo "== $$name: FAIL, build cov-$$build failed"; status=1; continue; \
-	  fi; \
-	  $(TB_RUN) --command $(TB_BUILD)/cov-$$build/tb_top --case $$case_dir $${actions:+--actions $$actions} \
-	    --log $(TB_COVERAGE)/$$name.log --wall-seconds 10800 \
-	    verilator+coverage+file+$(TB_COVERAGE)/$$name.dat > $(TB_COVERAGE)/$$name.out 2>&1; \
-	  echo "== $$name: $$(tail -n 1 $(TB_COVERAGE)/$$name.out)"; \
-	  if grep -E '^FAIL (simulation finished|simulator build|case files|directed actions):' $(TB_COVERAGE)/$$name.out; then \
-	    status=1; \
-	  fi; \
-	done; \
+	$(MAKE) --no-print-directory -k -j $(TB_COVERAGE_PARALLEL) $(addprefix coverage-run-,$(TB_COVERAGE_NAMES)) || status=1; \
 	existing=$$(ls $(TB_COVERAGE)/*.dat 2>/dev/null); \
 	if [ -n "$$existing" ]; then \
 	  verilator_coverage --write $(TB_COVERAGE)/merged.dat $$existing && \
 	  verilator_coverage --write-info $(TB_COVERAGE)/merged.info $(TB_COVERAGE)/merged.dat; \
 	fi; \
 	$(PYTHON) tb/top/coverage.py $(TB_COVERAGE)/merged.info --data $(TB_COVERAGE) \
-	  --cases $(foreach run,$(TB_COVERAGE_RUNS),$(firstword $(subst :, ,$(run)))) || status=1; \
+	  --cases $(TB_COVERAGE_NAMES) || status=1; \
 	exit $$status
 
 # The unknown-output check can only fail in a four-state simulator.

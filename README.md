@@ -46,6 +46,7 @@ with NumPy, pytest and docutils come from Debian's packages.
 | Target | What it runs |
 |---|---|
 | `make release` | every release result below from a clone of the committed HEAD, into an empty `build/release`, ending in `release_summary.txt` |
+| `make release-outside` | after `make release`, in its clone and build folder: `sim-directed`, `sim-outages`, `sim-arrival`, `sim-resync`, `sim-dense`, `sim-drift` and `unit-ws_sched-full`, ending in `outside-logs.txt` |
 | `make pnr` | synthesis, place and route on the committed seed (`flow/seed`), bitstream, summary and placement picture in `build/flow/` |
 | `make pnr-seed-N` | the same on seed N, in `build/flow/seed-N/` |
 | `make crossing-check`, `crossing-delays` | the netlist's crossings against *Clock crossings*, and each listed crossing's routed delay |
@@ -85,7 +86,10 @@ release commit:
 
 `make release` builds and checks the 26-subband image. The top-level cases
 outside it are `make sim-directed`, `sim-outages`, `sim-resync`, `sim-dense`,
-`sim-drift` and `sim-arrival`.
+`sim-drift` and `sim-arrival`; `make release-outside PYTHON=/usr/bin/python3`
+runs them, with the scheduler at full size, in the release's clone once the
+release has ended. The 24-subband build is
+`make pnr crossing-delays clock-check NUM_SUBBANDS=24 BUILD=build/build-24`.
 
 ## Since release 2.0 (not released)
 
