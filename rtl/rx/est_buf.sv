@@ -161,13 +161,20 @@ module est_buf #(
     end
   end
 
-  always_ff @(posedge rx_clk)
+  logic             has_slot_next;
+
+  always_comb begin
+    has_slot_next = has_slot;
     if (rx_slot_rst)
-      has_slot <= 1'b0;
+      has_slot_next = 1'b0;
     else if (frame_start)
-      has_slot <= pool_count != '0;
+      has_slot_next = pool_count != '0;
     else if (frame_end || frame_abort)
-      has_slot <= 1'b0;
+      has_slot_next = 1'b0;
+  end
+
+  always_ff @(posedge rx_clk)
+    has_slot <= has_slot_next;
 
   always_ff @(posedge rx_clk)
     if (rx_rst || frame_start)
@@ -199,34 +206,45 @@ module est_buf #(
   // frame end: the slot goes with a good frame, the event goes to the scheduler
   typedef enum logic [1:0] {DESC_IDLE, DESC_SELECT, DESC_SEND} desc_state_t;
 
-  desc_state_t       desc_state;
+  desc_state_t       desc_state, desc_state_next;
   logic              desc_send_ready, desc_arrived;
   logic [DESC_W-1:0] desc_out, desc_in;
-  logic              buffered;
+  logic              buffered, take_armed;
 
-  assign buffered  = frame_end && frame_good && has_slot && desc_state == DESC_IDLE;
+  // A good frame ending now is buffered when it holds a slot and no
+  // descriptor is in flight. Those two terms are taken a cycle ahead from
+  // the registers' next values, so the frame end reaches the pool through
+  // one gate: take_armed equals has_slot && desc_state == DESC_IDLE in every
+  // cycle out of reset, which the rx unit testbench checks.
+  assign buffered  = frame_end && frame_good && take_armed;
   assign pool_take = buffered;
 
   // The selection of a frame is ready a fixed number of cycles after its last
-  // estimate, which is always after its frame_end.
-  always_ff @(posedge rx_clk)
+  // estimate, which is always after its frame_end. Its beams are loaded in
+  // DESC_SELECT, which every descriptor passes, so the frame end loads only
+  // the header fields.
+  always_comb begin
+    desc_state_next = desc_state;
     if (rx_slot_rst)
-      desc_state <= DESC_IDLE;
+      desc_state_next = DESC_IDLE;
     else
       case (desc_state)
-        DESC_IDLE:
-          if (buffered) begin
-            desc_state <= DESC_SELECT;
-            desc_out   <= {write_slot, head_user, head_period, head_set, head_gen, 40'(0)};
-          end
-        DESC_SELECT:
-          if (select_ready) begin
-            desc_state       <= DESC_SEND;
-            desc_out[39:0]   <= beams;
-          end
-        default:
-          if (desc_send_ready) desc_state <= DESC_IDLE;
+        DESC_IDLE:   if (buffered) desc_state_next = DESC_SELECT;
+        DESC_SELECT: if (select_ready) desc_state_next = DESC_SEND;
+        default:     if (desc_send_ready) desc_state_next = DESC_IDLE;
       endcase
+  end
+
+  always_ff @(posedge rx_clk) begin
+    desc_state <= desc_state_next;
+    take_armed <= has_slot_next && desc_state_next == DESC_IDLE;
+    if (!rx_slot_rst)
+      case (desc_state)
+        DESC_IDLE:   if (buffered) desc_out[DESC_W-1:40] <= {write_slot, head_user, head_period, head_set, head_gen};
+        DESC_SELECT: if (select_ready) desc_out[39:0] <= beams;
+        default: ;
+      endcase
+  end
 
   cdc_bus #(.WIDTH(DESC_W)) desc_crossing (
     .clk_a(rx_clk), .rst_a(rx_rst), .a_valid(desc_state == DESC_SEND), .a_ready(desc_send_ready),

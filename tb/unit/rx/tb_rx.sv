@@ -492,6 +492,18 @@ module tb_rx;
                      $isunknown(rx.div_rst) || $isunknown(rx.iddr_rst)))
       unknown_outputs++;
 
+  // The buffer takes a frame's slot on a flag registered a cycle ahead: it
+  // must equal has_slot && desc_state == DESC_IDLE in every cycle out of reset.
+  int take_flag_cycles = 0;
+  int take_flag_wrong = 0;
+
+  always @(posedge rx_clk)
+    if (buffer.rx_slot_rst === 1'b0) begin
+      take_flag_cycles++;
+      if (buffer.take_armed !== (buffer.has_slot && buffer.desc_state == buffer.DESC_IDLE))
+        take_flag_wrong++;
+    end
+
   // ports take nothing while their logic is in reset
   always @(posedge coef_clk) if (coef_rst) check(!desc_valid, "descriptor offered in coef reset");
   always @(posedge ws_clk)   if (ws_rst)   check(!evt_valid, "event offered in ws reset");
@@ -1287,6 +1299,9 @@ module tb_rx;
     wait_drained();
 
     check(unknown_outputs == 0, $sformatf("%0d cycles with an unknown control output", unknown_outputs));
+    check(take_flag_cycles > 0 && take_flag_wrong == 0,
+          $sformatf("buffer's take flag equals has_slot and an idle descriptor: wrong in %0d of %0d rx cycles",
+                    take_flag_wrong, take_flag_cycles));
     $display("trainings %0d, link losses %0d (LINK_LOSS %0d), aborts %0d, descriptors %0d",
              trainings, losses, link_loss_count, aborts, descriptors);
     $display("%0d passed, %0d failed", passed, failed);
