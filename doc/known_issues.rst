@@ -32,8 +32,8 @@ T6     The 25 MHz reference reaches its global buffer over general     Its froze
                                                                        entry by name and fail any other general routing on a clock.
 T7     rx_clk and ws_clk missed their targets at 26 subbands after     A ``make release`` at ``6cd4ee0`` gave rx 136.26, 136.05,
        the field registers, and the request crossing from reg_clk      126.06 and 120.89 MHz on seeds 1 to 4 against 150, ws 113.47
-       into rx exceeded its routed bound. Fixed on all four seeds,     MHz on seed 1 against 120, and the reg_clk to rx_clk request
-       not yet in a release run                                        crossing at 6.92 to 6.93 ns against 6.67 ns (run record
+       into rx exceeded its routed bound. Fixed in release 2.1         MHz on seed 1 against 120, and the reg_clk to rx_clk request
+                                                                       crossing at 6.92 to 6.93 ns against 6.67 ns (run record
                                                                        *Release 2.1, first try*). ``2d9e856`` registers the register
                                                                        ports' decode and answer and takes the expiry write off the
                                                                        reset copy. Seeds 1 and 4 at ``2d9e856`` meet every clock
@@ -52,7 +52,21 @@ T7     rx_clk and ws_clk missed their targets at 26 subbands after     A ``make 
                                                                        new lane training, all four seeds meet every clock (rx 164.10
                                                                        to 175.41, ws 133.89 to 138.54 MHz, run record *Release 2.1,
                                                                        third try*), but that run failed on the planted faults'
-                                                                       time-out (W23), so no release run has passed yet.
+                                                                       time-out (W23). The release run of release 2.1 at
+                                                                       ``073b561``, with the same RTL, gives the same figures on
+                                                                       all four seeds and ends 19 passed, 0 failed (run record
+                                                                       *Release 2.1*). rx's thinnest margin is 9.4 % on seed 4.
+T8     The 24-subband build missed rx_clk on the committed seed with   ``make pnr NUM_SUBBANDS=24`` at ``d90c779``, whose RTL, constraints
+       the release 2.1 RTL. Fixed after the release, not yet in a      and flow are those of release 2.1, gave rx 141.30 MHz against
+       release                                                         150, every other clock met (run record *Release 2.1*). Its
+                                                                       worst path ran from the estimate buffer's registered frame end
+                                                                       through five gates into the slot pool, with 5.78 ns of its
+                                                                       7.08 ns in routing (known issue W22). ``32dcf76`` takes a good
+                                                                       frame's slot through one gate on a flag registered a cycle
+                                                                       ahead: seed 1 then meets every clock at 24 subbands (rx 158.73
+                                                                       MHz) and at 26 (rx 174.31 MHz). rx's worst path at 24 is then
+                                                                       the aligner's word hop into the framer, with 5.8 % to spare
+                                                                       (T7).
 =====  ==============================================================  =============================================================
 
 Parts departing from the plan
@@ -255,15 +269,17 @@ W21    A lane inside its band reads as stable by chance on about one   Each swee
                                                                        not the budget term of *Estimate link in* at the highest
                                                                        delay (A1). Observing a second gap per step would make it rarer
                                                                        and costs a second sweep time.
-W22    The estimate buffer times at 191.28 MHz out of context, under   ``make ooc-rx`` at ``60389a2`` (est_buf, seed 1). The unit was
-       the aim of a third above its 150 MHz clock                      not changed by the training, and no out-of-context figure of
-                                                                       it before that commit was taken, so whether it was ever above
-                                                                       200 MHz is not known. In the device rx meets its clock on
-                                                                       all four seeds (run records *rx and ws clocks after the field
-                                                                       registers* and *Seeds 2 and 3 at 26 subbands and the
-                                                                       24-subband build*). The receiver core reaches 203.29 MHz,
-                                                                       with about 3 MHz above the aim, on the eye search's width
-                                                                       check.
+W22    The estimate buffer timed at 191.28 MHz out of context, under   ``make ooc-rx`` at ``60389a2`` (est_buf, seed 1), and at
+       the aim of a third above its 150 MHz clock. Fixed at            ``073b561`` 191.28 MHz at 26 subbands and 213.77 at 24. Its
+       ``32dcf76``, not yet in a release                               worst path ran from the registered frame end through the
+                                                                       descriptor's load into the slot pool, and the same path set
+                                                                       the 24-subband build's rx miss in the device (T8).
+                                                                       ``32dcf76`` registers the slot-take condition a cycle ahead
+                                                                       and loads only the descriptor's header at the frame end:
+                                                                       225.02 to 239.52 MHz at 24 and 26 subbands on seeds 1 and 2,
+                                                                       where the worst path is now in the power sums. The receiver
+                                                                       core reaches 203.29 MHz, with about 3 MHz above the aim, on
+                                                                       the eye search's width check.
 W23    ``make ci`` takes about 33 minutes from a clean clone, over     The clean-clone run at ``03da30a`` took 33 minutes (31 passed,
        the aim of 20, and a whole release needs most of the            0 failed). ``sim-short`` and the planted faults each build the
        machine's memory                                                short Verilator model, 1,585 and 1,589 s. With every
