@@ -321,9 +321,10 @@ V10    The netlist smoke test maps memories wider than 18 bits to      The DP16K
        flip-flops, not to block RAM as ``make synth`` does             contents. The rest of the netlist is Yosys's ``synth_ecp5``
                                                                        result at 4 subbands, and the case passes on it (36 passed at
                                                                        ``cc07273``).
-V11    The four-state run takes 20 to 31 minutes                       ``make sim-short-4state``: 37 passed, 0 failed in 20.1
+V11    The four-state run takes 20 to 37 minutes                       ``make sim-short-4state``: 37 passed, 0 failed in 20.1
                                                                        minutes at ``cc07273`` and 30.6 minutes at ``78a2c39``, 41
-                                                                       passed, 0 failed in 25.4 minutes at ``664345a``. The
+                                                                       passed, 0 failed in 25.4 minutes at ``664345a`` and in 36.7
+                                                                       minutes beside the release run at ``073b561``. The
                                                                        uploads and the power-on take 420 of its 900 µs, so a shorter
                                                                        run needs a case of its own.
 V12    The 2,400-cycle CI build cannot run the outage rules as the     Its frames are longer than a slot and end after their users'
