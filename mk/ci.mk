@@ -8,15 +8,11 @@ MUTANT_JOBS ?= 4
 .PHONY: ci check-constraints mutants mutants-check unit-26 synth-24 ci-reset-boundaries
 
 # The README's test command. Each group runs its targets in order, and the
-# groups run side by side. The primitive declarations and the testbench's
-# snapshot of the design, which several groups read, are made first. The
-# netlist testbench's synthesis and elaboration, the longest target, has a
-# group of its own.
+# groups run side by side. The netlist testbench comes last in the first
+# group, once the primitive declarations that its synthesis reads are made.
 ci:
-	$(MAKE) --no-print-directory $(ECP5_CELLS) $(TB_SNAPSHOT)/.done
 	$(PYTHON) tools/run_checks.py --log-dir $(CI_BUILD) \
-	  --group sim-netlist-lint \
-	  --group tables-check,model-test,doc-check,check-constraints,mutants-check,crossing-selftest,clock-selftest,unit-resources-test,lint,lint-26,tb-icarus \
+	  --group tables-check,model-test,doc-check,check-constraints,mutants-check,crossing-selftest,clock-selftest,unit-resources-test,lint,lint-26,tb-icarus,sim-netlist-lint \
 	  --group unit-eth,unit-reg,unit-tx,unit-ws_sched,unit-ws_upload,unit-coef,unit-ws_dp,unit-26,unit-resets \
 	  --group unit-rx,unit-ws_expire \
 	  --group synth,pack-only,crossing-check \

@@ -29,7 +29,7 @@ $(TB_SNAPSHOT)/.done:
 	git archive HEAD rtl sim | tar -x -C $(TB_SNAPSHOT)
 	touch $@
 
-TB_JOBS ?= 4
+TB_JOBS ?= 2
 TB_VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb/top --top-module tb_top
 TB_VERILATOR := verilator --binary -j $(TB_JOBS) $(TB_VERILATOR_FLAGS)
 TB_ICARUS := iverilog -g2012 -Itb/top -s tb_top
@@ -39,14 +39,6 @@ TB_ICARUS := iverilog -g2012 -Itb/top -s tb_top
 tb_subbands = $(word 1,$(subst -, ,$1))
 tb_period = $(word 2,$(subst -, ,$1))
 tb_parameters = -GNUM_SUBBANDS=$(call tb_subbands,$1) -GPERIOD_CYCLES=$(call tb_period,$1)
-# A short build (2,400-cycle period) runs for a minute or two and spends most
-# of its time in the C++ compiler, so its fast path is compiled at -O1
-# rather than Verilator's -Os. With four compile jobs, make sim-short took
-# 13 minutes at -O1 (run 68 s) and 14 at -O0 (run about 8 minutes), beside
-# a release run; at -Os with two jobs it took 1,464 s in the clean-clone CI
-# of 9653574.
-TB_SHORT_OPT ?= -O1
-tb_opt = $(if $(filter 2400,$(call tb_period,$1)),-MAKEFLAGS OPT_FAST=$(TB_SHORT_OPT))
 
 .PHONY: tb-icarus sim-short sim-short-4state sim-full sim-periods sim-directed sim-outages sim-loopback sim-selftest \
         sim-selftest-4state coverage \
@@ -56,7 +48,7 @@ tb_opt = $(if $(filter 2400,$(call tb_period,$1)),-MAKEFLAGS OPT_FAST=$(TB_SHORT
 
 $(TB_BUILD)/vl-%/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_SNAPSHOT)/.done
 	rm -rf $(@D)
-	$(TB_VERILATOR) $(call tb_parameters,$*) $(call tb_opt,$*) --Mdir $(@D) -o tb_top $(TB_RTL) $(TB_ECP5) $(TB_SOURCES) \
+	$(TB_VERILATOR) $(call tb_parameters,$*) --Mdir $(@D) -o tb_top $(TB_RTL) $(TB_ECP5) $(TB_SOURCES) \
 	  > $(@D).build.log 2>&1 || { tail -40 $(@D).build.log; exit 1; }
 
 $(TB_BUILD)/cov-%/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_SNAPSHOT)/.done
