@@ -91,33 +91,73 @@ runs them, with the scheduler at full size, in the release's clone once the
 release has ended. The 24-subband build is
 `make pnr crossing-delays clock-check NUM_SUBBANDS=24 BUILD=build/build-24`.
 
-## Since release 2.0 (not released)
+## Since release 2.1
 
-main carries the field registers (`EXPIRE`, `RX_TRAININGS`, `RX_LANE_0` to
-`RX_LANE_8`, `STATUS` bit 7, `VERSION` 3), the scheduler's deadline order for
-stale jobs, which closes the stale-precoder miss at 26 subbands, the
-weight link's behaviour through a tx reset stated in `doc/interface.rst`, the
-period-start cases at the receiver card contract's limits, the netlist
-testbench's build in CI, and a lane training that places every lane inside its
-eye for any data-lane skew within ±1.0 ns. No release has been made from it. Release 2.1 still
-needs a release run that ends without a failure, the 24-subband build and the
-cases outside the release run, all at one commit with this RTL. What is met and
-open, with the commit and run of each figure:
+main after release 2.1 changes the estimate buffer's slot take; a change of
+the CI builds was tried and reverted. No release has been made from it. The
+release 2.1 image below is the one to build at 26 subbands. For the 24-subband
+build, build `32dcf76` (main's RTL is the same): release 2.1's own 24-subband
+image misses rx_clk (known issue T8), and `32dcf76` meets every clock at 24
+subbands on the committed seed.
 
-| item | state | run |
+| Item | State | Run |
 |---|---|---|
-| `make ci` from a clean clone | 31 passed, 0 failed, 28 minutes (33 at `03da30a`), over the 20-minute aim (known issue W23) | `9653574` |
-| `make sim-short-4state` | 41 passed, 0 failed; the unknown weight-link pins at power-on of `567bf33` (40 passed, 1 failed) are gone since `tx_word` and `tx_enable` start at their reset value | `664345a` |
-| closure at 26 subbands | rx_clk failed on all four seeds (120.89 to 136.26 MHz), ws_clk on seed 1 (113.47 MHz), reg to rx crossing over its bound | `6cd4ee0`, run record *Release 2.1, first try* |
-| closure after the register-port fix | every clock met on seeds 1 and 4 (rx 179.66 and 168.01, ws 147.43 and 137.91 MHz), 165 crossings within bounds, hold margin 0.263 ns | `2d9e856`, run record *rx and ws clocks after the field registers* |
-| closure, seeds 2 and 3 | every clock met (rx 152.56 and 157.26, ws 147.86 and 140.47 MHz), 165 crossings within bounds, hold margin 0.317 ns | `664345a`, run record *Seeds 2 and 3 at 26 subbands and the 24-subband build* |
-| lane training for every skew within ±1.0 ns | known issue W16 fixed: every `make unit-rx-skews` case at seeds 1 to 3, `make unit-rx` 3580 passed, rx core 203.29 MHz out of context, `spread_return_26` and `cluster_return_26` 36 passed each with the worst user at 780.6 µs, derived recovery bound 863.8 µs (841.4 µs at 26 subbands) | `60389a2`, run record *Lane training for every skew within ±1.0 ns* |
-| release run | every clock met on all four seeds (rx 164.10 to 175.41, ws 133.89 to 138.54 MHz), 166 crossings within bounds on each, clock check passed, hold margin 0.263 ns or more; `sim-full` and `sim-periods` 32 passed each, worst latency 26.10 µs; four-state 41 passed; netlist smoke test 35 passed; its `make ci` 30 passed, 1 failed on the planted faults' 1,500 s limit (4 passed, 0 failed alone with 3,000 s at `17b1d6d`); coverage not finished when recorded | `1078f81`, run record *Release 2.1, third try* |
-| release run without a group limit | stalled with the whole memory in use, no figures | `03da30a`, run record *Release 2.1, second try* |
-| 24-subband place and route | every clock met (ws 142.78, rx 183.62 MHz), 165 crossings within bounds, clock check passed, hold margin 0.317 ns; at `6cd4ee0` ws_clk had missed (117.10 MHz) | `664345a`, same run record |
+| 24-subband build, rx_clk | every clock met on seed 1 (rx 158.73 MHz, was 141.30 at the release RTL), 167 crossings within bounds, clock check passed, hold margin 0.317 ns; the 26-subband build on seed 1 meets every clock too (rx 174.31 MHz); seeds 2 to 4 not run | `32dcf76`, run record *The 24-subband build's rx miss and the estimate buffer's slot take* |
+| Estimate buffer out of context | 225.02 to 239.52 MHz at 24 and 26 subbands on seeds 1 and 2, over the 200 MHz aim (was 191.28 at 26) | `32dcf76`, `make ooc-rx`, same run record |
+| rx unit test | 3581 passed, 0 failed, with the new check of the slot-take flag in every rx cycle (seen to fail on a planted fault) | `32dcf76`, `make unit-rx` |
+| CI build changes, tried and reverted | short Verilator builds at -O1 with four compile jobs and the netlist elaboration in a group of its own (`f995c78`): `sim-short` and the planted faults fell from about 1,465 to 1,187 and 1,201 s, but the netlist testbench's synthesis and single-threaded elaboration, beside twenty compile jobs, took 2,256 s, and the clean-clone CI took 2,263 s (31 passed, 0 failed) against 28 minutes at `9653574`; reverted at `2c48763` (known issue W23) | `de2e261`, `.ci/run` in a clean clone |
+| `make ci` from a clean clone | 31 passed, 0 failed, 1,844 s (31 minutes), over the 20-minute aim (known issue W23); its first minutes ran beside the end of the run above | `2c48763`, `.ci/run` in a clean clone |
 
-The release 2.0 image below stays the one to build, at 26 subbands and at
-24.
+## Release 2.1
+
+Release 2.1 is commit `073b561`, the 26-subband image. Its RTL, constraints and
+flow are those of `03da30a`; the commits between change the release and coverage
+targets, the planted faults' time limit and documents. The release run is `make
+release` on that commit with an empty build folder (run record *Release 2.1*),
+and the cases outside it ran in a clean clone of the same commit. Since release
+2.0 it adds the field registers (`EXPIRE`, `RX_TRAININGS`, `RX_LANE_0` to
+`RX_LANE_8`, `STATUS` bit 7, `VERSION` 3), the scheduler's deadline order for
+stale jobs, the weight link's behaviour through a tx reset stated in
+`doc/interface.rst`, the period-start cases at the receiver card contract's
+limits, the netlist testbench's elaboration in CI, and a lane training that
+places every lane inside its eye for any data-lane skew within ±1.0 ns.
+
+### Met
+
+| Item | Figure | Run |
+|---|---|---|
+| Every clock at its target, hold included, on the committed seed and three others | seed 1: ws 138.54, coef 111.92, rx 175.41, tx 184.37, rgmii_rxc 144.76, eth_tx 149.86 MHz; seeds 2 to 4 meet every clock too, thinnest rx 164.10 and ws 133.89 MHz on seed 4; 0 hold violations on each | `make release` |
+| Every clock on the global or edge-clock network | 26 of 27 clock nets on the network on every seed, the reference pin's entry listed (known issue T6); smallest hold margin without skew 0.263 ns | `make clock-check` in `make release` |
+| Bitstream packed at full size | all four seeds (not committed) | `make release` |
+| Resources | 43,683 LUTs, 37,489 flip-flops, 119 of 208 EBRs, 116 of 156 multipliers after placement | `make release` |
+| Clock crossings listed, synchronized and bounded | 245 crossings in the netlist, none unlisted; 166 routed crossings within their bounds on each seed | `make crossing-check`, `crossing-delays` |
+| CI | 31 passed, 0 failed, 2,457 s inside the release run | `make ci` in `make release` |
+| Stated rates at full size | three periods at 26 subbands: the case's 96 estimate frames in (53,248 estimates a period) and 192 weight frames out (106,496 weights a period), 192 of 192 equal to the model, worst latency 26.10 µs | `make sim-periods` |
+| One period, 32 users by 26 subbands | 32 passed, 0 failed | `make sim-full` |
+| Line coverage of the RTL | 3,063 of 3,143 lines, 97.5 %, 24 cases; lowest unit `rtl/tx` at 90.7 % | `make coverage` |
+| Netlist smoke test | 35 passed, 0 failed on the 4-subband netlist | `make sim-netlist` |
+| Four-state run | 41 passed, 0 failed, no unknown control output after reset, the tx pins low or held through the edge clock's stop | `make sim-short-4state` |
+| Directed cases, field-register cases and the new training's returns | 21 cases, all pass, `tx_pll_loss` included (known issue V18 closed), `spread_return_26` and `cluster_return_26` 36 passed each, `training_registers` 38 passed | `make sim-directed` |
+| Link outages at full size, 24 and 26 subbands | estimate clock stopped, lanes dead with the clock running, tx PLL unlocked: all six cases pass | `make sim-outages` |
+| Resynchronization with a full retrain | worst user 623.7 µs at 26 subbands (619.5 µs at 24), link up 59.0 and 56.4 µs after the return; in the contract's densest traffic 780.6 µs (807.8 µs at 24) with one unknown sweep step; derived worst case over the contract's traffic 841.4 µs (863.8 µs at 24) | `make sim-resync`, `make sim-dense`; `tb/unit/rx/recovery_scan.py --unknown 8` at `60389a2`, the receiver of this release |
+| Counter drift after 200 periods of outage | every user fresh within 1.36 periods of the return in a 9,600-cycle build, the counter 376 cycles early loaded by user 9's event, the silence outage's phase 1,543 cycles late | `make sim-drift` |
+| Latency at the arrival contract's fastest spacing, period wrap and period starts | worst 90.89 µs at 26 subbands (`burst_26`), 91.45 µs at 24 (`burst_24`), against 100 µs; `period_wrap` (worst 31.24 µs) and `full_period_26` (worst 26.10 µs) 32 passed each; period starts 499 µs apart (late), as early as the contract allows and 501 µs apart (slow): 32 passed each and every period-counter figure passed, each load correcting at most 126 cycles | `make sim-arrival` (its period-start cases also alone as `make sim-period-starts-early` and `-slow`) |
+| Scheduler at 26 subbands | 273 passed, 0 failed | `make unit-ws_sched-full` |
+| Model statistics | not rerun: the model's arithmetic is that of release 2.0 (its one change, `39c70fe`, lets a case give each period's length, and existing cases write byte-identical files), so `runs/model-stats.md` stands | `make model-stats` at `cc07273` |
+| Clean-checkout rebuild | `make release`, 8,130 s of wall time, 19 passed, 0 failed; a swap file was added while it ran (run record *Release 2.1*) | `runs/release-2.1.md` |
+
+### Open
+
+| Item | Best figure and what limits it | Run |
+|---|---|---|
+| 24-subband build | rx_clk 141.30 MHz against 150 on the committed seed, from the estimate buffer's frame end into its slot pool; every other clock met | `make pnr NUM_SUBBANDS=24` at `d90c779` (release RTL), known issue T8, fixed after the release at `32dcf76` |
+| rx margin behind the aligner's word hop | 5.8 % on the 24-subband build at `32dcf76`; a register at the framer's input moves the coef-release boundary of the interface | known issue T7 |
+| Reference clock entry | over general routing from its frozen pin to its buffer | known issue T6 |
+| Hold and port timing | hold is checked without clock skew (smallest margin 0.263 ns), and no port is timed; the I/O budgets rest on data-sheet figures | known issue A3 |
+| CI run time | 31 passed in 28 to 33 minutes from a clean clone at this RTL, over the 20-minute aim | known issue W23 |
+| Release run's memory | the compiles of `make ci` and coverage filled the 47 GB, and a swap file was added while it ran | run record *Release 2.1*, known issue W23 |
+
+Everything open, with its reason, is in `doc/known_issues.rst`.
 
 ## Release 2.0
 

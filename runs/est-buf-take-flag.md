@@ -56,7 +56,11 @@ this check). The check seen to fail: with `take_armed` registered from
 `has_slot_next` alone, `make unit-rx` gave 3580 passed, 1 failed, "wrong in
 1608 of 169343 rx cycles"; no other check of the testbench caught that fault.
 `make lint-rx` and `make lint` pass. `make sim-short` and `ci-reset-boundaries`
-on the merged `f36337f`: 40 and 45 passed, 0 failed.
+on the merged `f36337f`: 40 and 45 passed, 0 failed. The clean-clone `.ci/run` of
+`de2e261`, which has this RTL: 31 passed, 0 failed; its `crossing-check` lists
+245 crossings at 26 subbands as before and 243 at 24 (241 at `073b561`), none
+unlisted. The clean-clone `.ci/run` of `2c48763` (the same RTL, with the CI builds
+of release 2.1): 31 passed, 0 failed in 1,844 s.
 
 `make ooc-rx RX_OOC_TOPS=est_buf` at `32dcf76`, rx_clk, aim 200 MHz:
 

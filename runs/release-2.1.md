@@ -70,7 +70,7 @@ this run.
 | `make model-test` | 84 passed |
 | `make ci` | 31 passed, 0 failed, 2,457 s; the planted faults 4 passed, 0 failed, the longest 2,271 s |
 | `make sim-full` (one period, 32 users by 26 subbands) | 32 passed, 0 failed |
-| `make sim-periods` (three periods at 26 subbands) | 32 passed, 0 failed: 192 of 192 weight frames equal to the model, worst latency 26.10 µs (period 21, user 10) |
+| `make sim-periods` (three periods at 26 subbands) | 32 passed, 0 failed: the case's 96 estimate frames in (53,248 estimates a period), 192 of 192 weight frames (106,496 weights a period) equal to the model, worst latency 26.10 µs (period 21, user 10) |
 | `make coverage` | 24 cases, all with coverage data; 3,063 of 3,143 lines, 97.5 %; 7,663 s |
 | `make sim-netlist` | 35 passed, 0 failed on the 4-subband netlist, 3,353 s |
 | `make sim-short-4state` | 41 passed, 0 failed; no unknown control output from 61.0 µs on, the tx pins low or held through the edge clock's stop |
@@ -96,6 +96,41 @@ and `wt_tx_buffer.sv`, modules of instances and assignments alone.
 Coverage was the longest group: its six builds with line coverage took about 55
 to 75 minutes each beside the other groups, against 49 minutes for the whole of
 coverage in release 2.0, which had fewer cases and builds (known issue W23).
+
+## Cases outside `make release`
+
+In a clean clone of `073b561`, from 05:02, beside the release run's last groups:
+`make release-outside-run BUILD=... PYTHON=/usr/bin/python3 RELEASE_GROUPS=3
+TB_PARALLEL=2`. With two directed cases at a time and the release's coverage
+builds beside it, `sim-directed` was still building its models after 55 minutes,
+so at 05:56 its group (`sim-directed`, `sim-outages`, `sim-arrival`) was stopped;
+that run's summary therefore ends `4 passed, 3 failed`, the three being the
+stopped targets. They ran again in the same clone and build folder with
+`tools/run_checks.py` and `TB_PARALLEL=5 TB_JOBS=4` (`sim-directed`), then
+`TB_PARALLEL=6 TB_JOBS=4` (`sim-outages` and `sim-arrival` side by side, once the
+directed cases had built every model they use). The copies of `sim-outages` and
+`sim-arrival` that the second run would have started after `sim-directed` were
+stopped at their start, so that summary reads `1 passed, 2 failed` for the same
+reason. `sim-arrival` runs its three period-start cases one after another, each
+several full-size periods long; at 07:43, once its `late` case had passed, it
+was stopped and its `early` and `slow` cases ran side by side as `make
+sim-period-starts-early` and `make sim-period-starts-slow` in the same clone, so
+its own summary line reads failed as well. Every result below is from a target
+or case that ran to its end.
+
+| Target | Result |
+|---|---|
+| `make sim-directed` | 21 cases, all pass: `bank_busy` 36, `bank_busy_26` 36, `burst_retrain_26` 36, `clock_drops` 33, `cluster_return_26` 36, `domain_resets` 39, `expire_busy` 37, `late_eyes` 32, `link_dead` 33, `link_outage` 33, `outage_burst` 33, `reset_boundaries` 45, `reset_boundaries_26` 45, `resync_24` 33, `resync_26` 33, `skew_bound` 32, `spread_return_26` 36, `training_registers` 38, `tx_pll_loss` 34, `upload_resets` 39, `upload_resets_26` 39 checks passed, 0 failed in each |
+| `make sim-outages` | six cases, 24 and 26 subbands (`full_clock_stop`, `full_lanes_dead`, `full_tx_pll`), 33 or 34 passed, 0 failed each |
+| `make sim-resync` | worst user's first fresh precoder 623.7 µs at 26 subbands (user 30), 619.5 µs at 24 (user 29), link up 59.0 and 56.4 µs after the return |
+| `make sim-dense` | 780.6 µs at 26 subbands (user 20), 807.8 µs at 24 (user 24), one unknown sweep step each (taps 96 and 88), link up 159.3 and 149.1 µs after the return |
+| `make sim-drift` | 33 passed and 4 figures passed: counter 376 cycles early loaded by user 9's event, the silence outage's phase 1,543 cycles late, every user fresh within 1.359 periods of the return |
+| `make sim-arrival` | `burst_24` worst latency 91.45 µs, `burst_26` 90.89 µs against 100 µs, `period_wrap` (worst 31.24 µs) and `full_period_26` (worst 26.10 µs) 32 passed each, `period_starts_26_late` 32 passed and 7 figures passed; the stopped target's `early` and `slow` cases ran alone as `make sim-period-starts-early` (32 passed, 6 figures, 9 loads, each correcting at most 126 cycles) and `make sim-period-starts-slow` (32 passed, 7 figures, 23 loads, at most 114 cycles, 24 completions before the backstop) |
+| `make unit-ws_sched-full` (26 subbands) | 273 passed, 0 failed |
+
+`make model-stats` was not run: the model's arithmetic is that of release 2.0;
+its one change since (`39c70fe`) lets a case give each period's length, and
+existing cases write byte-identical files.
 
 ## The 24-subband build
 
