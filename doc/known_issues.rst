@@ -297,13 +297,13 @@ W23    ``make ci`` takes 28 to 33 minutes from a clean clone, over     The clean
                                                                        release`` at ``03da30a`` used the whole 47 GB and stalled
                                                                        (run record *Release 2.1, second try*); it now starts five
                                                                        groups at a time, and each planted fault has 3,000 s. In the
-                                                                       third try ``make coverage`` built its six models and ran its
-                                                                       24 cases one after another and had not ended after 2 hours
-                                                                       10 minutes; it now runs four at a time. Release 2.1's run
-                                                                       still filled the 47 GB while ``make ci`` and coverage
+                                                                       third try ``make coverage`` built its five models and ran
+                                                                       its 24 cases one after another and had not ended after 2
+                                                                       hours 10 minutes; it now runs four at a time. Release 2.1's
+                                                                       run still filled the 47 GB while ``make ci`` and coverage
                                                                        compiled, and went on with a 16 GB swap file added to the
                                                                        machine; its coverage took 7,663 s, its line-coverage builds
-                                                                       at -Os about an hour each (run record *Release 2.1*).
+                                                                       at -Os 33 to 83 minutes each (run record *Release 2.1*).
 =====  ==============================================================  =============================================================
 
 Tests missing or failing

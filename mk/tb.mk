@@ -166,7 +166,7 @@ sim-selftest: $(TB_BUILD)/loop-4-2400/tb_top $(TB_CASES)/ci_short/case.txt
 # build. The model cases name their build and case folder here; a directed
 # case takes both from its actions file. The runs go TB_COVERAGE_PARALLEL at
 # a time, the builds they need side by side with them (run one after
-# another, the six builds and the 26-subband runs took more than two hours).
+# another, the five builds and the 26-subband runs took more than two hours).
 # Each run prints its own verdict. The target fails when a case cannot be
 # built or does not run to its end, when an expected case left no coverage
 # data, or when rtl/ is covered below 90 %.

@@ -5,8 +5,8 @@
 `make pnr crossing-delays clock-check NUM_SUBBANDS=24 BUILD=build/build-24` in a
 clean clone of `d90c779`, seed 1. The RTL, constraints and flow of `d90c779` are
 those of release 2.1 (`073b561` changes only the coverage target, the release
-targets and documents). The run started beside `make coverage` and, from 03:34,
-beside the release run.
+targets and documents). The run started beside a trial of `make coverage` on three cases and, from
+03:34, beside the release run.
 
 | Clock | Target MHz | Achieved MHz |
 |---|---|---|
@@ -52,7 +52,8 @@ flip-flops' set/reset input.
 
 The rx unit testbench checks the flag against the two registers in every rx
 cycle out of reset. `make unit-rx`: 3581 passed, 0 failed (3580 before, plus
-this check). The check seen to fail: with `take_armed` registered from
+this check). The check seen to fail, on the first form of the change (before the
+descriptor's header-only load): with `take_armed` registered from
 `has_slot_next` alone, `make unit-rx` gave 3580 passed, 1 failed, "wrong in
 1608 of 169343 rx cycles"; no other check of the testbench caught that fault.
 `make lint-rx` and `make lint` pass. `make sim-short` and `ci-reset-boundaries`

@@ -93,8 +93,9 @@ Verilator gives no line points to `cdc_pair_reset.sv`, `eth_mac.sv`,
 `eth_rgmii_tx.sv`, `eth_top.sv`, `est_square.sv`, `bfw_clocks.sv`, `bfw_pll.sv`
 and `wt_tx_buffer.sv`, modules of instances and assignments alone.
 
-Coverage was the longest group: its six builds with line coverage took about 55
-to 75 minutes each beside the other groups, against 49 minutes for the whole of
+Coverage was the longest group: its five builds with line coverage took 33 to
+83 minutes each beside the other groups (the first four ran together for 83
+minutes, seven of them paused), against 49 minutes for the whole of
 coverage in release 2.0, which had fewer cases and builds (known issue W23).
 
 ## Cases outside `make release`
