@@ -154,10 +154,18 @@ module est_buf #(
   logic [2:0]       head_set;
   logic [7:0]       head_gen;
 
+  // A frame that starts in the cycle the previous one is taken gets the slot
+  // behind the taken one, or the slot granted in that cycle when there is none.
+  logic              take_empties;
+  logic [SLOT_W-1:0] start_slot;
+
+  assign take_empties = pool_take && !pool_count[1];
+  assign start_slot   = !pool_take ? pool[0] : take_empties ? granted_slot : pool[1];
+
   always_ff @(posedge rx_clk) begin
     if (frame_start) begin
       {head_period, head_user, head_set, head_gen} <= frame_header;
-      write_slot <= pool[0];
+      write_slot <= start_slot;
     end
   end
 
@@ -168,7 +176,7 @@ module est_buf #(
     if (rx_slot_rst)
       has_slot_next = 1'b0;
     else if (frame_start)
-      has_slot_next = pool_count != '0;
+      has_slot_next = take_empties ? granted : pool_take || pool_count != '0;
     else if (frame_end || frame_abort)
       has_slot_next = 1'b0;
   end

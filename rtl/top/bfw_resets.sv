@@ -184,7 +184,10 @@ module bfw_resets #(
   // so the serializers hold only zeros over the stop and send none of a cut
   // word at the restart. A lock loss takes the same lead, because its clock
   // may still run. The start releases the divider reset while the edge clock
-  // is stopped, then starts the edge clock, then lets tx leave reset.
+  // is stopped, then starts the edge clock, then lets tx leave reset. The stop
+  // resets the divider a ref cycle after the edge clock's stop, because
+  // ECLKSYNCB takes STOP at a later edge of its input while CLKDIVF's RST acts
+  // at once and would cut a tx_clk phase short.
   localparam int TX_LEAD_CYCLES = 3;
 
   logic       tx_stop_request, tx_stop;
@@ -202,7 +205,7 @@ module bfw_resets #(
   always_ff @(posedge ref_clk)
     if (tx_stop) begin
       tx_start_step <= '0;
-      tx_div_rst    <= 1'b1;
+      tx_div_rst    <= tx_eclk_stop;
       tx_eclk_stop  <= 1'b1;
       tx_running    <= 1'b0;
       tx_mute_ref   <= 1'b1;

@@ -519,6 +519,19 @@ module ws_scheduler
 
   logic        event_jump, event_forward, event_sync, event_advance;
   logic        jump_same, jump_last;
+
+  // The first resync after power-on opens its period as for any other p, since
+  // nothing of P or P - 1 was decided. A ws reset later counts both as done.
+  logic first_resync, rst_last;
+
+  always_ff @(posedge clk) begin
+    rst_last <= rst;
+    if (por)
+      first_resync <= 1'b1;
+    else if ((rst && !rst_last) || (event_go && event_jump))
+      first_resync <= 1'b0;
+  end
+
   logic [63:0] event_lost;
   logic [4:0]  event_time_slot;
   logic [SUB_W-1:0] event_time_sub;
@@ -538,8 +551,8 @@ module ws_scheduler
     event_jump    <= class_jump;
     event_forward <= class_forward;
     event_sync    <= class_sync;
-    jump_same     <= class_same;
-    jump_last     <= class_last;
+    jump_same     <= class_same && !first_resync;
+    jump_last     <= class_last && !first_resync;
     {event_time_slot, event_time_sub} <= event_time(event_user);
   end
 
@@ -928,7 +941,7 @@ module ws_scheduler
         reported  <= 1'b0;
       end else if (event_go && event_jump) begin
         skip_prev <= 1'b1;
-        skip_cur  <= jump_same & skip_cur;
+        skip_cur  <= jump_same ? skip_cur : jump_last && skip_prev;
       end else if (backstop && !closed_last && &decided_prev && !skip_prev && !reported
                    && !made_valid) begin
         reported    <= 1'b1;
