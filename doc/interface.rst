@@ -439,8 +439,11 @@ A reset of the ws or eth domain aborts the open upload and leaves its bank
 empty.
 
 A request whose FCS completes while the ws domain is in reset, or while two
-earlier requests still wait in the Ethernet receiver, is dropped without a
-reply, and the host repeats it. A commit takes the longest, because it reads
+whole requests wait in the Ethernet receiver because the ws side's queue of 16
+entries is full, is dropped without a reply, and the host repeats it. An open
+or a commit takes one entry of that queue and a write one per element. Behind
+a commit being served the card therefore keeps 18 more opens or commits. A
+commit takes the longest, because it reads
 the whole bank back, one word every two ws cycles, about 34 µs, to check the
 CRC. Later requests wait for it. While both domains are out of reset and at
 most two requests are outstanding at the card, every request is answered
