@@ -97,11 +97,20 @@ than four idle words before it is received like any other. The link is lost,
 and the frame in progress dropped without a trace in the counters except
 ``LINK_LOSS``, when the forwarded clock stops, when the frame lane reads other
 than ``1100`` in two words in a row, or when a word between frames is neither
-idle nor a sync word. The link does not come up while a data lane reads its
-idle nibble more than one bit from the frame lane's. After the forwarded clock
-returns the receiver trains the lanes again. After other losses it realigns
-on the delays it has, and trains the lanes again if that fails, as the
-*Specification* describes under Link loss and recovery.
+idle nor a sync word. A frame is complete with its CRC word, and a loss
+declared after that word does not drop it. The link does not come up while a
+data lane reads its idle nibble more than one bit from the frame lane's.
+After the forwarded clock returns the receiver trains the lanes again. After
+other losses it realigns on the delays it has, and trains the lanes again if
+that fails, as the *Specification* describes under Link loss and recovery.
+
+After a loss or an rx reset inside a frame, the receiver aligns on the rest
+of that frame. Estimate words equal to the idle word can bring the link up
+there, and an estimate word equal to the sync word then starts a false frame
+of full length. It fails its CRC and counts in ``RX_CRC_ERR``. It can also
+take in the next frame's sync word, so that frame is lost and its user goes
+stale, and if the alignment time-out runs out meanwhile, the lanes train
+again. No receiver of this framing can tell such words from a gap.
 
 The card expects one frame per user and period, in user order, within the
 receiver card contract of the *Specification* (assumed figures). A good frame

@@ -977,7 +977,11 @@ rx           Abandons the frame being received, which leaves no event, so
              (``LINK_LOSS`` and the link-lost interrupt). On release the lanes
              align again and frames are received from the next sync word,
              and the link-up interrupt follows. Meanwhile the period counter
-             free-runs.
+             free-runs. After a reset inside a frame the lanes can align on
+             the rest of it, where an estimate word equal to the sync word
+             starts a false frame. It fails its CRC (``RX_CRC_ERR``) and can
+             take in the next frame's sync word, which loses that frame
+             (*Interface*, Estimate frame).
 coef         Abandons every selection and coefficient computation in flight.
              Those users get no completion and go stale at their deadlines.
              All six buffer slots become free. While coef is in reset the
