@@ -112,8 +112,9 @@ take in the next frame's sync word, so that frame is lost and its user goes
 stale, and if the alignment time-out runs out meanwhile, the lanes train
 again. No receiver of this framing can tell such words from a gap.
 
-The card expects one frame per user and period, in user order, within the
-receiver card contract of the *Specification* (assumed figures). A good frame
+The card expects at most one frame per user and period, in user order,
+within the receiver card contract of the *Specification* (assumed figures).
+A good frame
 whose (period, user) has already been served is counted in ``RX_DROPPED`` and
 sends nothing.
 

@@ -303,12 +303,15 @@ last word of its layer-1 weight frame at the pins.
 Receiver card contract
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A period starts with the sync word of user 0's frame, and user ``u``'s slot
-is the ``u``-th 15.625 µs of it. The card relies on these properties of the
-receiver card, all of them assumed:
+A period starts with the sync word of user 0's frame. In a period where user
+0 sends no frame, it starts where the receiver card's period timing would
+have placed that sync word. User ``u``'s slot is the ``u``-th 15.625 µs of
+the period. The card relies on these properties of the receiver card, all of
+them assumed:
 
-* Every period carries one frame per user, in user order 0 to 31, and every
-  frame of a period ends before the first frame of the next period starts.
+* Every period carries at most one frame per user, in user order 0 to 31,
+  and a user that has left the cell sends none. Every frame of a period ends
+  before the first frame of the next period starts.
 * Consecutive period starts are 500 µs apart within ±1 µs. The receiver card
   takes its period from the radio's timing reference, so the ±1 µs is jitter
   around that period and does not accumulate. Any two starts ``n`` periods
@@ -318,6 +321,10 @@ receiver card, all of them assumed:
 * The frame of user ``u`` ends within its own slot or before it, no later than
   ``(u + 1) * 15.625 µs`` after the period start. Frames may come earlier,
   back to back.
+* The frame of user ``u`` ends no earlier than ``u * F + L`` after the period
+  start (``L`` and ``F`` of *Period counter*), which is where it ends when
+  every earlier frame of the period comes back to back, whether or not those
+  users send.
 * At least four idle words separate two frames.
 * Any ``n`` consecutive frames, across period boundaries too, satisfy the
   burst bound below.
