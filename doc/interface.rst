@@ -114,9 +114,8 @@ again. No receiver of this framing can tell such words from a gap.
 
 The card expects at most one frame per user and period, in user order,
 within the receiver card contract of the *Specification* (assumed figures).
-A good frame
-whose (period, user) has already been served is counted in ``RX_DROPPED`` and
-sends nothing.
+A good frame whose (period, user) has already been served is counted in
+``RX_DROPPED`` and sends nothing.
 
 Weight frame
 ~~~~~~~~~~~~
