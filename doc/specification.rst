@@ -1208,13 +1208,15 @@ takes a hidden eye instead, a run of unknown and stable steps between two
 unstable steps or the ends of the sweep that contains an unknown step and
 spans at least 16 taps. That is how the eye of a lane shows when the other
 seven data lanes sit inside their bands across it. Each lane is set halfway
-between the first and last step of its eye nearest tap 24. An eye cut off
-by either end of the sweep is set 24 taps (0.6 ns) from its inner edge, but
-no further out than the end. A sweep that finds no eye on some lane starts
-training again, which is also what happens when the link carries no idle
-gaps. Lane delays are trained at the first link-up and whenever the clock
-returns, and are kept otherwise, because the board skew does not change
-while the clock runs.
+between the first and last step of its eye nearest tap 24. An eye's distance
+is that from tap 24 to its first or last step, whichever is nearer, and zero
+for an eye that contains tap 24. Of two eyes at the same distance the lower
+one is taken. An eye cut off by either end of the sweep is set 24 taps
+(0.6 ns) from its inner edge, but no further out than the end. A sweep that
+finds no eye on some lane starts training again, which is also what happens
+when the link carries no idle gaps. Lane delays are trained at the first
+link-up and whenever the clock returns, and are kept otherwise, because the
+board skew does not change while the clock runs.
 
 These rules place every lane inside its eye for any data-lane skews within
 ±1.0 ns of the frame lane, as follows.
