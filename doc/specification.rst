@@ -1301,20 +1301,21 @@ below, just like a lane on its transitions. A lane three bits late reads the
 nibble one bit early and still passes the idle words, to be dropped at the
 first sync word, but that needs 5 ns between the sampling points.
 
-The kept delays must bring a good frame within 2,048 words (13.7 µs, longer
-than any frame and its gap) of the start of alignment. The time-out counts
-through link-up and any later losses, and three events start it again: a
-frame that passes its CRC, an rx reset (the hold of a clock return
-included), and the end of a training, because the count stands at zero
-while the lanes train. When it has run out, the next alignment drops the
-kept delays, and the lanes are trained again. A lane two bits off never
-aligns, so its alignment itself runs into the time-out, and the lanes train
-again in the idle time before any frame. Link-up alone is not enough,
-because a lane whose skew has moved it onto its transitions passes the
-alignment by chance and then breaks the next idle word, and the link would
-go up and down until the clock is next lost. Note that a loss from the frame
-lane or the idle pattern more than 13.7 µs after the last good frame also
-retrains the lanes, which the recovery bound below already allows for.
+The alignment time-out counts words through link-up and any later losses,
+and three events start it again: a frame that passes its CRC, an rx reset
+(the hold of a clock return included), and the end of a training, because
+the count stands at zero while the lanes train. The kept delays must bring a
+good frame within 2,048 words (13.7 µs, longer than any frame and its gap)
+of the last of these three events. When the time-out has run out, the next
+alignment drops the kept delays, and the lanes are trained again. A lane two
+bits off never aligns, so its alignment itself runs into the time-out, and
+the lanes train again in the idle time before any frame. Link-up alone is
+not enough, because a lane whose skew has moved it onto its transitions
+passes the alignment by chance and then breaks the next idle word, and the
+link would go up and down until the clock is next lost. Note that a loss
+from the frame lane or the idle pattern more than 13.7 µs after the last good
+frame also retrains the lanes, which the recovery bound below already allows
+for.
 
 The time-out drops delays only while the receiver is aligning, never once the
 link is up. Delays that align therefore stay in use on idle words alone, and
