@@ -445,7 +445,8 @@ At most one bank on the card is open. An accepted open ends the upload of any
 other open bank, which is left empty, and later requests of that upload get
 ``NOT_OPEN`` or ``BAD_GEN``. Hosts must therefore upload one bank at a time.
 A reset of the ws or eth domain aborts the open upload and leaves its bank
-empty.
+empty, as does a loss of the RGMII receive clock, which holds eth rx in
+reset.
 
 A request whose FCS completes while the ws domain is in reset, or while two
 whole requests wait in the Ethernet receiver because the ws side's queue of 16
