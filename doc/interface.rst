@@ -507,10 +507,11 @@ zero, and so are bits 7:4 for a user with no job in that period. The report is
 assembled once every user of the period is decided, at its backstop 25 µs
 after the start of the next period or a few hundred ws cycles later. A job
 replaced before then is not shown, and a stale job dropped unstarted after
-then still is. No report is sent for a period cut short by a ws reset or a
-resync. A report that cannot leave before the next one is assembled, for
-example while eth is in reset, is replaced by it. Changes of ``REPORT_EN`` and
-``REPORT_DST`` apply from the next report.
+then still is. No report is sent for a period cut short by a ws reset or for
+a period that a resync closes. The period that a resync enters is reported
+unless a ws reset cut it short. A report that cannot leave before the next
+one is assembled, for example while eth is in reset, is replaced by it.
+Changes of ``REPORT_EN`` and ``REPORT_DST`` apply from the next report.
 
 SPI register bus
 ----------------

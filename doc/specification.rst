@@ -793,9 +793,10 @@ decided after the backstop, that is 25 µs into ``P`` or a few hundred cycles
 later. It shows for every user the kind and rank of the job made for
 ``P - 1`` and not replaced by then, and whether the user holds good
 coefficients. A replacement after that point is not reported. No report is
-built for a period cut short by a ws reset or a resync. A report that the
-Ethernet side has not taken by the time the next one is built is replaced by
-it.
+built for a period cut short by a ws reset or for a period that a resync
+closes. The period that a resync enters is reported unless a ws reset cut it
+short. A report that the Ethernet side has not taken by the time the next one
+is built is replaced by it.
 
 Clocks
 ------
