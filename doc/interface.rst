@@ -144,7 +144,8 @@ coefficients have expired (Beam-set upload). Every other user sends one pair
 per period, except where a stale job was dropped unstarted (counted in
 ``STALE_DROPPED``), where a waiting fresh job was replaced by a newer one
 (beyond the arrival contract, not counted), for the periods a ws reset counts
-as done, or where the frames were discarded while tx was in reset. The frames
+as done, for the users still undecided in a period that a resync closes (not
+counted), or where the frames were discarded while tx was in reset. The frames
 of one user leave in increasing period order, except across a resync to a
 lower period number, after which they carry the new numbering. Users' frames leave in the
 order the scheduler runs its jobs, fresh ones first, so the order across users
