@@ -552,7 +552,8 @@ lanes or running:
   made and counts in ``STALE_DROPPED`` instead.
 * Deciding a user's current period while its previous one is still open closes
   the previous one without a job, which counts in ``STALE_DROPPED`` for a user
-  with good coefficients.
+  with good coefficients. A resync also closes periods without jobs for their
+  undecided users, but counts nothing.
 
 The next job is the oldest waiting fresh job, and only if there is none the
 waiting stale job of the oldest period and, within it, of the lowest user. A
