@@ -452,13 +452,12 @@ reset.
 A request whose FCS completes while the ws domain is in reset, or while two
 whole requests wait in the Ethernet receiver because the ws side's queue of 16
 entries is full, is dropped without a reply, and the host repeats it. An open
-or a commit takes one entry of that queue and a write one per element. Behind
-a commit being served the card therefore keeps 18 more opens or commits. A
-commit takes the longest, because it reads
-the whole bank back, one word every two ws cycles, about 34 µs, to check the
-CRC. Later requests wait for it. While both domains are out of reset and at
-most two requests are outstanding at the card, every request is answered
-within 100 µs. ``UPLOAD_REFUSED`` counts the requests answered other than
+or a commit takes one entry of that queue and a write one per element. A
+commit takes the longest, because it reads the whole bank back, one word
+every two ws cycles, about 34 µs, to check the CRC. Later requests wait for
+it, and behind a commit being served the card keeps 18 more opens or commits.
+While both domains are out of reset and at most two requests are outstanding
+at the card, every request is answered within 100 µs. ``UPLOAD_REFUSED`` counts the requests answered other than
 ``OK``, those of the Ethernet receiver included, whether or not the reply
 leaves the card. A ``BAD_ARG`` reply is lost when the Ethernet receiver's queue
 of four such replies is full, for example while ws replies keep the
