@@ -457,9 +457,9 @@ commit takes the longest, because it reads the whole bank back, one word
 every two ws cycles, about 34 µs, to check the CRC. Later requests wait for
 it, and behind a commit being served the card keeps 18 more opens or commits.
 While both domains are out of reset and at most two requests are outstanding
-at the card, every request is answered within 100 µs. ``UPLOAD_REFUSED`` counts the requests answered other than
-``OK``, those of the Ethernet receiver included, whether or not the reply
-leaves the card. A ``BAD_ARG`` reply is lost when the Ethernet receiver's queue
+at the card, every request is answered within 100 µs. ``UPLOAD_REFUSED``
+counts the requests answered other than ``OK``, those of the Ethernet
+receiver included, whether or not the reply leaves the card. A ``BAD_ARG`` reply is lost when the Ethernet receiver's queue
 of four such replies is full, for example while ws replies keep the
 transmitter busy, or when eth tx is in reset. A ws reply is lost in an eth
 reset. A lost reply is never sent later, so the host repeats its request, and
