@@ -453,18 +453,18 @@ A request whose FCS completes while the ws domain is in reset, or while two
 whole requests wait in the Ethernet receiver because the ws side's queue of 16
 entries is full, is dropped without a reply, and the host repeats it. An open
 or a commit takes one entry of that queue and a write one per element. A
-commit takes the longest, because it reads the whole bank back, one word
-every two ws cycles, about 34 µs, to check the CRC. Later requests wait for
-it, and behind a commit being served the card keeps 18 more opens or commits.
-While both domains are out of reset and at most two requests are outstanding
-at the card, every request is answered within 100 µs. ``UPLOAD_REFUSED``
-counts the requests answered other than ``OK``, those of the Ethernet
-receiver included, whether or not the reply leaves the card. A ``BAD_ARG`` reply is lost when the Ethernet receiver's queue
-of four such replies is full, for example while ws replies keep the
-transmitter busy, or when eth tx is in reset. A ws reply is lost in an eth
-reset. A lost reply is never sent later, so the host repeats its request, and
-a host that has seen fewer refusals than ``UPLOAD_REFUSED`` shows has lost
-replies.
+commit takes the longest, because it reads the whole bank back, one word every
+two ws cycles, about 34 µs, to check the CRC. Later requests wait for it, and
+behind a commit being served the card keeps 18 more opens or commits. While
+both domains are out of reset and at most two requests are outstanding at the
+card, every request is answered within 100 µs. ``UPLOAD_REFUSED`` counts the
+requests answered other than ``OK``, those of the Ethernet receiver included,
+whether or not the reply leaves the card. A ``BAD_ARG`` reply is lost when the
+Ethernet receiver's queue of four such replies is full, for example while ws
+replies keep the transmitter busy, or when eth tx is in reset. A ws reply is
+lost in an eth reset. A lost reply is never sent later, so the host repeats
+its request, and a host that has seen fewer refusals than ``UPLOAD_REFUSED``
+shows has lost replies.
 
 The card does not check the host's side of the protocol. The upload models
 (*Specification*, Beam banks) were checked with hosts that keep these rules:
