@@ -97,16 +97,25 @@ than four idle words before it is received like any other. The link is lost,
 and the frame in progress dropped without a trace in the counters except
 ``LINK_LOSS``, when the forwarded clock stops, when the frame lane reads other
 than ``1100`` in two words in a row, or when a word between frames is neither
-idle nor a sync word. The link does not come up while a data lane reads its
-idle nibble more than one bit from the frame lane's. After the forwarded clock
-returns the receiver trains the lanes again. After other losses it realigns
-on the delays it has, and trains the lanes again if that fails, as the
-*Specification* describes under Link loss and recovery.
+idle nor a sync word. A frame is complete with its CRC word, and a loss
+declared after that word does not drop it. The link does not come up while a
+data lane reads its idle nibble more than one bit from the frame lane's.
+After the forwarded clock returns the receiver trains the lanes again. After
+other losses it realigns on the delays it has, and trains the lanes again if
+that fails, as the *Specification* describes under Link loss and recovery.
 
-The card expects one frame per user and period, in user order, within the
-receiver card contract of the *Specification* (assumed figures). A good frame
-whose (period, user) has already been served is counted in ``RX_DROPPED`` and
-sends nothing.
+After a loss or an rx reset inside a frame, the receiver aligns on the rest
+of that frame. Estimate words equal to the idle word can bring the link up
+there, and an estimate word equal to the sync word then starts a false frame
+of full length. It fails its CRC and counts in ``RX_CRC_ERR``. It can also
+take in the next frame's sync word, so that frame is lost and its user goes
+stale, and if the alignment time-out runs out meanwhile, the lanes train
+again. No receiver of this framing can tell such words from a gap.
+
+The card expects at most one frame per user and period, in user order,
+within the receiver card contract of the *Specification* (assumed figures).
+A good frame whose (period, user) has already been served is counted in
+``RX_DROPPED`` and sends nothing.
 
 Weight frame
 ~~~~~~~~~~~~
@@ -135,7 +144,8 @@ coefficients have expired (Beam-set upload). Every other user sends one pair
 per period, except where a stale job was dropped unstarted (counted in
 ``STALE_DROPPED``), where a waiting fresh job was replaced by a newer one
 (beyond the arrival contract, not counted), for the periods a ws reset counts
-as done, or where the frames were discarded while tx was in reset. The frames
+as done, for the users still undecided in a period that a resync closes (not
+counted), or where the frames were discarded while tx was in reset. The frames
 of one user leave in increasing period order, except across a resync to a
 lower period number, after which they carry the new numbering. Users' frames leave in the
 order the scheduler runs its jobs, fresh ones first, so the order across users
@@ -436,22 +446,25 @@ At most one bank on the card is open. An accepted open ends the upload of any
 other open bank, which is left empty, and later requests of that upload get
 ``NOT_OPEN`` or ``BAD_GEN``. Hosts must therefore upload one bank at a time.
 A reset of the ws or eth domain aborts the open upload and leaves its bank
-empty.
+empty, as does a loss of the RGMII receive clock, which holds eth rx in
+reset.
 
 A request whose FCS completes while the ws domain is in reset, or while two
-earlier requests still wait in the Ethernet receiver, is dropped without a
-reply, and the host repeats it. A commit takes the longest, because it reads
-the whole bank back, one word every two ws cycles, about 34 µs, to check the
-CRC. Later requests wait for it. While both domains are out of reset and at
-most two requests are outstanding at the card, every request is answered
-within 100 µs. ``UPLOAD_REFUSED`` counts the requests answered other than
-``OK``, those of the Ethernet receiver included, whether or not the reply
-leaves the card. A ``BAD_ARG`` reply is lost when the Ethernet receiver's queue
-of four such replies is full, for example while ws replies keep the
-transmitter busy, or when eth tx is in reset. A ws reply is lost in an eth
-reset. A lost reply is never sent later, so the host repeats its request, and
-a host that has seen fewer refusals than ``UPLOAD_REFUSED`` shows has lost
-replies.
+whole requests wait in the Ethernet receiver because the ws side's queue of 16
+entries is full, is dropped without a reply, and the host repeats it. An open
+or a commit takes one entry of that queue and a write one per element. A
+commit takes the longest, because it reads the whole bank back, one word every
+two ws cycles, about 34 µs, to check the CRC. Later requests wait for it, and
+behind a commit being served the card keeps 18 more opens or commits. While
+both domains are out of reset and at most two requests are outstanding at the
+card, every request is answered within 100 µs. ``UPLOAD_REFUSED`` counts the
+requests answered other than ``OK``, those of the Ethernet receiver included,
+whether or not the reply leaves the card. A ``BAD_ARG`` reply is lost when the
+Ethernet receiver's queue of four such replies is full, for example while ws
+replies keep the transmitter busy, or when eth tx is in reset. A ws reply is
+lost in an eth reset. A lost reply is never sent later, so the host repeats
+its request, and a host that has seen fewer refusals than ``UPLOAD_REFUSED``
+shows has lost replies.
 
 The card does not check the host's side of the protocol. The upload models
 (*Specification*, Beam banks) were checked with hosts that keep these rules:
@@ -494,10 +507,11 @@ zero, and so are bits 7:4 for a user with no job in that period. The report is
 assembled once every user of the period is decided, at its backstop 25 µs
 after the start of the next period or a few hundred ws cycles later. A job
 replaced before then is not shown, and a stale job dropped unstarted after
-then still is. No report is sent for a period cut short by a ws reset or a
-resync. A report that cannot leave before the next one is assembled, for
-example while eth is in reset, is replaced by it. Changes of ``REPORT_EN`` and
-``REPORT_DST`` apply from the next report.
+then still is. No report is sent for a period cut short by a ws reset or for
+a period that a resync closes. The period that a resync enters is reported
+unless a ws reset cut it short. A report that cannot leave before the next
+one is assembled, for example while eth is in reset, is replaced by it.
+Changes of ``REPORT_EN`` and ``REPORT_DST`` apply from the next report.
 
 SPI register bus
 ----------------

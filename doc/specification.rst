@@ -303,12 +303,15 @@ last word of its layer-1 weight frame at the pins.
 Receiver card contract
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A period starts with the sync word of user 0's frame, and user ``u``'s slot
-is the ``u``-th 15.625 µs of it. The card relies on these properties of the
-receiver card, all of them assumed:
+A period starts with the sync word of user 0's frame. In a period where user
+0 sends no frame, it starts where the receiver card's period timing would
+have placed that sync word. User ``u``'s slot is the ``u``-th 15.625 µs of
+the period. The card relies on these properties of the receiver card, all of
+them assumed:
 
-* Every period carries one frame per user, in user order 0 to 31, and every
-  frame of a period ends before the first frame of the next period starts.
+* Every period carries at most one frame per user, in user order 0 to 31,
+  and a user that has left the cell sends none. Every frame of a period ends
+  before the first frame of the next period starts.
 * Consecutive period starts are 500 µs apart within ±1 µs. The receiver card
   takes its period from the radio's timing reference, so the ±1 µs is jitter
   around that period and does not accumulate. Any two starts ``n`` periods
@@ -318,6 +321,10 @@ receiver card, all of them assumed:
 * The frame of user ``u`` ends within its own slot or before it, no later than
   ``(u + 1) * 15.625 µs`` after the period start. Frames may come earlier,
   back to back.
+* The frame of user ``u`` ends no earlier than ``u * F + L`` after the period
+  start (``L`` and ``F`` of *Period counter*), which is where it ends when
+  every earlier frame of the period comes back to back, whether or not those
+  users send.
 * At least four idle words separate two frames.
 * Any ``n`` consecutive frames, across period boundaries too, satisfy the
   burst bound below.
@@ -545,7 +552,8 @@ lanes or running:
   made and counts in ``STALE_DROPPED`` instead.
 * Deciding a user's current period while its previous one is still open closes
   the previous one without a job, which counts in ``STALE_DROPPED`` for a user
-  with good coefficients.
+  with good coefficients. A resync also closes periods without jobs for their
+  undecided users, but counts nothing.
 
 The next job is the oldest waiting fresh job, and only if there is none the
 waiting stale job of the oldest period and, within it, of the lowest user. A
@@ -786,9 +794,10 @@ decided after the backstop, that is 25 µs into ``P`` or a few hundred cycles
 later. It shows for every user the kind and rank of the job made for
 ``P - 1`` and not replaced by then, and whether the user holds good
 coefficients. A replacement after that point is not reported. No report is
-built for a period cut short by a ws reset or a resync. A report that the
-Ethernet side has not taken by the time the next one is built is replaced by
-it.
+built for a period cut short by a ws reset or for a period that a resync
+closes. The period that a resync enters is reported unless a ws reset cut it
+short. A report that the Ethernet side has not taken by the time the next one
+is built is replaced by it.
 
 Clocks
 ------
@@ -977,7 +986,11 @@ rx           Abandons the frame being received, which leaves no event, so
              (``LINK_LOSS`` and the link-lost interrupt). On release the lanes
              align again and frames are received from the next sync word,
              and the link-up interrupt follows. Meanwhile the period counter
-             free-runs.
+             free-runs. After a reset inside a frame the lanes can align on
+             the rest of it, where an estimate word equal to the sync word
+             starts a false frame. It fails its CRC (``RX_CRC_ERR``) and can
+             take in the next frame's sync word, which loses that frame
+             (*Interface*, Estimate frame).
 coef         Abandons every selection and coefficient computation in flight.
              Those users get no completion and go stale at their deadlines.
              All six buffer slots become free. While coef is in reset the
@@ -1197,13 +1210,15 @@ takes a hidden eye instead, a run of unknown and stable steps between two
 unstable steps or the ends of the sweep that contains an unknown step and
 spans at least 16 taps. That is how the eye of a lane shows when the other
 seven data lanes sit inside their bands across it. Each lane is set halfway
-between the first and last step of its eye nearest tap 24. An eye cut off
-by either end of the sweep is set 24 taps (0.6 ns) from its inner edge, but
-no further out than the end. A sweep that finds no eye on some lane starts
-training again, which is also what happens when the link carries no idle
-gaps. Lane delays are trained at the first link-up and whenever the clock
-returns, and are kept otherwise, because the board skew does not change
-while the clock runs.
+between the first and last step of its eye nearest tap 24. An eye's distance
+is that from tap 24 to its first or last step, whichever is nearer, and zero
+for an eye that contains tap 24. Of two eyes at the same distance the lower
+one is taken. An eye cut off by either end of the sweep is set 24 taps
+(0.6 ns) from its inner edge, but no further out than the end. A sweep that
+finds no eye on some lane starts training again, which is also what happens
+when the link carries no idle gaps. Lane delays are trained at the first
+link-up and whenever the clock returns, and are kept otherwise, because the
+board skew does not change while the clock runs.
 
 These rules place every lane inside its eye for any data-lane skews within
 ±1.0 ns of the frame lane, as follows.
@@ -1288,20 +1303,21 @@ below, just like a lane on its transitions. A lane three bits late reads the
 nibble one bit early and still passes the idle words, to be dropped at the
 first sync word, but that needs 5 ns between the sampling points.
 
-The kept delays must bring a good frame within 2,048 words (13.7 µs, longer
-than any frame and its gap) of the start of alignment. The time-out counts
-through link-up and any later losses, and three events start it again: a
-frame that passes its CRC, an rx reset (the hold of a clock return
-included), and the end of a training, because the count stands at zero
-while the lanes train. When it has run out, the next alignment drops the
-kept delays, and the lanes are trained again. A lane two bits off never
-aligns, so its alignment itself runs into the time-out, and the lanes train
-again in the idle time before any frame. Link-up alone is not enough,
-because a lane whose skew has moved it onto its transitions passes the
-alignment by chance and then breaks the next idle word, and the link would
-go up and down until the clock is next lost. Note that a loss from the frame
-lane or the idle pattern more than 13.7 µs after the last good frame also
-retrains the lanes, which the recovery bound below already allows for.
+The alignment time-out counts words through link-up and any later losses,
+and three events start it again: a frame that passes its CRC, an rx reset
+(the hold of a clock return included), and the end of a training, because
+the count stands at zero while the lanes train. The kept delays must bring a
+good frame within 2,048 words (13.7 µs, longer than any frame and its gap)
+of the last of these three events. When the time-out has run out, the next
+alignment drops the kept delays, and the lanes are trained again. A lane two
+bits off never aligns, so its alignment itself runs into the time-out, and
+the lanes train again in the idle time before any frame. Link-up alone is
+not enough, because a lane whose skew has moved it onto its transitions
+passes the alignment by chance and then breaks the next idle word, and the
+link would go up and down until the clock is next lost. Note that a loss
+from the frame lane or the idle pattern more than 13.7 µs after the last good
+frame also retrains the lanes, which the recovery bound below already allows
+for.
 
 The time-out drops delays only while the receiver is aligning, never once the
 link is up. Delays that align therefore stay in use on idle words alone, and
