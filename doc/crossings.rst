@@ -224,13 +224,16 @@ The monitor counts are sampled every reference cycle, and any value is valid,
 because a Gray count read one step early or late only moves an edge from one
 window to the next.
 
-The tx edge clock start runs on the reference. The CLKDIVF reset is released
-four ref cycles before ``STOP`` falls, so the divider starts from a known
-phase while the edge clock is stopped, and the tx domain leaves reset five ref
-cycles after the edge clock runs. The stop follows the tx mute by three ref
-cycles, so the mute arrives, two or three tx cycles after it is set, with the
-tx clock still running, and its release arrives while tx is still in reset. A
-sample one cycle early or late only moves the first muted word by one word.
+The tx edge clock start and stop run on the reference. A stop sets the CLKDIVF
+and ODDRX2F reset a ref cycle after ``STOP``, because ECLKSYNCB takes ``STOP``
+at a later edge of its input while the reset acts at once and would cut a tx
+clock phase short. The reset is released four ref cycles before ``STOP``
+falls, so the divider starts from a known phase while the edge clock is
+stopped, and the tx domain leaves reset five ref cycles after the edge clock
+runs. The stop follows the tx mute by three ref cycles, so the mute arrives,
+two or three tx cycles after it is set, with the tx clock still running, and
+its release arrives while tx is still in reset. A sample one cycle early or
+late only moves the first muted word by one word.
 
 The frame headers of the weight transmitter are four registers of 36 bits on
 the ws side. A header is written in the cycle its frame starts, a whole frame

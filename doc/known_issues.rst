@@ -85,6 +85,21 @@ T8     The 24-subband build missed rx_clk on the committed seed with   ``make pn
                                                                        At ``5ee870f`` seed 1 at 24 subbands gives rx 189.47 MHz, its
                                                                        worst path no longer behind the aligner's word (T7). No
                                                                        release has it yet.
+T9     The estimate link's timing budget is negative for a lane        *Specification*, I/O budgets, Estimate link in: at 1.60 ns of
+       centred at tap 64 after one chance training step: -51 ps each   delay (tap 64, the most that training sets) the terms leave
+       side of the sampling point (37 ps at the worst lane without a   489 - 50 - 150 - 240 = 49 ps, and a band step beside the eye
+       chance step), on assumed figures                                that reads stable by chance during the sweep (about one eye
+                                                                       edge in 22, W21) moves the centre 100 ps more. The drift term
+                                                                       is the assumed 15 % of the delay in use, because the DELAYF
+                                                                       runs without DLL compensation. Such a lane can take bit
+                                                                       errors after training, so frames fail their CRC and their
+                                                                       users' precoders go stale until a loss more than 13.7 us
+                                                                       after the last good frame retrains the lanes, which draws the
+                                                                       chance again. A test on random bits cannot rule a chance step
+                                                                       out. A second gap per step (W21) would multiply two gaps'
+                                                                       chances and lengthen the sweep by 13 gaps, so it would make
+                                                                       the case rarer but not meet the budget, and it was not made.
+                                                                       No training change has been tried for it.
 =====  ==============================================================  =============================================================
 
 Parts departing from the plan
@@ -100,7 +115,7 @@ P1     The estimate link has no DDRDLLA and DLLDELD 90° shift          nextpnr-
                                                                        of the receiver's text against the requirements found three
                                                                        serious faults and three minor ones (*Design review*, rows D1
                                                                        to D6). D1 and D2 are fixed in the receiver and D3 in the
-                                                                       scheduler. The departure stands, with the budget of A1.
+                                                                       scheduler. The departure stands, with the budget of T9.
 P2     One ECLKSYNCB drives the edge clocks of both weight-link banks  Two behind the bridge did not place
        through ECLKBRIDGECS                                            (``runs/pinout-proof.md``).
 P3     The receiver takes 3,077 LUTs in the design against the         ``make synth-units`` on the release 2.0 RTL, 26 subbands (run
@@ -118,15 +133,11 @@ Unchecked figures and assumptions
 =====  ==============================================================  =============================================================
 No.    Issue                                                           Reason and state
 =====  ==============================================================  =============================================================
-A1     The estimate-link budget leaves 37 ps at its worst lane, less   Without the DLL the assumed 15% drift of the delay in use is
-       than nothing after a chance step, and rests on assumed figures  not compensated. Training sets no lane above 1.60 ns (tap
-                                                                       64), where 49 ps are left, and a band step next to the eye
-                                                                       that passes as stable by chance (about one eye edge in 22)
-                                                                       takes 100 ps more, leaving -51 ps. The lowest margin without
-                                                                       chance steps is a lane on the narrowest eye (879 ps) cut off
-                                                                       by tap 0, set 24 taps from its inner edge: 37 ps. No
-                                                                       data-sheet drift figure was found, and the eye width is not
-                                                                       measured.
+A1     The estimate-link budget rests on assumed figures               Without the DLL the drift of the delay in use is not
+                                                                       compensated, and the 15 % assumed for it is no data-sheet
+                                                                       figure, since none was found. The eye width is not measured.
+                                                                       With these figures the budget is not met after a chance step
+                                                                       (T9).
 A2     Assumed board and device figures: lane skew within ±1.0 ns of   Marked as assumed in the specification. None is checked
        the frame lane, DELAYF step 25 ps, IDDRX2F oldest bit on Q0,    against hardware; the primitive models encode the same
        IDDRX1F rising-edge sample on Q0, RGMII capture window, SPI     assumptions, so the testbench cannot catch a wrong one.
@@ -303,7 +314,7 @@ W21    A lane inside its band reads as stable by chance on about one   Each swee
                                                                        row at one end, about 4e-6 per eye edge, would put a lane
                                                                        outside its eye. One is within the testbench eye check but
                                                                        not the budget term of *Estimate link in* at the highest
-                                                                       delay (A1). Observing a second gap per step would make it rarer
+                                                                       delay (T9). Observing a second gap per step would make it rarer
                                                                        and costs a second sweep time.
 W22    The estimate buffer timed at 191.28 MHz out of context, under   ``make ooc-rx`` at ``60389a2`` (est_buf, seed 1), and at
        the aim of a third above its 150 MHz clock. Fixed at            ``073b561`` 191.28 MHz at 26 subbands and 213.77 at 24. Its

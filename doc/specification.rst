@@ -438,8 +438,11 @@ after power-on or a ws reset                    ``P + 1``
 ``u * F + L`` is where user ``u``'s frame ends if every earlier frame of the
 period came back to back. That is the earliest the frame can end, so the
 deadlines derived from it are late rather than early. A resync counts the
-previous period as done, and the users before ``u`` in the new period as
-lost unless they were already decided.
+previous period as done, and the users before ``u`` in the new period as lost
+unless they were already decided. Nothing is decided after power-on or a card
+reset, so the first resync then opens its period like any other, ``P`` and
+``P - 1`` included, and that period is reported. After a ws reset ``P`` and
+``P - 1`` count as done instead (*Reset of one domain*).
 
 User 0's frame starts every period, so in normal operation its event loads
 the phase once a period, and the counter follows the receiver card's period
@@ -1528,11 +1531,12 @@ Margin at 1.60 ns of delay                                             ±49
 The placement term is half of an eight-tap step, 100 ps, plus 50 ps for the
 edge jitter of a step. A step inside the band next to an eye that passes as
 stable by chance, at about one eye edge in 22 (*Lane training*), moves the
-centre by a further 100 ps, and at 1.60 ns of delay the margin is then
-−51 ps. The drift grows with the delay in use, because the DELAYF runs
-without DLL compensation, and 1.60 ns (tap 64) is the most that training
-sets. For example, a measured eye of steps 48 to 80, whose lower neighbour
-ends just under tap 16 and is too short to count, is centred at tap 64.
+centre by a further 100 ps, and at 1.60 ns of delay the margin is then −51 ps,
+so the budget is not met for that lane (*Known issues*, T9). The drift grows
+with the delay in use, because the DELAYF runs without DLL compensation, and
+1.60 ns (tap 64) is the most that training sets. For example, a measured eye
+of steps 48 to 80, whose lower neighbour ends just under tap 16 and is too
+short to count, is centred at tap 64.
 
 An eye cut off by either end of the sweep sets the lane 24 taps (0.6 ns)
 from the eye's inner edge, so that its sampling point lies 600 to 800 ps
