@@ -3,7 +3,7 @@
 UNIT_TOP_BUILD := $(BUILD)/unit_top
 RESETS_SOURCES := rtl/top/bfw_top_pkg.sv rtl/cdc/cdc_sync.sv rtl/cdc/cdc_reset.sv \
   rtl/cdc/cdc_pair_reset.sv rtl/cdc/reset_copy.sv rtl/cdc/cdc_pulse.sv rtl/top/bfw_clock_monitor.sv \
-  rtl/top/bfw_resets.sv rtl/rx/est_rx_seq.sv
+  rtl/top/bfw_resets.sv rtl/rx/est_rx_seq.sv sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v
 
 .PHONY: unit-resets
 

@@ -304,6 +304,79 @@ module tb_resets;
                                  ($realtime - tx_edge_started) / REF_NS));
     end
 
+  // tx stop order: the divider and serializer reset may rise only a whole
+  // ref cycle after the edge-clock stop, because ECLKSYNCB takes STOP at a
+  // later edge of its input while the CLKDIVF reset acts at once.
+  int   tx_div_resets = 0;
+  int   tx_order_errors = 0;
+  logic tx_div_sampled = 1'bx, tx_stop_sampled = 1'bx;
+
+  // Both are registered on the reference, so each is sampled just after the
+  // edge, and the stop must already have been high at the sample before the
+  // divider reset rose.
+  always @(posedge ref_clk) begin
+    #1;
+    if (tx_div_rst === 1'b1 && tx_div_sampled === 1'b0) begin
+      tx_div_resets++;
+      if (tx_stop_sampled !== 1'b1) begin
+        tx_order_errors++;
+        $display("  %0.3f us: tx stop: divider reset with the edge-clock stop set in the same ref cycle, not one before",
+                 $realtime / 1000.0);
+      end
+    end
+    tx_div_sampled  = tx_div_rst;
+    tx_stop_sampled = tx_eclk_stop;
+  end
+
+  task automatic check_tx_stop_order(input string what, input int resets_before, input int errors_before);
+    check(tx_div_resets > resets_before && tx_order_errors == errors_before,
+          $sformatf("%s: %0d divider resets, %0d before the edge clock had been stopped a ref cycle", what,
+                    tx_div_resets - resets_before, tx_order_errors - errors_before));
+  endtask
+
+  // The same outputs drive the project's ECLKSYNCB and CLKDIVF models, and
+  // every phase of their divided clock must last one edge-clock cycle or more.
+  // A phase is measured only when the tx PLL model ran throughout it, since a
+  // stopped PLL may leave any level.
+  localparam real TX_PHASE_NS = 2.0 * 1.6667;
+
+  logic    tx_model_eclk, tx_model_clk;
+  bit      tx_source_run;
+  realtime tx_source_broken = 0.0, tx_model_edge = -1.0;
+  real     tx_shortest = 1.0e9;
+  int      tx_phases = 0, tx_runts = 0, tx_half_runts = 0;
+
+  ECLKSYNCB tx_model_sync (.ECLKI(tx_fast), .STOP(tx_eclk_stop), .ECLKO(tx_model_eclk));
+
+  CLKDIVF #(.DIV("2.0")) tx_model_divider (
+    .CLKI(tx_model_eclk), .RST(tx_div_rst), .ALIGNWD(1'b0), .CDIVX(tx_model_clk)
+  );
+
+  assign tx_source_run = tx_lock || tx_run_unlocked;
+
+  // broken from a PLL stop until the edge clock next starts
+  always @(negedge tx_source_run) tx_source_broken = $realtime;
+
+  always @(negedge tx_eclk_stop)
+    if (!tx_source_run) tx_source_broken = $realtime;
+
+  always @(tx_model_clk) begin
+    real phase;
+    phase = $realtime - tx_model_edge;
+    if (tx_model_edge > 0.0 && tx_source_broken < tx_model_edge && tx_source_run && por_fall > 0.0) begin
+      tx_phases++;
+      if (phase < tx_shortest) tx_shortest = phase;
+      if (phase < TX_PHASE_NS - 0.05) begin
+        tx_runts++;
+        if (phase < TX_PHASE_NS / 2.0) tx_half_runts++;
+        if (tx_runts <= 8)
+          $display("  %0.3f us: tx clock %s phase of %0.3f ns from the models, %0.3f ns nominal",
+                   $realtime / 1000.0, tx_model_clk ? "low" : "high", phase, TX_PHASE_NS);
+      end
+    end
+    tx_model_edge = $realtime;
+  end
+
   // tx stop: the mute reaches tx while its clock runs, and the edge clock
   // stops and tx enters reset only after TX_MUTED_MIN words that the
   // transmitter sees muted: six with the forwarded clock and at least eight
@@ -475,9 +548,11 @@ module tb_resets;
   task automatic lock_loss(input string what, input int pll, input real outage_ns,
                            input logic [6:0] mask);
     realtime lost_at, held_at, good_at, released_at;
-    int      events_before, rx_before, tx_before;
+    int      events_before, rx_before, tx_before, resets_before, order_before;
     rx_before = rx_starts;
     tx_before = tx_starts;
+    resets_before = tx_div_resets;
+    order_before  = tx_order_errors;
     mark_rises();
     events_before = lock_lost_count;
     #($urandom_range(0, 39));
@@ -505,6 +580,8 @@ module tb_resets;
     check(lock_lost_count == events_before + 1,
           $sformatf("%s: %0d lock-lost events", what, lock_lost_count - events_before));
     check_starts(what, rx_before, 0, tx_before, pll == 1 ? 1 : 0);
+    if (pll == 1)
+      check_tx_stop_order(what, resets_before, order_before);
     // tx enters reset only after its stop lead
     check_outage(what, mask, pll == 1 ? 6 + TX_LEAD : 5, good_at, released_at, lost_at, held_at, LOCK_CYCLES,
                  pll == 1 ? LOCK_CYCLES + 3 * STEP + 8 : LOCK_CYCLES + 6);
@@ -513,10 +590,12 @@ module tb_resets;
   // ---------------------------------------------------------------- register requests
 
   task automatic request(input int index, input logic [6:0] mask, input int status_bit);
-    int      cycles;
+    int      cycles, resets_before, order_before;
     realtime asked;
     string   what;
     what = $sformatf("reset request %0d", index);
+    resets_before = tx_div_resets;
+    order_before  = tx_order_errors;
     mark_rises();
     @(posedge reg_clk);
     reset_request[index] <= 1'b1;
@@ -530,6 +609,8 @@ module tb_resets;
       cycles++;
     end
     ref_cycles(10);
+    if (index == REQUEST_TX)
+      check_tx_stop_order(what, resets_before, order_before);
     if (index == REQUEST_TX)
       check(cycles >= 16 + 3 * STEP - TX_LEAD && cycles <= 16 + 3 * STEP - TX_LEAD + 2,
             $sformatf("%s: tx held %0d ref cycles, the 16 of the request less the stop lead, and the edge-clock start",
@@ -551,7 +632,7 @@ module tb_resets;
 
   initial begin
     realtime released_at, low_at, high_at;
-    int      por_cycles;
+    int      por_cycles, card_resets_before, card_order_before;
     bit      ok;
 
     // power-on reset from the end of configuration
@@ -599,6 +680,8 @@ module tb_resets;
     @(posedge ref_clk);
     #7;
     por_allowed = 1'b1;
+    card_resets_before = tx_div_resets;
+    card_order_before  = tx_order_errors;
     low_at = $realtime;
     card_reset_n = 1'b0;
     #165;
@@ -612,6 +695,7 @@ module tb_resets;
           $sformatf("power-on reset ends %0.1f ref cycles after card_reset_n rises", ($realtime - high_at) / REF_NS));
     wait_released('1, 12 * WINDOW, released_at);
     check(released_at >= 0.0, "every domain released after the card reset");
+    check_tx_stop_order("card reset", card_resets_before, card_order_before);
     por_allowed = 1'b0;
     check_starts("power-on reset", 0, 2, 0, 2);
     ref_cycles(50);
@@ -715,6 +799,13 @@ module tb_resets;
                     tx_stops, tx_stop_errors, tx_muted_fewest, tx_muted_most));
     check(tx_start_errors == 0 && tx_starts > 0,
           $sformatf("%0d tx edge-clock starts, %0d out of order", tx_starts, tx_start_errors));
+    check(tx_order_errors == 0 && tx_div_resets >= 4,
+          $sformatf("every tx stop resets the divider a ref cycle or more after the edge-clock stop: %0d stops, %0d not",
+                    tx_div_resets, tx_order_errors));
+    $display("tx clock from the ECLKSYNCB and CLKDIVF models: %0d phases, shortest %0.3f ns", tx_phases, tx_shortest);
+    check(tx_phases > 0 && tx_runts == 0,
+          $sformatf("tx clock phases from the models no shorter than an edge-clock cycle: %0d of %0d shorter, %0d of them under half of it",
+                    tx_runts, tx_phases, tx_half_runts));
     check(retained_errors == 0, $sformatf("%0d cycles of retained-state reset outside power-on reset",
                                           retained_errors));
 
