@@ -1136,6 +1136,7 @@ module tb_ws_sched;
 
   `include "tb/unit/ws_sched/upload_cases.svh"
   `include "tb/unit/ws_sched/stale_cases.svh"
+  `include "tb/unit/ws_sched/power_cases.svh"
 
   // ---------------------------------------------------------------------------------------
   initial begin
@@ -2066,6 +2067,14 @@ module tb_ws_sched;
     check(fires_seen > 0 && fires_after_late_job > 0,
           $sformatf("%0d reports checked against the job record, %0d of them with a job made two cycles before",
                     fires_seen, fires_after_late_job));
+
+    // -------------------------------------------------------------------------------------
+    // First events after power-on, and after a ws reset, at the counter's period and the
+    // one before. Each power-on clears every earlier record, so these come last.
+    first_event_case(1, 0);
+    first_event_case(0, 0);
+    first_event_case(1, 1);
+    first_event_case(0, 1);
 
     // -------------------------------------------------------------------------------------
     $display("%0d passed, %0d failed", passed, failed);
