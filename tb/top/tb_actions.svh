@@ -39,6 +39,14 @@ int     sent_by_period [16];
 int     sent_by_user   [16];
 int     sent_by_word   [16];
 
+// frames moved to follow the frame before them after a set number of idle
+// words, checked in the stream before it starts
+int     gap_count = 0;
+int     gap_period [16];
+int     gap_user   [16];
+int     gap_words  [16];
+bit     gap_placed [16];
+
 // rx resets during the stream, for the rx counters
 localparam int RX_RESET_WORDS = 128;
 
@@ -173,6 +181,14 @@ function automatic bit load_actions();
         return 1'b0;
       wt_link.expect_absent(period, user);
       phy_tx.relax_report(period, user, 1'b0);
+    end else if (keyword == "gap") begin
+      if ($sscanf(line, "gap %d %d %d", period, user, word) != 3 || gap_count == 16 || word < 0)
+        return 1'b0;
+      gap_period[gap_count] = period;
+      gap_user[gap_count]   = user;
+      gap_words[gap_count]  = word;
+      gap_placed[gap_count] = place_after_gap(period, user, word);
+      gap_count++;
     end else if (keyword == "sent_by") begin
       if ($sscanf(line, "sent_by %d %d %d", period, user, word) != 3 || sent_by_count == 16)
         return 1'b0;
@@ -212,6 +228,72 @@ function automatic bit load_actions();
   $fclose(fd);
   return 1'b1;
 endfunction
+
+// Moves frame (period, user) so that its sync word follows the CRC word of
+// the frame before it after that many idle words, which may be fewer than
+// four. The frames keep their order and may not overlap.
+function automatic bit place_after_gap(input int period, input int user, input int idle_words);
+  int f, to, words;
+
+  f = frame_of(period, user);
+  if (f < 1 || est_link.frame_kind[f - 1] == "lost" || est_link.frame_kind[f] == "lost")
+    return 1'b0;
+  words = est_link.frame_words;
+  to    = est_link.frame_start[f - 1] + words + idle_words;
+  if (f + 1 < est_link.frames && to + words > est_link.frame_start[f + 1])
+    return 1'b0;
+  if (to + words > est_link.stream_words)
+    return 1'b0;
+  shift_frame(f, to);
+  return 1'b1;
+endfunction
+
+// Moves frame f of the stream to start at word to, with idle words where it was
+function automatic void shift_frame(input int f, input int to);
+  int from, words;
+
+  from  = est_link.frame_start[f];
+  words = est_link.frame_words;
+  if (to > from)
+    for (int i = words - 1; i >= 0; i--)
+      est_link.stream[to + i] = est_link.stream[from + i];
+  else
+    for (int i = 0; i < words; i++)
+      est_link.stream[to + i] = est_link.stream[from + i];
+  for (int i = from; i < from + words; i++)
+    if (i < to || i >= to + words)
+      est_link.stream[i] = EST_IDLE;
+  est_link.frame_start[f] = to;
+endfunction
+
+// Each moved frame must start with its sync word exactly its gap of idle
+// words after the last word of the frame before it in the stream.
+task automatic check_gaps();
+  int wrong, f, start, previous_end;
+  string shown;
+
+  wrong = 0;
+  shown = "";
+  for (int g = 0; g < gap_count; g++) begin
+    f = frame_of(gap_period[g], gap_user[g]);
+    if (!gap_placed[g] || f < 1) begin
+      wrong++;
+      note($sformatf("period %0d user %0d: not placed %0d idle words after the frame before it",
+                     gap_period[g], gap_user[g], gap_words[g]));
+      continue;
+    end
+    start        = est_link.frame_start[f];
+    previous_end = est_link.frame_start[f - 1] + est_link.frame_words;
+    if (start - previous_end != gap_words[g] || est_link.stream[start] != EST_SYNC)
+      wrong++;
+    for (int i = previous_end; i < start; i++)
+      if (est_link.stream[i] != EST_IDLE)
+        wrong++;
+    shown = {shown, $sformatf(" %0d:%0d+%0d", gap_period[g], gap_user[g], start - previous_end)};
+  end
+  check("frames placed at their idle gaps", wrong == 0,
+        $sformatf("%0d frames named, %0d not placed as stated (period:user+idle words%s)", gap_count, wrong, shown));
+endtask
 
 task automatic configure_link_actions();
   for (int i = 0; i < 9; i++)
@@ -1021,6 +1103,8 @@ task automatic report_actions();
           $sformatf("%0d of %0d", actions_done, action_count));
   if (sent_by_count > 0)
     check_sent_by();
+  if (gap_count > 0)
+    check_gaps();
   if (bank_busy_commit > 0.0)
     check_after_commit();
   if (return_fresh)

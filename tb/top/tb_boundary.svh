@@ -1079,16 +1079,7 @@ function automatic bit move_frame(input int f, input int to);
     return 1'b0;
   if (f + 1 < est_link.frames && to + words + MIN_IDLE_WORDS > est_link.frame_start[f + 1])
     return 1'b0;
-  if (to > from)
-    for (int i = words - 1; i >= 0; i--)
-      est_link.stream[to + i] = est_link.stream[from + i];
-  else
-    for (int i = 0; i < words; i++)
-      est_link.stream[to + i] = est_link.stream[from + i];
-  for (int i = from; i < from + words; i++)
-    if (i < to || i >= to + words)
-      est_link.stream[i] = EST_IDLE;
-  est_link.frame_start[f] = to;
+  shift_frame(f, to);
   return 1'b1;
 endfunction
 
