@@ -47,6 +47,9 @@ int     gap_user   [16];
 int     gap_words  [16];
 bit     gap_placed [16];
 
+// the period the card's counter must read as the stream starts, or -1
+int     stream_period = -1;
+
 // rx resets during the stream, for the rx counters
 localparam int RX_RESET_WORDS = 128;
 
@@ -189,6 +192,10 @@ function automatic bit load_actions();
       gap_words[gap_count]  = word;
       gap_placed[gap_count] = place_after_gap(period, user, word);
       gap_count++;
+    end else if (keyword == "stream_period") begin
+      if ($sscanf(line, "stream_period %d", period) != 1 || period < 0 || period > 65535)
+        return 1'b0;
+      stream_period = period;
     end else if (keyword == "sent_by") begin
       if ($sscanf(line, "sent_by %d %d %d", period, user, word) != 3 || sent_by_count == 16)
         return 1'b0;
@@ -515,8 +522,18 @@ endtask
 // ---------------------------------------------------------------- steps before and after the stream
 
 task automatic before_stream();
+  logic [31:0] value;
+
   for (int i = 0; i < before_count; i++)
     run_step(before_step[i]);
+
+  // A case whose first frames must meet the counter in a given period reads
+  // PERIOD last of all, so that the stream starts right after it.
+  if (stream_period >= 0) begin
+    spi_read(REG_PERIOD, value);
+    check("PERIOD as the stream starts", value == 32'(stream_period),
+          $sformatf("reads %0d at %0.1f us, %0d expected", value, $realtime / 1000.0, stream_period));
+  end
 endtask
 
 task automatic after_stream();

@@ -89,6 +89,7 @@ the steps after the stream run.
 | first fresh precoder after an outage | none within 1 ms of the estimate link's return |
 | frames sent by their stated stream words | a frame of a `sent_by` line not ended when the link reaches its word |
 | frames placed at their idle gaps | a frame of a `gap` line that could not be moved, or whose sync word does not follow the frame before it after exactly its idle words |
+| `PERIOD` as the stream starts | the register reads other than the `stream_period` line gives |
 | no port takes a transfer while its domain is in reset | an estimate word or frame end stored by the estimate buffer, or a buffer descriptor, upload request, frame event, completion, reply or report taken, at an edge where the taking domain's reset net is asserted, the RGMII transmit pins or MISO driven while their domain is in reset, a weight-link pin changing while the tx edge clock is stopped, or unknown, or a weight-link pin not low while tx is in reset (checked one edge-clock cycle, 3.4 ns, after the reset net asserts, at every change after that and on the reference clock): from a tx PLL loss to the first edge of the returning edge clock any level is allowed, and in a reset that a PLL loss began the clock pair may carry up to two cycles in the first 7 ns each time the edge clock starts again, frame and data staying low. After any other source no edge is allowed |
 | transfer placed in the first cycle after a release | a `first_cycle` access not on the pins in the first cycle of its domain after the reset net releases, or no frame or report waiting at the crossing when it opens again |
 | outcome of the interface for a release | that access not carried out, or not refused, as the interface states |
@@ -135,6 +136,7 @@ JSON, and `make tb-cases` has the model write them into `build/tb/cases/`.
 | `may_miss <period> <user>` | the frames may be absent |
 | `sent_by <period> <user> <word>` | both frames must have ended when the link reaches that word |
 | `gap <period> <user> <words>` | that frame moved before the stream starts, so that its sync word follows the CRC word of the frame before it after that many idle words (0 or more) |
+| `stream_period <period>` | `PERIOD` read just before the stream starts must give that period |
 | `return_fresh` | the checks of link-up and every user's first fresh precoder after the last return |
 | `counter <name> <value>`, `<low> <high>` or `skip` | a changed expectation of a counter |
 
@@ -181,6 +183,7 @@ domain.
 | `tx_reset_cut_26` | 26 subbands, a tx reset between frames that times the rest, then tx resets whose mute is set in bit 0 and in bit 3 of a weight word from word 700 on, and one whose first muted word is the CRC word |
 | `tx_pll_cut_26` | the same case with 20 µs tx PLL losses in bit 0 and in bit 2 of word 400 and in bit 1 of the CRC word |
 | `idle_gaps`, `idle_gaps_26` | frames whose sync word follows the CRC word of the frame before after no idle word (users 1 and 2, 0 and 1, 2 and 3, in two periods) and after one, two and three, each received, computed from its own estimates and equal to the model |
+| `power_on_period_0`, `power_on_period_65535` | 4 subbands, 60,000-cycle period: the stream starts while the counter is still in period 0 after power-on, with frames of period 0 or 65535, the counter's period and the one before, which the resync after power-on must serve and report |
 
 In the 2,400-cycle build a frame is longer than a slot, so it always ends
 after its user's outage deadline, and the frame that ends an outage can find
