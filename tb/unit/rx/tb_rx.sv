@@ -320,26 +320,34 @@ module tb_rx;
   // ------------------------------------------------------------ powers, white box
 
   int rx_seq = 0;
+  int power_seq = 0;
 
   always @(posedge rx_clk)
     if (frm_start) rx_seq = frm_period;
 
   task automatic check_power();
     int cf, b;
-    cf = frame_case[rx_seq % MAX_SEQ];
+    cf = frame_case[power_seq % MAX_SEQ];
     b  = buffer.power_select.power_beam;
     check(buffer.power_select.power == case_power[cf * 32 + b],
           $sformatf("power of beam %0d in frame %0d (case frame %0d): %0h, expected %0h",
-                    b, rx_seq, cf, buffer.power_select.power, case_power[cf * 32 + b]));
+                    b, power_seq, cf, buffer.power_select.power, case_power[cf * 32 + b]));
   endtask
 
   // While a moved lane makes the link flap, frames arrive garbled, so their
   // powers and CRC errors are not checked.
   bit link_trouble = 1'b0;
 
+  // The last powers of a frame can come after the next frame has started,
+  // when fewer than four idle words lie between them, so each frame's powers
+  // are taken from its beam 0 on.
   always @(posedge rx_clk)
-    if (buffer.power_select.power_valid && !frame_bad[rx_seq % MAX_SEQ] && !link_trouble)
-      check_power();
+    if (buffer.power_select.power_valid) begin
+      if (buffer.power_select.power_beam == 5'd0)
+        power_seq = rx_seq;
+      if (!frame_bad[power_seq % MAX_SEQ] && !link_trouble)
+        check_power();
+    end
 
   // ------------------------------------------------------------ events, ws side
 
@@ -392,6 +400,7 @@ module tb_rx;
   int   held [$];
   int   descriptors = 0;
   int   last_desc = 0;
+  int   desc_slot_of [MAX_SEQ];
 
   task automatic consume();
     int seq, cf, slot;
@@ -407,6 +416,7 @@ module tb_rx;
     check((seq & ~BONUS) > last_desc, $sformatf("descriptor of frame %0h out of order", seq));
     forget_descriptor(seq);
     last_desc = seq & ~BONUS;
+    desc_slot_of[seq % MAX_SEQ] = slot;
     for (int k = 0; k < 8; k++)
       expected_beams[5*k +: 5] = case_sel[cf * 8 + k];
     check({desc_user, desc_set, desc_gen} == {5'(seq), 3'(seq / 32), 8'(seq * 7)},
@@ -648,6 +658,54 @@ module tb_rx;
     join_any
     disable drain;
     #500;
+  endtask
+
+  // Four frames whose sync words follow the CRC word of the frame before
+  // after the idle words given. Each must be received whole into a slot of
+  // its own, since every slot is still being read when the next frame
+  // starts, and its descriptor must name that slot.
+  task automatic short_gaps(input string what, input int first_case, input int gap_1, input int gap_2,
+                            input int gap_3);
+    int first_seq, wrong;
+    int idle_after [4];
+    string slots;
+
+    idle_after = '{gap_1, gap_2, gap_3, 40};
+    wait_drained();
+    clear_counters();
+    count_good    = 0;
+    count_crc     = 0;
+    count_dropped = 0;
+    first_seq = next_seq;
+    for (int f = 0; f < 4; f++) begin
+      desc_slot_of[(first_seq + f) % MAX_SEQ] = -1;
+      expect_frame((first_case + f) % case_frames, 1'b0, 0, idle_after[f]);
+    end
+    wait_sent();
+    wait_drained();
+    wrong = 0;
+    slots = "";
+    for (int f = 0; f < 4; f++) begin
+      if (desc_slot_of[(first_seq + f) % MAX_SEQ] < 0
+          || (f > 0 && desc_slot_of[(first_seq + f) % MAX_SEQ] == desc_slot_of[(first_seq + f - 1) % MAX_SEQ]))
+        wrong++;
+      slots = {slots, $sformatf(" %0d", desc_slot_of[(first_seq + f) % MAX_SEQ])};
+    end
+    check(wrong == 0, $sformatf("%s: %0d of 4 frames without a descriptor or in the slot of the frame before, slots%s",
+                                what, wrong, slots));
+    check(rx_good_count == 4 && rx_crc_err_count == 0 && rx_dropped_count == 0 && count_good == 4,
+          $sformatf("%s: RX_GOOD %0d, RX_CRC_ERR %0d, RX_DROPPED %0d, %0d good events, expected 4, 0, 0 and 4",
+                    what, rx_good_count, rx_crc_err_count, rx_dropped_count, count_good));
+
+    // A descriptor that never came would hold up every later wait, and a slot
+    // taken without one would shrink the buffer for every later case, so the
+    // expectations are dropped and a coef reset frees every slot.
+    for (int f = 0; f < 4; f++)
+      forget_descriptor(first_seq + f);
+    coef_hold = 1'b1;
+    #200;
+    coef_hold = 1'b0;
+    #2000;
   endtask
 
   // all six slots usable: with none freed, six frames are buffered and the
@@ -1076,6 +1134,10 @@ module tb_rx;
       expect_frame(f + 3, f == 2, 0, 4);
     wait_sent();
     wait_drained();
+
+    // gaps of fewer than four idle words
+    short_gaps("no idle word between frames", 11, 0, 0, 0);
+    short_gaps("one, two and three idle words", 15, 1, 2, 3);
 
     // seven clock stops mid-frame, each followed by a fresh training, then
     // all slots again
