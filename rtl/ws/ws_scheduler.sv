@@ -166,6 +166,7 @@ module ws_scheduler
 
   // per-user records
   logic [NUM_USERS-1:0] decided_cur, decided_prev, lost_cur, lost_prev;
+  logic [NUM_USERS-1:0] decided_next;
   logic [NUM_USERS-1:0] queued, queued_stale, reserved;
   logic [PERIOD_W-1:0]  queued_period [NUM_USERS];
 
@@ -196,7 +197,7 @@ module ws_scheduler
   logic [RUN_W-1:0]  run_left;
 
   logic half_gnt_valid_q, half_gnt_half_q;
-  logic skip_cur, skip_prev, reported;
+  logic skip_cur, skip_prev, skip_next, reported;
 
   // engine
   action_t action, action_q;
@@ -929,6 +930,7 @@ module ws_scheduler
     if (rst) begin
       skip_cur    <= 1'b1;
       skip_prev   <= 1'b1;
+      skip_next   <= 1'b0;
       reported    <= 1'b0;
       report_fire <= 1'b0;
       closed_last <= 1'b0;
@@ -937,11 +939,13 @@ module ws_scheduler
       closed_last <= wrap_now || (event_go && event_forward);
       if (wrap_now || (event_go && event_forward)) begin
         skip_prev <= skip_cur;
-        skip_cur  <= 1'b0;
+        skip_cur  <= skip_next;
+        skip_next <= 1'b0;
         reported  <= 1'b0;
       end else if (event_go && event_jump) begin
         skip_prev <= 1'b1;
         skip_cur  <= jump_same ? skip_cur : jump_last && skip_prev;
+        skip_next <= jump_last && skip_cur;
       end else if (backstop && !closed_last && &decided_prev && !skip_prev && !reported
                    && !made_valid) begin
         reported    <= 1'b1;
@@ -990,6 +994,7 @@ module ws_scheduler
       silence          <= '0;
       decided_cur      <= '1;
       decided_prev     <= '1;
+      decided_next     <= '0;
       lost_cur         <= '0;
       lost_prev        <= '0;
       queued           <= '0;
@@ -1010,16 +1015,20 @@ module ws_scheduler
 
       if (wrap_now) begin
         decided_prev <= decided_cur;
-        decided_cur  <= '0;
+        decided_cur  <= decided_next;
+        decided_next <= '0;
         lost_prev    <= lost_cur;
         lost_cur     <= '0;
       end
 
       if (event_go) begin
         // A resync closes the previous period. The frame's own period keeps what was
-        // already decided in it, and its users before the frame's user are lost.
+        // already decided in it, and its users before the frame's user are lost. A
+        // resync one period back, only ever the first after a ws reset, keeps the
+        // period it leaves for the counter's return, so nothing of it is sent twice.
         if (event_jump) begin
           decided_prev <= '1;
+          decided_next <= jump_last ? decided_cur : '0;
           lost_prev    <= '0;
           if (jump_same) begin
             lost_cur <= lost_cur | event_lost[63:32];
@@ -1032,7 +1041,8 @@ module ws_scheduler
           end
         end else if (event_forward) begin
           decided_prev <= decided_cur;
-          decided_cur  <= '0;
+          decided_cur  <= decided_next;
+          decided_next <= '0;
           lost_prev    <= lost_cur | event_lost[31:0];
           lost_cur     <= event_lost[63:32];
         end else begin

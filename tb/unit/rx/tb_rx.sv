@@ -13,6 +13,12 @@ module tb_rx;
   import bfw_pkg::*;
 
   localparam int WORDS     = NUM_SUBBANDS * 64;
+
+  // the recovery table's bound for a return in back-to-back frames: 28.3 us of
+  // clock qualification, edge-clock start, time-out and placement, one frame
+  // spacing for a chance link-up, 13 for the sweep and one for the alignment
+  localparam real SPACING_US = (WORDS + 3 + 4) * 4.0 / 600.0;
+  localparam real RETRAIN_US = 28.3 + 15.0 * SPACING_US;
   localparam int MAX_CASE  = 64;
   localparam int MAX_SEQ   = 4096;
   localparam int BONUS     = 16'h8000;
@@ -1377,7 +1383,8 @@ module tb_rx;
       join
       up_us = (link_up ? $realtime - released : -1000.0) / 1000.0;
       $display("%t matched lanes: link up %0.1f us after release", $realtime, up_us);
-      check(link_up && up_us <= 100.0, "matched lanes trained within 100 us in back-to-back frames");
+      check(link_up && up_us <= RETRAIN_US,
+            $sformatf("matched lanes trained within %0.1f us in back-to-back frames", RETRAIN_US));
       check_taps("matched lanes");
       #20_000;
       wait_drained();
