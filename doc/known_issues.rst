@@ -202,8 +202,8 @@ W11    The routed delays of the memory and storage crossings and of    nextpnr h
                                                                        crossing-delays`` lists them without a delay. Their bounds
                                                                        rest on the rules of *Clock crossings*. The list of crossings
                                                                        itself is derived from the netlist and checked against that
-                                                                       document in ``make ci`` (``make crossing-check``, 245 listed
-                                                                       at 26 subbands and 242 at 24, ``cc07273``).
+                                                                       document in ``make ci`` (``make crossing-check``, 246 listed
+                                                                       at 26 subbands and 243 at 24, ``8e5981e``).
 W12    Every return of the forwarded clock, and any other link loss    A clock absence can mean a refitted receiver card, whose
        more than 13.7 µs after the last good frame, retrains every     lanes the kept delays no longer fit (*Design review*, E1).
        lane                                                            The alignment time-out runs until the first good frame, so
@@ -350,26 +350,21 @@ W23    ``make ci`` took 28 to 33 minutes from a clean clone, over the  The clean
                                                                        release has run this way yet, so the estimated budgets, the
                                                                        release's length and its peak are unchecked. The clean-clone
                                                                        CI time after these changes is in the README.
-W24    ws_clk is less than 10 % above its 120 MHz target on some       At ``5ee870f`` (24 subbands, seed 1) the worst ws path is one
-       placements: 124.89 MHz at 24 subbands on seed 1 at ``5ee870f``  bit of lane 1's beam-table readback, from the EBR's
-       and 130.70 MHz at 26 on seed 4 at ``94ec7dc``                   unregistered output (4.10 ns) to its flip-flop, which the
-                                                                       placer left 74 tiles away while the other 35 bits lie within
-                                                                       15. A rerun of the same netlist gives the same result, and
-                                                                       its next ws path arrives at 7.41 ns (135.0 MHz). The 8-cycle
-                                                                       readback of the specification has no cycle left for a second
-                                                                       register, and the RTL was not changed. At ``94ec7dc`` seeds 1
-                                                                       to 4 at 24 subbands give ws 146.46, 143.43, 142.43 and 143.25
-                                                                       MHz, their readback flip-flops within 26 tiles. On seed 4 at
-                                                                       26 subbands at ``94ec7dc`` the worst path ran from the
-                                                                       scheduler's ``made_valid`` through three LUTs to a report
-                                                                       ``job_kind`` reset, 6.43 ns of its 7.65 ns in routing (run
-                                                                       record *ws_clk at 24 subbands, seed 1*). ``af79c36``
-                                                                       registers the report's events once more beside ``job_kind``,
-                                                                       and every report reads the same status as before. Seed 4 at
-                                                                       26 subbands then gives ws 137.53 MHz (14.6 %), its worst path
-                                                                       in the transmitter. Seed 3 at 24 subbands, where the report
-                                                                       path was also the worst, was not rerun (run record *ws_clk
-                                                                       and the report's job kinds*).
+W24    Clock margins under 10 % on some placements: coef_clk 97.96     The eight runs at ``8e5981e`` meet every clock with ws 141.04
+       MHz (8.8 %) on seed 2 at 26 subbands at ``8e5981e``, and 93.90  to 151.35 MHz, rx 179.99 to 190.15 and coef 97.96 to 113.07
+       MHz (4.3 %) on seed 3 at ``7025e3e``                            (run record *Three RTL repairs, and the layout at 26 and 24
+                                                                       subbands*). At ``7025e3e``, the same RTL less the scheduler's
+                                                                       return to ``P``, coef_clk on seed 3 at 26 subbands ran from
+                                                                       the coef reset register across the die through the estimate
+                                                                       buffer's descriptor pop to a coefficient unit's base
+                                                                       register, 9.35 ns of its 10.65 ns in routing. A clock's
+                                                                       figure moves by up to 15 % between seeds. The RTL was not
+                                                                       changed for that path. ws_clk's earlier thin placements,
+                                                                       124.89 MHz at 24 subbands on seed 1 at ``5ee870f`` (a
+                                                                       readback flip-flop left 74 tiles from its EBR) and 130.70 MHz
+                                                                       on seed 4 at 26 at ``94ec7dc`` (the report's path, registered
+                                                                       once more at ``af79c36``), are in run records *ws_clk at 24
+                                                                       subbands, seed 1* and *ws_clk and the report's job kinds*.
 =====  ==============================================================  =============================================================
 
 Tests missing or failing

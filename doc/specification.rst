@@ -442,7 +442,8 @@ previous period as done, and the users before ``u`` in the new period as lost
 unless they were already decided. Nothing is decided after power-on or a card
 reset, so the first resync then opens its period like any other, ``P`` and
 ``P - 1`` included, and that period is reported. After a ws reset ``P`` and
-``P - 1`` count as done instead (*Reset of one domain*).
+``P - 1`` count as done instead (*Reset of one domain*), and a resync to
+``P - 1`` keeps ``P`` done for the counter's return to it.
 
 User 0's frame starts every period, so in normal operation its event loads
 the phase once a period, and the counter follows the receiver card's period
