@@ -432,4 +432,13 @@ V19    ``tools/mutants.py run`` fails in a git worktree                It copies
                                                                        but in a worktree ``.git`` is a file, and the run stops with
                                                                        ``NotADirectoryError`` (seen at ``d74f507``). ``make
                                                                        mutants`` in a clone, as CI runs it, is not affected.
+V20    The first frames after power-on are run at the pins at 4        ``power_on_period_0`` and ``power_on_period_65535`` need
+       subbands only, and frames with no idle word between them at 4   their frames inside the counter's period 0, after a bank
+       and 26 subbands, not 24                                         upload that ends about 430 us after power-on. They were
+                                                                       written for the 4-subband build with the 500 us period, and
+                                                                       no 26-subband case was written. The scheduler's own cases of
+                                                                       the same rule run at 4 and 26 subbands (``make
+                                                                       unit-ws_sched`` and ``unit-ws_sched-full``). ``idle_gaps_26``
+                                                                       and ``idle_gaps`` cover the frame spacing at 26 and 4
+                                                                       subbands, and ``make unit-rx`` at 4.
 =====  ==============================================================  =============================================================
