@@ -49,7 +49,7 @@ with NumPy, pytest and docutils, and ccache, come from Debian's packages.
 | Target | What it runs |
 |---|---|
 | `make release` | every release result below from a clone of the committed HEAD, into an empty `build/release`, ending in `release_summary.txt` |
-| `make release-outside` | after `make release`, in its clone and build folder: `sim-directed`, `sim-outages`, `sim-arrival`, `sim-resync`, `sim-dense`, `sim-drift`, `unit-ws_sched-full` and the 24-subband image on four seeds with `sim-full` and `sim-periods` at 24, ending in `outside_summary.txt` |
+| `make release-outside` | after `make release`, in its clone and build folder: `sim-directed`, `sim-outages` (six cases); `sim-arrival` (worst latency 90.89 µs at 26 subbands, 91.45 µs at 24, period starts corrected by at most 126 cycles); `sim-resync`, `sim-dense`, `sim-drift`, `unit-ws_sched-full` and the 24-subband image on four seeds with `sim-full` and `sim-periods` at 24, ending in `outside_summary.txt` |
 | `make pnr` | synthesis, place and route on the committed seed (`flow/seed`), bitstream, summary and placement picture in `build/flow/` |
 | `make pnr-seed-N` | the same on seed N, in `build/flow/seed-N/` |
 | `make crossing-check`, `crossing-delays` | the netlist's crossings against *Clock crossings*, and each listed crossing's routed delay |
@@ -92,7 +92,7 @@ release commit:
 `make release` builds and checks the 26-subband image and ends in
 `build/release/build/release_summary.txt`. `make release-outside` runs, in
 the release's clone once the release has ended, the top-level cases outside
-it (`sim-directed`, `sim-outages`, `sim-arrival`, `sim-resync`, `sim-dense`,
+it (`sim-directed`, `sim-outages` (six cases); `sim-arrival` (worst latency 90.89 µs at 26 subbands, 91.45 µs at 24, period starts corrected by at most 126 cycles); `sim-resync`, `sim-dense`,
 `sim-drift` and the scheduler at full size) and the 24-subband image
 (synthesis, four seeds with their crossing delays and clock checks, and
 `sim-full` and `sim-periods` at 24 subbands), and ends in
@@ -108,35 +108,49 @@ scheduling*). One seed of the 24-subband image alone is
 ## Since release 2.1
 
 main after release 2.1 has the receiver's framer-input and CRC-share cuts,
-the tx reset mute, the report's event stage, the stale-order cases, a DP16KD model for every
-block-RAM mode of the product, the netlist smoke test on `make synth`'s
-memory mapping, the short model's build fix with a compiler cache, and a
-release that bounds its work by memory. No release has been made from it;
-release 2.2 is to be made from it with `make release` and `make release-outside`.
-The release 2.1 image below is the one to build at 26 subbands until then.
+the tx reset mute, the report's event stage, the stale-order cases, a DP16KD
+model for every block-RAM mode of the product, the netlist smoke test on
+`make synth`'s memory mapping, the short model's build fix with a compiler
+cache, a release that bounds its work by memory, and four RTL repairs: a frame
+with no idle word before it, the first frames after power-on, the tx divider's
+reset at a stop, and a resync one period back after a ws reset. Its RTL,
+constraints and flow are those of `8e5981e`, which is placed and routed below.
+No release has been made from it; release 2.2 is to be made with `make
+release` and `make release-outside`.
+
+### Met at main
 
 | Item | State | Run |
 |---|---|---|
-| Both images placed and routed | every clock met at 26 and 24 subbands on seeds 1 and 4, 166 and 168 crossings within bounds, clock check passed, hold 0.317 ns; rx 183.35 to 192.42 MHz (9.4 % on release 2.1's seed 4, 5.8 % at 24 on `32dcf76`); thinnest ws_clk 130.70 MHz on seed 4 at 26 (8.9 %), raised by the row below; seeds 2 and 3 not run at this commit (at 24 subbands they meet every clock at `94ec7dc`, run record *ws_clk at 24 subbands, seed 1*) | `0bfbd4d`, run record *The merged RTL placed and routed at 26 and 24 subbands* |
-| ws_clk behind the report | the report's writes take the scheduler's events a register later: seed 4 at 26 subbands gives ws 137.53 MHz (130.70 before), every clock met, 167 crossings within bounds, hold 0.317 ns; `make unit-ws_sched-full` 287 passed with a new report monitor | `af79c36`, `fc9cc86`, run record *ws_clk and the report's job kinds* |
-| rx unit out of context | est_rx_core 207.90 and 209.47 MHz on seeds 1 and 2 against a 200 MHz aim (203.29 and 202.92 before) | `5ee870f`, run record *rx_clk margins at 26 and 24 subbands* |
-| tx reset mute | every tx reset drives frame and data low from a word boundary, runs the forwarded clock on six words, then holds every pin low, and stops the edge clock three ref cycles after the mute: `make unit-resets` 95 passed, `unit-tx` 28 passed, `sim-short` 40, `domain_resets` 39, `tx_pll_loss` 34, `upload_resets` 39 passed, 0 failed, no clock edge in reset; tx_clk 183.65 MHz on seed 1 | `c2dc568`, run record *The tx reset mutes the weight link before the edge clock stops*; interface text reviewed before the RTL (design review rows H1 to H13) |
-| Weight frames cut by a tx reset or a tx PLL loss | `tx_reset_cut_26` (mutes first landing in bits 0 and 3 of words 706 and 709 and on the CRC word) 38 passed, `tx_pll_cut_26` 38, `upload_resets_26` 41, `upload_resets` 41, `domain_resets` 41, `tx_pll_loss` 35, `reset_boundaries_26` 47, `sim-short` 42 passed, 0 failed, every weight pin checked through each mute, stop and release; on the RTL before the mute `tx_reset_cut_26` failed its in-reset check (36 passed, 1 failed at `a10b32c`) | `300a5bb`, run record *Weight frames cut by a tx reset or a tx PLL loss* |
-| Stale order at the backstop and across a resync | both new scheduler cases pass at 4, 24 and 26 subbands: `make unit-ws_sched-full` 286 passed, 0 failed; no stale precoder late or missing beyond what *Jobs* allows | `d587e25`, run record *Stale order at the backstop and across a resync* |
+| Both images placed and routed, four seeds each | every clock met at 26 and 24 subbands on seeds 1 to 4, hold too (0 violations, smallest margin without skew 0.263 ns), bitstreams packed; 26 subbands, seed 1: ws 148.24, coef 101.40, rx 179.99, tx 192.31, rgmii_rxc 145.18, eth_tx 160.03 MHz; over the eight runs ws 141.04 to 151.35, rx 179.99 to 190.15, coef 97.96 to 113.07 MHz; 44,014 LUTs at 26 subbands, 43,946 at 24 | `8e5981e`, run record *Three RTL repairs, and the layout at 26 and 24 subbands* |
+| Clock crossings and clock networks | `make crossing-check` 246 listed at 26 subbands and 243 at 24, none unlisted; `make crossing-delays` 167 routed crossings within their bounds on every run; `make clock-check` passed on every run (26 of 27 clock nets on the network, T6) | `8e5981e`, same run record |
+| RTL repairs, each case failing before its repair | `idle_gaps_26` 34 passed (30 passed, 4 failed before), `idle_gaps` 34, `power_on_period_0` and `power_on_period_65535` 34 each (31 and 3 before), `make unit-rx` 3,941 (3 failed before), `make unit-ws_sched` 311 (3 failed before, 1 after the first scheduler repair), `make unit-resets` 101 (6 failed before), 0 failed each | `dbf0c53` before, `8e5981e` after, same run record |
+| Release checks on the repaired RTL | `sim-full` and `sim-periods` 33 passed each at 26 subbands (worst latency 26.10 µs) and at 24 (24.25 µs); `sim-directed` 27 cases, all pass; `sim-outages` (six cases); `sim-arrival` (worst latency 90.89 µs at 26 subbands, 91.45 µs at 24, period starts corrected by at most 126 cycles); `sim-resync` (worst user 623.7 µs at 26, 619.5 µs at 24), `sim-dense` (780.6 µs at 26, 807.8 µs at 24), `sim-drift` (1.36 periods); `unit-ws_sched-full` 311, `unit-ws_expire` 30, `unit-rx-full` 3,941 passed; `sim-netlist` 35 and `sim-netlist-26` 29 passed; `sim-short-4state` 43 passed; line coverage 3,120 of 3,210 lines, 97.2 %, over 30 cases, lowest unit `rtl/tx` at 91.4 % | `8e5981e`, same run record |
+| Units out of context | est_buf 212.59 and est_rx_core 207.90 MHz against a 200 MHz aim (`7025e3e`); ws scheduler 176.80 MHz against 160 | `make ooc-rx`, `make ooc-ws_sched`, same run record |
+| tx reset mute | every tx reset drives frame and data low from a word boundary, runs the forwarded clock on six words, then holds every pin low, and stops the edge clock three ref cycles after the mute; the divider is reset a ref cycle after the edge clock's stop (`7025e3e`) | `c2dc568`, run record *The tx reset mutes the weight link before the edge clock stops*; interface text reviewed before the RTL (design review rows H1 to H13) |
+| Weight frames cut by a tx reset or a tx PLL loss | `tx_reset_cut_26` and `tx_pll_cut_26` 38 passed each, every weight pin checked through each mute, stop and release; on the RTL before the mute `tx_reset_cut_26` failed its in-reset check (36 passed, 1 failed at `a10b32c`) | `300a5bb`, run record *Weight frames cut by a tx reset or a tx PLL loss*; again at `8e5981e` in `sim-directed` |
+| Stale order at the backstop and across a resync | both scheduler cases pass at 4, 24 and 26 subbands; no stale precoder late or missing beyond what *Jobs* allows | `d587e25`, run record *Stale order at the backstop and across a resync*; again at `8e5981e` in `unit-ws_sched-full` |
 | DP16KD model | every mode of the product's netlists; `make unit-ecp5` 52,976 passed, 0 failed in Verilator and Icarus; nine planted faults caught; its rules follow Yosys's memory library, not checked against Lattice's text (known issue V8) | `a4dfa67`, run record *Netlist smoke test on block RAM* |
-| Netlist smoke test on `make synth`'s mapping | `make sim-netlist` 35 passed, 0 failed in 1,133 s (3,353 s before), netlist 38 MB (72 before); `make sim-netlist-26` on the product's own netlist at 26 subbands and the 60,000-cycle period: 29 passed, 0 failed, all six weight frames equal to the model, 1,399 s | `a4dfa67`, same run record |
-| Short model build | 64 inlined copies of the testbench's action code removed: 242 CPU-s against 2,547; with the compiler cache a planted fault builds in 33 s; cold `sim-short` on four cores 174 to 189 s against 1,118 | `c5e5c0e`, `15f37eb`, `74ba98e`, run record *CI build time* |
-| `make ci` from a clean clone | 33 passed, 0 failed in 1,081 s (18 minutes) on the machine otherwise idle; its longest path is the netlist testbench's synthesis and elaboration (962 s) | `80b0622`, `.ci/run` in a clean clone, run record *CI from a clean clone* |
-| Release within the machine's memory | each target starts once its memory budget fits within 40 GB, and the run samples its memory; not yet proven by a whole release run | `eff03aa`, run record *Release scheduling*, known issue W23 |
+| Netlist smoke test on `make synth`'s mapping | `make sim-netlist` on Yosys's 4-subband netlist, netlist 38 MB (72 before); `make sim-netlist-26` on the product's own netlist at 26 subbands and the 60,000-cycle period, all six weight frames equal to the model | `a4dfa67`, same run record; passed again at `8e5981e` |
+| Short model build | 64 inlined copies of the testbench's action code removed: 242 CPU-s against 2,547; with the compiler cache a planted fault builds in 33 s | `c5e5c0e`, `15f37eb`, `74ba98e`, run record *CI build time* |
+| `make ci` from a clean clone | 33 passed, 0 failed in 525 s (9 minutes), with two of the layout's checks running beside it; its longest path is the netlist testbench's synthesis and elaboration (442 s) | `bc28e6d`, `.ci/run` in a clean clone, run record *CI from a clean clone* |
 
-Open at main, besides the items of release 2.1's list that the rows above
-close: seeds 2 and 3 at 26 subbands and every seed after the report's stage
-but seed 4 are not placed and routed, the memory budgets are not proven by a
-whole release run (W23), the DP16KD model's rules are not checked against
-Lattice's text (V8), and the tx mute rests on the serializer keeping no more
-than eight words, with a PLL loss that stops the clock first still leaving
-the pins to the device (W20). Everything open, with its reason, is in
-`doc/known_issues.rst`.
+### Open at main
+
+These are open at main and stay in release 2.2's open items unless closed
+before it.
+
+| Item | Best figure and what limits it | Run |
+|---|---|---|
+| Estimate link timing budget | not met: -51 ps each side of the sampling point for a lane centred at tap 64 after one chance training step, 37 ps at the worst lane without; the assumed 15 % drift of the uncompensated DELAYF at 1.60 ns and a band step that reads stable by chance (about one eye edge in 22) | *Specification*, I/O budgets; known issue T9 |
+| A release from one commit | release 2.2 not made; the memory budgets of `make release` are estimates not yet proven by a whole release run | known issue W23 |
+| Thinnest clock margin | coef_clk 97.96 MHz (8.8 %) on seed 2 at 26 subbands; 93.90 MHz (4.3 %) on seed 3 at `7025e3e`, a coef reset path routed across the die | known issue W24 |
+| DP16KD model | its rules are not checked against Lattice's text | known issue V8 |
+| tx mute | rests on the device's serializer keeping no more than eight words; a PLL loss that stops the clock first leaves the pins to the device | known issue W20 |
+| Reference clock entry | over general routing from its frozen pin to its buffer | known issue T6 |
+| Hold and port timing | hold is checked without clock skew, and no port is timed; the I/O budgets rest on data-sheet and assumed figures | known issues A1, A3 |
+
+Everything open, with its reason, is in `doc/known_issues.rst`.
 
 ## Release 2.1
 
@@ -184,6 +198,7 @@ places every lane inside its eye for any data-lane skew within ±1.0 ns.
 | rx margin behind the aligner's word hop | 5.8 % on the 24-subband build at `32dcf76`; a register at the framer's input moves the coef-release boundary of the interface | known issue T7 |
 | Reference clock entry | over general routing from its frozen pin to its buffer | known issue T6 |
 | Hold and port timing | hold is checked without clock skew (smallest margin 0.263 ns), and no port is timed; the I/O budgets rest on data-sheet figures | known issue A3 |
+| Estimate link timing budget | not met: -51 ps each side of the sampling point for a lane centred at tap 64 after one chance training step, 37 ps at the worst lane without, from the assumed drift of the uncompensated DELAYF; the release's training is that of main | *Specification*, I/O budgets; known issue T9 |
 | CI run time | 31 passed in 28 to 33 minutes from a clean clone at this RTL, over the 20-minute aim | known issue W23 |
 | Release run's memory | the compiles of `make ci` and coverage filled the 47 GB, and a swap file was added while it ran | run record *Release 2.1*, known issue W23 |
 

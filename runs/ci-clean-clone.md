@@ -116,3 +116,13 @@ minutes). `sim-netlist-lint` 962 s, `unit-rx` 592, `mutants` 480, `synth-24`
 480, `synth` 450, `unit-26` 317, `unit-ws_expire` 305, `sim-short` 258 s (42
 passed). `crossing-check` lists 246 crossings at 26 subbands and 242 at 24,
 none unlisted.
+
+Commit `bc28e6d`, after the RTL repairs, the same way, with the last
+top-level cases of the layout's checks (`sim-arrival` and `coverage`, four to
+five processes) beside it: 33 passed, 0 failed in 525 s (9 minutes).
+`sim-netlist-lint` 442 s, `unit-rx` 288, `mutants` 254 (13 faults caught),
+`synth-24` 235, `synth` 222, `unit-ws_expire` 158, `sim-short` 148 s (42
+passed), `unit-26` 119 s. `unit-ws_sched` 311 and `unit-resets` 101 passed
+with the new cases. `crossing-check` lists 246 crossings at 26 subbands and
+243 at 24, none unlisted. The run's compiler cache started empty, as in every
+clean clone.
