@@ -256,7 +256,7 @@ release-outside-run:
 	  --group release-24-sims \
 	  -- BUILD=$(BUILD) PYTHON=$(PYTHON) NUM_SUBBANDS=$(NUM_SUBBANDS) SEED=$(SEED) > $(BUILD)/outside-logs.txt 2>&1; \
 	status=$$?; \
-	$(PYTHON) tools/release_summary.py --title "Outside cases and the 24-subband image" --commit $$(git rev-parse HEAD) \
+	$(PYTHON) tools/release_summary.py --title "Outside cases and the 24-subband image" --figures outside --commit $$(git rev-parse HEAD) \
 	  --subbands 24 --checks $(BUILD)/outside-logs.txt --logs $(BUILD)/outside-logs --memory-log $(BUILD)/outside-memory.log \
 	  --seed $(SEED):$(RELEASE_24_FLOW) $(foreach seed,$(RELEASE_OTHER_SEEDS),--seed $(seed):$(RELEASE_24_FLOW)/seed-$(seed)) \
 	  --out $(BUILD)/outside_summary.txt || status=1; \

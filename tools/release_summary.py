@@ -47,6 +47,8 @@ def main():
                         help="a place-and-route run and its folder")
     parser.add_argument("--memory-log", type=pathlib.Path, help="memory samples of run_checks.py")
     parser.add_argument("--title", default="Release", help="first word of the summary's title line")
+    parser.add_argument("--figures", choices=("release", "outside"), default="release",
+                        help="the result files of make release or of make release-outside")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
@@ -92,14 +94,25 @@ def main():
         lines += clocks + [f"  {verdict or 'no summary'}", f"  crossing delays: {delays or 'missing'}"]
 
     logs = args.logs
-    figures = [
-        ("coverage", logs / "coverage.log", r"line coverage of rtl/"),
-        (f"one period, 32 users by {args.subbands} subbands", logs / "sim-full.log", r"^\d+ passed, \d+ failed"),
-        ("three periods", logs / "sim-periods.log", r"^\d+ passed, \d+ failed"),
-        ("netlist smoke test", logs / "sim-netlist.log", r"^\d+ passed, \d+ failed"),
-        ("four-state run, unknown outputs", logs / "sim-short-4state.log", r"control outputs known after reset"),
-        ("four-state run", logs / "sim-short-4state.log", r"^\d+ passed, \d+ failed"),
-    ]
+    verdict_line = r"^\d+ passed, \d+ failed"
+    if args.figures == "release":
+        figures = [
+            ("coverage", logs / "coverage.log", r"line coverage of rtl/"),
+            (f"one period, 32 users by {args.subbands} subbands", logs / "sim-full.log", verdict_line),
+            ("three periods", logs / "sim-periods.log", verdict_line),
+            ("netlist smoke test", logs / "sim-netlist.log", verdict_line),
+            ("four-state run, unknown outputs", logs / "sim-short-4state.log", r"control outputs known after reset"),
+            ("four-state run", logs / "sim-short-4state.log", verdict_line),
+        ]
+    else:
+        figures = [
+            (f"one period and three periods at {args.subbands} subbands", logs / "release-24-sims.log", verdict_line),
+            ("resynchronization", logs / "sim-resync.log", r"^resync worst user"),
+            ("densest traffic", logs / "sim-dense.log", r"^return worst user"),
+            ("counter drift", logs / "sim-drift.log", r"^return worst user"),
+            ("arrival contract", logs / "sim-arrival.log", verdict_line),
+            ("scheduler at full size", logs / "unit-ws_sched-full.log", verdict_line),
+        ]
     lines += ["", "Figures", ""]
     for label, path, pattern in figures:
         found = last_match(path, pattern)

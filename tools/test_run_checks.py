@@ -208,6 +208,39 @@ def test_release_summary_takes_the_memory_log(work, tmp_path):
     assert "MISSING memory samples" in summary.read_text()
 
 
+def test_outside_summary_takes_its_own_figures(work, tmp_path):
+    code, out = run(work, ["a"], extra=["--memory-log", "memory.log"])
+    assert code == 0, out
+    (work / "checks.txt").write_text(out)
+    logs = work / "logs"
+    files = {
+        "release-24-sims.log": "33 passed, 0 failed\n",
+        "sim-resync.log": "resync worst user 30: 623.7 us\n",
+        "sim-dense.log": "return worst user 20: 780.56 us, 1.561 periods\n",
+        "sim-drift.log": "return worst user 8: 108.70 us, 1.359 periods\n",
+        "sim-arrival.log": "7 passed, 0 failed\n",
+        "unit-ws_sched-full.log": "311 passed, 0 failed\n",
+    }
+    for name, text in files.items():
+        (logs / name).write_text(text)
+    summary = tmp_path / "outside.txt"
+    arguments = ["release_summary.py", "--figures", "outside", "--commit", "0000000", "--subbands", "24",
+                 "--checks", str(work / "checks.txt"), "--logs", str(logs),
+                 "--memory-log", str(work / "memory.log"), "--out", str(summary)]
+    sys.argv = arguments
+    assert release_summary.main() == 0, summary.read_text()
+    assert "densest traffic: return worst user 20" in summary.read_text()
+
+    (logs / "sim-dense.log").write_text("")
+    sys.argv = arguments
+    assert release_summary.main() == 1
+    assert "MISSING densest traffic" in summary.read_text()
+
+    sys.argv = [argument for argument in arguments if argument not in ("--figures", "outside")]
+    assert release_summary.main() == 1
+    assert "MISSING coverage" in summary.read_text()
+
+
 def test_budget_pattern_matches(work):
     code, out = run(work, ["small1", "small2"], limit=4, budgets={"small*": 3})
     assert code == 0, out
