@@ -327,29 +327,21 @@ W22    The estimate buffer timed at 191.28 MHz out of context, under   ``make oo
                                                                        where the worst path is now in the power sums. The receiver
                                                                        core reaches 203.29 MHz, with about 3 MHz above the aim, on
                                                                        the eye search's width check.
-W23    ``make ci`` took 28 to 33 minutes from a clean clone, over the  The clean-clone run took 33 minutes at ``03da30a`` and 1,844
-       aim of 20, and a whole release has not yet run within the       s at ``2c48763`` (31 passed, 0 failed). The short Verilator
-       machine's memory without a hand on it                           model had grown threefold since release 2.0 because each of
-                                                                       the testbench's 64 action slots inlined the whole action
-                                                                       code. Since ``c5e5c0e`` the actions run from one forked
-                                                                       process and the model builds in 242 CPU-s against 2,547, and
-                                                                       since ``15f37eb`` every Verilator build goes through a
-                                                                       compiler cache in the build folder, so a planted fault
-                                                                       compiles only the files it changes. From an empty build
-                                                                       folder on four cores ``sim-short`` took 1,118 s at
-                                                                       ``6a13439`` and 174 to 189 s after, the planted faults 211 to
-                                                                       250 s (run record *CI build time*). The netlist smoke test
-                                                                       now takes ``make synth``'s memory mapping, which halves its
-                                                                       netlist, synthesis and elaboration (V10). Release 2.1's run
-                                                                       filled the 47 GB while ``make ci`` and coverage compiled, and
-                                                                       went on only with a 16 GB swap file and coverage's compiles
-                                                                       paused by hand (run record *Release 2.1*). ``eff03aa`` starts
-                                                                       each target of a release only once its memory budget, a
-                                                                       measured or estimated peak, fits within 40 GB, and samples
-                                                                       the memory in use (run record *Release scheduling*). No whole
-                                                                       release has run this way yet, so the estimated budgets, the
-                                                                       release's length and its peak are unchecked. The clean-clone
-                                                                       CI time after these changes is in the README.
+W23    ``make ci`` took 28 to 33 minutes from a clean clone, over the  The short Verilator model had grown threefold since release
+       aim of 20, and release 2.1 ran only with a swap file and        2.0 because each of the testbench's 64 action slots inlined
+       compiles paused by hand. Closed by release 2.2                  the whole action code. Since ``c5e5c0e`` the actions run from
+                                                                       one forked process, and since ``15f37eb`` every Verilator
+                                                                       build goes through a compiler cache in the build folder (run
+                                                                       record *CI build time*). The netlist smoke test takes ``make
+                                                                       synth``'s memory mapping (V10). ``eff03aa`` starts each
+                                                                       target of a release only once its memory budget fits within
+                                                                       40 GB. Clean-clone ``.ci/run`` took 525 s at ``bc28e6d`` and
+                                                                       731 s at ``4977210``, each with other runs beside it (run
+                                                                       record *CI from a clean clone*). Release 2.2 ran unattended
+                                                                       on the machine without swap: ``make release`` 2,177 s with a
+                                                                       peak of 15.5 GB in use, ``make release-outside`` 3,226 s with
+                                                                       8.5 GB, every target within its budget (run record *Release
+                                                                       2.2*).
 W24    Clock margins under 10 % on some placements: coef_clk 97.96     The eight runs at ``8e5981e`` meet every clock with ws 141.04
        MHz (8.8 %) on seed 2 at 26 subbands at ``8e5981e``, and 93.90  to 151.35 MHz, rx 179.99 to 190.15 and coef 97.96 to 113.07
        MHz (4.3 %) on seed 3 at ``7025e3e``                            (run record *Three RTL repairs, and the layout at 26 and 24

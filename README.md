@@ -105,50 +105,61 @@ sampled memory log and each target's own peak (run record *Release
 scheduling*). One seed of the 24-subband image alone is
 `make pnr crossing-delays clock-check NUM_SUBBANDS=24 BUILD=build/build-24`.
 
-## Since release 2.1
+## Release 2.2
 
-main after release 2.1 has the receiver's framer-input and CRC-share cuts,
-the tx reset mute, the report's event stage, the stale-order cases, a DP16KD
-model for every block-RAM mode of the product, the netlist smoke test on
-`make synth`'s memory mapping, the short model's build fix with a compiler
-cache, a release that bounds its work by memory, and four RTL repairs: a frame
-with no idle word before it, the first frames after power-on, the tx divider's
-reset at a stop, and a resync one period back after a ws reset. Its RTL,
-constraints and flow are those of `8e5981e`, which is placed and routed below.
-No release has been made from it; release 2.2 is to be made with `make
-release` and `make release-outside`.
+Release 2.2 is commit `bc28e6d`, with the 26-subband image as the product and
+the 24-subband image beside it. Its RTL, constraints and flow are those of
+`8e5981e`; the commits between change documents only, and main after it
+changes documents and run records only. The release run is `make release` and
+then `make release-outside` in a clone of that commit with an empty build
+folder, on the machine with no swap, nothing added, paused or restarted by hand
+(run record *Release 2.2*).
 
-### Met at main
+Since release 2.1 it adds the receiver's framer-input and CRC-share cuts, the
+tx reset mute, the report's event stage, a DP16KD model for every block-RAM
+mode, the netlist smoke test on `make synth`'s memory mapping and on the
+product's own netlist, a short model that builds in a tenth of the time, a
+release run bounded by memory, and four RTL repairs: a frame with no idle word
+before it, the first frames after power-on, the tx divider's reset at a stop,
+and a resync one period back after a ws reset.
 
-| Item | State | Run |
+### Met
+
+| Item | Figure | Run |
 |---|---|---|
-| Both images placed and routed, four seeds each | every clock met at 26 and 24 subbands on seeds 1 to 4, hold too (0 violations, smallest margin without skew 0.263 ns), bitstreams packed; 26 subbands, seed 1: ws 148.24, coef 101.40, rx 179.99, tx 192.31, rgmii_rxc 145.18, eth_tx 160.03 MHz; over the eight runs ws 141.04 to 151.35, rx 179.99 to 190.15, coef 97.96 to 113.07 MHz; 44,014 LUTs at 26 subbands, 43,946 at 24 | `8e5981e`, run record *Three RTL repairs, and the layout at 26 and 24 subbands* |
-| Clock crossings and clock networks | `make crossing-check` 246 listed at 26 subbands and 243 at 24, none unlisted; `make crossing-delays` 167 routed crossings within their bounds on every run; `make clock-check` passed on every run (26 of 27 clock nets on the network, T6) | `8e5981e`, same run record |
-| RTL repairs, each case failing before its repair | `idle_gaps_26` 34 passed (30 passed, 4 failed before), `idle_gaps` 34, `power_on_period_0` and `power_on_period_65535` 34 each (31 and 3 before), `make unit-rx` 3,941 (3 failed before), `make unit-ws_sched` 311 (3 failed before, 1 after the first scheduler repair), `make unit-resets` 101 (6 failed before), 0 failed each | `dbf0c53` before, `8e5981e` after, same run record |
-| Release checks on the repaired RTL | `sim-full` and `sim-periods` 33 passed each at 26 subbands (worst latency 26.10 µs) and at 24 (24.25 µs); `sim-directed` 27 cases, all pass; `sim-outages` (six cases); `sim-arrival` (worst latency 90.89 µs at 26 subbands, 91.45 µs at 24, period starts corrected by at most 126 cycles); `sim-resync` (worst user 623.7 µs at 26, 619.5 µs at 24), `sim-dense` (780.6 µs at 26, 807.8 µs at 24), `sim-drift` (1.36 periods); `unit-ws_sched-full` 311, `unit-ws_expire` 30, `unit-rx-full` 3,941 passed; `sim-netlist` 35 and `sim-netlist-26` 29 passed; `sim-short-4state` 43 passed; line coverage 3,120 of 3,210 lines, 97.2 %, over 30 cases, lowest unit `rtl/tx` at 91.4 % | `8e5981e`, same run record |
-| Units out of context | est_buf 212.59 and est_rx_core 207.90 MHz against a 200 MHz aim (`7025e3e`); ws scheduler 176.80 MHz against 160 | `make ooc-rx`, `make ooc-ws_sched`, same run record |
-| tx reset mute | every tx reset drives frame and data low from a word boundary, runs the forwarded clock on six words, then holds every pin low, and stops the edge clock three ref cycles after the mute; the divider is reset a ref cycle after the edge clock's stop (`7025e3e`) | `c2dc568`, run record *The tx reset mutes the weight link before the edge clock stops*; interface text reviewed before the RTL (design review rows H1 to H13) |
-| Weight frames cut by a tx reset or a tx PLL loss | `tx_reset_cut_26` and `tx_pll_cut_26` 38 passed each, every weight pin checked through each mute, stop and release; on the RTL before the mute `tx_reset_cut_26` failed its in-reset check (36 passed, 1 failed at `a10b32c`) | `300a5bb`, run record *Weight frames cut by a tx reset or a tx PLL loss*; again at `8e5981e` in `sim-directed` |
-| Stale order at the backstop and across a resync | both scheduler cases pass at 4, 24 and 26 subbands; no stale precoder late or missing beyond what *Jobs* allows | `d587e25`, run record *Stale order at the backstop and across a resync*; again at `8e5981e` in `unit-ws_sched-full` |
-| DP16KD model | every mode of the product's netlists; `make unit-ecp5` 52,976 passed, 0 failed in Verilator and Icarus; nine planted faults caught; its rules follow Yosys's memory library, not checked against Lattice's text (known issue V8) | `a4dfa67`, run record *Netlist smoke test on block RAM* |
-| Netlist smoke test on `make synth`'s mapping | `make sim-netlist` on Yosys's 4-subband netlist, netlist 38 MB (72 before); `make sim-netlist-26` on the product's own netlist at 26 subbands and the 60,000-cycle period, all six weight frames equal to the model | `a4dfa67`, same run record; passed again at `8e5981e` |
-| Short model build | 64 inlined copies of the testbench's action code removed: 242 CPU-s against 2,547; with the compiler cache a planted fault builds in 33 s | `c5e5c0e`, `15f37eb`, `74ba98e`, run record *CI build time* |
-| `make ci` from a clean clone | 33 passed, 0 failed in 525 s (9 minutes), with two of the layout's checks running beside it; its longest path is the netlist testbench's synthesis and elaboration (442 s) | `bc28e6d`, `.ci/run` in a clean clone, run record *CI from a clean clone* |
+| Every clock at its target, hold included, both images on the committed seed and three others | 26 subbands, seed 1: ws 148.24, coef 101.40, rx 179.99, tx 192.31, rgmii_rxc 145.18, eth_tx 160.03 MHz; over the eight runs ws 141.04 to 151.35, rx 179.99 to 190.15, coef 97.96 to 113.07 MHz; 0 hold violations on each | `make release` (26), `make release-outside` (24) |
+| Every clock on the global or edge-clock network | 26 of 27 clock nets on the network on every run, the reference pin's entry listed (known issue T6); smallest hold margin without skew 0.263 ns | `make clock-check` in both runs |
+| Bitstream packed at full size | all eight runs (not committed) | both runs |
+| Resources | 44,014 LUTs, 37,742 flip-flops, 119 of 208 EBRs, 116 of 156 multipliers after placement at 26 subbands; 43,946 LUTs at 24 | `make release` |
+| Clock crossings listed, synchronized and bounded | 246 crossings at 26 subbands and 243 at 24, none unlisted; 167 routed crossings within their bounds on every run | `make crossing-check`, `crossing-delays` |
+| CI | 33 passed, 0 failed in 1,140 s inside the release; 525 s and 731 s from clean clones | `make ci` in `make release`; run record *CI from a clean clone* |
+| Stated rates at full size | three periods at 26 subbands: 96 estimate frames in (53,248 estimates a period) and 192 weight frames out (106,496 weights a period), 192 of 192 equal to the model, worst latency 26.10 µs; at 24 subbands 33 passed, worst 24.25 µs | `make sim-periods` at 26 and 24 |
+| One period, 32 users, at 26 and 24 subbands | 33 passed, 0 failed each | `make sim-full` |
+| Line coverage of the RTL | 3,120 of 3,210 lines, 97.2 %, 30 cases; lowest unit `rtl/tx` at 91.4 % | `make coverage` |
+| Netlist smoke tests | Yosys's 4-subband netlist with `make synth`'s memory mapping: 35 passed; the product's own 26-subband netlist with the 60,000-cycle period: 29 passed, all six weight frames equal to the model | `make sim-netlist`, `make sim-netlist-26` |
+| Four-state run | 43 passed, 0 failed, no unknown control output after reset | `make sim-short-4state` |
+| Directed cases | 27 cases, all pass, among them the tx-reset cuts (`tx_reset_cut_26`, `tx_pll_cut_26`), frames with no idle word between them (`idle_gaps_26`, `idle_gaps`) and the first frames after power-on (`power_on_period_0`, `power_on_period_65535`) | `make sim-directed` |
+| Link outages at full size, 24 and 26 subbands | all six cases pass | `make sim-outages` |
+| Latency at the arrival contract's fastest spacing, period wrap and period starts | bursts at the fastest spacing: worst 90.89 µs at 26 subbands (`burst_26`), 91.45 µs at 24 (`burst_24`), against 100 µs; `period_wrap` (worst 31.24 µs) and `full_period_26` (26.10 µs) 33 passed each; period starts late, early and slow 33 passed each, every load correcting the counter by at most 126 cycles | `make sim-arrival` |
+| Resynchronization with a full retrain | worst user 623.7 µs at 26 subbands (619.5 µs at 24); in the contract's densest traffic 780.6 µs (807.8 µs at 24) | `make sim-resync`, `make sim-dense` |
+| Counter drift after 200 periods of outage | every user fresh within 1.359 periods of the return | `make sim-drift` |
+| Scheduler at 26 subbands | 311 passed, 0 failed, the stale-order, power-on and ws-reset cases among them | `make unit-ws_sched-full` |
+| RTL repairs, each case failing before its repair | `idle_gaps_26` 30 passed, 4 failed before, 34 passed after; the power-on cases 31 and 3 before, 34 after; `make unit-rx` 3 failed before, 3,941 passed after; `make unit-ws_sched` 3 failed before, 311 passed after; `make unit-resets` 6 failed before, 101 passed after | `dbf0c53` before, `8e5981e` after, run record *Three RTL repairs, and the layout at 26 and 24 subbands* |
+| Release within the machine | `make release` 2,177 s, peak 15.5 GB in use; `make release-outside` 3,226 s, peak 8.5 GB; no swap, every target within its memory budget | run record *Release 2.2* |
+| Model statistics | not rerun: the model's arithmetic is that of release 2.0, and `runs/model-stats.md` stands | `make model-stats` at `cc07273` |
 
-### Open at main
-
-These are open at main and stay in release 2.2's open items unless closed
-before it.
+### Open
 
 | Item | Best figure and what limits it | Run |
 |---|---|---|
 | Estimate link timing budget | not met: -51 ps each side of the sampling point for a lane centred at tap 64 after one chance training step, 37 ps at the worst lane without; the assumed 15 % drift of the uncompensated DELAYF at 1.60 ns and a band step that reads stable by chance (about one eye edge in 22) | *Specification*, I/O budgets; known issue T9 |
-| A release from one commit | release 2.2 not made; the memory budgets of `make release` are estimates not yet proven by a whole release run | known issue W23 |
-| Thinnest clock margin | coef_clk 97.96 MHz (8.8 %) on seed 2 at 26 subbands; 93.90 MHz (4.3 %) on seed 3 at `7025e3e`, a coef reset path routed across the die | known issue W24 |
-| DP16KD model | its rules are not checked against Lattice's text | known issue V8 |
+| Thinnest clock margin | coef_clk 97.96 MHz (8.8 %) on seed 2 at 26 subbands | known issue W24 |
+| DP16KD model | its rules follow Yosys's memory library and are not checked against Lattice's text | known issue V8 |
 | tx mute | rests on the device's serializer keeping no more than eight words; a PLL loss that stops the clock first leaves the pins to the device | known issue W20 |
 | Reference clock entry | over general routing from its frozen pin to its buffer | known issue T6 |
 | Hold and port timing | hold is checked without clock skew, and no port is timed; the I/O budgets rest on data-sheet and assumed figures | known issues A1, A3 |
+| Power-on cases | run at the pins at 4 subbands only | known issue V20 |
+| `make release-outside` verdict | its 14 targets passed, but the run ended in error at its summary, which looked for the release's own figures; the tool is fixed after the release and the summary was made again from the same logs | run record *Release 2.2* |
 
 Everything open, with its reason, is in `doc/known_issues.rst`.
 
