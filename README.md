@@ -110,7 +110,7 @@ scheduling*). One seed of the 24-subband image alone is
 Release 2.2 is commit `bc28e6d`, with the 26-subband image as the product and
 the 24-subband image beside it. Its RTL, constraints and flow are those of
 `8e5981e`; the commits between change documents only, and main after it
-changes documents and run records only. The release run is `make release` and
+changes documents, run records and the outside run's summary tool (`4260099`). The release run is `make release` and
 then `make release-outside` in a clone of that commit with an empty build
 folder, on the machine with no swap, nothing added, paused or restarted by hand
 (run record *Release 2.2*).
@@ -159,7 +159,7 @@ and a resync one period back after a ws reset.
 | Reference clock entry | over general routing from its frozen pin to its buffer | known issue T6 |
 | Hold and port timing | hold is checked without clock skew, and no port is timed; the I/O budgets rest on data-sheet and assumed figures | known issues A1, A3 |
 | Power-on cases | run at the pins at 4 subbands only | known issue V20 |
-| `make release-outside` verdict | its 14 targets passed, but the run ended in error at its summary, which looked for the release's own figures; the tool is fixed after the release and the summary was made again from the same logs | run record *Release 2.2* |
+| `make release-outside` verdict | its 14 targets passed, but the run ended in error at its summary, which looked for the release's own figures; the tool is fixed at `4260099` and the summary was made again from the same logs | run record *Release 2.2* |
 
 Everything open, with its reason, is in `doc/known_issues.rst`.
 
